@@ -1,0 +1,317 @@
+Pangani-FC specification
+========================
+
+Pangani-FC is the exact-match flow cache of a 400G SmartNIC fast path. It
+holds 4,096 flows in four partitions of 256 four-way sets, plus a stash of
+``STASH_DEPTH`` entries, and answers one lookup per 941 ps core cycle. The
+ports, registers and ordering rules are given in the Pangani-FC interface
+note; this document gives the structure that implements them, the timing of
+each pipeline, and the floorplan and clocking.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Contents
+   * - top
+     - ``pfc_top``
+     - lookup ingress and hash, insert ingress and hash, dispatcher, response
+       merge and queue, stash, eviction queue, insert engine, register ring
+       node, register file, MBIST controller, reset synchronizers
+   * - partition (four instances ``u_part0`` to ``u_part3``)
+     - ``pfc_part``
+     - lookup pipeline over four way memories, clock-hand sweep over the
+       reference-bit memory, insert and victim select, BIST collar
+
+Memories
+~~~~~~~~
+
+Every memory sits behind a wrapper of ours. The wrapper holds the macro and
+the BIST collar's muxes on the macro's inputs only; read data goes straight to
+a functional register. Each macro has a behavioural model of ours whose pins
+equal the macro's LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Wrapper
+     - Macro
+     - Words x bits
+     - Count
+   * - way memory, ``{valid, action[19:0], key[103:0]}`` in bits 124:0
+     - ``pfc_mem_way``
+     - ``fakeram_256x128``
+     - 256 x 128, 1RW
+     - 16
+   * - reference bits, 32 rows in bits 31:0
+     - ``pfc_mem_ref``
+     - ``fakeregfile_32x46``
+     - 32 x 46, 1R1W, bit mask
+     - 4
+   * - stash entries, the same 125-bit entry split into two halves
+     - ``pfc_mem_stash``
+     - ``fakeram7_128x64``
+     - 128 x 64, 1RW
+     - 2
+   * - eviction queue, ``{reason[3:0], action, key}`` split into two halves
+     - ``pfc_mem_evq``
+     - ``fakeregfile_64x64``
+     - 64 x 64, 1R1W, bit mask
+     - 2
+
+The models read the address at the rising edge and give the read data after
+it (one cycle of latency). A 1R1W model that reads and writes one row at the
+same edge returns the old content. A 1RW model that writes gives no read data.
+
+Lookup pipeline
+---------------
+
+One register stage per row. ``A`` is the acceptance edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Edge
+     - Place
+     - Work
+   * - 1
+     - A
+     - top, west edge
+     - ingress register (key, tag)
+   * - 2
+     - A+1
+     - top
+     - CRC-32, partition, set and signature registered
+   * - 3
+     - A+2
+     - top
+     - dispatch register drives the lookup bus; stash signatures compared
+   * - 4
+     - A+3
+     - partition
+     - input register; stash match registered in the top
+   * - 5
+     - A+4
+     - partition
+     - way memories take the address; stash memory read issued
+   * - 6
+     - A+5
+     - partition
+     - read data in functional registers
+   * - 7
+     - A+6
+     - partition
+     - four 104-bit compares with valid, hit vector registered
+   * - 8
+     - A+7
+     - partition
+     - way and action select, output register
+   * - 9
+     - A+8
+     - top, spine
+     - merge input register
+   * - 10
+     - A+9
+     - top
+     - merge with the stash result, response register and queue
+
+The response is taken at ``A+10`` with ``lkp_rsp_ready`` high. The tag, the
+partition number and the stash result travel in the top beside the partition
+pipeline, in registers of fixed depth. Every partition has the same depth, and
+no lookup stalls after dispatch, so results return in issue order and the
+merge needs no reordering.
+
+Dispatch
+~~~~~~~~
+
+The dispatcher moves a lookup from stage 2 to stage 3 when none of the hold
+conditions of the interface note applies. It keeps, for each partition, the
+insert in flight (its set and the edge of its read) and a slot reservation:
+an insert issued to partition ``p`` with its operation at the partition's
+input at edge ``T`` reserves ``T`` and ``T+4`` and holds lookups of its set
+at ``T+1`` to ``T+3``. The lookup bus and the insert bus are separate, each
+with one valid per partition, so a lookup and an insert of different
+partitions leave together. The credit count covers the response queue (16)
+and every lookup between stage 3 and stage 10.
+
+Stash
+~~~~~
+
+Signatures (12 bits and a valid flag per entry) are registers; entries are in
+two ``fakeram7_128x64``, entry ``i`` at word ``i``. Signatures are unique, so
+a lookup matches at most one entry. The match is registered at stage 4, the
+read issued at stage 5, the key compared at stage 7, and the result held to
+stage 10.
+
+The stash has one owner at a time. Its transactions are:
+
+- probe: match the insert's signature; on a match read the entry and compare
+  the key; on an equal key write the new action and end the insert;
+- spill: match the signature again; on a match read the old entry, post it
+  with reason 3 and write the new one; else take the lowest free entry; else
+  read the entry at the round-robin pointer, post it with reason 2, write the
+  new one and advance the pointer.
+
+A transaction runs to its end before the next starts. Its memory accesses use
+cycles in which no lookup reads the stash. After 8 cycles of waiting the
+transaction asks the dispatcher to hold every lookup for one cycle, which
+frees the stash memory two cycles later, so an insert finishes in bounded time
+under any lookup traffic.
+
+Insert engine
+~~~~~~~~~~~~~
+
+Inserts are taken in acceptance order. The engine hashes the insert, waits
+until its partition has no insert in flight and an eviction-queue place can be
+reserved, then runs the probe. If the probe does not end the insert, the
+engine issues the insert to its partition and keeps the insert's key, action
+and signature in that partition's context. The partition's result ends the
+insert (update, fill), posts the victim (evict, reason 1), or starts a spill.
+Inserts of other partitions go on meanwhile.
+
+Eviction queue
+~~~~~~~~~~~~~~
+
+Records wait in a staging register of one record per partition, then enter
+the queue through its single write port, lowest partition first. The queue is
+64 records in two ``fakeregfile_64x64`` with read and write pointers; a record
+is read into an output register that drives ``evict_*``. An insert starts only
+when queued records, staged records and reservations together are below 64.
+
+Partition
+---------
+
+The partition's input register takes the lookup bus and the insert bus.
+Stage 5 drives the four way memories with one access per cycle: a lookup
+read, an insert read, an insert write, a clearing write, or a march command.
+The read data lands in four 128-bit registers at stage 6 with nothing in
+front of them. Stage 7 compares the four keys with the valid bits. Stage 8
+selects the action.
+
+Insert and victim select
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An insert reads the set and its reference row at ``T+1``. At ``T+3`` the
+choice is registered: a way with the key (update), else the lowest invalid
+way (fill), else the lowest way whose reference bit is 0 (evict), else spill.
+The reference bits used are those read, merged with every reference-bit write
+taken by the memory at ``T+1``, ``T+2`` and ``T+3``: hit updates of lookups
+issued before the insert and sweep clears. The new entry's reference bit is
+written at ``T+4``, the way at ``T+5``, and the result leaves after ``T+5``.
+
+Reference bits
+~~~~~~~~~~~~~~
+
+The reference memory has one write port. A lookup at edge ``S`` owns the
+write port at ``S+4`` and sets its hit way's bit with a one-bit mask. An
+insert owns it at ``T+4``. A cycle not owned by either is free for the clock
+hand, which clears one whole row. The ownership is fixed by the issue slot, so
+two updates never meet on the port.
+
+Clearing
+~~~~~~~~
+
+After reset and on ``op_flush`` the partition writes zero to every way of
+every set (256 cycles) and to the 32 reference rows, with ``res_busy`` high.
+
+BIST collar
+~~~~~~~~~~~
+
+With ``mbist_mode`` high the collar drives each memory's address, data,
+enable and mask from the registered march command. The read data comes back
+in the functional stage-6 registers, and the collar compares them at stage 7
+with the expected word, computed from the command delayed by two cycles. A
+difference sets the memory's sticky fail bit.
+
+Memory BIST
+-----------
+
+The controller in the top issues one command per cycle on a registered bus
+to the four partitions and to the top's four memories. March C- has 10
+operations per address over 256 addresses: 2,560 cycles per background, and
+5,130 cycles for two backgrounds with the pipeline, against the limit of
+20,000.
+
+Clocks and resets
+-----------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Registers
+   * - ``clk``
+     - 0.941 ns
+     - pin
+     - everything but the ring node
+   * - ``ring_clk``
+     - 8.0 ns
+     - pin, asynchronous to ``clk``
+     - ring node and its half of the handshakes
+
+Reset structure
+~~~~~~~~~~~~~~~
+
+Each reset pin goes through a three-flop synchronizer in each domain, with
+assertion and release synchronized, then one distribution register. The
+result is an ordinary timed net, and every flop uses it as a synchronous
+reset, so all flops of a domain enter and leave reset on the same edge. The
+core domain's distributed reset is also the partitions' ``rst_n``.
+
+Ring handshake
+~~~~~~~~~~~~~~
+
+A ring access crosses to the core as a request toggle with held address,
+write flag and data. The core answers with an acknowledge toggle and held read
+data and status. Each toggle enters the other domain through four flops,
+which equals the three synchronizer flops and the distribution register of
+the reset path, so that a reset from the other domain always acts no later
+than a toggle that the reset caused. Both halves of the handshake are held in
+reset while either domain is in reset. A core reset makes the ring node answer
+the access in progress with an error.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``mbist_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - ``clk`` 0.941 ns, ``ring_clk`` 8.0 ns
+   * - ``mbist``
+     - 0
+     - 0
+     - 1
+     - ``clk`` 0.941 ns, ``ring_clk`` 8.0 ns
+   * - ``shift``
+     - 1
+     - 1
+     - free
+     - both 10 ns, synchronous
+
+Scan
+----
+
+Every flop except the synchronizers' first stages becomes a scan flop. Each
+partition has four chains, the top's core domain nine and the ring node one,
+with at most 600 flops a chain. Chains are stitched by placement and stay
+inside one level and one clock domain.
