@@ -1,5 +1,8 @@
-# The timing views leave out the port drivers, because the model writer would
-# count the clock driver into every arc of the block.
 set core_period 941
 source [file join [file dirname [info script]] clocks.sdc]
+
+# PORT DRIVERS
+# Left out, because the model writer counts the clock port's driver into every
+# arc of the block and the top would then read hold too optimistically.
+
 source [file join [file dirname [info script]] ports.sdc]
