@@ -1,0 +1,59 @@
+# SYNTHESIS
+SYNTH         := gatesyn
+SYNTH_THREADS := 4
+SYNTH_EFFORT  := medium
+SYNTH_SDC_DIR := /opt/signoff
+SYNTH_RUN      = $(SYNTH) tools/synth.tcl
+
+# PLACE AND ROUTE
+# The constraints stage runs with --no-guess, so that an SDC query that
+# matches nothing stops the flow. ORD-2011 and ORD-2056 only report kit cells
+# that lack a view (the DFFHQN*V*X variants), which the flow never uses.
+PNR         := laypnr
+PNR_THREADS := 8
+pnr_run      = $(PNR) -threads $(PNR_THREADS) -no_splash -exit $(1)
+pnr_strict   = STAGE_SCRIPT=$(1) $(PNR) -threads $(PNR_THREADS) -no_splash \
+                 --no-guess --allow ORD-2011,ORD-2056 -exit tools/hooks/strict.tcl
+
+# SIMULATION
+SIM := poppy
+
+# EQUIVALENCE
+EQUIV         := eqcheck
+EQUIV_THREADS := 4
+EQUIV_WALL_S  := 1800
+
+TOOL_VERSIONS = $(shell $(SYNTH) --version; $(PNR) --version; $(EQUIV) --version)
+
+# Writes the RTL reference, a job and runs the proof in $(1), for level $(2)
+# with netlist $(3). The checker refuses inputs in its working folder and
+# paths through a link, so it runs in the real folder with its inputs one
+# level down. Scan is held off and the scan outputs are left out of both
+# designs.
+define equiv_run
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTH) ref --top $(2) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(MACRO_LIBS)) \
+	  --remove-port $(SCAN_OUT_PORT) --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_$(2)) \
+	  > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	cp $(3) $(1)/in/netlist.v
+	cp -r $(BUILD)/$(2)/synth/stages $(1)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(strip $(CLOCKS_$(2))))]"; \
+	  echo "constants: {$(SCAN_ENABLE_PORT): 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	} > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > equiv.log 2>&1 \
+	  || { tail -30 equiv.log; exit 1; }
+	tail -5 $(1)/equiv.log
+endef
