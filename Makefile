@@ -1,0 +1,195 @@
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DEFAULT_GOAL := place-pfc_part
+
+BUILD        := build
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+
+include tools/tools.mk
+
+space := $(subst ,, )
+comma := ,
+
+# DESIGN
+LEVELS     := pfc_part pfc_top
+PNR_LEVELS := pfc_part
+
+RTL_pfc_part := rtl/common/pfc_pkg.sv \
+                $(filter-out rtl/common/pfc_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+                $(sort $(wildcard rtl/mem/*.sv)) \
+                $(sort $(wildcard rtl/part/*.sv))
+RTL_pfc_top  := $(RTL_pfc_part) $(sort $(wildcard rtl/ctrl/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+BLACKBOXES_pfc_part :=
+BLACKBOXES_pfc_top  := pfc_part
+
+CLOCKS_pfc_part := clk
+CLOCKS_pfc_top  := clk ring_clk
+
+SCAN_ENABLE_PORT := scan_en
+SCAN_OUT_PORT    := scan_out
+
+# LIBRARIES
+# Synthesis maps to RVT and LVT at the slow corner. Flops without a scan
+# twin, asynchronous flops and latches are barred, so that every flop maps to
+# a DFFHQN that the scan step can swap.
+MACROS     := fakeram_256x128 fakeregfile_32x46 fakeram7_128x64 fakeregfile_64x64
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+CELL_LIBS   = $(foreach vt,$(1),$(wildcard $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_*.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_*.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_*.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_*.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib))
+SYNTH_LIBS := $(call CELL_LIBS,RVT LVT)
+EQUIV_LIBS := $(call CELL_LIBS,RVT LVT SLVT)
+DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*
+
+# CONTENT STAMPS
+# A stage reruns when the hash of its inputs changes, not their dates. Each
+# stamp is rewritten only when the hash differs, and a stage depends on its
+# stamp alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+define synth_rules
+$(BUILD)/$(1)/synth/inputs.sha: FORCE
+	$$(call stamp,$(RTL_$(1)) $(wildcard constraints/$(1)/*.sdc) tools/synth.tcl tools/tools.mk,\
+	  $(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE) $(BLACKBOXES_$(1)) $(SYNTH_THREADS) $(SYNTH_EFFORT) $(TOOL_VERSIONS))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
+	@echo "synthesis: $(1)"
+	@rm -rf $(BUILD)/$(1)/synth/stages
+	@LEVEL=$(1) SYNTH_DIR=$(BUILD)/$(1)/synth SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" DONT_USE="$(DONT_USE)" \
+	  RTL_FILES="$(RTL_$(1))" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
+	  SYNTH_SDC=constraints/$(1)/flow.sdc SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+	  $(SYNTH_RUN) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	@grep -h -E "FLOW-040" $(BUILD)/$(1)/synth/synth.log || true
+
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+.PHONY: synth-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# LAYOUT STAGES
+# Each stage reads the checkpoint of the one before and writes its own.
+PNR_STAGES := constraints floorplan pdn scan_swap place_global scan_stitch place_detail
+FLOW_COMMON := flow/load.tcl flow/scan.tcl
+
+define pnr_stage
+$(BUILD)/$(1)/$(2)/inputs.sha: $(3) FORCE
+	$$(call stamp,$(3) flow/$(2).tcl $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) \
+	  $(wildcard constraints/$(1)/*.sdc) tools/tools.mk tools/hooks/strict.tcl,$(PNR_THREADS) $(TOOL_VERSIONS))
+
+$(BUILD)/$(1)/$(2)/$(4): $(BUILD)/$(1)/$(2)/inputs.sha
+	@echo "$(2): $(1)"
+	@mkdir -p $(BUILD)/$(1)/$(2)
+	@start=$$$$(date +%s); \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC_FILE=constraints/$(1)/flow.sdc NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+	  $$(call $(if $(filter constraints,$(2)),pnr_strict,pnr_run),flow/$(2).tcl) \
+	  > $(BUILD)/$(1)/$(2)/$(2).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/$(2)/$(2).log; exit 1; }; \
+	echo "$(2) $$$$(( $$$$(date +%s) - start )) s" > $(BUILD)/$(1)/$(2)/runtime
+	@touch $$@
+endef
+
+define pnr_rules
+$(call pnr_stage,$(1),constraints,$(BUILD)/$(1)/synth/$(1).v,checked)
+$(call pnr_stage,$(1),floorplan,$(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/constraints/checked,$(1).odb)
+$(call pnr_stage,$(1),pdn,$(BUILD)/$(1)/floorplan/$(1).odb,$(1).odb)
+$(call pnr_stage,$(1),scan_swap,$(BUILD)/$(1)/pdn/$(1).odb,$(1).odb)
+$(call pnr_stage,$(1),place_global,$(BUILD)/$(1)/scan_swap/$(1).odb,$(1).odb)
+$(call pnr_stage,$(1),scan_stitch,$(BUILD)/$(1)/place_global/$(1).odb,$(1).odb)
+$(call pnr_stage,$(1),place_detail,$(BUILD)/$(1)/scan_stitch/$(1).odb,$(1).odb)
+
+place-$(1): $(BUILD)/$(1)/place_detail/$(1).odb
+	@cat $(BUILD)/$(1)/*/runtime 2>/dev/null | sort -k1,1 || true
+	@echo "worst setup slack after global placement:" && cat $(BUILD)/$(1)/place_global/slack.rpt
+	@echo "worst setup slack after detailed placement:" && cat $(BUILD)/$(1)/place_detail/slack.rpt
+
+floorplan-$(1): $(BUILD)/$(1)/floorplan/$(1).odb
+.PHONY: place-$(1) floorplan-$(1)
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_rules,$(level))))
+
+# CHECKS OF THE FLOORPLAN AND SCAN TARGETS
+define check_rules
+check-$(1): $(BUILD)/$(1)/place_detail/$(1).odb
+	@mkdir -p $(BUILD)/$(1)/check
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_STAGE=place_detail \
+	  $$(call pnr_run,flow/check/floorplan.tcl) > $(BUILD)/$(1)/check/check.log 2>&1; \
+	  status=$$$$?; cat $(BUILD)/$(1)/check/check.rpt 2>/dev/null; \
+	  test $$$$status -eq 0 || { tail -5 $(BUILD)/$(1)/check/check.log; exit 1; }
+.PHONY: check-$(1)
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call check_rules,$(level))))
+
+# EQUIVALENCE
+define equiv_rules
+equiv-$(1): $(BUILD)/$(1)/place_detail/$(1).odb
+	@echo "equivalence: $(1) placed netlist against the RTL"
+	@$$(call equiv_run,$(BUILD)/$(1)/equiv,$(1),$(BUILD)/$(1)/place/$(1)_equiv.v)
+.PHONY: equiv-$(1)
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call equiv_rules,$(level))))
+
+# SIGN-OFF
+bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench
+
+early-pfc_part: $(BUILD)/pfc_part/place_detail/pfc_part.odb
+	signoff run signoff/pfc_part.toml --early $(BUILD)/pfc_part/place/pfc_part.def
+
+early-pfc_top: $(BUILD)/pfc_top/synth/pfc_top.v
+	signoff run signoff/pfc_top.toml --early $(BUILD)/pfc_top/synth/pfc_top.v
+
+.PHONY: bench-% early-pfc_part early-pfc_top
+
+# CI
+# Every step runs and reports. A step whose input step failed is marked
+# failed without running again.
+CI_STEPS := bench-pfc_part bench-pfc_top place-pfc_part check-pfc_part equiv-pfc_part \
+            early-pfc_part early-pfc_top
+CI_NEEDS_check-pfc_part := place-pfc_part
+CI_NEEDS_equiv-pfc_part := place-pfc_part
+CI_NEEDS_early-pfc_part := place-pfc_part
+
+ci:
+	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
+	@$(MAKE) --no-print-directory -k -j4 $(addprefix ci-,$(CI_STEPS)) || true
+	@passed=$$(ls $(BUILD)/ci/*.pass 2>/dev/null | wc -l); \
+	failed=$$(ls $(BUILD)/ci/*.fail 2>/dev/null | wc -l); \
+	for step in $(CI_STEPS); do \
+	  if [ -f $(BUILD)/ci/$$step.pass ]; then echo "  pass  $$step"; else echo "  FAIL  $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -eq $(words $(CI_STEPS))
+
+ci-%:
+	@for need in $(CI_NEEDS_$*); do \
+	  if [ ! -f $(BUILD)/ci/$$need.pass ]; then \
+	    echo "FAIL $* (needs $$need)"; touch $(BUILD)/ci/$*.fail; exit 0; \
+	  fi; \
+	done; \
+	start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* > $(BUILD)/ci/$*.log 2>&1; then \
+	  touch $(BUILD)/ci/$*.pass; echo "pass $* ($$(( $$(date +%s) - start )) s)"; \
+	else \
+	  touch $(BUILD)/ci/$*.fail; echo "FAIL $* ($$(( $$(date +%s) - start )) s)"; \
+	  tail -25 $(BUILD)/ci/$*.log | sed 's/^/    /'; \
+	fi
+
+$(foreach step,$(CI_STEPS),$(eval ci-$(step): $(addprefix ci-,$(CI_NEEDS_$(step)))))
+
+.PHONY: ci

@@ -1,0 +1,94 @@
+set level    $::env(LEVEL)
+set build    $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/$level/settings.tcl
+
+# TECHNOLOGY AND CELLS
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $cell_vts {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  read_lef $platform/lef/$master.lef
+}
+
+# TIMING LIBRARIES
+# The macros ship a typical view only; the SDC derates them.
+foreach vt $cell_vts {
+  set tag [dict get {R RVT L LVT SL SLVT} $vt]
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}_${corner}_nldm_*.lib*] {
+      read_liberty $lib
+    }
+  }
+}
+foreach master $macro_masters {
+  read_liberty $platform/lib/NLDM/$master.lib
+}
+set_dont_use $dont_use
+
+proc stage_dir {stage} {
+  return $::build/$stage
+}
+
+proc load_stage {stage} {
+  read_db [stage_dir $stage]/$::level.odb
+}
+
+proc save_stage {stage} {
+  file mkdir [stage_dir $stage]
+  write_db [stage_dir $stage]/$::level.odb
+}
+
+# Reads the SDC and stops on any endpoint, register or clock that it leaves
+# untimed. Scan inputs of the flops float and scan outputs are tied low until
+# the chains are stitched, so they are let off until then.
+proc read_constraints {report {stitched 1}} {
+  read_sdc $::env(SDC_FILE)
+  source $::platform/setRC.tcl
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock \
+    -generated_clocks > $report
+  set findings {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning:*" $name]} {
+      continue
+    }
+    if {!$stitched && ([string match "$::scan_out_port\\\[*" $name] || [string match */SI $name])} {
+      continue
+    }
+    lappend findings $name
+  }
+  close $channel
+  if {[llength $findings] > 0} {
+    error "constraints leave [llength $findings] endpoints or clock pins untimed,\
+      first [lindex $findings 0] (see $report)"
+  }
+}
+
+# Joins every supply pin to its rail and stops on one that stays loose. Run it
+# after any step that adds cells.
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  set loose {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $expected} {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $loose] > 0} {
+    error "[llength $loose] supply pins are not on their rail, first [lindex $loose 0]"
+  }
+}

@@ -1,0 +1,64 @@
+# LIBRARIES
+set cell_vts      {R L}                   ;# SLVT is loaded only for timing repair
+set corner        SS
+set macro_masters {fakeram_256x128 fakeregfile_32x46}
+set slvt_max      0.25
+set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx* ICG*}
+
+# FLOORPLAN
+set target_utilization    0.54
+set utilization_tolerance 0.02
+set core_margin  2.16                     ;# multiple of the row height and the M4 pitch
+set macro_grid_y 2.16                     ;# common multiple of the 0.27 um rows and the 0.048 um M4 tracks
+set macro_halo   {1.08 0.54}              ;# x y, kept free of rows and cells
+set channel_max  12.0
+set logic_column_min 14.0                 ;# narrower rows beside a macro get no taps
+
+# MACROS
+set way_master fakeram_256x128
+set ref_master fakeregfile_32x46
+set macro_orientations {
+  {g_way\[0\]*} MY
+  {g_way\[1\]*} MY
+  {g_way\[2\]*} R0
+  {g_way\[3\]*} R0
+  {u_ref*}      R0
+}
+set pin_strip_width   2.16                ;# partial blockage along each way pin edge
+set pin_strip_offset  0.27                ;# clear of the row end caps
+set pin_strip_density 50
+
+# TAPS
+set tap_master   TAPCELL_ASAP7_75t_R
+set tap_distance 25.0                     ;# the kit asks for a tap within 30 um
+
+# PINS
+set pin_edge       top
+set pin_layers     {M5 M3}
+set pin_min_tracks 3
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers  M4-M6
+set top_layer     M6
+
+# POWER
+set supply_pin_layer M6
+set rail_width       0.018
+set strap_m5         {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set strap_m6         {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set macro_strap_m5   {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0}
+
+# PLACEMENT
+set place_density 0.62
+set timing_paths  20
+
+# SCAN
+set scan_chains        {{clk 0 4}}        ;# clock domain, first port bit, chains
+set scan_chain_max     600
+set scan_exclude       {*first_stage*}    ;# synchronizer first stages stay plain flops
+set scan_enable        scan_en
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+set scan_enable_fanout 32
+set scan_inverter      INVx2_ASAP7_75t_R

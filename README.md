@@ -1,0 +1,7 @@
+# Pangani-FC
+
+Pangani-FC is the exact-match flow cache of a 400G SmartNIC fast path, built on ASAP7 for a 941 ps core clock.
+
+## Test
+
+The test command is `make ci`.
