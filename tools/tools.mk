@@ -42,7 +42,7 @@ define equiv_run
 	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(2)'"; \
 	  echo "verilog_design2_top: '$(2)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS) $(MACRO_LIBS)))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
