@@ -1,0 +1,160 @@
+Pangani-FC timing constraints
+=============================
+
+Pangani-FC runs on two clocks, ``clk`` at 941 ps for the cache and
+``ring_clk`` at 8 ns for the register ring, and is timed in the three modes of
+the specification's Modes section. Each level has its own set of SDC files in
+``constraints/pfc_part`` and ``constraints/pfc_top``, in picoseconds and
+femtofarads. A mode file sets the periods, sources the shared pieces in a
+fixed order and adds its case analysis before the port delays, because the
+port delays are measured from the clock arrival that the case analysis
+shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``clocks.sdc``
+     - clocks, uncertainty (28 ps setup, 8 ps hold), 5% derates on cells and
+       nets, 10% on the typical-only memory views
+   * - ``drivers.sdc``
+     - ``BUFx2_ASAP7_75t_R`` on every input, clocks included, and 4 fF on
+       every output
+   * - ``ports.sdc``
+     - input and output delays by interface, from the mean clock arrival at
+       the level's registers
+   * - ``crossings.sdc``, ``crossing_hold.sdc``
+     - the bounded ring and reset crossings of the top, and their hold cuts
+   * - ``func.sdc``, ``mbist.sdc``, ``shift.sdc``
+     - the sign-off modes
+   * - ``flow.sdc``
+     - the one SDC that placement, clock tree and repair use
+   * - ``views.sdc``
+     - the partition's timing views, written without port drivers
+
+The flow SDC times ``func`` and ``mbist`` at once by leaving ``scan_en``,
+``test_mode`` and ``mbist_mode`` free. A clock gate whose test enable is held
+high passes no edge in the timer, so holding ``test_mode`` would leave the
+gated registers unrepaired. The flow SDC also keeps hold timed on the ring
+crossings. Both clocks rise at time zero, so the timer checks those paths on
+the same edge, which is the check that ``shift`` makes with both clocks from
+the tester.
+
+Partition port budgets
+----------------------
+
+Every partition port is registered at the pin edge, and the top registers
+both ends of the spine, so each budget splits one cycle between a short path
+inside the partition and the spine wire in the top. We estimate the paths at
+the slow corner (0.63 V, 100 C) from the kit's Liberty:
+
+- clock to output of ``DFFHQNx2``: 71 ps, setup of ``DFFHQNx1``: 28 ps,
+  one ``BUFx4`` stage: 36 ps;
+- a buffered wire with ``BUFx12f`` every 150 um: 0.69 ps/um on M4 and M5 and
+  0.54 ps/um on M6, with the platform's layer resistance and capacitance;
+- the farthest partition pin lies about 300 um along the spine from the
+  dispatch register and from the merge input register, which gives 207 ps on
+  M4 and M5.
+
+Each share below includes the 5% late derate, and 28 ps of uncertainty comes
+off the 941 ps cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Top share
+     - Partition share
+     - Budget
+     - Spare (top, partition)
+   * - dispatch and control registers to ``op_*``, ``cfg_*``, ``bist_*`` inputs
+     - 330 ps (register, fan-out buffer, 300 um)
+     - 67 ps (pin buffer, setup)
+     - 600 ps input delay
+     - 270 ps, 246 ps
+   * - ``res_*`` and ``bist_fail`` outputs to the merge input register
+     - 247 ps (300 um, setup)
+     - 112 ps (register, pin buffer)
+     - 600 ps output delay
+     - 353 ps, 201 ps
+   * - distributed core reset to ``rst_n``
+     - 368 ps (register, two tree levels, 300 um)
+     - 233 ps (four tree levels and their wire to 2,400 flops, setup)
+     - 500 ps input delay
+     - 132 ps, 180 ps
+   * - top pins to ``scan_en``, ``test_mode``, ``mbist_mode``, ``scan_in``,
+       and ``scan_out`` to top pins
+     - 505 ps (250 ps pin budget, input buffer, 300 um)
+     - 233 ps (scan enable tree as for the reset)
+     - 600 ps input and output delay
+     - 95 ps, 80 ps
+
+The top keeps the larger spare on the data ports because its share carries
+the estimate of the spine wire and the clock skew between the levels. The
+reset gets 100 ps more inside the partition for its fan-out.
+
+The minimum input delay is 20 ps on every partition input. The fastest top
+path to a partition pin is a clock to output at the fast corner and one
+buffer, 52 ps with the early derate, and we leave 30 ps of that for skew
+between a top register and the partition's mean clock arrival. The minimum
+output delay is 0. The partition's sign-off configuration holds these
+budgets in every mode.
+
+Top pins without a budget in the specification get 250 ps on their own
+clock: the test pins and ``scan_in``/``scan_out`` (chain 25, the ring node's,
+on ``ring_clk``) in every mode, and both reset pins in ``shift``.
+
+Exceptions
+----------
+
+There is no false or multicycle path inside ``clk`` in any mode, and the
+partition has no exception at all beyond its case analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Modes
+     - Paths
+     - Reason
+   * - ``set_case_analysis`` on ``scan_en``, ``test_mode``, ``mbist_mode``
+     - ``func``, ``mbist``, ``shift``
+     - the test pins of both levels
+     - selects the mode's values from the specification's Modes section
+   * - ``set_max_delay 941 -ignore_clock_latency``
+     - ``func``, ``mbist``, flow
+     - ring node request toggle, write flag, address and data to the core
+       handshake's first synchronizer stage and field registers
+     - asynchronous clocks; one core period leaves three of the four core
+       cycles between the toggle's first stage and the capture of the fields
+   * - ``set_max_delay 941 -ignore_clock_latency``
+     - ``func``, ``mbist``, flow
+     - core acknowledge toggle, error flag and read data to the ring node's
+       first synchronizer stage, error bit and data register
+     - asynchronous clocks; nearly four ring cycles of margin remain
+   * - ``set_max_delay 941 -ignore_clock_latency``
+     - ``func``, ``mbist``, flow
+     - ``rst_n`` and ``ring_rst_n`` to the first stages of the four reset
+       synchronizers
+     - asynchronous pins; the bound keeps the two domains' captures of one
+       reset edge well inside the margin of the four-stage handshake
+   * - ``set_false_path -hold`` on the same three groups
+     - ``func``, ``mbist``
+     - as above
+     - no fixed edge exists between the clocks, and the synchronizers absorb
+       a capture one cycle late
+
+``shift`` has no exception but its case analysis. The resets are timed there
+as ordinary inputs, since the tester drives them with its clock.
+
+Checks
+------
+
+The early sign-off run passes ``sdc``, ``constrained`` and ``exceptions`` in
+all three modes at both levels, on synthesized netlists of the current RTL,
+with the top also read against a Liberty view written from the partition's
+netlist with ``views.sdc``. Not yet checked: the crossing entries of the
+top's sign-off configuration, which need the final netlist, the scan ports
+and ``shift`` on stitched chains, the reference pins that the port delays get
+once the clock tree is built, and flat timing across the two levels.
