@@ -28,6 +28,9 @@ BLACKBOXES_pfc_top  := pfc_part
 CLOCKS_pfc_part := clk
 CLOCKS_pfc_top  := clk ring_clk
 
+SDC_pfc_part ?= constraints/pfc_part/flow.sdc
+SDC_pfc_top  ?= constraints/pfc_top/flow.sdc
+
 SCAN_ENABLE_PORT := scan_en
 SCAN_OUT_PORT    := scan_out
 
@@ -62,7 +65,7 @@ FORCE:
 # SYNTHESIS
 define synth_rules
 $(BUILD)/$(1)/synth/inputs.sha: FORCE
-	$$(call stamp,$(RTL_$(1)) $(wildcard constraints/$(1)/*.sdc) tools/synth.tcl tools/tools.mk,\
+	$$(call stamp,$(RTL_$(1)) $(wildcard constraints/$(1)/*.sdc) $(SDC_$(1)) tools/synth.tcl tools/tools.mk,\
 	  $(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE) $(BLACKBOXES_$(1)) $(SYNTH_THREADS) $(SYNTH_EFFORT) $(TOOL_VERSIONS))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
@@ -71,7 +74,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 	@LEVEL=$(1) SYNTH_DIR=$(BUILD)/$(1)/synth SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" DONT_USE="$(DONT_USE)" \
 	  RTL_FILES="$(RTL_$(1))" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
-	  SYNTH_SDC=constraints/$(1)/flow.sdc SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+	  SYNTH_SDC=$(SDC_$(1)) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
 	  $(SYNTH_RUN) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/synth/synth.log; exit 1; }
 	@grep -h -E "FLOW-040" $(BUILD)/$(1)/synth/synth.log || true
@@ -89,14 +92,15 @@ FLOW_COMMON := flow/load.tcl flow/scan.tcl
 define pnr_stage
 $(BUILD)/$(1)/$(2)/inputs.sha: $(3) FORCE
 	$$(call stamp,$(3) flow/$(2).tcl $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) \
-	  $(wildcard constraints/$(1)/*.sdc) tools/tools.mk tools/hooks/strict.tcl,$(PNR_THREADS) $(TOOL_VERSIONS))
+	  $(wildcard constraints/$(1)/*.sdc) $(SDC_$(1)) $(SETTINGS_OVERRIDE) tools/tools.mk tools/hooks/strict.tcl,\
+	  $(PNR_THREADS) $(TOOL_VERSIONS))
 
 $(BUILD)/$(1)/$(2)/$(4): $(BUILD)/$(1)/$(2)/inputs.sha
 	@echo "$(2): $(1)"
 	@mkdir -p $(BUILD)/$(1)/$(2)
 	@start=$$$$(date +%s); \
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  SDC_FILE=constraints/$(1)/flow.sdc NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+	  SDC_FILE=$(SDC_$(1)) NETLIST=$(BUILD)/$(1)/synth/$(1).v \
 	  $$(call $(if $(filter constraints,$(2)),pnr_strict,pnr_run),flow/$(2).tcl) \
 	  > $(BUILD)/$(1)/$(2)/$(2).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/$(2)/$(2).log; exit 1; }; \
@@ -134,6 +138,18 @@ check-$(1): $(BUILD)/$(1)/place_detail/$(1).odb
 .PHONY: check-$(1)
 endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call check_rules,$(level))))
+
+# PICTURES
+# The layout tool draws nothing, so the placed DEF goes to OpenROAD's viewer.
+define picture_rules
+picture-$(1): $(BUILD)/$(1)/place_detail/$(1).odb
+	@QT_QPA_PLATFORM=offscreen LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_splash -gui -exit flow/picture.tcl > $(BUILD)/$(1)/place/picture.log 2>&1 \
+	  || { tail -10 $(BUILD)/$(1)/place/picture.log; exit 1; }
+	@ls $(BUILD)/$(1)/place/*.png
+.PHONY: picture-$(1)
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call picture_rules,$(level))))
 
 # EQUIVALENCE
 define equiv_rules

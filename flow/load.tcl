@@ -3,6 +3,9 @@ set build    $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/$level/settings.tcl
+if {[info exists ::env(SETTINGS_OVERRIDE)] && $::env(SETTINGS_OVERRIDE) ne ""} {
+  source $::env(SETTINGS_OVERRIDE)
+}
 
 # TECHNOLOGY AND CELLS
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -277,7 +277,7 @@ foreach plan $scan_chains {
     if {$length == 0} {
       lappend chain_faults "chain $index is empty"
     }
-    if {[dict keys $domains] ne [list $root]} {
+    if {$length > 0 && [dict keys $domains] ne [list $root]} {
       lappend chain_faults "chain $index clocks: [dict keys $domains]"
     }
     set output [$block findBTerm "$scan_out_port\[$index\]"]

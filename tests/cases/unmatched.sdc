@@ -1,0 +1,4 @@
+source constraints/pfc_part/flow.sdc
+
+# The lookup valid input is op_lkp_valid, so this names nothing.
+set_input_delay -clock clk -max 600 [get_ports op_lookup_valid]
