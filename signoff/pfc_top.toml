@@ -108,9 +108,9 @@ reason = "request and response fields are held from before their toggle until th
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "ring_rst_n", "u_ctrl.u_ring_node.request_toggle", "u_ctrl.u_ring_handshake.acknowledge_toggle"]
+from = ["rst_n", "ring_rst_n", "u_ctrl.u_ring_node.request_toggle", "u_ctrl.u_ring_handshake.acknowledge_toggle", "u_ctrl.u_ring_node.header[7]", "u_ctrl.u_ring_node.address", "u_ctrl.u_ring_node.data", "u_ctrl.u_ring_handshake.response_error", "u_ctrl.u_ring_handshake.response_data"]
 modes = ["shift"]
-reason = "in scan shift both clocks come in phase from the tester, every synchronizer stage but the first takes its scan input, and the first stages are read by nothing"
+reason = "in scan shift both clocks come in phase from the tester and are timed as one, every flop but the synchronizers' first stages takes its scan input, and the first stages are read by nothing"
 
 # MEMORIES AND PARTITIONS
 [[macro]]
