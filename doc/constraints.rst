@@ -154,7 +154,10 @@ Checks
 The early sign-off run passes ``sdc``, ``constrained`` and ``exceptions`` in
 all three modes at both levels, on synthesized netlists of the current RTL,
 with the top also read against a Liberty view written from the partition's
-netlist with ``views.sdc``. Not yet checked: the crossing entries of the
-top's sign-off configuration, which need the final netlist, the scan ports
-and ``shift`` on stitched chains, the reference pins that the port delays get
-once the clock tree is built, and flat timing across the two levels.
+netlist with ``views.sdc``. The partition passes them on its placed layout
+too. The crossing entries of the top's sign-off configuration pass in all
+three modes on a flat netlist of the current RTL, before scan insertion.
+
+Not yet checked: the crossings and ``shift`` on stitched chains, the
+reference pins that the port delays get once the clock tree is built, and
+flat timing across the two levels.
