@@ -430,8 +430,8 @@ per cycle. A macro with fewer words takes part only at its own addresses. With
 ``MBIST_CTRL`` bit 1 set the march runs a second time with the checkerboard
 background, in which data bit ``i`` at address ``a`` is the solid value XOR
 ``(i ^ a) & 1``. A read that differs from the expected word sets the macro's
-fail bit. ``STATUS`` shows busy, then done; the march takes 5,130 core cycles
-with both backgrounds.
+fail bit. ``STATUS`` shows busy, then done; the march takes 5,125 core cycles
+with both backgrounds (5,120 commands and 5 cycles until the fail bits settle).
 
 When ``mbist_mode`` falls, the core clears the partitions, the stash and the
 eviction queue as after a reset, keeping the fail bits, before it opens the

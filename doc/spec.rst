@@ -235,7 +235,7 @@ Memory BIST
 The controller in the top issues one command per cycle on a registered bus
 to the four partitions and to the top's four memories. March C- has 10
 operations per address over 256 addresses: 2,560 cycles per background, and
-5,130 cycles for two backgrounds with the pipeline, against the limit of
+5,125 cycles for two backgrounds with the pipeline, against the limit of
 20,000.
 
 Clocks and resets
