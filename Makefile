@@ -52,11 +52,12 @@ DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DH
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs changes, not their dates. Each
 # stamp is rewritten only when the hash differs, and a stage depends on its
-# stamp alone.
+# stamp alone. The temporary file carries the shell's process number, since
+# CI steps that share a stage hash it at the same time.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$$$$$; { sha256sum $(1); echo '$(2)'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: FORCE

@@ -23,6 +23,8 @@ report_tns -digits 1 >> $out/slack.rpt
 report_checks -path_delay max -group_path_count $timing_paths -fields {fanout capacitance slew} \
   -digits 1 > $out/setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.rpt
+report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+  -group_path_count $timing_paths -digits 1 > $out/setup_internal.rpt
 report_design_area > $out/area.rpt
 
 # NETLIST FOR THE EQUIVALENCE PROOF

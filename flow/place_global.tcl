@@ -17,4 +17,6 @@ report_worst_slack -max -digits 1 > $out/slack.rpt
 report_tns -digits 1 >> $out/slack.rpt
 report_checks -path_delay max -group_path_count $timing_paths -fields {fanout capacitance slew} \
   -digits 1 > $out/setup.rpt
+report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+  -group_path_count $timing_paths -digits 1 > $out/setup_internal.rpt
 report_design_area > $out/area.rpt

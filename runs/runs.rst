@@ -1,0 +1,29 @@
+Runs
+====
+
+One row per layout run that decided something. Slacks are in ps at the slow
+corner with the flow SDC (5% derates, 10% on the memories, 28 ps of setup
+uncertainty), on placement estimates with ideal clocks. Figures that rest on
+the typical-only memory views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `First placement <pfc_part_first_placement.rst>`_
+     - ``pfc_part``
+     - detailed placement
+     - 0
+     - 0
+     - not timed
+     - 0.10 (placement density)
+     - not routed
+     - 937 of 6657 with macros
