@@ -84,13 +84,20 @@ module pfc_part
   end
 
   // The insert operands stay until the next insert, because the way write at
-  // T+5 and the result still need them.
-  always_ff @(posedge clk) begin
-    if (op_ins_valid) begin
-      ins_set    <= op_ins_set;
-      ins_key    <= op_ins_key;
-      ins_action <= op_ins_action;
-    end
+  // T+5 and the result still need them. Their clock runs only on an insert.
+  logic ins_clk;
+
+  pfc_clock_gate u_ins_gate (
+    .clk       (clk),
+    .enable    (op_ins_valid),
+    .test_mode (test_mode),
+    .gated_clk (ins_clk)
+  );
+
+  always_ff @(posedge ins_clk) begin
+    ins_set    <= op_ins_set;
+    ins_key    <= op_ins_key;
+    ins_action <= op_ins_action;
   end
 
   // MARCH COMMAND REGISTER
