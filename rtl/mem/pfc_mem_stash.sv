@@ -125,6 +125,6 @@ module pfc_mem_stash (
   end
 
   // ASSERTIONS
-  a_read_register_direct: assert property (@(posedge clk) disable iff (!rst_n) read_data === $past(macro_rdata));
+  a_read_register_direct: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_data === $past(macro_rdata));
 
 endmodule

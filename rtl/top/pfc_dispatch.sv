@@ -113,10 +113,10 @@ module pfc_dispatch
 
   // ASSERTIONS
   for (genvar p = 0; p < 4; p++) begin : g_check
-    a_slot_free: assert property (@(posedge clk) disable iff (!rst_n)
+    a_slot_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !op_lkp_valid[p] || (!op_ins_valid[p] && !$past(op_ins_valid[p], 4)));
 
-    a_set_held: assert property (@(posedge clk) disable iff (!rst_n)
+    a_set_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !op_lkp_valid[p] || !($past(op_ins_valid[p], 1) && $past(op_ins_set, 1) == op_lkp_set
                        || $past(op_ins_valid[p], 2) && $past(op_ins_set, 2) == op_lkp_set
                        || $past(op_ins_valid[p], 3) && $past(op_ins_set, 3) == op_lkp_set));

@@ -171,11 +171,11 @@ module pfc_evict_queue
   assign evict_reason = out_record[KEY_W + ACTION_W +: 4];
 
   // ASSERTIONS
-  a_queue_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  a_queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     queued <= 7'd64);
 
   for (genvar p = 0; p < 4; p++) begin : g_check
-    a_staging_free: assert property (@(posedge clk) disable iff (!rst_n)
+    a_staging_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(res_ins_valid[p] && staged[p]));
   end
 

@@ -248,13 +248,13 @@ module pfc_insert_engine
 
   // ASSERTIONS
   for (genvar p = 0; p < 4; p++) begin : g_check
-    a_context_free: assert property (@(posedge clk) disable iff (!rst_n)
+    a_context_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !res_ins_valid[p] || state[p] == P_PART);
 
-    a_result_expected: assert property (@(posedge clk) disable iff (!rst_n)
+    a_result_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !result_valid[p] || state[p] == P_PART);
 
-    a_record_expected: assert property (@(posedge clk) disable iff (!rst_n)
+    a_record_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !record_written[p] || state[p] == P_RECORD);
   end
 

@@ -89,10 +89,10 @@ module pfc_insert_ingress
   assign idle       = !ingress_valid;
 
   // ASSERTIONS
-  a_ingress_not_overrun: assert property (@(posedge clk) disable iff (!rst_n)
+  a_ingress_not_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(accepted && ingress_valid));
 
-  a_take_hashed: assert property (@(posedge clk) disable iff (!rst_n)
+  a_take_hashed: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !take || head_valid);
 
 endmodule

@@ -141,10 +141,10 @@ module pfc_lookup_ingress
   assign idle = !skid_valid && !ingress_valid && !hash_valid;
 
   // ASSERTIONS
-  a_skid_not_overrun: assert property (@(posedge clk) disable iff (!rst_n)
+  a_skid_not_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(accepted && skid_valid));
 
-  a_credit_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  a_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     outstanding <= 5'(RESPONSES));
 
 endmodule

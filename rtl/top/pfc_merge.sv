@@ -146,13 +146,13 @@ module pfc_merge
   // ASSERTIONS
   // Every partition result must meet the lookup issued to that partition at
   // the same depth, which keeps responses in acceptance order.
-  a_result_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+  a_result_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     part_valid == (side_valid[5] ? (4'b0001 << part) : 4'b0000));
 
-  a_single_source: assert property (@(posedge clk) disable iff (!rst_n)
+  a_single_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(way_hit && stash_hit_9));
 
-  a_stash_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+  a_stash_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !stash_hit_9 || side_valid[5]);
 
 endmodule

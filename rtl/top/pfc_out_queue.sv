@@ -78,7 +78,7 @@ module pfc_out_queue #(
   end
 
   // ASSERTIONS
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !push_fifo || count != COUNT_W'(FIFO_DEPTH) || from_fifo);
 
 endmodule

@@ -333,16 +333,16 @@ module pfc_stash
   assign record_reason = {2'b00, reason};
 
   // ASSERTIONS
-  a_one_owner: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_owner: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !start || state == IDLE);
 
-  a_port_shared: assert property (@(posedge clk) disable iff (!rst_n)
+  a_port_shared: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(s4_match && (read_go || write_go)));
 
-  a_unique_signature: assert property (@(posedge clk) disable iff (!rst_n)
+  a_unique_signature: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(write_go && spill) || owner_match == '0);
 
-  a_lookup_index: assert property (@(posedge clk) disable iff (!rst_n)
+  a_lookup_index: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (lookup_match & (lookup_match - 1'b1)) == '0);
 
 endmodule

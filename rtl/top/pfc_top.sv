@@ -554,8 +554,10 @@ module pfc_top
   );
 
   // ASSERTIONS
+  // The reset is unknown for the first edges, before the synchronizer has
+  // filled, so only a known low reset is checked.
   a_closed_in_reset: assert property (@(posedge clk)
-    core_rst_n || !(lkp_req_valid && lkp_req_ready || lkp_rsp_valid && lkp_rsp_ready
+    core_rst_n !== 1'b0 || !(lkp_req_valid && lkp_req_ready || lkp_rsp_valid && lkp_rsp_ready
                  || ins_valid && ins_ready || evict_valid && evict_ready));
 
 endmodule
