@@ -32,7 +32,7 @@ TOOL_VERSIONS = $(shell $(SYNTH) --version; $(PNR) --version; $(EQUIV) --version
 # designs.
 define equiv_run
 	rm -rf $(1) && mkdir -p $(1)/in
-	$(SYNTH) ref --top $(2) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(MACRO_LIBS)) \
+	$(SYNTH) ref --top $(2) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) \
 	  --remove-port $(SCAN_OUT_PORT) --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_$(2)) \
 	  > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 	cp $(3) $(1)/in/netlist.v
