@@ -103,13 +103,52 @@ through victim select to ``u_victim.res_ins_key[68]``, at +117 ps.
 Note that ``scan_en`` and ``mbist_mode`` are static in every sign-off mode,
 so the 600 ps budget on them is what sizes the enable tree here.
 
+Reference memory placement
+--------------------------
+
+The first floorplan put the reference memory at the south end of the logic
+column. On the next RTL revision (4,085 cells, with the insert clock gate)
+the march inputs then reached its write pins through 150 um of wire, and
+global placement left -200 ps::
+
+   600.0  600.0 ^ input external delay
+    25.8  773.8 v rebuffer1352/Y (BUFx16f_ASAP7_75t_L)
+   289.4 1063.2 v u_ref.u_macro/wdata_in[1] (fakeregfile_32x46)
+   -50.0  863.0   library setup time
+                 -200.2   slack (VIOLATED)
+
+The memory now sits at mid-height, at the seam between the lower and upper
+ways, where the address pins of ways 0 and 2 meet the read data of ways 1 and
+3. Both runs used the same netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reference memory
+     - WNS global (ps)
+     - TNS global (ps)
+     - WNS detailed (ps)
+     - Worst reg to reg, detailed (ps)
+   * - south end of the column
+     - -200.2
+     - -9,728
+     - +4.2
+     - not recorded
+   * - mid-height
+     - -30.4
+     - -774
+     - +10.8
+     - +94.0
+
 Congestion
 ----------
 
 The placement estimate put the top 5% of bins at 1.04 of the vertical target
 and 0.64 of the horizontal one. The estimated congestion picture
 (``make picture-pfc_part``) shows the logic packed in the upper two thirds of
-the column under the pin edge, moderate there and light below. The 444 signal
+the column under the pin edge, moderate there and light below. With the
+reference memory at mid-height the top 5% stood at 1.13 vertical and 0.61
+horizontal, and the logic gathered around the memory and above it. The 444 signal
 pins sit on 37 um of edge, and their wires run north through the same
 columns.
 

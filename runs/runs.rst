@@ -27,3 +27,12 @@ the typical-only memory views are estimates.
      - 0.10 (placement density)
      - not routed
      - 937 of 6657 with macros
+   * - `Reference memory at mid-height <pfc_part_first_placement.rst>`_
+     - ``pfc_part``
+     - detailed placement
+     - +10.8
+     - 0
+     - not timed
+     - 0.10 (placement density)
+     - not routed
+     - 5,439 cells, 54.4% utilization

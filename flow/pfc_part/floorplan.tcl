@@ -44,8 +44,10 @@ proc east_way_x {} {
 
 # MACROS
 # Ways 0 and 1 stack on the west side with their pins facing east, ways 2
-# and 3 on the east side facing west. The reference memory sits at the south
-# end of the logic column between them, clear of the pins on its north edge.
+# and 3 on the east side facing west. The reference memory sits in the logic
+# column at the seam between the lower and upper ways, where the address pins
+# of ways 0 and 2 meet the read data of ways 1 and 3. At the south end it
+# left 200 ps on the march inputs after global placement.
 proc place_macros {} {
   lassign [ord::get_core_area] core_left core_bottom core_right core_top
   lassign [master_size $::way_master] way_width way_height
@@ -79,7 +81,8 @@ proc place_macros {} {
   lassign [master_size $::ref_master] ref_width ref_height
   set column_left [expr {$core_left + $way_width}]
   set ref_x [snap_down [expr {($column_left + $east_x - $ref_width) / 2.0}] 0.054]
-  place_macro -macro_name [$ref getName] -location [list $ref_x $core_bottom] -orientation R0 -exact
+  set ref_y [expr {$core_bottom + [snap_down [expr {$row_pitch - $ref_height / 2.0}] $::macro_grid_y]}]
+  place_macro -macro_name [$ref getName] -location [list $ref_x $ref_y] -orientation R0 -exact
   $ref setPlacementStatus FIRM
 
   # The way pins sit on one long edge each. A partial blockage in front of
