@@ -95,7 +95,6 @@ save_stage floorplan
 
 # REPORT
 set tap_count 0
-set tap_area_placed 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq $tap_master} {
     incr tap_count

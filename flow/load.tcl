@@ -17,7 +17,7 @@ foreach master $macro_masters {
 }
 
 # TIMING LIBRARIES
-# The macros ship a typical view only; the SDC derates them.
+# The macros ship a typical view only, which the SDC derates.
 foreach vt $cell_vts {
   set tag [dict get {R RVT L LVT SL SLVT} $vt]
   foreach group {AO INVBUF OA SIMPLE SEQ} {

@@ -109,7 +109,8 @@ foreach plan $scan_chains {
 
 # STITCH
 # SDFH flops have only QN, so every stage inverts. A chain of odd length
-# gets an inverter before its scan output, and reads back what it was fed.
+# drives its scan output through an inverter, one of even length through a
+# buffer, and each reads back what it was fed.
 dict for {index flops} $chains {
   set previous [port_net "$scan_in_port\[$index\]"]
   foreach inst $flops {
@@ -124,21 +125,13 @@ dict for {index flops} $chains {
   set output_net [[$block findBTerm "$scan_out_port\[$index\]"] getNet]
   free_scan_output $output_net
 
-  if {[llength $flops] % 2 == 1} {
-    set inverter [odb::dbInst_create $block [$db findMaster $scan_inverter] "scan_out_inv_$index"]
-    [$inverter findITerm A] connect $previous
-    [$inverter findITerm Y] connect $output_net
-    lassign [center [lindex $flops end]] x y
-    $inverter setLocation $x $y
-    $inverter setPlacementStatus PLACED
-  } else {
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buf_$index"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $output_net
-    lassign [center [lindex $flops end]] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
+  set master [expr {[llength $flops] % 2 == 1 ? $scan_inverter : $scan_buffer}]
+  set driver [odb::dbInst_create $block [$db findMaster $master] "scan_out_driver_$index"]
+  [$driver findITerm A] connect $previous
+  [$driver findITerm Y] connect $output_net
+  lassign [center [lindex $flops end]] x y
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
 }
 
 connect_supplies

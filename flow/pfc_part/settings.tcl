@@ -62,3 +62,4 @@ set scan_in_port       scan_in
 set scan_out_port      scan_out
 set scan_enable_fanout 32
 set scan_inverter      INVx2_ASAP7_75t_R
+set scan_buffer        BUFx2_ASAP7_75t_R
