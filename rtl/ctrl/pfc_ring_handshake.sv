@@ -83,6 +83,6 @@ module pfc_ring_handshake
   // ASSERTIONS
   // Every access flips the acknowledge toggle, so a second access for the
   // same request toggle finds the two toggles already equal.
-  assert property (@(posedge clk) disable iff (!rst_n) !(access_valid && acknowledge_toggle == request_seen));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(access_valid && acknowledge_toggle == request_seen));
 
 endmodule

@@ -206,7 +206,7 @@ module pfc_ring_node
   assign request_data    = data;
 
   // ASSERTIONS
-  assert property (@(posedge clk) !(!rst_n && ring_in_valid && ring_in_ready));
-  assert property (@(posedge clk) !(!rst_n && ring_out_valid && ring_out_ready));
+  assert property (@(posedge clk) !(rst_n !== 1'b1 && ring_in_valid === 1'b1 && ring_in_ready === 1'b1));
+  assert property (@(posedge clk) !(rst_n !== 1'b1 && ring_out_valid === 1'b1 && ring_out_ready === 1'b1));
 
 endmodule

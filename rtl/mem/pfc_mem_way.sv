@@ -100,6 +100,6 @@ module pfc_mem_way (
   end
 
   // ASSERTIONS
-  a_read_register_direct: assert property (@(posedge clk) disable iff (!rst_n) read_data === $past(macro_rdata));
+  a_read_register_direct: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_data === $past(macro_rdata));
 
 endmodule

@@ -314,16 +314,16 @@ module pfc_part
   );
 
   // ISSUE RULES OF THE TOP
-  a_one_operation: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_operation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(lkp_valid && ins_valid));
 
-  a_write_slot_free: assert property (@(posedge clk) disable iff (!rst_n)
+  a_write_slot_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(ins_write && (lkp_valid || ins_valid)));
 
-  a_one_insert: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_insert: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(ins_valid && (ins_read || ins_compare || ins_ref || ins_write || res_ins_valid)));
 
-  a_insert_set_held: assert property (@(posedge clk) disable iff (!rst_n)
+  a_insert_set_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(lkp_valid && (ins_read || ins_compare || ins_ref) && lkp_set == ins_set));
 
 endmodule
