@@ -77,7 +77,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 	  RTL_FILES="$(RTL_$(1))" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
 	  SYNTH_SDC=$(SDC_$(1)) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
 	  $(SYNTH_RUN) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
-	  || { tail -30 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	  || { tail -30 $(BUILD)/$(1)/synth/synth.log; rm -f $$@; exit 1; }
 	@grep -h -E "FLOW-040" $(BUILD)/$(1)/synth/synth.log || true
 
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
@@ -104,7 +104,7 @@ $(BUILD)/$(1)/$(2)/$(4): $(BUILD)/$(1)/$(2)/inputs.sha
 	  SDC_FILE=$(SDC_$(1)) NETLIST=$(BUILD)/$(1)/synth/$(1).v \
 	  $$(call $(if $(filter constraints,$(2)),pnr_strict,pnr_run),flow/$(2).tcl) \
 	  > $(BUILD)/$(1)/$(2)/$(2).log 2>&1 \
-	  || { tail -30 $(BUILD)/$(1)/$(2)/$(2).log; exit 1; }; \
+	  || { tail -30 $(BUILD)/$(1)/$(2)/$(2).log; rm -f $$@; exit 1; }; \
 	echo "$(2) $$$$(( $$$$(date +%s) - start )) s" > $(BUILD)/$(1)/$(2)/runtime
 	@touch $$@
 endef

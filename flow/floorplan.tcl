@@ -33,17 +33,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 set tap [$db findMaster $tap_master]
 set tap_area [expr {[ord::dbu_to_microns [$tap getWidth]] * [ord::dbu_to_microns [$tap getHeight]]}]
 set row_height [ord::dbu_to_microns [$tap getHeight]]
-lassign [core_size [expr {$cell_area + $macro_area}]] width height
-set rows [expr {$height / $row_height}]
-set tap_estimate [expr {$rows * (ceil($width / $tap_distance) + 2) * $tap_area}]
-lassign [core_size [expr {$cell_area + $macro_area + $tap_estimate}]] width height
+lassign [floorplan_area [expr {$cell_area + $macro_area}]] die core
+set xs [lmap {x y} $core {set x}]
+set ys [lmap {x y} $core {set y}]
+set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+set tap_estimate [expr {$height / $row_height * (ceil($width / $tap_distance) + 2) * $tap_area}]
+lassign [floorplan_area [expr {$cell_area + $macro_area + $tap_estimate}]] die core
 
 # DIE AND ROWS
-set die_width  [expr {$width + 2 * $core_margin}]
-set die_height [expr {$height + 2 * $core_margin}]
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $width}] [expr {$core_margin + $height}]]
+initialize_floorplan -site $site -die_area $die -core_area $core
 source $platform/openRoad/make_tracks.tcl
 
 place_macros
@@ -51,7 +50,7 @@ place_macros
 # MACRO LEGALITY
 # Every macro lies inside the core on the site and row grid and overlaps no
 # other, or the flow stops here.
-set site_width [ord::microns_to_dbu 0.054]
+set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
 set row_step [ord::microns_to_dbu $row_height]
 set core_box [[ord::get_db_block] getCoreArea]
 set placed {}
@@ -87,9 +86,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $halo_x -halo_width_y $halo_y
 
 # PINS
-set_io_pin_constraint -pin_names [get_ports *] -region [pin_region]
-place_pins -hor_layers M4 -ver_layers $pin_layers \
-  -min_distance $pin_min_tracks -min_distance_in_tracks
+place_io_pins
 
 save_stage floorplan
 
@@ -101,12 +98,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set tap_area_placed [expr {$tap_count * $tap_area}]
-set core [expr {$width * $height}]
+lassign [ord::get_core_area] core_left core_bottom core_right core_top
+lassign [ord::get_die_area] die_left die_bottom die_right die_top
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set report [open $out/size.rpt w]
-puts $report [format "core          %.3f x %.3f um" $width $height]
-puts $report [format "die           %.3f x %.3f um" $die_width $die_height]
+puts $report [format "core          %.3f x %.3f um" [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]]
+puts $report [format "die           %.3f x %.3f um" [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}]]
 puts $report [format "cells         %.1f um2 (flops as scan twins)" $cell_area]
 puts $report [format "macros        %.1f um2" $macro_area]
 puts $report [format "taps          %d, %.1f um2 (estimate %.1f)" $tap_count $tap_area_placed $tap_estimate]
-puts $report [format "utilization   %.2f %%" [expr {100.0 * ($cell_area + $macro_area + $tap_area_placed) / $core}]]
+puts $report [format "utilization   %.2f %%" [expr {100.0 * ($cell_area + $macro_area + $tap_area_placed) / $core_area}]]
 close $report

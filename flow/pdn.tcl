@@ -6,26 +6,31 @@ connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 along the rows, straps on M5 and M6. The M6 straps are
-# the block's supply pins.
+# Rails follow the rows, straps run above them, and the straps on the supply
+# pin layer become the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
-add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 {*}$strap_m5
-add_pdn_stripe -grid core -layer M6 {*}$strap_m6
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
+foreach layer $rail_layers {
+  add_pdn_stripe -grid core -layer $layer -width $rail_width -followpins
+}
+foreach {layer options} $core_straps {
+  add_pdn_stripe -grid core -layer $layer {*}$options
+}
+foreach connect $core_connects {
+  add_pdn_connect -grid core -layers [lrange $connect 0 1] {*}[lrange $connect 2 end]
+}
 
 # MACRO GRID
-# The memories carry their rails on M4. Straps on M5 across them reach the
-# core's M6 straps, and stay a micron clear of the pin edge.
-lassign $macro_halo halo_x halo_y
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
-  -halo [list $halo_x $halo_y $halo_x $halo_y]
-add_pdn_stripe -grid macros -layer M5 {*}$macro_strap_m5
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+# The memories carry their rails on M4. Straps across them reach the core
+# straps above, and stay a micron clear of the pin edge. The grid takes no
+# halo, so that the core straps run up to each memory and the rails cut short
+# by its row halo still get vias.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters
+foreach {layer options} $macro_straps {
+  add_pdn_stripe -grid macros -layer $layer {*}$options
+}
+foreach connect $macro_connects {
+  add_pdn_connect -grid macros -layers [lrange $connect 0 1] {*}[lrange $connect 2 end]
+}
 
 pdngen
 

@@ -17,12 +17,10 @@ gui::fit
 set area [ord::get_die_area]
 
 # LAYOUT
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
 save_image -area $area -resolution 0.1 [file normalize $build/place/$level.png]
 
 # ESTIMATED CONGESTION
 gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/*" visible false
 gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
 save_image -area $area -resolution 0.1 [file normalize $build/place/${level}_congestion.png]

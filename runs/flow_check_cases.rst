@@ -2,9 +2,9 @@ Flow checks on bad inputs
 =========================
 
 Each check that the flow makes was run once on a bad input from
-``tests/cases`` and seen to fail. The runs used the first partition netlist and
-its placed database, and build folders under ``build/cases`` so that the real
-build stayed untouched.
+``tests/cases`` and seen to fail. The runs used the partition netlist of the
+second RTL revision and its placed database, with build folders under
+``build/cases`` so that the real build stayed untouched.
 
 Constraints and macros
 ----------------------
@@ -20,10 +20,10 @@ Constraints and macros
      - constraints stage: ``port 'op_lookup_valid' not found``
    * - unconstrained endpoints (``unconstrained.sdc``, no port budgets)
      - the same with ``tests/cases/unconstrained.sdc``
-     - constraints stage: ``296 unconstrained endpoint(s), first bist_fail[0]``
+     - constraints stage: ``430 unconstrained endpoint(s), first bist_fail[0]``
    * - the same SDC, floorplan stage run alone
      - ``SDC_FILE=tests/cases/unconstrained.sdc`` on ``flow/floorplan.tcl``
-     - ``constraints leave 296 endpoints or clock pins untimed, first bist_fail[0]``
+     - ``constraints leave 430 endpoints or clock pins untimed, first bist_fail[0]``
    * - an illegal macro placement (``off_grid.tcl``, a 0.32 um macro step)
      - ``make BUILD=build/cases/off_grid SETTINGS_OVERRIDE=tests/cases/off_grid.tcl floorplan-pfc_part``
      - floorplan: ``macro g_way\[1\].u_mem.u_macro is off the site and row grid``
@@ -46,18 +46,20 @@ scan enables on one buffer, swaps half of the RVT logic to SLVT and adds 800
 spare buffers. ``flow/check/floorplan.tcl`` on the result failed every check::
 
    check              figure                       limit                            result
-   utilization        0.565                        0.54 +-0.02                      FAIL
+   utilization        0.566                        0.54 +-0.02                      FAIL
    macro_orientation  4/5                          as planned                       FAIL
-   channels           3.55                         <= 12.0 or >= 14.0               FAIL
+       g_way[1].u_mem.u_macro R0 (planned MY)
+   channels           3.38                         <= 12.0 or >= 14.0               FAIL
        g_way[2].u_mem.u_macro east edge 13.02 um
-   halos              2704                         0                                FAIL
-   pin_edge           102/444                      top edge, x 36.68 to 43.92       FAIL
+   halos              2812                         0                                FAIL
+   pin_edge           443/444                      x 19.96-56.65 y 172.80-172.80    FAIL
+       op_flush at 0.00 80.00
    routing_layers     1                            <= M6                            FAIL
        pin res_busy on M7
    scan_chains        4 chains, longest 694        <= 600, one clock                FAIL
        chain 0 holds 694 flops, chain 0 clocks: clk rst_n, ...
    scan_enable_tree   fanout 40                    <= 32                            FAIL
-   slvt_share         0.299 (1862 of 6231)         <= 0.25                          FAIL
+   slvt_share         0.321 (1915 of 5975)         <= 0.25                          FAIL
    0 passed, 9 failed
 
 The same script passed all nine checks on the unbroken database.

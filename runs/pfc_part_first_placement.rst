@@ -49,7 +49,7 @@ utilization, with every flop counted as its scan twin.
    * - Item
      - Value
    * - core
-     - 72.576 x 168.480 um (624 rows)
+     - 72.576 x 168.480 um (624 rows), 72.306 um wide on the second revision
    * - die
      - 76.896 x 172.800 um, 2.16 um margin
    * - memories

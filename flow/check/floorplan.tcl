@@ -1,5 +1,6 @@
 source [file dirname [file dirname [file normalize [info script]]]]/load.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/$level/floorplan.tcl
 
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place_detail"}]
 load_stage $stage
@@ -121,21 +122,8 @@ foreach inst $macros {
 result halos [llength $intruders] 0 [expr {[llength $intruders] == 0}] [join [lrange $intruders 0 4] ", "]
 
 # PINS
-# Signal pins lie on the north edge above the logic column, which runs
-# between the halos of the west and east ways.
-set west_limit $core_left
-set east_limit $core_right
-foreach inst $macros {
-  if {[[$inst getMaster] getName] ne $way_master} {
-    continue
-  }
-  lassign [box_um [$inst getBBox]] left bottom right top
-  if {$left - $core_left < $core_right - $right} {
-    set west_limit [expr {max($west_limit, $right + $halo_x)}]
-  } else {
-    set east_limit [expr {min($east_limit, $left - $halo_x)}]
-  }
-}
+# Every signal pin shape lies in one of the boxes that the level's plan gives.
+set allowed [planned_pin_boxes]
 set stray {}
 set pin_count 0
 foreach bterm [$block getBTerms] {
@@ -146,14 +134,22 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       lassign [box_um $box] left bottom right top
-      if {abs($top - $die_top) > 1e-3 || $left < $west_limit || $right > $east_limit} {
+      set inside 0
+      foreach area $allowed {
+        lassign $area area_left area_bottom area_right area_top
+        if {$left >= $area_left - 1e-3 && $right <= $area_right + 1e-3 &&
+            $bottom <= $area_top + 1e-3 && $top >= $area_bottom - 1e-3} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
         lappend stray [format "%s at %.2f %.2f" [$bterm getName] $left $bottom]
       }
     }
   }
 }
 result pin_edge [expr {$pin_count - [llength $stray]}]/$pin_count \
-  [format "%s edge, x %.2f to %.2f" $pin_edge $west_limit $east_limit] \
+  [join [lmap area $allowed {format "x %.2f-%.2f y %.2f-%.2f" {*}[lindex $area 0] [lindex $area 2] [lindex $area 1] [lindex $area 3]}] ", "] \
   [expr {[llength $stray] == 0 && $pin_count > 0}] [join [lrange $stray 0 4] ", "]
 
 # ROUTING LAYERS

@@ -22,10 +22,10 @@ proc master_size {name} {
                [ord::dbu_to_microns [$master getHeight]]]
 }
 
-# CORE SIZE
+# DIE AND CORE
 # The core is as tall as two ways on the row and track grid, and as wide as
-# the target utilization needs.
-proc core_size {needed_area} {
+# the target utilization needs. The die adds the margin all round.
+proc floorplan_area {needed_area} {
   lassign [master_size $::way_master] way_width way_height
   set height [expr {2 * [snap_up $way_height $::macro_grid_y]}]
   set width [snap_up [expr {$needed_area / $::target_utilization / $height}] 0.054]
@@ -33,7 +33,10 @@ proc core_size {needed_area} {
   if {$column < $::logic_column_min} {
     error "logic column of $column um is below $::logic_column_min um"
   }
-  return [list $width $height]
+  set margin $::core_margin
+  set die [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]
+  set core [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
+  return [list $die $core]
 }
 
 proc east_way_x {} {
@@ -98,11 +101,21 @@ proc place_macros {} {
 }
 
 # PINS
-proc pin_region {} {
+# Every signal pin sits on the north edge above the logic column, which runs
+# between the halos of the west and east ways.
+proc planned_pin_boxes {} {
   lassign [ord::get_core_area] core_left core_bottom core_right core_top
+  lassign [ord::get_die_area] die_left die_bottom die_right die_top
   lassign [master_size $::way_master] way_width way_height
   lassign $::macro_halo halo_x halo_y
   set begin [expr {$core_left + $way_width + $halo_x}]
   set end [expr {[east_way_x] - $halo_x}]
-  return "$::pin_edge:$begin-$end"
+  return [list [list $begin $die_top $end $die_top]]
+}
+
+proc place_io_pins {} {
+  lassign [lindex [planned_pin_boxes] 0] begin edge end
+  set_io_pin_constraint -pin_names [get_ports *] -region "$::pin_edge:$begin-$end"
+  place_pins -hor_layers M4 -ver_layers $::pin_layers \
+    -min_distance $::pin_min_tracks -min_distance_in_tracks
 }

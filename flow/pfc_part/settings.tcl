@@ -6,6 +6,7 @@ set slvt_max      0.25
 set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx* ICG*}
 
 # FLOORPLAN
+set site                  asap7sc7p5t
 set target_utilization    0.54
 set utilization_tolerance 0.02
 set core_margin  2.16                     ;# multiple of the row height and the M4 pitch
@@ -43,11 +44,19 @@ set clock_layers  M4-M6
 set top_layer     M6
 
 # POWER
+# Connections are lower and upper layer, then any options of the via.
 set supply_pin_layer M6
+set rail_layers      {M1 M2}
 set rail_width       0.018
-set strap_m5         {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
-set strap_m6         {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-set macro_strap_m5   {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0}
+set core_straps {
+  M5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+  M6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+}
+set core_connects  {{M1 M2} {M2 M5} {M5 M6}}
+set macro_straps {
+  M5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0}
+}
+set macro_connects {{M4 M5} {M5 M6}}
 
 # PLACEMENT
 set place_density 0.62
