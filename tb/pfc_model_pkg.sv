@@ -429,12 +429,14 @@ package pfc_model_pkg;
     bit [31:0] history_seed [$];
     longint    history_ready [$];                   // ready-high count at acceptance
     bit        history_maybe [$];                   // insert may have been flushed
+    bit        history_recorded [$];                // this version left with a record
+    bit        history_flushed [$];
+    bit        history_grace [$];                   // flushed, but a record may still come
     int        applied;                             // inserts known done
-    action_t   lost [$];                            // seen gone, record still due
+    int        lost_low [$];                        // seen gone: a record of one version in
+    int        lost_high [$];                       // each of these ranges is still due
     int        bucket;                              // under seed
     int        sig;
-    bit        grace_valid;                         // flushed, one record still allowed
-    action_t   grace_action;
     longint    last_record;
   endclass
 
@@ -458,6 +460,7 @@ package pfc_model_pkg;
     int        inserted;
     bit        evictable;
     bit        seed_window;
+    bit [31:0] seed;
   } lookup_info_t;
 
   class pfc_scoreboard;
@@ -489,7 +492,6 @@ package pfc_model_pkg;
         entry.present = 0;
         entry.loc = LOC_UNKNOWN;
         entry.applied = 0;
-        entry.grace_valid = 0;
         entry.last_record = -1;
         entry.seed = seed;
         rehash(entry);
@@ -503,6 +505,20 @@ package pfc_model_pkg;
       h = crc_hash(entry.key, entry.seed);
       entry.bucket = int'(h[9:0]);
       entry.sig = int'(h[21:10]);
+    endfunction
+
+    function string describe(key_state entry);
+      string text;
+      text = $sformatf("[present %0d action %h loc %0d applied %0d of", entry.present, entry.action,
+                       entry.loc, entry.applied);
+      foreach (entry.history[i])
+        text = {text, $sformatf(" %h", entry.history[i])};
+      text = {text, "; lost"};
+      foreach (entry.lost_low[i])
+        text = {text, $sformatf(" %0d-%0d", entry.lost_low[i], entry.lost_high[i])};
+      text = {text, $sformatf("; last record at %0d; %0d inserts unresolved]", entry.last_record,
+                              unresolved.size())};
+      return text;
     endfunction
 
     // Drops every flow, as a core reset or the end of a march does.
@@ -567,6 +583,9 @@ package pfc_model_pkg;
       entry.history_seed.push_back(seed);
       entry.history_ready.push_back(ready_cycles);
       entry.history_maybe.push_back(seed_window);
+      entry.history_recorded.push_back(0);
+      entry.history_flushed.push_back(0);
+      entry.history_grace.push_back(0);
       info.key = key;
       info.seed = seed_window ? old_seed : seed;
       info.bucket = hash_bucket(key, info.seed);
@@ -590,8 +609,9 @@ package pfc_model_pkg;
       info.loc = entry.loc;
       info.applied = entry.applied;
       info.inserted = entry.history.size();
-      info.evictable = entry.present && (evictable(entry) || entry.lost.size() > 0);
+      info.evictable = entry.present && (evictable(entry) || entry.lost_low.size() > 0);
       info.seed_window = seed_window;
+      info.seed = seed_window ? old_seed : seed;
       return info;
     endfunction
 
@@ -602,28 +622,33 @@ package pfc_model_pkg;
       int       want_part;
       string    text;
       entry = state(info.key);
-      text = $sformatf("key %h tag %0d accepted at %0d", info.key, info.tag, info.accept_cycle);
+      text = $sformatf("key %h tag %0d accepted at %0d %s", info.key, info.tag, info.accept_cycle, describe(entry));
       loc = stash ? LOC_STASH : LOC_WAY;
       if (hit)
         hits++;
 
       // partition
-      want_part = hash_part(info.key, info.seed_window ? old_seed : seed);
+      want_part = hash_part(info.key, info.seed);
       if (info.seed_window && !hit && part == hash_part(info.key, seed))
         return;
       if (part != want_part)
         bench_fail($sformatf("lookup part %0d, expected %0d: %s", part, want_part, text));
 
-      // miss
+      // miss: an insert in flight may have been done and its flow evicted
+      // already, so those inserts are no longer forced at their deadline
       if (!hit) begin
         if (stash || action != 0)
           bench_fail($sformatf("miss with stash flag or action %h: %s", action, text));
+        if (entry.applied == info.applied)
+          for (int i = info.applied; i < info.inserted; i++)
+            entry.history_maybe[i] = 1;
         if (!info.present)
           return;
         if (entry.present && entry.action == info.action && entry.applied == info.applied) begin
           if (!info.evictable && entry.last_record < info.accept_cycle)
             bench_fail($sformatf("lookup missed flow with action %h: %s", info.action, text));
-          entry.lost.push_back(entry.action);
+          entry.lost_low.push_back(entry.applied - 1);
+          entry.lost_high.push_back(info.inserted - 1);
           entry.present = 0;
           entry.loc = LOC_UNKNOWN;
         end
@@ -655,11 +680,14 @@ package pfc_model_pkg;
     endfunction
 
     // RECORDS
+    // A record names one version of a flow, once. An older version may show
+    // up after a newer insert, because the flow can leave and come back
+    // while its record waits in the queue.
     function void record_delivered(record_t record);
       key_state entry;
       int       match;
+      int       lost_index;
       string    text;
-      bit       found;
       records++;
       text = $sformatf("record key %h action %h reason %0d", record.key, record.action, record.reason);
       if (record.reason < 1 || record.reason > 3)
@@ -668,38 +696,38 @@ package pfc_model_pkg;
         bench_fail($sformatf("record of a flow never inserted: %s", text));
       entry = keys[record.key];
       apply_due(entry);
-      found = 0;
+      text = {text, " ", describe(entry)};
+      match = -1;
+      foreach (entry.history[i])
+        if (entry.history[i] == record.action)
+          match = i;
+      if (match < 0)
+        bench_fail($sformatf("record with an action never inserted for its key: %s", text));
+      if (entry.history_recorded[match])
+        bench_fail($sformatf("second record of one flow: %s", text));
+      if (entry.history_flushed[match] && !entry.history_grace[match])
+        bench_fail($sformatf("record names a flushed flow: %s", text));
+      if (match >= entry.applied)
+        commit(entry, match);
+      lost_index = -1;
+      foreach (entry.lost_low[i])
+        if (lost_index < 0 && entry.lost_low[i] <= match && match <= entry.lost_high[i])
+          lost_index = i;
 
-      foreach (entry.lost[i]) begin
-        if (!found && entry.lost[i] == record.action) begin
-          entry.lost.delete(i);
-          found = 1;
-        end
-      end
-      if (!found && entry.present && entry.action == record.action) begin
-        check_reason(entry, record, text);
-        entry.present = 0;
-        found = 1;
-      end
-      if (!found) begin
-        match = -1;
-        for (int i = entry.applied; i < entry.history.size(); i++)
-          if (entry.history[i] == record.action)
-            match = i;
-        if (match >= 0) begin
-          commit(entry, match);
+      if (match == entry.applied - 1) begin
+        if (entry.present) begin
           check_reason(entry, record, text);
           entry.present = 0;
-          found = 1;
+        end else if (lost_index < 0 && !entry.history_flushed[match]) begin
+          bench_fail($sformatf("record of a flow not in the cache: %s", text));
         end
+        entry.loc = LOC_UNKNOWN;
       end
-      if (!found && entry.grace_valid && entry.grace_action == record.action) begin
-        entry.grace_valid = 0;
-        found = 1;
+      if (lost_index >= 0) begin
+        entry.lost_low.delete(lost_index);
+        entry.lost_high.delete(lost_index);
       end
-      if (!found)
-        bench_fail($sformatf("record of a flow not in the cache (duplicate, flushed or wrong action): %s", text));
-      entry.loc = LOC_UNKNOWN;
+      entry.history_recorded[match] = 1;
       entry.last_record = cycle;
     endfunction
 
@@ -731,22 +759,24 @@ package pfc_model_pkg;
       seed_window = 1;
     endfunction
 
-    // The flush has happened: flows placed before it are gone, except that a
-    // record may still come for one that an earlier insert could evict.
+    // The flush has happened: flows placed before it are gone. A record may
+    // still come for one that an insert before the flush could evict.
     function void seed_end();
       foreach (keys[k]) begin
         key_state entry;
+        bit       grace;
         entry = keys[k];
-        if (entry.present && evictable(entry)) begin
-          entry.grace_valid = 1;
-          entry.grace_action = entry.action;
+        grace = evictable(entry) || entry.lost_low.size() > 0;
+        for (int i = 0; i < entry.history.size(); i++) begin
+          if (!entry.history_maybe[i]) begin
+            entry.history_flushed[i] = 1;
+            entry.history_grace[i] = grace;
+            if (i >= entry.applied)
+              entry.applied = i + 1;
+          end
         end
         entry.present = 0;
         entry.loc = LOC_UNKNOWN;
-        for (int i = entry.applied; i < entry.history.size(); i++) begin
-          if (!entry.history_maybe[i])
-            entry.applied = i + 1;
-        end
       end
       seed_window = 0;
       old_seed = seed;
@@ -769,13 +799,13 @@ package pfc_model_pkg;
     endfunction
 
     // Flows seen gone whose record never came.
-    function int lost_flows(output key_t example);
+    function int lost_flows(output string example);
       int count;
       count = 0;
       foreach (keys[k]) begin
-        if (keys[k].lost.size() > 0) begin
-          count += keys[k].lost.size();
-          example = k;
+        if (keys[k].lost_low.size() > 0) begin
+          count += keys[k].lost_low.size();
+          example = $sformatf("%h %s", k, describe(keys[k]));
         end
       end
       return count;

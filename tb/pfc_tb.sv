@@ -22,9 +22,9 @@ module pfc_tb;
 
   localparam int CLEAR_CYCLES  = 256;               // earliest reopening after reset or march
   localparam int OPEN_LIMIT    = 600;
-  localparam int CORE_GRACE    = 6;                 // pin to closed ports: one edge and the synchronizer
+  localparam int CORE_GRACE    = 5;                 // pin to closed ports: three synchronizer flops and the distribution register
   localparam int RING_GRACE    = 5;
-  localparam int MARCH_CYCLES  = 5130;
+  localparam int MARCH_CYCLES  = 5125;
   localparam real RESET_NS     = 40.0;
 
   // PINS
@@ -511,7 +511,7 @@ module pfc_tb;
     int waited;
     traffic_drained();
     waited = 0;
-    while (cycle - last_insert_cycle < 80 || (!evict_hold && evict_low_run < 16)) begin
+    while (cycle - last_insert_cycle < 150 || (!evict_hold && evict_low_run < 16)) begin
       @(posedge clk);
       waited++;
       if (waited > 200000)
@@ -760,7 +760,8 @@ module pfc_tb;
   // Looks up every flow the scoreboard holds, or a random share of them.
   task automatic audit(int limit);
     key_t list [$];
-    key_t example;
+    string example;
+    int    lost;
     bit [15:0] tag;
     sb.present_keys(list);
     for (int i = 0; i < list.size() && i < limit; i++) begin
@@ -769,8 +770,9 @@ module pfc_tb;
       tag = lookup(list[pick]);
     end
     traffic_drained();
-    if (sb.lost_flows(example) > 0)
-      fail($sformatf("flow %h gone without an eviction record", example));
+    lost = sb.lost_flows(example);
+    if (lost > 0)
+      fail($sformatf("%0d flows gone without an eviction record, as %s", lost, example));
   endtask
 
   // COUNTERS
@@ -1318,6 +1320,31 @@ module pfc_tb;
       fail($sformatf("seed write not done, yet ready was low %0d cycles", low_cycles));
   endtask
 
+  // A ring reset long after the last write must not repeat it: no flush, so
+  // flows inserted since stay, and the seed is unchanged.
+  task automatic ring_reset_after_write(bit [15:0] seed_lo);
+    key_t      markers [$];
+    bit [15:0] tag;
+    int        low_before;
+    action_t   action;
+    repeat (8) begin
+      markers.push_back(rng.key());
+      action = insert(markers[markers.size() - 1]);
+    end
+    quiesce();
+    low_before = ready_low_cycles;
+    ring_reset_pin(RESET_NS, 1);
+    reg_receive_read(REG_ID, 16'h5046);
+    wait_cycles(400);
+    if (ready_low_cycles != low_before)
+      fail($sformatf("ring reset alone closed the lookup port for %0d cycles (repeated write)",
+                     ready_low_cycles - low_before));
+    reg_expect(REG_SEED_LO, seed_lo, "after a ring reset long after a write");
+    foreach (markers[i])
+      tag = lookup(markers[i]);
+    traffic_drained();
+  endtask
+
   task automatic reg_receive_read(bit [15:0] address, bit [15:0] want);
     packet_t packet;
     bit        ok;
@@ -1410,6 +1437,14 @@ module pfc_tb;
         sb.clear_all();
       end
       reg_expect(REG_SWEEP, 16'h0040, "after a ring reset in a write");
+      if (k % 2 == 0) begin
+        reg_write(REG_SEED_LO, ~seed_lo);
+        seed_lo = ~seed_lo;
+        sb.set_seed({16'hFFFF, seed_lo});
+        sb.clear_all();
+        wait_cycles(400);
+      end
+      ring_reset_after_write(seed_lo);
     end
 
     // traffic after the resets works
@@ -1437,6 +1472,7 @@ module pfc_tb;
     response_t response;
     bit [31:0] seed;
     bit [15:0] tag;
+    bit [15:0] tags [$];
     int        bucket;
     int        mark;
     action_t   action;
@@ -1512,12 +1548,11 @@ module pfc_tb;
       action = insert(key);
     end
     quiesce();
-    foreach (new_keys[i]) begin
-      tag = lookup(new_keys[i]);
-    end
+    foreach (new_keys[i])
+      tags.push_back(lookup(new_keys[i]));
     traffic_drained();
     foreach (new_keys[i]) begin
-      lookup_wait(new_keys[i], response);
+      response = responses[tags[i]];
       if (!response.hit || response.part != hash_part(new_keys[i], seed))
         fail("flow inserted after the seed write not found in its new partition");
     end
@@ -1544,6 +1579,7 @@ module pfc_tb;
     int      low_run;
     int      waited;
     longint  accepted_at_hold;
+    longint  records_at_hold;
     bit [15:0] tag;
     action_t action;
     start_up();
@@ -1569,6 +1605,7 @@ module pfc_tb;
     // records held until the queue and reservations are full
     evict_hold = 1;
     accepted_at_hold = inserts_accepted;
+    records_at_hold = records_seen;
     for (int i = 0; i < 160; i++) begin
       key = key_in(buckets[rng.below(buckets.size())]);
       pool.push_back(key);
@@ -1588,6 +1625,20 @@ module pfc_tb;
     $display("backpressure: %0d inserts taken while records were held", inserts_accepted - accepted_at_hold);
     if (inserts_accepted - accepted_at_hold < 64)
       fail("inserts stopped before 64 reservations");
+
+    // The held inserts give at most 64 records, plus one for each insert
+    // still waiting ahead of the reservation. The interface note gives no
+    // depth for that path, so eight are allowed.
+    ins_queue.delete();
+    evict_hold = 0;
+    quiesce();
+    $display("backpressure: %0d records from the held inserts", records_seen - records_at_hold);
+    if (records_seen - records_at_hold > 64 + 8)
+      fail($sformatf("%0d records from inserts taken while the queue was held", records_seen - records_at_hold));
+    evict_hold = 1;
+    repeat (20)
+      action = insert(key_in(buckets[rng.below(buckets.size())]));
+    wait_cycles(300);
 
     // response queue held
     rsp_hold = 1;
