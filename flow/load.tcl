@@ -16,6 +16,16 @@ foreach master $macro_masters {
   read_lef $platform/lef/$master.lef
 }
 
+# HARDENED BLOCKS
+# A level that places hardened blocks names them in block_masters and reads
+# their LEF and one Liberty file a corner from block_views.
+if {![info exists block_masters]} {
+  set block_masters {}
+}
+foreach master $block_masters {
+  read_lef $block_views/$master.lef
+}
+
 # TIMING LIBRARIES
 # The macros ship a typical view only, which the SDC derates.
 foreach vt $cell_vts {
@@ -28,6 +38,9 @@ foreach vt $cell_vts {
 }
 foreach master $macro_masters {
   read_liberty $platform/lib/NLDM/$master.lib
+}
+foreach master $block_masters {
+  read_liberty $block_views/${master}_$corner.lib
 }
 set_dont_use $dont_use
 
@@ -60,6 +73,13 @@ proc read_constraints {report {stitched 1}} {
       continue
     }
     if {!$stitched && ([string match "$::scan_out_port\\\[*" $name] || [string match */SI $name])} {
+      continue
+    }
+    # An endpoint that only a set_max_delay times, such as a synchronizer's
+    # first stage behind an asynchronous pin, is listed without a clocked
+    # arrival but has a slack.
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && abs([get_property $pin slack_max]) < 1e20} {
       continue
     }
     lappend findings $name

@@ -32,6 +32,16 @@ foreach connect $macro_connects {
   add_pdn_connect -grid macros -layers [lrange $connect 0 1] {*}[lrange $connect 2 end]
 }
 
+# HARDENED BLOCKS
+# A block brings its own grid and supply pins, so the straps above it only
+# drop vias onto them.
+if {[llength $block_masters] > 0} {
+  define_pdn_grid -name blocks -voltage_domains CORE -macro -cells $block_masters
+  foreach connect $block_connects {
+    add_pdn_connect -grid blocks -layers [lrange $connect 0 1] {*}[lrange $connect 2 end]
+  }
+}
+
 pdngen
 
 # CHECKS
