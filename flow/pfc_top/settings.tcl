@@ -1,0 +1,123 @@
+# LIBRARIES
+set cell_vts      {R L}                   ;# SLVT is loaded only for timing repair
+set corner        SS
+set macro_masters {fakeram7_128x64 fakeregfile_64x64}
+set block_masters {pfc_part}
+set block_views   $build/part             ;# abstract of the placed partition until its own views land
+set slvt_max      0.25
+set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx* ICG*}
+
+# FLOORPLAN
+set site           asap7sc7p5t
+set core_margin    2.16                   ;# multiple of the row height and the M4 pitch
+set edge_margin    10.8                   ;# partition to a die edge
+set channel_target 10.8
+set channel_max    12.0
+set spine_height   21.6                   ;# lower leg, from the partitions to the notch edge
+set block_grid_x   0.432                  ;# common multiple of the site and the M3 and M5 pitches
+set block_grid_y   2.16                   ;# common multiple of the rows and the M4 pitch
+set macro_halo     {1.08 1.08}            ;# x y, kept free of rows and cells, blocks too
+
+# PARTITIONS
+# Lower leg west to east, then the west leg, whose pin edge faces south.
+set partitions {
+  u_part1 lower R0
+  u_part2 lower R0
+  u_part3 lower R0
+  u_part0 west  MX
+}
+
+# MACROS
+# Stacked against the notch edge from the inner corner upwards, pins facing
+# west into the top core.
+set core_macros {
+  u_stash.u_mem.u_macro_low
+  u_stash.u_mem.u_macro_high
+  u_evict_queue.u_mem.u_macro_low
+  u_evict_queue.u_mem.u_macro_high
+}
+
+# TAPS
+set tap_master   TAPCELL_ASAP7_75t_R
+set tap_distance 25.0                     ;# the kit asks for a tap within 30 um
+
+# PINS
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M3}
+set pin_min_tracks 3
+set pin_groups {
+  lookup_request  west  spine   {lkp_req_*}
+  clocks          west  spine   {clk rst_n ring_clk ring_rst_n}
+  ring            west  upper   {ring_in_* ring_out_*}
+  test            west  upper   {scan_en test_mode mbist_mode scan_in* scan_out*}
+  lookup_response east  lower   {lkp_rsp_*}
+  insert          south channel1 {ins_*}
+  eviction        south channel2 {evict_*}
+}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers  M4-M7
+set top_layer     M7
+
+# POWER
+# Connections are lower and upper layer, then any options of the via. The
+# default via arrays between M6 and M7 and between M8 and M9 break the kit's
+# cut spacing, so these two take an explicit cut pitch.
+set supply_pin_layer M9                   ;# the bumps land on the M9 straps
+set rail_layers      {M1 M2}
+set rail_width       0.018
+set core_straps {
+  M5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
+  M6 {-width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513}
+  M7 {-width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7}
+}
+set core_connects {
+  {M1 M2} {M2 M5} {M5 M6} {M6 M7 -cut_pitch 0.078} {M7 M8} {M8 M9 -cut_pitch 0.114}
+}
+set macro_straps {
+  M5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0}
+}
+set macro_connects {{M4 M5} {M5 M6}}
+set block_connects {{M6 M7 -cut_pitch 0.078}}   ;# onto the partitions' M6 supply pins
+
+# BUMPS
+# Each rail's bumps lie on a square grid, VSS half a pitch off VDD in x and
+# y. Three M8 and three M9 straps run under every pad of their rail, so each
+# pad sits on its own rail's mesh. Strap offsets place centres from the
+# corner of the core.
+set bump_pitch  50.0
+set bump_origin {25.0 25.0}               ;# first VDD bump
+set bump_pad    16.0
+set bump_straps {-5.6 0.0 5.6}            ;# from the pad centre
+set mesh_width  1.6
+foreach shift $bump_straps {
+  foreach {layer origin} [list M8 [lindex $bump_origin 1] M9 [lindex $bump_origin 0]] {
+    lappend core_straps $layer [list -width $mesh_width -pitch $bump_pitch \
+      -spacing [expr {$bump_pitch / 2 - $mesh_width}] -offset [expr {$origin + $shift - $core_margin}] \
+      -starts_with POWER]
+  }
+}
+
+# DROP ANALYSIS
+set layer_resistance {M8 8.4e-3 M9 8.9e-3}   ;# the kit gives them none
+set supply_voltage   0.7
+set drop_limit_pct   2.5                  ;# the top's share of the 3 % static drop
+# A partition is its five memories at their planned power (16.8 mW) and its
+# placed logic at the default activity (3.7 mW), with room for its clock tree.
+set macro_power {fakeram7_128x64 2.0 fakeregfile_64x64 1.5 pfc_part 22.0}   ;# mW
+
+# PLACEMENT
+set place_density 0.55
+set timing_paths  20
+
+# SCAN
+set scan_chains        {{clk 16 9} {ring_clk 25 1}}   ;# clock domain, first port bit, chains
+set scan_chain_max     600
+set scan_exclude       {*first_stage*}    ;# synchronizer first stages stay plain flops
+set scan_enable        scan_en
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+set scan_enable_fanout 32
+set scan_inverter      INVx2_ASAP7_75t_R
+set scan_buffer        BUFx2_ASAP7_75t_R
