@@ -92,7 +92,7 @@ FLOW_COMMON := flow/load.tcl flow/scan.tcl
 
 define pnr_stage
 $(BUILD)/$(1)/$(2)/inputs.sha: $(3) FORCE
-	$$(call stamp,$(3) flow/$(2).tcl $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) \
+	$$(call stamp,$(3) flow/$(2).tcl $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) $(BLOCK_VIEWS_$(1)) \
 	  $(wildcard constraints/$(1)/*.sdc) $(SDC_$(1)) $(SETTINGS_OVERRIDE) tools/tools.mk tools/hooks/strict.tcl,\
 	  $(PNR_THREADS) $(TOOL_VERSIONS))
 
@@ -160,6 +160,47 @@ equiv-$(1): $(BUILD)/$(1)/place_detail/$(1).odb
 .PHONY: equiv-$(1)
 endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call equiv_rules,$(level))))
+
+# TOP LEVEL LAYOUT
+# The top places the partition as a hardened block. An abstract of the
+# partition's placed database stands in for its hand-off views until these
+# exist.
+BLOCK_VIEWS_pfc_top := $(BUILD)/pfc_top/part/pfc_part.lef $(BUILD)/pfc_top/part/pfc_part_SS.lib
+
+$(BLOCK_VIEWS_pfc_top) &: $(BUILD)/pfc_part/place_detail/pfc_part.odb flow/pfc_top/abstract.tcl
+	@echo "abstract: pfc_part"
+	@mkdir -p $(BUILD)/pfc_top/part
+	@LEVEL=pfc_part BUILD_DIR=$(BUILD)/pfc_part PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_SDC=constraints/pfc_part/views.sdc VIEW_DIR=$(BUILD)/pfc_top/part \
+	  $(call pnr_run,flow/pfc_top/abstract.tcl) > $(BUILD)/pfc_top/part/abstract.log 2>&1 \
+	  || { tail -20 $(BUILD)/pfc_top/part/abstract.log; rm -f $(BLOCK_VIEWS_pfc_top); exit 1; }
+
+$(BUILD)/pfc_top/constraints/inputs.sha: $(BLOCK_VIEWS_pfc_top)
+$(eval $(call pnr_rules,pfc_top))
+
+# Static drop on the placed grid, fed from the bumps.
+drop-pfc_top: $(BUILD)/pfc_top/place_detail/pfc_top.odb
+	@mkdir -p $(BUILD)/pfc_top/drop
+	@LEVEL=pfc_top BUILD_DIR=$(BUILD)/pfc_top PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_pfc_top) \
+	  $(call pnr_run,flow/pfc_top/drop.tcl) > $(BUILD)/pfc_top/drop/drop.log 2>&1 \
+	  || { tail -20 $(BUILD)/pfc_top/drop/drop.log; exit 1; }
+	@cat $(BUILD)/pfc_top/drop/drop.rpt
+
+# The picture of the placed top in doc/, cut to a few grey levels to stay
+# small, with the congestion map beside the full-size one in the build.
+doc/pfc_top_placed.png: $(BUILD)/pfc_top/place_detail/pfc_top.odb flow/pfc_top/picture.tcl
+	@QT_QPA_PLATFORM=offscreen LEVEL=pfc_top BUILD_DIR=$(BUILD)/pfc_top PLATFORM_DIR=$(PLATFORM_DIR) \
+	  IMAGE=$(BUILD)/pfc_top/place/pfc_top.png CONGESTION=$(BUILD)/pfc_top/place/pfc_top_congestion.png \
+	  openroad -no_splash -gui -exit flow/pfc_top/picture.tcl > $(BUILD)/pfc_top/place/picture.log 2>&1 \
+	  || { tail -10 $(BUILD)/pfc_top/place/picture.log; exit 1; }
+	@convert $(BUILD)/pfc_top/place/pfc_top.png -resize 60% -colors 8 $@
+
+picture-pfc_top: doc/pfc_top_placed.png
+
+early-place-pfc_top: $(BUILD)/pfc_top/place_detail/pfc_top.odb
+	signoff run signoff/pfc_top.toml --early $(BUILD)/pfc_top/place/pfc_top.def
+
+.PHONY: drop-pfc_top picture-pfc_top early-place-pfc_top
 
 # SIGN-OFF
 bench-%:
