@@ -1,0 +1,170 @@
+Top-level floorplan
+===================
+
+The top ``pfc_top`` is an L. Its bounding box is W x H, and the northeast
+quarter (x > W/2 and y > H/2) is the notch, which the crypto engine holds.
+The notch has no rows, no cells and no pins, and every routing layer is
+blocked over it. The lower leg holds ``u_part1``, ``u_part2`` and
+``u_part3`` side by side, west to east, in R0 with their pin edges facing
+north. The west leg holds ``u_part0``, mirrored (MX) so that its pin edge
+faces south. Between the two rows runs the spine, which holds the ingress and
+hash registers, the repeaters of the partition buses and, at its east end,
+the response register. The top core sits in the northwest quarter beside
+``u_part0``, against the notch at the inner corner of the L.
+
+.. image:: pfc_top_placed.png
+   :width: 40%
+
+Sizes
+-----
+
+We size the top from the partition, whose own floorplan sets it from 54%
+utilization with its memories counted. Its abstract measures 76.626 x
+172.800 um.
+
+- Margin: 10.8 um between a partition and a die edge, enough for the pin
+  buffers and the repeaters that run along the edge. It is five times the
+  2.16 um grid on which rows and M4 tracks meet.
+- Channels: 10.8 um between the lower partitions, rounded up so that each
+  partition starts on the 0.432 um grid of the site and the M3 and M5
+  tracks. The partition pins then sit on the top's tracks. The result is
+  11.07 um, under the 12 um limit.
+- Width: W = 2 x 10.8 + 3 x 76.626 + 2 x 11.07 = 273.618 um, rounded up to
+  273.888 um so that W/2 also lies on the 0.432 um grid.
+- Spine: 21.6 um between the lower row and the notch edge. About 600 bus
+  wires cross the spine at the inner corner (the two shared operation buses,
+  the results of ``u_part2`` and ``u_part3``, BIST and configuration). The
+  band gives about 1,100 horizontal tracks on M2, M4 and M6 after the straps.
+- Height: H/2 = 10.8 + 172.8 + 21.6 = 205.2 um, so H = 410.4 um. ``u_part0``
+  stands against the north margin, so the spine is 43.2 um tall in the west
+  leg. The extra height holds the lookup ingress and hash beside the west pins.
+- Top core: 49.5 x 203.0 um (10,054 um2), of which the four memories take
+  1,190 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - bounding box W x H
+     - 273.888 x 410.400 um
+   * - die_area_um2 (the L, three quarters of the box)
+     - 84,302.7
+   * - notch
+     - x > 136.944 um, y > 205.200 um
+   * - channels
+     - 11.07 um, 11.07 um
+   * - spine height
+     - 21.6 um (lower leg), 43.2 um (west leg)
+   * - top core
+     - 49.5 x 203.0 um
+
+Placement
+---------
+
+The partitions and memories are placed by script and found by name. The
+memories stand flush with the core edge under the notch, so no narrow row is
+left beside them. They stack from the inner corner upwards, stash first,
+because the stash is on the lookup path, with their pins facing west into the
+top core. The rest of the top is placed freely. No fence or region is used,
+because the global placer already gathers each unit beside its pins and
+memories, as the picture shows.
+
+Utilization after detailed placement, cells and taps over the free area of
+each region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cell area (um2)
+     - Utilization
+   * - partition (its own floorplan)
+     -
+     - 54.5%
+   * - top core
+     - 1,745
+     - 20.7%
+   * - spine, lower leg
+     - 1,759
+     - 33.6%
+   * - spine, west leg
+     - 535
+     - 26.4%
+   * - channel between ``u_part1`` and ``u_part2``
+     - 191
+     - 10.0%
+   * - channel between ``u_part2`` and ``u_part3``
+     - 226
+     - 11.8%
+
+Pins
+----
+
+Each group of ports gets its own stretch of edge. No pin lies on the two
+notch edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Stretch (um)
+   * - ``lkp_req_*``, ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
+     - west
+     - y 183.6 to 224.6, the spine
+   * - ``ring_in_*``, ``ring_out_*``, test and scan ports
+     - west
+     - y 226.8 to 399.6, beside ``u_part0``
+   * - ``lkp_rsp_*``
+     - east of the lower leg
+     - y 183.6 to 200.9, the spine's east end
+   * - ``ins_*``
+     - south
+     - x 81.9 to 104.0, the foot of the first channel
+   * - ``evict_*``
+     - south
+     - x 169.6 to 191.7, the foot of the second channel
+
+Layers
+------
+
+The top routes signals on M2 to M7. Over the partitions, which block M1 to
+M6, only M7 is free, and it runs vertically. M8 and M9 carry only the power
+mesh.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps at a 2.7 um pitch between
+the partitions, and M7 straps at a 5.4 um pitch over the whole L, which drop
+vias onto the partitions' M6 supply pins. The M8 and M9 mesh follows the
+bumps. Each rail's bumps lie on a 50 um grid (VDD from x = y = 25 um, VSS
+half a pitch off in x and y), with 16 um pads. Three 1.6 um straps of M9 and
+three of M8 run under every pad of their rail, 5.6 um apart, so each pad
+sits on its own rail's mesh. A bump counts only where its whole pad lies on
+the L: 32 for VDD and 25 for VSS.
+
+The static drop is shared as 0.5% inside a partition and 2.5% in the top. We
+ran the first drop analysis on the placed design, before routing, with the
+sources on the pads, each partition at 22 mW (its memories at their planned
+power and its placed logic) and the top's memories at 2.0 and 1.5 mW. The
+total is 124 mW at 0.7 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Worst VDD drop
+     - Worst VSS drop
+   * - M5 and M6 at 5.4 um, M7 at 10.8 um
+     - 21.6 mV (3.08%)
+     - 19.8 mV (2.83%)
+   * - M5 and M6 at 2.7 um, M7 at 5.4 um
+     - 11.6 mV (1.66%)
+     - 8.8 mV (1.25%)
+
+The worst drop lies in the dense hash logic of the west spine. These figures
+rest on an abstract of the placed partition and on planned memory power, so
+they are estimates. Sign-off takes each bump as nine source points on the M9
+straps under its pad.
