@@ -36,3 +36,21 @@ the typical-only memory views are estimates.
      - 0.10 (placement density)
      - not routed
      - 5,439 cells, 54.4% utilization
+   * - `Top, first grid <pfc_top_first_placement.rst>`_
+     - ``pfc_top``
+     - detailed placement
+     - -408.7 (``clk`` +11.2)
+     - -25,712
+     - not timed
+     - not routed
+     - not routed
+     - 4,641 of 58,795 with blocks and memories
+   * - `Top, denser M5 to M7 straps <pfc_top_first_placement.rst>`_
+     - ``pfc_top``
+     - detailed placement
+     - -411.1 (``clk`` +11.3)
+     - -25,526
+     - not timed
+     - 0 (global route)
+     - not routed
+     - 4,641 of 58,795 with blocks and memories
