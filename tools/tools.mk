@@ -9,11 +9,14 @@ SYNTH_RUN      = $(SYNTH) tools/synth.tcl
 # The constraints stage runs with --no-guess, so that an SDC query that
 # matches nothing stops the flow. ORD-2011 and ORD-2056 only report kit cells
 # that lack a view (the DFFHQN*V*X variants), which the flow never uses.
+# STA-9764 also lists endpoints that only a set_max_delay times (the reset
+# synchronizers' first stages); read_constraints in flow/load.tcl judges each
+# listed endpoint itself and stops on any without a slack.
 PNR         := laypnr
 PNR_THREADS := 8
 pnr_run      = $(PNR) -threads $(PNR_THREADS) -no_splash -exit $(1)
 pnr_strict   = STAGE_SCRIPT=$(1) $(PNR) -threads $(PNR_THREADS) -no_splash \
-                 --no-guess --allow ORD-2011,ORD-2056 -exit tools/hooks/strict.tcl
+                 --no-guess --allow ORD-2011,ORD-2056,STA-9764 -exit tools/hooks/strict.tcl
 
 # SIMULATION
 SIM := poppy
