@@ -20,7 +20,7 @@ Constraints and macros
      - constraints stage: ``port 'op_lookup_valid' not found``
    * - unconstrained endpoints (``unconstrained.sdc``, no port budgets)
      - the same with ``tests/cases/unconstrained.sdc``
-     - constraints stage: ``430 unconstrained endpoint(s), first bist_fail[0]``
+     - constraints stage: ``constraints leave 431 endpoints or clock pins untimed, first bist_fail[0]`` (rerun after the timer's own message was let through to the flow's endpoint filter; the count includes the clock gate's test pin)
    * - the same SDC, floorplan stage run alone
      - ``SDC_FILE=tests/cases/unconstrained.sdc`` on ``flow/floorplan.tcl``
      - ``constraints leave 430 endpoints or clock pins untimed, first bist_fail[0]``

@@ -9,6 +9,16 @@ source [file join [file dirname [info script]] drivers.sdc]
 # timer, and its registers would go unrepaired.
 
 source [file join [file dirname [info script]] ports.sdc]
+
+# SCAN ENABLE INTO THE RING NODE
+# Left free here, scan_en reaches the scan flops of both clocks. Timed on clk
+# alone, its paths into the ring node become a crossing with no common
+# period. Each clock's flops take it from an input delay on their own clock,
+# as the shift mode does with both clocks on one 10 ns period.
+set_input_delay {*}$ring -max 250 [get_ports scan_en] -add_delay
+set_input_delay {*}$ring -min 0 [get_ports scan_en] -add_delay
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 source [file join [file dirname [info script]] crossings.sdc]
 
 # CROSSING HOLD
