@@ -19,7 +19,10 @@ pnr_strict   = STAGE_SCRIPT=$(1) $(PNR) -threads $(PNR_THREADS) -no_splash \
                  --no-guess --allow ORD-2011,ORD-2056,STA-9764 -exit tools/hooks/strict.tcl
 
 # SIMULATION
-SIM := poppy
+# Runs the file list $(1) with top module $(2) and plusargs $(3). The run
+# exits 1 on $error, $fatal or a failed assertion.
+SIM     := poppy
+sim_run  = $(SIM) sim -f $(1) --top $(2) --seed 1 $(3)
 
 # EQUIVALENCE
 EQUIV         := eqcheck
