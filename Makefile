@@ -161,6 +161,74 @@ equiv-$(1): $(BUILD)/$(1)/place_detail/$(1).odb
 endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call equiv_rules,$(level))))
 
+# CLOCK TREE AND ROUTING
+# These stages repair and report at the slow and the fast corner together.
+# The finish stage also writes the hand-off DEF, netlist and parasitics into
+# final/.
+define route_rules
+$(call pnr_stage,$(1),cts,$(BUILD)/$(1)/place_detail/$(1).odb flow/corners.tcl,$(1).odb)
+$(call pnr_stage,$(1),global_route,$(BUILD)/$(1)/cts/$(1).odb flow/corners.tcl,$(1).odb)
+$(call pnr_stage,$(1),detailed_route,$(BUILD)/$(1)/global_route/$(1).odb flow/corners.tcl,$(1).odb)
+$(call pnr_stage,$(1),finish,$(BUILD)/$(1)/detailed_route/$(1).odb flow/corners.tcl,$(1).odb)
+
+route-$(1): $(BUILD)/$(1)/finish/$(1).odb
+	@cat $(BUILD)/$(1)/{cts,global_route,detailed_route,finish}/runtime
+	@echo "slack after routing, extracted:" && cat $(BUILD)/$(1)/finish/slack.rpt
+.PHONY: route-$(1)
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call route_rules,$(level))))
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own, with that
+# corner's libraries alone loaded, from the SDC without port drivers. The
+# slow corner's session also writes the abstract.
+VIEW_CORNERS := SS TT FF
+
+define view_rules
+$(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/finish/$(1).odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/finish/$(1).odb flow/views.tcl $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) \
+	  $(wildcard constraints/$(1)/*.sdc) tools/tools.mk,$(VIEW_CORNERS) $(PNR_THREADS) $(TOOL_VERSIONS))
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/inputs.sha
+	@echo "views: $(1)"
+	@for corner in $(VIEW_CORNERS); do \
+	  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$$$corner \
+	    SDC_FILE=constraints/$(1)/views.sdc $$(call pnr_run,flow/views.tcl) \
+	    > $(BUILD)/$(1)/views/views_$$$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/views/views_$$$$corner.log; rm -f $$@; exit 1; }; \
+	done
+
+views-$(1): $(BUILD)/$(1)/views/$(1).lef
+	@ls $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+.PHONY: views-$(1)
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call view_rules,$(level))))
+
+# GDS
+# KLayout merges the routed DEF with the kit's cell layouts. The fake
+# memories ship no layout and stay empty cells of their own name, which
+# sign-off reads as black boxes.
+GDS_VTS   := R L SL
+GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,$(GDS_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,$(GDS_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define gds_rules
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/finish/$(1).odb flow/gds.py
+	@echo "gds: $(1)"
+	@klayout -zz -r flow/gds.py -rd design=$(1) -rd def_file=$(BUILD)/$(1)/final/$(1).def \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" \
+	  -rd gds_files="$(GDS_CELLS)" -rd allow_empty='fake.*' -rd out_file=$$@ \
+	  > $(BUILD)/$(1)/final/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/final/gds.log; rm -f $$@; exit 1; }
+	@tail -1 $(BUILD)/$(1)/final/gds.log
+
+gds-$(1): $(BUILD)/$(1)/final/$(1).gds
+.PHONY: gds-$(1)
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call gds_rules,$(level))))
+
 # TOP LEVEL LAYOUT
 # The top places the partition as a hardened block. An abstract of the
 # partition's placed database stands in for its hand-off views until these

@@ -72,3 +72,40 @@ set scan_out_port      scan_out
 set scan_enable_fanout 32
 set scan_inverter      INVx2_ASAP7_75t_R
 set scan_buffer        BUFx2_ASAP7_75t_R
+
+# CLOCK TREE
+# The platform prices clock wires at 51 ohm/um. The tree is routed on M4 to
+# M6, so its estimate takes M5 (19 ohm/um).
+set fast_corner       FF
+set clock_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_wire_layer  M5
+set clock_max_skew    20                  ;# ps, the tree's own and the reserve for routing
+set memory_clock_pins {clk wclk rclk}
+
+# TIMING REPAIR
+# The memories ask 50 ps of hold at every corner. The delay cells are freed
+# for hold repair alone, which then adds about half the buffers (306 against
+# 541 after the tree). Cells cover a tenth of the core, so area is cheap.
+set setup_margin    10                    ;# ps
+set hold_margin     10                    ;# ps, of which flat timing at the top takes 4 to 6
+set area_per_period 20                    ;# percent of area that 1% of period is worth
+set hold_cells      {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# GLOBAL ROUTE
+set route_adjustment 0.15                 ;# share of each layer's tracks held back; 0.25 left 7 edges over
+
+# FINISH
+# Each gap takes a filler of its neighbours' threshold flavour.
+set filler_cells {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+}
+set physical_cells [concat TAPCELL_ASAP7_75t_R $filler_cells]
+
+# VIEWS
+# Each timing view is written in a session that has its own corner alone
+# loaded. With several loaded, the fast view takes the slow clock to output.
+set abstract_corner SS
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corner $::env(VIEW_CORNER)
+}
