@@ -229,6 +229,30 @@ gds-$(1): $(BUILD)/$(1)/final/$(1).gds
 endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call gds_rules,$(level))))
 
+# SCAN SHIFT SIMULATION
+# The routed netlist runs on cell models that Yosys builds from the slow
+# Liberty files, with the project's own clock gate and memory models. Each
+# chain must return its pattern after exactly the length in the stitch
+# report, or in the file that SCAN_CHAINS_LEVEL names instead.
+define scan_rules
+SCAN_CHAINS_$(1) ?= $(BUILD)/$(1)/scan_stitch/chains.rpt
+
+$(BUILD)/$(1)/scan/cells.v: $(SYNTH_LIBS)
+	@mkdir -p $$(@D)
+	@yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $(SYNTH_LIBS); write_verilog -noattr $$@"
+
+scan-$(1): $(BUILD)/$(1)/finish/$(1).odb $(BUILD)/$(1)/scan/cells.v
+	@printf '%s\n' $(BUILD)/$(1)/scan/cells.v tests/scan/ICGx1_ASAP7_75t_R.v \
+	  $(foreach macro,$(MACROS),models/$(macro).sv) $(BUILD)/$(1)/final/$(1).v \
+	  tests/scan/$(1)_scan_tb.sv > $(BUILD)/$(1)/scan/files.f
+	@$$(call sim_run,$(BUILD)/$(1)/scan/files.f,$(1)_scan_tb,+chains=$$(SCAN_CHAINS_$(1))) \
+	  > $(BUILD)/$(1)/scan/scan.log 2>&1 \
+	  || { grep -E -A1 "ERROR|FATAL|rror" $(BUILD)/$(1)/scan/scan.log | head -20; exit 1; }
+	@grep "^chain" $(BUILD)/$(1)/scan/scan.log
+.PHONY: scan-$(1)
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call scan_rules,$(level))))
+
 # TOP LEVEL LAYOUT
 # The top places the partition as a hardened block. An abstract of the
 # partition's placed database stands in for its hand-off views until these
