@@ -699,6 +699,20 @@ module pfc_tb;
     return sig;
   endfunction
 
+  // A set that no flow inserted so far hashes to.
+  function automatic int fresh_bucket(int part);
+    int  bucket;
+    bit  used;
+    do begin
+      bucket = bucket_of(part, rng.below(256));
+      used = 0;
+      foreach (sb.keys[k])
+        if (sb.keys[k].history.size() > 0 && hash_bucket(k, sb.seed) == bucket)
+          used = 1;
+    end while (used);
+    return bucket;
+  endfunction
+
   function automatic int bucket_of(int part, int set);
     return part | (set << 2);
   endfunction
@@ -714,12 +728,22 @@ module pfc_tb;
     return outcome;
   endfunction
 
+  function automatic bit has_record(record_t list [$], record_t record);
+    foreach (list[i])
+      if (list[i].key == record.key && list[i].action == record.action && list[i].reason == record.reason)
+        return 1;
+    return 0;
+  endfunction
+
   // Records delivered from mark on must equal the expected ones, in any order.
   function automatic void expect_records(int mark, record_t expected [$], string what);
     record_t seen [$];
     bit      found;
     for (int i = mark; i < rec_log.size(); i++)
       seen.push_back(rec_log[i]);
+    foreach (seen[s])
+      if (seen.size() != expected.size() || !has_record(expected, seen[s]))
+        $display("%s: seen record key %h action %h reason %0d", what, seen[s].key, seen[s].action, seen[s].reason);
     if (seen.size() != expected.size())
       fail($sformatf("%s: %0d records, expected %0d", what, seen.size(), expected.size()));
     foreach (expected[e]) begin
@@ -803,9 +827,7 @@ module pfc_tb;
     tbl.clear_ref();
   endtask
 
-  // ---------------------------------------------------------------------
   // TEST: WORKLOAD
-  // ---------------------------------------------------------------------
   key_t feed_pool [$];
   bit   feed_on;
   int   feed_ratio;                                  // lookups per insert, 0 for none
@@ -840,6 +862,13 @@ module pfc_tb;
     end
   endtask
 
+  // Counter reads keep the ring busy while traffic runs.
+  task automatic ring_reader();
+    bit [15:0] value;
+    while (feed_on)
+      reg_read(REG_LOOKUPS, value);
+  endtask
+
   task automatic test_workload();
     longint start_cycle;
     longint start_done;
@@ -869,6 +898,7 @@ module pfc_tb;
     feed_pool_window = 6000;
     fork
       feeder();
+      ring_reader();
     join_none
     wait_cycles(400);
     start_cycle = cycle;
@@ -880,6 +910,7 @@ module pfc_tb;
     $display("workload: %0d lookups, %0d inserts, %0d records in %0d cycles", lookups_done - start_done,
              inserts_accepted, records_seen - start_records, cycle - start_cycle);
     feed_on = 0;
+    wait_cycles(200);
     if (records_seen - start_records < 100)
       fail($sformatf("table not evicting in the window: %0d records", records_seen - start_records));
     if (figure < 800)
@@ -888,9 +919,7 @@ module pfc_tb;
     audit(1500);
   endtask
 
-  // ---------------------------------------------------------------------
   // TEST: DISTINCT
-  // ---------------------------------------------------------------------
   // Full hot sets and a full stash, built from inserts of one partition at a
   // time so that the stash transactions run in acceptance order.
   key_t stash_keys [$];
@@ -1024,9 +1053,7 @@ module pfc_tb;
       fail($sformatf("uncontended lookup latency %0d to %0d cycles, expected 10", latency_min, latency_max));
   endtask
 
-  // ---------------------------------------------------------------------
   // TEST: MBIST
-  // ---------------------------------------------------------------------
   function automatic bit [23:0] expected_fails();
     bit [23:0] mask;
     mask = '0;
@@ -1080,6 +1107,8 @@ module pfc_tb;
         fail("march never reported done");
       if (status[4] !== 1'b1)
         fail("STATUS does not show the mbist_mode pin");
+      if (polls == 1 && status[2:1] != 2'b01)
+        fail($sformatf("STATUS %h just after the start, expected busy", status));
     end
     bench_cycles = int'(cycle - write_first);
     lower = poll_before - write_answer;
@@ -1100,6 +1129,8 @@ module pfc_tb;
       fail($sformatf("MBIST_CYCLES %0d outside the bench's bounds %0d to %0d", value, lower, bench_cycles));
     if (value != MARCH_CYCLES)
       fail($sformatf("MBIST_CYCLES %0d, expected %0d", value, MARCH_CYCLES));
+    if (bench_cycles > 20000)
+      fail($sformatf("march took %0d cycles, over 20,000", bench_cycles));
   endtask
 
   // Receives the answer of a write already sent.
@@ -1221,9 +1252,7 @@ module pfc_tb;
     leave_march();
   endtask
 
-  // ---------------------------------------------------------------------
   // TEST: RESETS
-  // ---------------------------------------------------------------------
   bit traffic_on;
 
   // Random lookups and inserts over a small pool, for traffic under resets.
@@ -1459,9 +1488,7 @@ module pfc_tb;
     check_counters("after the resets");
   endtask
 
-  // ---------------------------------------------------------------------
   // TEST: SEED WRITE
-  // ---------------------------------------------------------------------
   task automatic test_seed_write();
     key_t      old_keys [$];
     key_t      new_keys [$];
@@ -1569,9 +1596,7 @@ module pfc_tb;
     audit(100);
   endtask
 
-  // ---------------------------------------------------------------------
   // TEST: BACKPRESSURE
-  // ---------------------------------------------------------------------
   task automatic test_backpressure();
     key_t    pool [$];
     key_t    key;
@@ -1668,9 +1693,7 @@ module pfc_tb;
     audit(2000);
   endtask
 
-  // ---------------------------------------------------------------------
   // TEST: RACES
-  // ---------------------------------------------------------------------
   // Two inserts in a chosen relative cycle; the records must match one of
   // the two serial orders, which then becomes the table.
   task automatic insert_pair(key_t first, key_t second, int offset, string what);
@@ -1736,6 +1759,31 @@ module pfc_tb;
     end
     return 1;
   endfunction
+
+  // With evict_ready high and nothing else pending, a lookup accepted 64
+  // cycles after an insert must return the state after it.
+  task automatic insert_then_lookup(key_t key, string what);
+    record_t   expected [$];
+    outcome_e  outcome;
+    longint    taken;
+    int        mark;
+    bit [15:0] tag;
+    mark = rec_log.size();
+    taken = inserts_accepted;
+    outcome = insert_known(key, expected);
+    while (inserts_accepted == taken)
+      @(posedge clk);
+    while (cycle < last_insert_cycle + 63)
+      @(posedge clk);
+    exact_lookups = 1;
+    tag = lookup(key);
+    traffic_drained();
+    exact_lookups = 0;
+    if (responses[tag].accept_cycle - last_insert_cycle < 64 || responses[tag].accept_cycle - last_insert_cycle > 66)
+      fail($sformatf("%s: lookup taken %0d cycles after the insert", what, responses[tag].accept_cycle - last_insert_cycle));
+    quiesce();
+    expect_records(mark, expected, what);
+  endtask
 
   task automatic test_races();
     key_t      key;
@@ -1885,6 +1933,16 @@ module pfc_tb;
       check_table(list);
     end
 
+    // a lookup 64 cycles after an insert sees its result
+    bucket = bucket_of(2, 250);
+    insert_then_lookup(key_in(bucket), "fill");
+    insert_then_lookup(key_with_sig(full_buckets[rng.below(full_buckets.size())], fresh_sig(sig_used)), "stash-full spill");
+    slot = (tbl.pointer + STASH_DEPTH / 2) % STASH_DEPTH;
+    insert_then_lookup(key_with_sig(full_buckets[rng.below(full_buckets.size())], hash_sig(tbl.slot_key[slot], tbl.seed)),
+                       "signature conflict");
+    insert_then_lookup(tbl.slot_key[slot], "stash update");
+    insert_then_lookup(tbl.way_key[bucket][0], "way update");
+
     // stash-hit lookups every cycle while inserts must spill
     for (int p = 0; p < 4; p++) begin
       bit found;
@@ -1942,9 +2000,7 @@ module pfc_tb;
     audit(1000);
   endtask
 
-  // ---------------------------------------------------------------------
   // TEST: RING
-  // ---------------------------------------------------------------------
   task automatic test_ring();
     bit [15:0] value;
     packet_t packet;
@@ -2071,7 +2127,7 @@ module pfc_tb;
     // sweep stopped: a full set with old flows still spills
     evict_stall = 0;
     rsp_stall = 0;
-    bucket = bucket_of(3, 222);
+    bucket = fresh_bucket(3);
     for (int i = 0; i < 4; i++)
       outcome = insert_known(key_in(bucket), expected);
     quiesce();
@@ -2106,9 +2162,7 @@ module pfc_tb;
     check_counters("sweep");
   endtask
 
-  // ---------------------------------------------------------------------
   // TEST: RANDOM
-  // ---------------------------------------------------------------------
   task automatic test_random();
     key_t    pool [$];
     key_t    key;
@@ -2126,7 +2180,7 @@ module pfc_tb;
     for (int i = 0; i < 40; i++)
       pool.push_back(key_with_sig(buckets[rng.below(buckets.size())], hash_sig(pool[rng.below(pool.size())], sb.seed)));
 
-    for (int phase = 0; phase < 6; phase++) begin
+    for (int phase = 0; phase < 10; phase++) begin
       lkp_gap = rng.below(40);
       ins_gap = rng.below(40);
       rsp_stall = rng.below(30);
