@@ -69,7 +69,7 @@ proc read_constraints {report {stitched 1}} {
   set channel [open $report]
   foreach line [split [read $channel] \n] {
     set name [string trim $line]
-    if {$name eq "" || [string match "Warning:*" $name]} {
+    if {$name eq "" || [string match "Warning:*" $name] || [string match {\[WARNING *} $name]} {
       continue
     }
     if {!$stitched && ([string match "$::scan_out_port\\\[*" $name] || [string match */SI $name])} {
