@@ -608,7 +608,6 @@ module pfc_tb;
   endtask
 
   task automatic write_seed(bit [31:0] seed);
-    bit [15:0] status;
     reg_write(REG_SEED_LO, seed[15:0]);
     reg_write(REG_SEED_HI, seed[31:16]);
     sb.set_seed(seed);
@@ -773,7 +772,6 @@ module pfc_tb;
   // Looks up every key of the list and checks the result against the exact table.
   task automatic check_table(key_t list [$]);
     bit [15:0] tag;
-    response_t response;
     exact_lookups = 1;
     foreach (list[i])
       tag = lookup(list[i]);
@@ -930,7 +928,6 @@ module pfc_tb;
   task automatic build_full_stash(int buckets_per_part);
     record_t expected [$];
     outcome_e outcome;
-    int mark;
     int bucket;
     key_t key;
     reg_write(REG_SWEEP, 16'h0000);
@@ -1082,7 +1079,6 @@ module pfc_tb;
     longint    poll_start;
     longint    poll_before;
     longint    lower;
-    bit        error;
     int        polls;
 
     // start
@@ -1167,7 +1163,6 @@ module pfc_tb;
     key_t      key;
     record_t   expected [$];
     outcome_e  outcome;
-    response_t response;
     int        bench_cycles;
     int        bucket;
     int        sig;
@@ -2014,8 +2009,8 @@ module pfc_tb;
     key_t      keys [$];
     record_t   expected [$];
     outcome_e  outcome;
-    response_t response;
     int        bucket;
+    int        buckets [4];
     int        mark;
     bit [15:0] tag;
     action_t   action;
@@ -2124,24 +2119,28 @@ module pfc_tb;
       fail($sformatf("%0d records, expected 3 signature conflicts", records_seen));
     check_counters("traffic");
 
-    // sweep stopped: a full set with old flows still spills
+    // sweep stopped: a full set with old flows still spills, in every partition
     evict_stall = 0;
     rsp_stall = 0;
-    bucket = fresh_bucket(3);
-    for (int i = 0; i < 4; i++)
-      outcome = insert_known(key_in(bucket), expected);
+    for (int p = 0; p < 4; p++) begin
+      buckets[p] = fresh_bucket(p);
+      for (int i = 0; i < 4; i++)
+        outcome = insert_known(key_in(buckets[p]), expected);
+    end
     quiesce();
     wait_cycles(2600);
     mark = rec_log.size();
-    key = key_in(bucket);
-    outcome = insert_known(key, expected);
-    if (outcome != OUTCOME_SPILL_FREE)
-      fail("spill not predicted with the hand stopped");
+    keys.delete();
+    for (int p = 0; p < 4; p++) begin
+      key = key_in(buckets[p]);
+      keys.push_back(key);
+      outcome = insert_known(key, expected);
+      if (outcome != OUTCOME_SPILL_FREE)
+        fail("spill not predicted with the hand stopped");
+    end
     quiesce();
     expected.delete();
     expect_records(mark, expected, "full set with the hand stopped");
-    keys.delete();
-    keys.push_back(key);
     check_table(keys);
 
     // hand at full speed: every way goes cold, way 0 is the victim
@@ -2149,15 +2148,16 @@ module pfc_tb;
     reg_write(REG_SWEEP, 16'h0001);
     wait_cycles(200);
     mark = rec_log.size();
-    expected.delete();
-    key = key_in(bucket);
-    outcome = insert_known(key, expected);
-    if (outcome != OUTCOME_COLD || tbl.way_key[bucket][0] != key)
-      fail("cold victim in way 0 not predicted");
+    keys.delete();
+    for (int p = 0; p < 4; p++) begin
+      key = key_in(buckets[p]);
+      keys.push_back(key);
+      outcome = insert_known(key, expected);
+      if (outcome != OUTCOME_COLD || tbl.way_key[buckets[p]][0] != key)
+        fail("cold victim in way 0 not predicted");
+    end
     quiesce();
     expect_records(mark, expected, "full set with the hand running");
-    keys.delete();
-    keys.push_back(key);
     check_table(keys);
     check_counters("sweep");
   endtask
