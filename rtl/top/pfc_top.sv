@@ -2,7 +2,7 @@
 module pfc_top
   import pfc_pkg::*;
 #(
-  parameter int STASH_DEPTH = 96,
+  parameter int STASH_DEPTH = 64,
   parameter int RING_NODE   = 5
 ) (
   input  logic                  clk,
