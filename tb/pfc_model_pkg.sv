@@ -5,7 +5,7 @@ package pfc_model_pkg;
   localparam int SETS        = 256;
   localparam int WAYS        = 4;
   localparam int PARTS       = 4;
-  localparam int STASH_DEPTH = 96;
+  localparam int STASH_DEPTH = 64;
 
   // Cycles of evict_ready high after which an accepted insert must be done.
   localparam longint SETTLE_CYCLES = 256;
