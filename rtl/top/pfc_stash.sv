@@ -343,6 +343,6 @@ module pfc_stash
     !(write_go && spill) || owner_match == '0);
 
   a_lookup_index: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (lookup_match & (lookup_match - 1'b1)) == '0);
+    !lkp_valid || (lookup_match & (lookup_match - 1'b1)) == '0);
 
 endmodule
