@@ -218,7 +218,18 @@ Clearing
 ~~~~~~~~
 
 After reset and on ``op_flush`` the partition writes zero to every way of
-every set (256 cycles) and to the 32 reference rows, with ``res_busy`` high.
+every set (256 cycles) and to the 32 reference rows, with ``res_busy`` high
+from the cycle after the pulse. A flush also returns the clock hand to row 0
+with its interval counter cleared, as a reset does.
+
+Result holding
+~~~~~~~~~~~~~~
+
+``res_ins_outcome``, ``res_ins_key`` and ``res_ins_action`` are loaded when
+the choice is made and hold until the next insert. The key and action are
+those of the lowest cold way and mean something only with the outcome evict.
+An insert counts as in flight until its result leaves, so the next insert to
+the same partition reaches its input register at ``T+6`` at the earliest.
 
 BIST collar
 ~~~~~~~~~~~
@@ -307,6 +318,58 @@ Modes
      - 1
      - free
      - both 10 ns, synchronous
+
+Size
+----
+
+The owner's estimates were 24,000 cells for a partition and 16,000 for the
+top. The first synthesis at the slow corner, with RVT and LVT cells and
+registers kept, gave these counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Registers
+     - Note
+   * - ``pfc_part``
+     - 4,085
+     - 1,387
+     - memories included, scan not yet inserted
+   * - ``pfc_top``, ``STASH_DEPTH`` 96
+     - 21,850
+     - 5,277
+     - partitions as black boxes
+   * - ``pfc_top``, ``STASH_DEPTH`` 64
+     - see the run records
+     -
+     - the depth now set
+
+The partition is a sixth of its estimate. Its four memories hold the table,
+and its logic is four 104-bit compares, the victim select and the pipeline
+registers, so nothing is missing from it. We correct its planned size to
+5,000 cells. The stash is the top's largest unit because of its two
+signature matchers (lookups and transactions), so ``STASH_DEPTH`` is set to
+64, the end of the accepted range nearest the top's 16,000 cells. We correct
+the top's planned size to 20,000 cells. Nothing was padded or cut.
+
+Floorplan
+---------
+
+The top-level floorplan note gives the outline and its derivation. In short,
+the die is an L of 273.888 x 410.400 um with the northeast quarter removed
+(84,302.7 um2). The lower leg holds ``u_part1`` to ``u_part3`` in R0 with
+their pin edges facing north, the west leg holds ``u_part0`` mirrored (MX),
+the spine runs between the rows, and the top core with the stash and
+eviction-queue memories stands at the inner corner.
+
+The partition is 76.626 x 172.8 um. Ways 0 and 1 are stacked on the west side
+(MY, pins facing east) and ways 2 and 3 on the east side (R0, pins facing
+west). The logic column between them holds the reference-bit memory at
+mid-height, because its BIST and write inputs come from the pin edge at the
+north end of the column. Its width follows from the 54% utilization target
+with the memories counted.
 
 Scan
 ----
