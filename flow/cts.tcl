@@ -9,6 +9,13 @@ read_constraints $out/constraints.rpt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
+# PORT BUFFERS
+# Every input gets a buffer of its own at the pin, so that the top drives one
+# known load and sign-off finds a cell at each port. Outputs leave from
+# registers.
+buffer_ports -inputs -buffer_cell $port_buffer
+detailed_placement
+
 # CLOCK TREE
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
 

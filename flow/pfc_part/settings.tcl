@@ -53,8 +53,11 @@ set core_straps {
   M6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 }
 set core_connects  {{M1 M2} {M2 M5} {M5 M6}}
+# The reference memory draws about 9 mA on 6 um of width. At a 2.7 um pitch
+# it met M6 through six vias a rail and dropped 1.4%, so the straps are
+# nearly doubled in width and packed to a 1.08 um pitch.
 set macro_straps {
-  M5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0}
+  M5 {-width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.3}
 }
 set macro_connects {{M4 M5} {M5 M6}}
 
@@ -72,6 +75,9 @@ set scan_out_port      scan_out
 set scan_enable_fanout 32
 set scan_inverter      INVx2_ASAP7_75t_R
 set scan_buffer        BUFx2_ASAP7_75t_R
+
+# PORT BUFFERS
+set port_buffer BUFx2_ASAP7_75t_R
 
 # CLOCK TREE
 # The platform prices clock wires at 51 ohm/um. The tree is routed on M4 to
@@ -92,7 +98,7 @@ set area_per_period 20                    ;# percent of area that 1% of period i
 set hold_cells      {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # GLOBAL ROUTE
-set route_adjustment 0.15                 ;# share of each layer's tracks held back; 0.25 left 7 edges over
+set route_adjustment 0.10                 ;# share of tracks held back; 0.15 and 0.25 left edges over it
 
 # FINISH
 # Each gap takes a filler of its neighbours' threshold flavour.
