@@ -229,6 +229,19 @@ gds-$(1): $(BUILD)/$(1)/final/$(1).gds
 endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call gds_rules,$(level))))
 
+# The routed partition's picture in doc/, drawn by the placement picture
+# script from a folder whose placed DEF is the final one.
+doc/pfc_part_routed.png: $(BUILD)/pfc_part/finish/pfc_part.odb flow/picture.tcl
+	@mkdir -p $(BUILD)/pfc_part/routed/place
+	@ln -sfn $(abspath $(BUILD)/pfc_part/final/pfc_part.def) $(BUILD)/pfc_part/routed/place/pfc_part.def
+	@QT_QPA_PLATFORM=offscreen LEVEL=pfc_part BUILD_DIR=$(BUILD)/pfc_part/routed PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_splash -gui -exit flow/picture.tcl > $(BUILD)/pfc_part/routed/picture.log 2>&1 \
+	  || { tail -10 $(BUILD)/pfc_part/routed/picture.log; exit 1; }
+	@convert $(BUILD)/pfc_part/routed/place/pfc_part.png -resize 60% -colors 16 $@
+
+picture-routed-pfc_part: doc/pfc_part_routed.png
+.PHONY: picture-routed-pfc_part
+
 # SCAN SHIFT SIMULATION
 # The routed netlist runs on cell models that Yosys builds from the slow
 # Liberty files, with the project's own clock gate and memory models. Each
