@@ -54,3 +54,21 @@ the typical-only memory views are estimates.
      - 0 (global route)
      - not routed
      - 4,641 of 58,795 with blocks and memories
+   * - `Partition routed, first sign-off <pfc_part_route.rst>`_ (commit ea84b72)
+     - ``pfc_part``
+     - sign-off, FAIL (electrical, ir, gatesim, record)
+     - +86.1 (sign-off, SS)
+     - 0
+     - +10.8 (FF)
+     - 0 (global route, 15% held back)
+     - 0
+     - 935, 5,787 cells, 55% utilization
+   * - `Input buffers, wider memory straps <pfc_part_route.rst>`_ (commit bcd25fa)
+     - ``pfc_part``
+     - sign-off, OPEN (gatesim)
+     - +85.5 (sign-off, SS)
+     - 0
+     - +14.8 (FF)
+     - 0 (global route, 10% held back)
+     - 0
+     - 960, 6,114 cells, 55% utilization
