@@ -90,8 +90,8 @@ set memory_clock_pins {clk wclk rclk}
 
 # TIMING REPAIR
 # The memories ask 50 ps of hold at every corner. The delay cells are freed
-# for hold repair alone, which then adds about half the buffers (306 against
-# 541 after the tree). Cells cover a tenth of the core, so area is cheap.
+# for hold repair alone, where they halved the buffers that it adds. Cells
+# cover a tenth of the core, so area is cheap.
 set setup_margin    10                    ;# ps
 set hold_margin     10                    ;# ps, of which flat timing at the top takes 4 to 6
 set area_per_period 20                    ;# percent of area that 1% of period is worth
