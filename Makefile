@@ -189,7 +189,8 @@ $(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/finish/$(1).odb FORCE
 	$$(call stamp,$(BUILD)/$(1)/finish/$(1).odb flow/views.tcl $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) \
 	  $(wildcard constraints/$(1)/*.sdc) tools/tools.mk,$(VIEW_CORNERS) $(PNR_THREADS) $(TOOL_VERSIONS))
 
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/inputs.sha
+$(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) &: \
+  $(BUILD)/$(1)/views/inputs.sha
 	@echo "views: $(1)"
 	@for corner in $(VIEW_CORNERS); do \
 	  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$$$corner \
