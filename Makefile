@@ -86,13 +86,15 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
 # LAYOUT STAGES
-# Each stage reads the checkpoint of the one before and writes its own.
+# Each stage reads the checkpoint of the one before and writes its own. A
+# level can run its own script for a stage, named in STAGE_SCRIPT_LEVEL_STAGE.
+stage_script = $(or $(STAGE_SCRIPT_$(1)_$(2)),flow/$(2).tcl)
 PNR_STAGES := constraints floorplan pdn scan_swap place_global scan_stitch place_detail
 FLOW_COMMON := flow/load.tcl flow/scan.tcl
 
 define pnr_stage
 $(BUILD)/$(1)/$(2)/inputs.sha: $(3) FORCE
-	$$(call stamp,$(3) flow/$(2).tcl $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) $(BLOCK_VIEWS_$(1)) \
+	$$(call stamp,$(3) $(call stage_script,$(1),$(2)) $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) $(BLOCK_VIEWS_$(1)) \
 	  $(wildcard constraints/$(1)/*.sdc) $(SDC_$(1)) $(SETTINGS_OVERRIDE) tools/tools.mk tools/hooks/strict.tcl,\
 	  $(PNR_THREADS) $(TOOL_VERSIONS))
 
@@ -102,7 +104,7 @@ $(BUILD)/$(1)/$(2)/$(4): $(BUILD)/$(1)/$(2)/inputs.sha
 	@start=$$$$(date +%s); \
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SDC_FILE=$(SDC_$(1)) NETLIST=$(BUILD)/$(1)/synth/$(1).v \
-	  $$(call $(if $(filter constraints,$(2)),pnr_strict,pnr_run),flow/$(2).tcl) \
+	  $$(call $(if $(filter constraints,$(2)),pnr_strict,pnr_run),$(call stage_script,$(1),$(2))) \
 	  > $(BUILD)/$(1)/$(2)/$(2).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/$(2)/$(2).log; rm -f $$@; exit 1; }; \
 	echo "$(2) $$$$(( $$$$(date +%s) - start )) s" > $(BUILD)/$(1)/$(2)/runtime
@@ -268,21 +270,35 @@ endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call scan_rules,$(level))))
 
 # TOP LEVEL LAYOUT
-# The top places the partition as a hardened block. An abstract of the
-# partition's placed database stands in for its hand-off views until these
-# exist.
-BLOCK_VIEWS_pfc_top := $(BUILD)/pfc_top/part/pfc_part.lef $(BUILD)/pfc_top/part/pfc_part_SS.lib
-
-$(BLOCK_VIEWS_pfc_top) &: $(BUILD)/pfc_part/place_detail/pfc_part.odb flow/pfc_top/abstract.tcl
-	@echo "abstract: pfc_part"
-	@mkdir -p $(BUILD)/pfc_top/part
-	@LEVEL=pfc_part BUILD_DIR=$(BUILD)/pfc_part PLATFORM_DIR=$(PLATFORM_DIR) \
-	  VIEW_SDC=constraints/pfc_part/views.sdc VIEW_DIR=$(BUILD)/pfc_top/part \
-	  $(call pnr_run,flow/pfc_top/abstract.tcl) > $(BUILD)/pfc_top/part/abstract.log 2>&1 \
-	  || { tail -20 $(BUILD)/pfc_top/part/abstract.log; rm -f $(BLOCK_VIEWS_pfc_top); exit 1; }
+# The top places the partition as a hardened block, from its hand-off views.
+BLOCK_VIEWS_pfc_top := $(BUILD)/pfc_part/views/pfc_part.lef \
+                       $(foreach corner,$(VIEW_CORNERS),$(BUILD)/pfc_part/views/pfc_part_$(corner).lib)
 
 $(BUILD)/pfc_top/constraints/inputs.sha: $(BLOCK_VIEWS_pfc_top)
 $(eval $(call pnr_rules,pfc_top))
+
+# The top's tree takes the memory clock pins off before it is built and
+# hangs them on register leaves after, so the top has a clock tree script of
+# its own.
+STAGE_SCRIPT_pfc_top_cts := flow/pfc_top/cts.tcl
+$(eval $(call route_rules,pfc_top))
+
+# From the clock tree on, the repair must not buffer the nets around the
+# partitions against crosstalk, which the layout tool does by default.
+$(foreach stage,cts global_route detailed_route finish,$(BUILD)/pfc_top/$(stage)/pfc_top.odb): \
+  private pnr_run = $(pnr_blocks_run)
+
+# The partition's GDS is merged in, with the kit cells and memories.
+$(BUILD)/pfc_top/final/pfc_top.gds: $(BUILD)/pfc_top/finish/pfc_top.odb $(BUILD)/pfc_part/final/pfc_part.gds flow/gds.py
+	@echo "gds: pfc_top"
+	@klayout -zz -r flow/gds.py -rd design=pfc_top -rd def_file=$(BUILD)/pfc_top/final/pfc_top.def \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS) $(BUILD)/pfc_part/views/pfc_part.lef" \
+	  -rd gds_files="$(GDS_CELLS)" -rd block_gds_files=$(BUILD)/pfc_part/final/pfc_part.gds \
+	  -rd allow_empty='fake.*' -rd out_file=$@ > $(BUILD)/pfc_top/final/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/pfc_top/final/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(BUILD)/pfc_top/final/gds.log
+
+gds-pfc_top: $(BUILD)/pfc_top/final/pfc_top.gds
 
 # Static drop on the placed grid, fed from the bumps.
 drop-pfc_top: $(BUILD)/pfc_top/place_detail/pfc_top.odb
@@ -306,7 +322,7 @@ picture-pfc_top: doc/pfc_top_placed.png
 early-place-pfc_top: $(BUILD)/pfc_top/place_detail/pfc_top.odb
 	signoff run signoff/pfc_top.toml --early $(BUILD)/pfc_top/place/pfc_top.def
 
-.PHONY: drop-pfc_top picture-pfc_top early-place-pfc_top
+.PHONY: drop-pfc_top picture-pfc_top early-place-pfc_top gds-pfc_top
 
 # SIGN-OFF
 bench-%:

@@ -21,6 +21,12 @@ proc read_fast_corner {} {
     lappend slow $::platform/lib/NLDM/$master.lib
     lappend fast $::platform/lib/NLDM/$master.lib
   }
+  # A hardened block has a timing view of its own for each corner.
+  foreach master $::block_masters {
+    read_liberty $::block_views/${master}_$::fast_corner.lib
+    lappend slow $::block_views/${master}_$::corner.lib
+    lappend fast $::block_views/${master}_$::fast_corner.lib
+  }
   define_scene $::corner -liberty $slow
   define_scene $::fast_corner -liberty $fast
 

@@ -5,7 +5,8 @@ import pya
 
 # INPUTS
 # Given with -rd: design, def_file, tech_file, lef_files, gds_files,
-# allow_empty and out_file. The lists are separated by spaces.
+# allow_empty and out_file, and block_gds_files where the design places
+# hardened blocks. The lists are separated by spaces.
 lef_list = lef_files.split()
 gds_list = gds_files.split()
 
@@ -41,6 +42,15 @@ for name in placed & macro_names:
 
 for gds in gds_list:
     layout.read(gds)
+
+# HARDENED BLOCKS
+# A block's GDS also holds the kit cells that it uses. Read last with
+# overwrite, these replace the copies already read rather than doubling their
+# shapes, and the block's empty abstract cell takes its layout.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+for gds in globals().get("block_gds_files", "").split():
+    layout.read(gds, block_options)
 
 # EMPTY CELLS
 # The fake memories ship no layout, so they stay empty boxes by name. Any

@@ -3,7 +3,7 @@ set cell_vts      {R L}                   ;# SLVT is loaded only for timing repa
 set corner        SS
 set macro_masters {fakeram7_128x64 fakeregfile_64x64}
 set block_masters {pfc_part}
-set block_views   $build/part             ;# abstract of the placed partition until its own views land
+set block_views   [file dirname $build]/pfc_part/views   ;# the routed partition's hand-off views
 set slvt_max      0.25
 set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx* ICG*}
 
@@ -121,3 +121,33 @@ set scan_out_port      scan_out
 set scan_enable_fanout 32
 set scan_inverter      INVx2_ASAP7_75t_R
 set scan_buffer        BUFx2_ASAP7_75t_R
+
+# PORT BUFFERS
+set port_buffer BUFx2_ASAP7_75t_R
+
+# CLOCK TREE
+# The tree is routed on M4 to M7, so its estimate takes M5 (19 ohm/um) in
+# place of the platform's 51 ohm/um.
+set fast_corner       FF
+set clock_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_wire_layer  M5
+set clock_max_skew    20                  ;# ps, the tree's own and the reserve for routing
+set memory_clock_pins {clk wclk rclk}
+
+# TIMING REPAIR
+# The memories ask 50 ps of hold at every corner, so the delay cells are
+# freed for hold repair alone.
+set setup_margin    10                    ;# ps
+set hold_margin     10                    ;# ps
+set area_per_period 20                    ;# percent of area that 1% of period is worth
+set hold_cells      {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# GLOBAL ROUTE
+set route_adjustment 0.05                 ;# share of tracks held back; 0.10 and 0.15 left edges over it
+
+# FINISH
+set filler_cells {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+}
+set physical_cells [concat TAPCELL_ASAP7_75t_R $filler_cells]

@@ -1,0 +1,149 @@
+source [file dirname [file dirname [file normalize [info script]]]]/load.tcl
+source $flow_dir/corners.tcl
+source $flow_dir/scan.tcl
+
+load_stage place_detail
+set out [stage_dir cts]
+file mkdir $out
+read_fast_corner
+read_constraints $out/constraints.rpt
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# PORT BUFFERS
+buffer_ports -inputs -buffer_cell $port_buffer
+detailed_placement
+
+# MEMORY CLOCK PINS OFF THE TREE
+# The tree builder gives memories and blocks a macro tree of their own, which
+# clocked a top's memory well before its registers. The memory clock pins are
+# taken off the clock net here and hung on a register leaf after the tree is
+# built. The partitions stay on, since the tree balances their clk pins to
+# the insertion delay that their views give.
+set block [ord::get_db_block]
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
+    continue
+  }
+  foreach pin $memory_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend memory_pins [list $iterm [clock_root $iterm]]
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# MEMORY CLOCK PINS ON THE REGISTER TREE
+# Each memory clock pin joins the register leaf of its own clock whose driver
+# lies nearest to it, so that its latency is that of the registers that feed
+# and read it.
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
+    continue
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      dict set leaves [$net getName] [list [clock_root $clock_pin] $net [pin_location $term]]
+    }
+  }
+}
+
+set report [open $out/memory_clocks.rpt w]
+foreach entry $memory_pins {
+  lassign $entry iterm root
+  lassign [pin_location $iterm] x y
+  set best ""
+  set best_distance inf
+  dict for {name leaf} $leaves {
+    lassign $leaf leaf_root net location
+    if {$leaf_root ne $root} {
+      continue
+    }
+    lassign $location leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {$best eq ""} {
+    close $report
+    error "no register leaf of $root for $name"
+  }
+  $iterm connect $best
+  set registers [llength [lsearch -all -regexp [lmap term [$best getITerms] {[[$term getInst] getMaster] getName}] {^(SDF|DFF)}]]
+  puts $report [format "%-40s on %-24s %6.1f um from its driver, %d registers" $name [$best getName] \
+    [ord::dbu_to_microns $best_distance] $registers]
+}
+close $report
+
+# PORT BUDGETS ON THE BUILT TREE
+set ::clock_tree_built 1
+read_constraints $out/constraints_tree.rpt
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_wire_layer
+
+# REPAIR AT BOTH CORNERS
+estimate_parasitics -placement
+repair_design
+set_opt_config -area_per_period $area_per_period
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+
+detailed_placement
+check_placement -verbose -report_file_name $out/placement.rpt
+connect_supplies
+save_stage cts
+
+# REPORT
+estimate_parasitics -placement
+report_scenes $out/slack.rpt
+report_clock_skew > $out/skew.rpt
+report_clock_latency >> $out/skew.rpt
+set sink_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $block_masters} {
+    lappend sink_pins [$inst getName]/clk
+  }
+}
+foreach entry $memory_pins {
+  set iterm [lindex $entry 0]
+  lappend sink_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+file delete $out/sinks.rpt
+foreach scene [list $corner $fast_corner] {
+  foreach pin $sink_pins {
+    report_arrival -scene $scene [get_pins $pin] >> $out/sinks.rpt
+  }
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.rpt
+report_design_area > $out/area.rpt
+report_checks -path_delay max -scenes $corner -group_path_count $timing_paths -fields {fanout capacitance slew} \
+  -digits 1 > $out/setup.rpt
+report_checks -path_delay min -scenes $fast_corner -group_path_count $timing_paths -digits 1 > $out/hold.rpt
