@@ -288,11 +288,19 @@ $(eval $(call route_rules,pfc_top))
 $(foreach stage,cts global_route detailed_route finish,$(BUILD)/pfc_top/$(stage)/pfc_top.odb): \
   private pnr_run = $(pnr_blocks_run)
 
-# The partition's GDS is merged in, with the kit cells and memories.
-$(BUILD)/pfc_top/final/pfc_top.gds: $(BUILD)/pfc_top/finish/pfc_top.odb $(BUILD)/pfc_part/final/pfc_part.gds flow/gds.py
+# The partition's GDS is merged in, with the kit cells and memories. Where a
+# LEF states no ORIGIN, KLayout's DEF reader places a mirrored block by its
+# corner, which put u_part0 (FS) a block height too low. The stream reads a
+# copy of the abstract that states it.
+$(BUILD)/pfc_top/final/pfc_part_stream.lef: $(BUILD)/pfc_part/views/pfc_part.lef
+	@mkdir -p $(@D)
+	@awk '{ print } /^MACRO / { print "  ORIGIN 0 0 ;" }' $< > $@
+
+$(BUILD)/pfc_top/final/pfc_top.gds: $(BUILD)/pfc_top/finish/pfc_top.odb $(BUILD)/pfc_part/final/pfc_part.gds \
+  $(BUILD)/pfc_top/final/pfc_part_stream.lef flow/gds.py
 	@echo "gds: pfc_top"
 	@klayout -zz -r flow/gds.py -rd design=pfc_top -rd def_file=$(BUILD)/pfc_top/final/pfc_top.def \
-	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS) $(BUILD)/pfc_part/views/pfc_part.lef" \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS) $(BUILD)/pfc_top/final/pfc_part_stream.lef" \
 	  -rd gds_files="$(GDS_CELLS)" -rd block_gds_files=$(BUILD)/pfc_part/final/pfc_part.gds \
 	  -rd allow_empty='fake.*' -rd out_file=$@ > $(BUILD)/pfc_top/final/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/pfc_top/final/gds.log; rm -f $@; exit 1; }

@@ -106,6 +106,15 @@ read_constraints $out/constraints_tree.rpt
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
 
+# RESET PINS IN SCAN SHIFT
+# Scan shift times rst_n and ring_rst_n as inputs of their own clocks, with no
+# exception, and the ring clock's tree is about 370 ps shorter than the core
+# clock's. The flow SDC bounds both pins as asynchronous and gives them no
+# hold check, so their paths into the synchronizers get the shift mode's
+# input delays here, for hold repair alone.
+set_input_delay -min 0 {*}[at_mean_arrival clk] [get_ports rst_n] -add_delay
+set_input_delay -min 0 {*}[at_mean_arrival ring_clk] [get_ports ring_rst_n] -add_delay
+
 # REPAIR AT BOTH CORNERS
 estimate_parasitics -placement
 repair_design
