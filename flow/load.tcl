@@ -63,6 +63,11 @@ proc save_stage {stage} {
 proc read_constraints {report {stitched 1}} {
   read_sdc $::env(SDC_FILE)
   source $::platform/setRC.tcl
+  # A level can add constraints that its flow alone needs, such as the
+  # budgets of the blocks that it places.
+  if {[file exists $::flow_dir/$::level/constraints.tcl]} {
+    source $::flow_dir/$::level/constraints.tcl
+  }
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock \
     -generated_clocks > $report
   set findings {}

@@ -125,6 +125,23 @@ set scan_buffer        BUFx2_ASAP7_75t_R
 # PORT BUFFERS
 set port_buffer BUFx2_ASAP7_75t_R
 
+# PARTITION BUDGETS
+# Latest arrival of each group of partition inputs after the mean clock
+# arrival at its registers, the earliest for all, and the time before the
+# next clock at which outputs are captured, in ps, as in the partition's SDC.
+# The mean register latency behind the partition's clk pin is read from its
+# routed layout alone, at each corner.
+set block_input_budgets {
+  {op_* cfg_* bist_valid bist_write bist_addr* bist_value bist_checker bist_clear} 600
+  {scan_en test_mode mbist_mode scan_in*} 600
+  rst_n 500
+}
+set block_input_earliest 20
+set block_output_budgets {
+  {res_* bist_fail* scan_out*} 600
+}
+set block_tree_latency   {SS 230 FF 125}
+
 # CLOCK TREE
 # The tree is routed on M4 to M7, so its estimate takes M5 (19 ohm/um) in
 # place of the platform's 51 ohm/um.
