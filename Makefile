@@ -332,6 +332,40 @@ early-place-pfc_top: $(BUILD)/pfc_top/place_detail/pfc_top.odb
 
 .PHONY: drop-pfc_top picture-pfc_top early-place-pfc_top gds-pfc_top
 
+# ACROSS BOTH LEVELS
+# Flat timing reads both levels' routed netlists and parasitics, one session
+# for each mode and corner, and fails on any negative slack. The port budgets
+# compare the partition's SDC, timed on the partition alone, with each
+# instance in the routed top.
+FLAT_MODES   := func mbist shift
+FLAT_CORNERS := SS FF
+FLAT_INPUTS  := $(BUILD)/pfc_top/finish/pfc_top.odb $(BUILD)/pfc_part/finish/pfc_part.odb
+flat_env      = BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_OUT=$(BUILD)/flat
+
+flat: $(FLAT_INPUTS)
+	@rm -rf $(BUILD)/flat && mkdir -p $(BUILD)/flat
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  $(flat_env) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(call pnr_run,signoff/flat/flat_timing.tcl) \
+	    > $(BUILD)/flat/$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(BUILD)/flat/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@tclsh signoff/flat/summary.tcl $(BUILD)/flat $(BUILD)/signoff
+
+budgets: $(FLAT_INPUTS)
+	@rm -rf $(BUILD)/budgets && mkdir -p $(BUILD)/budgets
+	@status=0; for corner in $(FLAT_CORNERS); do \
+	  $(flat_env) FLAT_OUT=$(BUILD)/budgets FLAT_CORNER=$$corner FLAT_DESIGN=pfc_part \
+	    $(call pnr_run,signoff/flat/budgets.tcl) > $(BUILD)/budgets/pfc_part_$$corner.log 2>&1 \
+	    || { tail -5 $(BUILD)/budgets/pfc_part_$$corner.log; exit 1; }; \
+	  $(flat_env) FLAT_OUT=$(BUILD)/budgets FLAT_CORNER=$$corner \
+	    $(call pnr_run,signoff/flat/budgets.tcl) > $(BUILD)/budgets/pfc_top_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(every|[0-9]+ port)" $(BUILD)/budgets/pfc_top_$$corner.log \
+	    || { tail -5 $(BUILD)/budgets/pfc_top_$$corner.log; status=1; }; \
+	  awk 'NR > 1 && $$NF < 0' $(BUILD)/budgets/budgets_$$corner.rpt; \
+	done; exit $$status
+
+.PHONY: flat budgets
+
 # SIGN-OFF
 bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench
