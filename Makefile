@@ -366,6 +366,17 @@ budgets: $(FLAT_INPUTS)
 
 .PHONY: flat budgets
 
+# Every memory's read data must land on flip-flop D pins alone, at each level.
+readpath: $(FLAT_INPUTS)
+	@for level in pfc_part pfc_top; do \
+	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call pnr_run,signoff/readpath.tcl) > $(BUILD)/$$level/readpath.log 2>&1; \
+	  status=$$?; cat $(BUILD)/$$level/readpath.rpt 2>/dev/null | grep -v "drives nothing"; \
+	  test $$status -eq 0 || { tail -3 $(BUILD)/$$level/readpath.log; exit 1; }; \
+	done
+
+.PHONY: readpath
+
 # SIGN-OFF
 bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench
