@@ -247,9 +247,10 @@ picture-routed-pfc_part: doc/pfc_part_routed.png
 
 # SCAN SHIFT SIMULATION
 # The routed netlist runs on cell models that Yosys builds from the slow
-# Liberty files, with the project's own clock gate and memory models. Each
-# chain must return its pattern after exactly the length in the stitch
-# report, or in the file that SCAN_CHAINS_LEVEL names instead.
+# Liberty files, with the project's own clock gate and memory models, and the
+# routed netlists of the blocks it places (SCAN_BLOCKS_LEVEL). Each chain must
+# return its pattern after exactly the length in the stitch report, or in the
+# file that SCAN_CHAINS_LEVEL names instead.
 define scan_rules
 SCAN_CHAINS_$(1) ?= $(BUILD)/$(1)/scan_stitch/chains.rpt
 
@@ -257,9 +258,9 @@ $(BUILD)/$(1)/scan/cells.v: $(SYNTH_LIBS)
 	@mkdir -p $$(@D)
 	@yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $(SYNTH_LIBS); write_verilog -noattr $$@"
 
-scan-$(1): $(BUILD)/$(1)/finish/$(1).odb $(BUILD)/$(1)/scan/cells.v
+scan-$(1): $(BUILD)/$(1)/finish/$(1).odb $(BUILD)/$(1)/scan/cells.v $(SCAN_BLOCKS_$(1))
 	@printf '%s\n' $(BUILD)/$(1)/scan/cells.v tests/scan/ICGx1_ASAP7_75t_R.v \
-	  $(foreach macro,$(MACROS),models/$(macro).sv) $(BUILD)/$(1)/final/$(1).v \
+	  $(foreach macro,$(MACROS),models/$(macro).sv) $(SCAN_BLOCKS_$(1)) $(BUILD)/$(1)/final/$(1).v \
 	  tests/scan/$(1)_scan_tb.sv > $(BUILD)/$(1)/scan/files.f
 	@$$(call sim_run,$(BUILD)/$(1)/scan/files.f,$(1)_scan_tb,+chains=$$(SCAN_CHAINS_$(1))) \
 	  > $(BUILD)/$(1)/scan/scan.log 2>&1 \
@@ -282,6 +283,24 @@ $(eval $(call pnr_rules,pfc_top))
 # its own.
 STAGE_SCRIPT_pfc_top_cts := flow/pfc_top/cts.tcl
 $(eval $(call route_rules,pfc_top))
+
+# The top's chains 0 to 15 run through the partitions, four to an instance in
+# the order u_part0 to u_part3, so their lengths come from the partition's
+# stitch report.
+SCAN_BLOCKS_pfc_top := $(BUILD)/pfc_part/final/pfc_part.v
+SCAN_CHAINS_pfc_top := $(BUILD)/pfc_top/scan/chains.rpt
+
+$(SCAN_CHAINS_pfc_top): $(BUILD)/pfc_part/scan_stitch/pfc_part.odb $(BUILD)/pfc_top/scan_stitch/pfc_top.odb
+	@mkdir -p $(@D)
+	@chains=$$(grep -c "^chain" $(BUILD)/pfc_part/scan_stitch/chains.rpt); \
+	for instance in 0 1 2 3; do \
+	  awk -v first=$$(( instance * chains )) '/^chain/ { print "chain", first + $$2, $$3, "flops" }' \
+	    $(BUILD)/pfc_part/scan_stitch/chains.rpt; \
+	done > $@
+	@grep "^chain" $(BUILD)/pfc_top/scan_stitch/chains.rpt >> $@
+
+$(eval $(call scan_rules,pfc_top))
+scan-pfc_top: $(SCAN_CHAINS_pfc_top)
 
 # From the clock tree on, the repair must not buffer the nets around the
 # partitions against crosstalk, which the layout tool does by default.
