@@ -346,10 +346,21 @@ doc/pfc_top_placed.png: $(BUILD)/pfc_top/place_detail/pfc_top.odb flow/pfc_top/p
 
 picture-pfc_top: doc/pfc_top_placed.png
 
+# The routed top in doc/, with the top's signal layers and without supplies.
+doc/pfc_top_routed.png: $(BUILD)/pfc_top/finish/pfc_top.odb flow/pfc_top/picture.tcl
+	@mkdir -p $(BUILD)/pfc_top/routed
+	@QT_QPA_PLATFORM=offscreen LEVEL=pfc_top BUILD_DIR=$(BUILD)/pfc_top PLATFORM_DIR=$(PLATFORM_DIR) \
+	  DEF_FILE=$(BUILD)/pfc_top/final/pfc_top.def ROUTED=1 IMAGE=$(BUILD)/pfc_top/routed/pfc_top.png \
+	  openroad -no_splash -gui -exit flow/pfc_top/picture.tcl > $(BUILD)/pfc_top/routed/picture.log 2>&1 \
+	  || { tail -10 $(BUILD)/pfc_top/routed/picture.log; exit 1; }
+	@convert $(BUILD)/pfc_top/routed/pfc_top.png -resize 60% -colors 16 $@
+
+picture-routed-pfc_top: doc/pfc_top_routed.png
+
 early-place-pfc_top: $(BUILD)/pfc_top/place_detail/pfc_top.odb
 	signoff run signoff/pfc_top.toml --early $(BUILD)/pfc_top/place/pfc_top.def
 
-.PHONY: drop-pfc_top picture-pfc_top early-place-pfc_top gds-pfc_top
+.PHONY: drop-pfc_top picture-pfc_top picture-routed-pfc_top early-place-pfc_top gds-pfc_top
 
 # ACROSS BOTH LEVELS
 # Flat timing reads both levels' routed netlists and parasitics, one session
