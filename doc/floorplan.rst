@@ -12,15 +12,15 @@ hash registers, the repeaters of the partition buses and, at its east end,
 the response register. The top core sits in the northwest quarter beside
 ``u_part0``, against the notch at the inner corner of the L.
 
-.. image:: pfc_top_placed.png
+.. image:: pfc_top_routed.png
    :width: 40%
 
 Sizes
 -----
 
 We size the top from the partition, whose own floorplan sets it from 54%
-utilization with its memories counted. Its abstract measures 76.626 x
-172.800 um.
+utilization with its memories counted. Its hand-off abstract measures
+76.626 x 172.800 um.
 
 - Margin: 10.8 um between a partition and a die edge, enough for the pin
   buffers and the repeaters that run along the edge. It is five times the
@@ -70,33 +70,43 @@ top core. The rest of the top is placed freely. No fence or region is used,
 because the global placer already gathers each unit beside its pins and
 memories, as the picture shows.
 
-Utilization after detailed placement, cells and taps over the free area of
-each region:
+Utilization of the routed top, cells and taps over the free area of each
+region, fill left out:
 
 .. list-table::
    :header-rows: 1
 
    * - Region
+     - Bounds (um)
      - Cell area (um2)
      - Utilization
    * - partition (its own floorplan)
      -
+     -
      - 54.5%
    * - top core
-     - 1,745
-     - 20.7%
+     - x 87.4 to 136.9, y 205.2 to 408.2
+     - 902
+     - 10.2%
    * - spine, lower leg
-     - 1,759
-     - 33.6%
+     - y 183.6 to 205.2, full width
+     - 1,872
+     - 32.1%
    * - spine, west leg
-     - 535
-     - 26.4%
+     - x 2.2 to 87.4, y 205.2 to 226.8
+     - 830
+     - 45.1%
    * - channel between ``u_part1`` and ``u_part2``
-     - 191
-     - 10.0%
+     - x 87.4 to 98.5, y 10.8 to 183.6
+     - 208
+     - 10.9%
    * - channel between ``u_part2`` and ``u_part3``
-     - 226
-     - 11.8%
+     - x 175.1 to 186.2, y 10.8 to 183.6
+     - 534
+     - 27.9%
+
+The 64-entry stash leaves the top core mostly empty. The lookup ingress and
+hash crowd the west end of the spine beside the request pins.
 
 Pins
 ----
@@ -132,6 +142,33 @@ Layers
 The top routes signals on M2 to M7. Over the partitions, which block M1 to
 M6, only M7 is free, and it runs vertically. M8 and M9 carry only the power
 mesh.
+
+Clock tree
+----------
+
+The tree of ``clk`` treats each partition's clk pin as a sink whose
+insertion delay is the one in the partition's timing view (about 230 ps at
+SS and 125 ps at FF), so the partitions' registers land with the top's. The
+four memories' clock pins are taken off the net while the tree is built and
+then join the register leaf nearest to each, so that a memory is clocked
+with the registers that feed and read it. Timed flat, the mean register
+latency is 424 ps at SS in the top and 414 to 417 ps in the partitions.
+
+The partitions were closed against one SDC. Once the tree is built, the
+top's flow puts that SDC's budgets on every partition pin, counted from the
+instance's clk pin by the partition's own tree latency, so that every instance,
+the far east one too, gets its inputs and gives its outputs within them.
+
+Routing
+-------
+
+Global routing holds back 5% of the tracks on M2 to M7 and ends with no
+overflow. The tightest places are the north edges of the lower partitions,
+where their pins come up into the spine, at up to 119% of what detailed
+routing can fill. Detailed routing leaves no violation. The layout tool's
+crosstalk buffering around hardened blocks is off from the clock tree on,
+since at global route it added 8,700 buffers that no limit asked for and
+crowded the spine.
 
 Power
 -----

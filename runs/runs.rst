@@ -72,3 +72,48 @@ the typical-only memory views are estimates.
      - 0 (global route, 10% held back)
      - 0
      - 960, 6,114 cells, 55% utilization
+   * - `Top on the partition's views <pfc_top_route.rst>`_
+     - ``pfc_top``
+     - detailed placement
+     - +38.9
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 58,490 with blocks and memories
+   * - `Top, crosstalk buffers around blocks <pfc_top_route.rst>`_
+     - ``pfc_top``
+     - global route
+     - -1.7 (propagated clocks)
+     - -6.1
+     - +10.8 (FF)
+     - 3 edges over (10% held back)
+     - not routed
+     - 8,682 buffers added at global route
+   * - `Top routed <pfc_top_route.rst>`_ (commit 7f35186)
+     - ``pfc_top``
+     - GDS, flat shift hold -372.0
+     - +10.6 (extracted)
+     - 0
+     - +14.7 (FF)
+     - 0 (5% held back)
+     - 0
+     - GDS placed ``u_part0`` wrong
+   * - `Reset pins repaired for shift <pfc_top_flat_budgets.rst>`_ (commit ae75544)
+     - ``pfc_top``
+     - GDS, budgets -49.4
+     - +10.9 (extracted)
+     - 0
+     - +14.6 (FF)
+     - 0 (5% held back)
+     - 0
+     -
+   * - `Partition budgets in the top's flow <pfc_top_flat_budgets.rst>`_ (commit 14bb2e6)
+     - ``pfc_top``
+     - GDS, flat and budgets pass
+     - +10.7 (extracted)
+     - 0
+     - +12.1 (FF)
+     - 0 (5% held back)
+     - 0
+     - 4,259 of 58,413 with blocks and memories, 31,471 cells
