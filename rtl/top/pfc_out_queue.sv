@@ -46,8 +46,12 @@ module pfc_out_queue #(
     end
   end
 
+  // The port's flags are read as control outputs, so the register is reset
+  // rather than left unknown until the first transfer.
   always_ff @(posedge clk) begin
-    if (from_fifo) begin
+    if (!rst_n) begin
+      out_data <= '0;
+    end else if (from_fifo) begin
       out_data <= storage[head];
     end else if (out_free && push) begin
       out_data <= push_data;
