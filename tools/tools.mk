@@ -25,6 +25,10 @@ pnr_strict   = STAGE_SCRIPT=$(1) $(PNR) -threads $(PNR_THREADS) -no_splash \
 SIM     := poppy
 sim_run  = $(SIM) sim -f $(1) --top $(2) --seed 1 $(3)
 
+# Four-state run of file list $(1) with top module $(2). Registers and
+# memories start unknown, and the run exits 1 on $error or $fatal.
+xcheck_run = $(SIM) sim -f $(1) --top $(2) --seed 1
+
 # EQUIVALENCE
 EQUIV         := eqcheck
 EQUIV_THREADS := 4
