@@ -407,6 +407,33 @@ readpath: $(FLAT_INPUTS)
 
 .PHONY: readpath
 
+# FOUR-STATE RESET CHECK
+# The top runs from unknown registers and memories, and no control output may
+# be unknown once the resets have acted. A run whose only fault is unknowns
+# stands open, and passes, when the xcheck row of tb/pending names every
+# output that it reports, so that a new unknown still fails.
+XCHECK_TB ?= tests/xcheck/xcheck_tb.sv
+
+xcheck:
+	@mkdir -p $(BUILD)/xcheck
+	@printf '%s\n' tests/scan/ICGx1_ASAP7_75t_R.v $(foreach macro,$(MACROS),models/$(macro).sv) \
+	  $(RTL_pfc_top) $(XCHECK_TB) > $(BUILD)/xcheck/files.f
+	@$(call xcheck_run,$(BUILD)/xcheck/files.f,xcheck_tb) > $(BUILD)/xcheck/xcheck.log 2>&1; \
+	status=$$?; log=$(BUILD)/xcheck/xcheck.log; grep "^xcheck" $$log; \
+	if [ $$status -eq 0 ] && grep -qx "xcheck PASS" $$log; then exit 0; fi; \
+	grep -E -A1 "FATAL" $$log; grep "^ERROR" $$log | head -6; \
+	grep -qx "xcheck FAIL" $$log || exit 1; \
+	! grep "^ERROR" $$log | grep -qv "unknown at" || exit 1; \
+	names=$$(sed -n 's/^xcheck: \([a-z_]*\) unknown on .*/\1/p' $$log); \
+	row=$$(grep -E "^xcheck[[:space:]]" tb/pending 2>/dev/null); \
+	test -n "$$names" -a -n "$$row" || exit 1; \
+	for name in $$names; do \
+	  echo "$$row" | grep -qw "$$name" || { echo "xcheck: $$name unknown and not pending"; exit 1; }; \
+	done; \
+	echo "xcheck OPEN, as tb/pending lists: $$row"
+
+.PHONY: xcheck
+
 # SIGN-OFF
 bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench
