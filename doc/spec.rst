@@ -342,8 +342,8 @@ registers kept, gave these counts.
      - 5,277
      - partitions as black boxes
    * - ``pfc_top``, ``STASH_DEPTH`` 64
-     - see the run records
-     -
+     - 19,330
+     - 4,861
      - the depth now set
 
 The partition is a sixth of its estimate. Its four memories hold the table,
