@@ -20,12 +20,13 @@ module pfc_tb;
   localparam bit [15:0] REG_EVICTS       = 16'h0B;
   localparam bit [15:0] REG_MBIST_CYCLES = 16'h0C;
 
-  localparam int CLEAR_CYCLES  = 256;               // earliest reopening after reset or march
-  localparam int OPEN_LIMIT    = 600;
-  localparam int CORE_GRACE    = 5;                 // pin to closed ports: three synchronizer flops and the distribution register
-  localparam int RING_GRACE    = 5;
-  localparam int MARCH_CYCLES  = 5125;
-  localparam real RESET_NS     = 40.0;
+  localparam int CLEAR_CYCLES      = 256;           // earliest reopening after reset or march
+  localparam int OPEN_LIMIT        = 600;
+  localparam int CORE_GRACE        = 5;             // pin to closed ports: three synchronizer flops and the distribution register
+  localparam int RING_GRACE        = 5;
+  localparam int MARCH_CYCLES      = 5125;
+  localparam int FIRST_READ_CYCLES = 256;           // writes of the first march element
+  localparam real RESET_NS         = 40.0;
 
   // PINS
   logic         clk;
@@ -712,6 +713,25 @@ module pfc_tb;
     return bucket;
   endfunction
 
+  // A set of the given reference row that no flow inserted so far hashes to.
+  function automatic int fresh_bucket_in_row(int part, int row);
+    int  first;
+    int  bucket;
+    bit  used;
+    first = rng.below(8);
+    for (int s = 0; s < 8; s++) begin
+      bucket = bucket_of(part, 8 * row + (first + s) % 8);
+      used = 0;
+      foreach (sb.keys[k])
+        if (sb.keys[k].history.size() > 0 && hash_bucket(k, sb.seed) == bucket)
+          used = 1;
+      if (!used)
+        return bucket;
+    end
+    fail($sformatf("no free set in row %0d of partition %0d", row, part));
+    return 0;
+  endfunction
+
   function automatic int bucket_of(int part, int set);
     return part | (set << 2);
   endfunction
@@ -1068,7 +1088,8 @@ module pfc_tb;
     return mask;
   endfunction
 
-  task automatic run_march(output int bench_cycles);
+  task automatic run_march(output int bench_cycles, input bit check_cleared = 0,
+                           input bit [15:0] cleared_address = REG_FAIL_LO);
     bit [15:0] status;
     bit [15:0] value;
     bit [15:0] fail_lo;
@@ -1083,11 +1104,26 @@ module pfc_tb;
 
     // start
     ring_send(header(RING_NODE, 1), REG_MBIST_CTRL, 16'h0003);
+    if (check_cleared)
+      ring_send(header(RING_NODE, 0), cleared_address, 16'h0);
     while (ring_words_sent % 3 != 1)
       @(posedge ring_clk);
     write_first = ring_header_cycle;
     reg_receive_write(REG_MBIST_CTRL, 16'h0003);
     write_answer = cycle;
+
+    // The start clears the fail bits, and the first read element begins
+    // FIRST_READ_CYCLES after it, so a read sent right behind the start sees zeros.
+    if (check_cleared) begin
+      reg_receive_value(cleared_address, value);
+      $display("march: register 0x%h answered %0d cycles after the start", cleared_address, cycle - write_first);
+      if (cycle - write_first >= FIRST_READ_CYCLES)
+        fail($sformatf("register 0x%h answered %0d cycles after the start, too late to see the clear",
+                       cleared_address, cycle - write_first));
+      if (value != 0)
+        fail($sformatf("fail bits %h in register 0x%h just after the start, expected cleared",
+                       value, cleared_address));
+    end
 
     // poll until done
     polls = 0;
@@ -1140,6 +1176,20 @@ module pfc_tb;
     check_answer(header(RING_NODE, 1), address, data, packet, error);
     if (error)
       fail($sformatf("write of 0x%h answered with an error", address));
+  endtask
+
+  // Receives the answer of a read already sent.
+  task automatic reg_receive_value(bit [15:0] address, output bit [15:0] value);
+    packet_t packet;
+    bit        ok;
+    bit        error;
+    ring_receive(packet, ok);
+    if (!ok)
+      fail("no ring answer to a read");
+    check_answer(header(RING_NODE, 0), address, 16'h0, packet, error);
+    if (error)
+      fail($sformatf("read of 0x%h answered with an error", address));
+    value = packet[2];
   endtask
 
   task automatic enter_march();
@@ -1244,6 +1294,17 @@ module pfc_tb;
     start_up();
     enter_march();
     run_march(bench_cycles);
+    run_march(bench_cycles, 1, REG_FAIL_LO);
+    run_march(bench_cycles, 1, REG_FAIL_HI);
+    leave_march();
+
+    // mbist_mode raised while the partitions clear after a core reset
+    core_reset_pin(RESET_NS);
+    wait_cycles(CORE_GRACE + 100);
+    arm_pending = 0;
+    mbist_mode = 1;
+    wait_cycles(CORE_GRACE + 300);
+    reg_expect(REG_STATUS, 16'h0010, "march mode entered during the clear after reset");
     leave_march();
   endtask
 
@@ -1497,6 +1558,9 @@ module pfc_tb;
     bit [15:0] tags [$];
     int        bucket;
     int        mark;
+    int        held_buckets [$];
+    longint    held_accepted;
+    bit        held;
     action_t   action;
     start_up();
     reg_write(REG_SWEEP, 16'h0000);
@@ -1589,6 +1653,51 @@ module pfc_tb;
       tag = lookup(new_keys[i]);
     traffic_drained();
     audit(100);
+
+    // An insert that waits for a queue place while the seed is written must
+    // still be placed by the old seed. Cold evictions, one at a time, fill
+    // the held queue until an accepted insert stays in the core.
+    tbl.clear();
+    tbl.seed = seed;
+    held_buckets.delete();
+    for (int i = 0; i < 20; i++)
+      held_buckets.push_back(fresh_bucket(i % 4));
+    foreach (held_buckets[b])
+      for (int w = 0; w < 4; w++)
+        outcome = insert_known(key_in(held_buckets[b]), expected);
+    quiesce();
+    clear_reference_bits();
+    evict_hold = 1;
+    mark = rec_log.size();
+    expected.delete();
+    held = 0;
+    for (int i = 0; i < 80 && !held; i++) begin
+      held_accepted = inserts_accepted;
+      if (insert_known(key_in(held_buckets[i / 4]), expected) != OUTCOME_COLD)
+        fail("cold victim not predicted");
+      while (inserts_accepted == held_accepted)
+        @(posedge clk);
+      held = 1;
+      for (int c = 0; c < 30; c++) begin
+        @(posedge clk);
+        if (ins_ready === 1'b1)
+          held = 0;
+      end
+    end
+    if (!held)
+      fail("no insert held back with the eviction queue full");
+    $display("seed write: insert %0d held back with %0d records waiting", expected.size(), expected.size() - 1);
+    seed[15:0] = ~seed[15:0];
+    sb.seed_begin(seed);
+    reg_write(REG_SEED_LO, seed[15:0]);
+    wait_cycles(50);
+    evict_hold = 0;
+    quiesce();
+    sb.seed_end();
+    expect_records(mark, expected, "insert held across a seed write");
+    tbl.clear();
+    tbl.seed = seed;
+    wait_cycles(400);
   endtask
 
   // TEST: BACKPRESSURE
@@ -2011,6 +2120,7 @@ module pfc_tb;
     outcome_e  outcome;
     int        bucket;
     int        buckets [4];
+    int        row_buckets [$];
     int        mark;
     bit [15:0] tag;
     action_t   action;
@@ -2158,6 +2268,35 @@ module pfc_tb;
     end
     quiesce();
     expect_records(mark, expected, "full set with the hand running");
+    check_table(keys);
+
+    // hand at a short interval: a cold victim in every row of every partition
+    reg_write(REG_SWEEP, 16'h0000);
+    row_buckets.delete();
+    for (int p = 0; p < 4; p++)
+      for (int r = 0; r < 32; r++)
+        row_buckets.push_back(fresh_bucket_in_row(p, r));
+    foreach (row_buckets[b])
+      for (int i = 0; i < 4; i++)
+        outcome = insert_known(key_in(row_buckets[b]), expected);
+    quiesce();
+    reg_write(REG_SWEEP, 16'h0004);
+    wait_cycles(300);
+    reg_write(REG_SWEEP, 16'h0000);
+    wait_cycles(20);
+    tbl.clear_ref();
+    mark = rec_log.size();
+    expected.delete();
+    keys.delete();
+    foreach (row_buckets[b]) begin
+      key = key_in(row_buckets[b]);
+      keys.push_back(key);
+      outcome = insert_known(key, expected);
+      if (outcome != OUTCOME_COLD || tbl.way_key[row_buckets[b]][0] != key)
+        fail("cold victim in way 0 not predicted");
+    end
+    quiesce();
+    expect_records(mark, expected, "a set of every row after one turn of the hand");
     check_table(keys);
     check_counters("sweep");
   endtask
