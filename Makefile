@@ -410,7 +410,7 @@ readpath: $(FLAT_INPUTS)
 # FOUR-STATE RESET CHECK
 # The top runs from unknown registers and memories, and no control output may
 # be unknown once the resets have acted. A run whose only fault is unknowns
-# stands open, and passes, when the xcheck row of tb/pending names every
+# stands open, and passes, when the xcheck row of the open items names every
 # output that it reports, so that a new unknown still fails.
 XCHECK_TB ?= tests/xcheck/xcheck_tb.sv
 
@@ -425,12 +425,12 @@ xcheck:
 	grep -qx "xcheck FAIL" $$log || exit 1; \
 	! grep "^ERROR" $$log | grep -qv "unknown at" || exit 1; \
 	names=$$(sed -n 's/^xcheck: \([a-z_]*\) unknown on .*/\1/p' $$log); \
-	row=$$(grep -E "^xcheck[[:space:]]" tb/pending 2>/dev/null); \
+	row=$$(grep -hE "^xcheck[[:space:]]" $(wildcard tb/pending signoff/pending) /dev/null); \
 	test -n "$$names" -a -n "$$row" || exit 1; \
 	for name in $$names; do \
 	  echo "$$row" | grep -qw "$$name" || { echo "xcheck: $$name unknown and not pending"; exit 1; }; \
 	done; \
-	echo "xcheck OPEN, as tb/pending lists: $$row"
+	echo "xcheck OPEN, as listed: $$row"
 
 .PHONY: xcheck
 
