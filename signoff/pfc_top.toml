@@ -142,6 +142,37 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement, so the ports drive and read nothing in the RTL"
 
+# COVERAGE
+[[coverage.exclude]]
+module = "pfc_mbist_ctrl"
+text = ["cycle_count == 16'hFFFF"]
+reason = "a march runs 5,125 cycles from start to done and the count restarts at each start, so it never reaches 0xFFFF and never saturates"
+
+[[coverage.exclude]]
+module = "pfc_mbist_ctrl"
+text = ["default: begin"]
+reason = "the state register is reset to IDLE and only ever loaded with IDLE, MARCH or DRAIN, so the fourth code of its two bits is never held"
+
+[[coverage.exclude]]
+module = "pfc_ring_node"
+text = ["default: begin"]
+reason = "the state register is reset to RECEIVE and only ever loaded with RECEIVE, WAIT or SEND, so the fourth code of its two bits is never held"
+
+[[coverage.exclude]]
+module = "pfc_flush_ctrl"
+text = ["default: state_next = CLEAR;"]
+reason = "the state register is reset to CLEAR and only ever loaded from the named next states, so two of its eight codes are never held"
+
+[[coverage.exclude]]
+module = "pfc_insert_engine"
+text = ["default: begin"]
+reason = "each partition's state is reset to P_IDLE and only ever loaded with one of the seven named states, so the eighth code is never held"
+
+[[coverage.exclude]]
+module = "pfc_stash"
+text = ["default: begin"]
+reason = "the transaction state is reset to IDLE and only ever loaded with one of the seven named states, so the eighth code is never held"
+
 # POWER
 [power]
 workload = "test=workload"
