@@ -436,7 +436,7 @@ xcheck:
 
 # SIGN-OFF
 bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage
 
 early-pfc_part: $(BUILD)/pfc_part/place_detail/pfc_part.odb
 	signoff run signoff/pfc_part.toml --early $(BUILD)/pfc_part/place/pfc_part.def
