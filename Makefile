@@ -449,7 +449,7 @@ early-pfc_top: $(BUILD)/pfc_top/synth/pfc_top.v
 # CI
 # Every step runs and reports. A step whose input step failed is marked
 # failed without running again.
-CI_STEPS := bench-pfc_part bench-pfc_top place-pfc_part check-pfc_part equiv-pfc_part \
+CI_STEPS := bench-pfc_part bench-pfc_top xcheck place-pfc_part check-pfc_part equiv-pfc_part \
             early-pfc_part early-pfc_top
 CI_NEEDS_check-pfc_part := place-pfc_part
 CI_NEEDS_equiv-pfc_part := place-pfc_part
