@@ -6,7 +6,7 @@ module pfc_evict_queue
   input  logic                rst_n,
   input  logic                mbist_mode,
   input  logic                clear,
-  input  logic                closed,             // MBIST mode, registered
+  input  logic                closed,             // MBIST mode or the clear after it
 
   input  logic [3:0]          res_ins_valid,      // partition ports
   input  logic [1:0]          res_ins_outcome [4],

@@ -7,7 +7,7 @@ module pfc_flush_ctrl (
   input  logic [3:0] res_busy,                    // partition ports
   input  logic       drained,
 
-  output logic       closed,                      // MBIST mode, registered once
+  output logic       closed,                      // MBIST mode or the clear after it
   output logic       open,
   output logic       op_flush,
   output logic       clear_stash,
@@ -29,14 +29,15 @@ module pfc_flush_ctrl (
   state_t state_next;
   logic   busy;
   logic   after_mbist;
+  logic   mbist_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      closed <= 1'b0;
-      busy   <= 1'b1;
+      mbist_q <= 1'b0;
+      busy    <= 1'b1;
     end else begin
-      closed <= mbist_mode;
-      busy   <= res_busy != '0;
+      mbist_q <= mbist_mode;
+      busy    <= res_busy != '0;
     end
   end
 
@@ -44,10 +45,10 @@ module pfc_flush_ctrl (
   always_comb begin
     state_next = state;
     case (state)
-      CLEAR:   state_next = closed ? MBIST : (busy ? CLEAR : OPEN);
-      OPEN:    state_next = closed ? MBIST : (seed_write ? DRAIN : OPEN);
-      MBIST:   state_next = closed ? MBIST : DRAIN;
-      DRAIN:   state_next = closed ? MBIST : (drained ? FLUSH : DRAIN);
+      CLEAR:   state_next = mbist_q ? MBIST : (busy ? CLEAR : OPEN);
+      OPEN:    state_next = mbist_q ? MBIST : (seed_write ? DRAIN : OPEN);
+      MBIST:   state_next = mbist_q ? MBIST : DRAIN;
+      DRAIN:   state_next = mbist_q ? MBIST : (drained ? FLUSH : DRAIN);
       FLUSH:   state_next = SETTLE;
       SETTLE:  state_next = CLEAR;
       default: state_next = CLEAR;
@@ -78,6 +79,10 @@ module pfc_flush_ctrl (
 
   // The hash seed copies follow the ring register only while nothing is in
   // flight, which is always so in CLEAR.
+  // Output ports stay closed from MBIST mode until the queue clear after it
+  // has been done, so no record from before the march leaves.
+  assign closed = mbist_q | after_mbist;
+
   assign seed_load = state == CLEAR;
   assign clearing  = busy || (state != OPEN && state != MBIST);
 

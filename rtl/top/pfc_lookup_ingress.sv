@@ -5,7 +5,7 @@ module pfc_lookup_ingress
   input  logic              clk,
   input  logic              rst_n,
   input  logic              open,                 // ports may accept
-  input  logic              closed,               // MBIST mode, registered
+  input  logic              closed,               // MBIST mode or the clear after it
   input  logic              seed_write,
   input  logic              seed_load,
   input  logic [31:0]       cfg_seed,

@@ -4,7 +4,7 @@ module pfc_merge
 (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                closed,             // MBIST mode, registered
+  input  logic                closed,             // MBIST mode or the clear after it
 
   input  logic                issued_valid,       // stage 3
   input  logic [TAG_W-1:0]    issued_tag,
