@@ -240,6 +240,8 @@ module pfc_tb;
                            lkp_req_ready, ins_ready, lkp_rsp_valid, evict_valid));
 
     // reopening after reset or march
+    if (arm_pending && (rsp_fire || evict_fire))
+      bench_fail("a response or record left before the ports reopened");
     if (arm_pending) begin
       since_open_request++;
       if (lkp_req_ready === 1'b1 || ins_ready === 1'b1) begin
@@ -2350,6 +2352,15 @@ module pfc_tb;
   endtask
 
   // MAIN
+  // Registers start from any state, so the design's assertions are held off
+  // until both resets have reached every flop of their domains.
+  initial begin
+    $assertoff;
+    repeat (CORE_GRACE + 2) @(posedge clk);
+    repeat (RING_GRACE + 2) @(posedge ring_clk);
+    $asserton;
+  end
+
   initial begin
     int unsigned seed;
     longint      limit_cycles;
