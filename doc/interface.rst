@@ -281,8 +281,10 @@ Each record is ``{evict_key, evict_action, evict_reason}``. The queue holds 64
 records, and every record posted is delivered once, in the order it was
 written to the queue. Records of one partition's inserts leave in their
 inserts' order. An insert is started only with a place in the queue reserved,
-so an insert never stops halfway for a full queue: with ``evict_ready`` held
-low, inserts stop being accepted once the reservations reach 64.
+so an insert never stops halfway for a full queue. With ``evict_ready`` held
+low the core holds at most 68 records (64 in the queue and 4 in the output
+register and the places that feed it), and inserts stop being accepted once
+the queue's reservations reach 64.
 
 Register ring
 -------------
@@ -421,7 +423,9 @@ halves.
 Memory BIST
 -----------
 
-With ``mbist_mode`` high the lookup, insert and eviction handshakes are closed
+``mbist_mode`` is a static pin. It must rise only while no lookup, insert or
+ring access is in flight; the outcome of an operation in flight when it rises
+is undefined. With ``mbist_mode`` high the lookup, insert and eviction handshakes are closed
 (``lkp_req_ready``, ``ins_ready``, ``lkp_rsp_valid`` and ``evict_valid`` low).
 Writing ``MBIST_CTRL`` with bit 0 set clears the 24 fail bits and starts March
 C- on all 24 macros at once: up(w0); up(r0, w1); up(r1, w0); down(r0, w1);
