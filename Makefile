@@ -446,6 +446,25 @@ early-pfc_top: $(BUILD)/pfc_top/synth/pfc_top.v
 
 .PHONY: bench-% early-pfc_part early-pfc_top
 
+# WHOLE SIGN-OFF
+# Rebuilds both levels to GDS, runs the sign-off command on the partition and
+# then on the top, which needs the partition's verdict, and then the project's
+# own checks. Every step runs even after a failure, and the target fails if
+# any step failed. An open item listed in signoff/pending does not fail it.
+SIGNOFF_OWN := check-pfc_part scan-pfc_part scan-pfc_top flat budgets readpath xcheck
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory route-pfc_part views-pfc_part gds-pfc_part || status=1; \
+	$(MAKE) --no-print-directory route-pfc_top gds-pfc_top || status=1; \
+	signoff run signoff/pfc_part.toml -j 8 || status=1; \
+	signoff run signoff/pfc_top.toml -j 8 || status=1; \
+	for check in $(SIGNOFF_OWN); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
+.PHONY: signoff
+
 # CI
 # Every step runs and reports. A step whose input step failed is marked
 # failed without running again.
