@@ -40,9 +40,10 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
 
 # MEMORY CLOCK PINS ON THE REGISTER TREE
-# Each memory clock pin joins the register leaf of its own clock whose driver
-# lies nearest to it, so that its latency is that of the registers that feed
-# and read it.
+# Each memory clock pin takes a buffer of its own, driven from the branch
+# above the register leaf of its clock that lies nearest to it, so that its
+# latency is that of the registers that feed and read it. Hung on the leaf
+# itself, the memory pins slowed that leaf's edge to 124 ps at TT.
 proc pin_location {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -93,10 +94,18 @@ foreach entry $memory_pins {
     close $report
     error "no register leaf of $root for $name"
   }
-  $iterm connect $best
-  set registers [llength [lsearch -all -regexp [lmap term [$best getITerms] {[[$term getInst] getMaster] getName}] {^(SDF|DFF)}]]
-  puts $report [format "%-40s on %-24s %6.1f um from its driver, %d registers" $name [$best getName] \
-    [ord::dbu_to_microns $best_distance] $registers]
+  set leaf_driver ""
+  foreach term [$best getITerms] {
+    if {[$term isOutputSignal]} {
+      set leaf_driver [$term getInst]
+    }
+  }
+  set branch [[$leaf_driver findITerm A] getNet]
+  $iterm connect $branch
+  set buffer [insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] -load_pins [get_pins $name] \
+    -buffer_name memory_clock -net_name memory_clock]
+  puts $report [format "%-40s beside %-24s on %-22s %6.1f um from the leaf driver" $name [$best getName] \
+    [$branch getName] [ord::dbu_to_microns $best_distance]]
 }
 close $report
 
