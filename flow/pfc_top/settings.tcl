@@ -75,8 +75,13 @@ set core_straps {
 set core_connects {
   {M1 M2} {M2 M5} {M5 M6} {M6 M7 -cut_pitch 0.078} {M7 M8} {M8 M9 -cut_pitch 0.114}
 }
+# The eviction queue's memories sit against the notch, 30 um from the nearest
+# VSS bump. At a 2.7 um pitch they dropped 6 mV more than the cells beside
+# them, so their straps are packed to 0.54 um. The straps keep the narrow
+# width, because wider ones take vias whose M4 shapes break the kit's M4
+# width rule on the memory pins.
 set macro_straps {
-  M5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0}
+  M5 {-width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.3}
 }
 set macro_connects {{M4 M5} {M5 M6}}
 set block_connects {{M6 M7 -cut_pitch 0.078}}   ;# onto the partitions' M6 supply pins
