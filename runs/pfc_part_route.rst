@@ -116,6 +116,22 @@ The flow's setup figure is the ``mbist_mode`` path above, which sign-off
 does not time. Hold at FF leaves about 5 ps beyond the 10 ps margin for
 flat timing at the top.
 
+Third sign-off
+--------------
+
+The third run (commit 738e454, with the bench holding the design's
+assertions off until both resets have reached every flop) ended
+``SIGNOFF PASS pfc_part: 27 passed``, with frozen, antenna, rebuilt,
+levels, goals, faults and record not applicable. The layout was that of the
+second run. Figures::
+
+    setup_slack_ns=0.085498 hold_slack_ns=0.014817 cell_area_um2=959.68
+    power_mw=37.262 wire_length_um=95535 timed_endpoints=10693
+
+Gate-level runs passed from every start (24 of 24). The remaining mutant
+survivors (14, 19, 26 and 99) change no port-level behaviour, as the bench
+and mutant record explains.
+
 Scan
 ----
 

@@ -117,3 +117,12 @@ the typical-only memory views are estimates.
      - 0 (5% held back)
      - 0
      - 4,259 of 58,413 with blocks and memories, 31,471 cells
+   * - `Gate-level runs with assertions held until reset <pfc_part_route.rst>`_ (commit 738e454)
+     - ``pfc_part``
+     - sign-off, PASS
+     - +85.5 (sign-off, SS)
+     - 0
+     - +14.8 (FF)
+     - 0 (global route, 10% held back)
+     - 0
+     - 960, 6,114 cells, 55% utilization
