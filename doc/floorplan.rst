@@ -205,3 +205,13 @@ The worst drop lies in the dense hash logic of the west spine. These figures
 rest on an abstract of the placed partition and on planned memory power, so
 they are estimates. Sign-off takes each bump as nine source points on the M9
 straps under its pad.
+
+On the routed top, with the workload's power, sign-off found the worst drop
+elsewhere: 2.85% of VSS at the eviction queue's memories. They stand against
+the notch, where the nearest VSS bump is 30 um away because the next one
+would fall in the notch, and the core grid stops at their edges, so their
+own M5 straps carry their current there. Packing those straps from 2.7 um to
+0.54 um took the drop to 2.44%. Five mesh straps a pad in place of three
+changed nothing, which shows that the loss lies in the memories' own straps.
+The straps stay 0.12 um wide, because wider ones take vias whose M4 shapes
+break the kit's M4 width rule on the memory pins.

@@ -126,3 +126,12 @@ the typical-only memory views are estimates.
      - 0 (global route, 10% held back)
      - 0
      - 960, 6,114 cells, 55% utilization
+   * - `Top, memory clock buffers and packed memory straps <pfc_top_signoff.rst>`_ (commit 2aa9ca5)
+     - ``pfc_top``
+     - sign-off, FAIL (rtl, crossings, drc)
+     - +20.3 (sign-off, SS)
+     - 0
+     - +9.0 (sign-off, FF)
+     - 1 edge over the adjusted capacity, none short (5% held back)
+     - 0 router, 13,302 ``M4.W.3`` inside the partitions
+     - 4,206, 30,047 cells
