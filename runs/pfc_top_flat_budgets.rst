@@ -73,7 +73,8 @@ after routing.
      - +10.7
      - +12.1
 
-Flat results on the final layout (ps):
+Flat results on the layout that was signed off last (commit 2aa9ca5), in
+ps, beside each level's own sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -83,21 +84,33 @@ Flat results on the final layout (ps):
      - SS hold
      - FF setup
      - FF hold
+     - ``pfc_part`` SS setup / FF hold
+     - ``pfc_top`` SS setup / FF hold
    * - func
-     - +10.5
-     - +34.1
-     - +179.0
-     - +12.1
+     - +14.2
+     - +32.8
+     - +185.6
+     - +10.6
+     - +85.5 / +14.8
+     - +20.3 / +9.3
    * - mbist
-     - +10.5
-     - +34.1
-     - +179.0
-     - +12.1
+     - +14.2
+     - +32.8
+     - +185.6
+     - +10.6
+     - +85.5 / +14.8
+     - +20.3 / +9.3
    * - shift
-     - +5,381.3
-     - +34.1
-     - +5,683.0
-     - +8.6
+     - +5,308.8
+     - +32.8
+     - +5,650.9
+     - +9.2
+     - +9,066.7 / +14.8
+     - +5,317.1 / +9.0
+
+Flat setup at SS is 6 ps below the top's own, because the flat paths into
+the partitions carry their real wires and input cells. Every budget holds
+at both corners on that layout too.
 
 Memory read paths
 -----------------
