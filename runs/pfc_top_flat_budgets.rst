@@ -108,9 +108,11 @@ ps, beside each level's own sign-off:
      - +9,066.7 / +14.8
      - +5,317.1 / +9.0
 
-Flat setup at SS is 6 ps below the top's own, because the flat paths into
-the partitions carry their real wires and input cells. Every budget holds
-at both corners on that layout too.
+The worst flat setup path at SS is the ring request toggle into its core
+synchronizer, bounded by its 941 ps maximum delay, at the top itself. It
+reads 6 ps below the top's sign-off because flat timing takes the flow's
+parasitics, not sign-off's own extraction. Every budget holds at both
+corners on that layout too.
 
 Memory read paths
 -----------------
