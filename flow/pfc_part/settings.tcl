@@ -55,9 +55,11 @@ set core_straps {
 set core_connects  {{M1 M2} {M2 M5} {M5 M6}}
 # The reference memory draws about 9 mA on 6 um of width. At a 2.7 um pitch
 # it met M6 through six vias a rail and dropped 1.4%, so the straps are
-# nearly doubled in width and packed to a 1.08 um pitch.
+# packed to a 0.54 um pitch. They keep the narrow width, because wider ones
+# take vias whose M4 shapes break the kit's M4 width rule where the top sees
+# the memories without their pins.
 set macro_straps {
-  M5 {-width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.3}
+  M5 {-width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.3}
 }
 set macro_connects {{M4 M5} {M5 M6}}
 
