@@ -106,12 +106,6 @@ from = ["u_ctrl.u_ring_node.header[7]", "u_ctrl.u_ring_node.address", "u_ctrl.u_
 modes = ["func", "mbist"]
 reason = "request and response fields are held from before their toggle until the other side has acknowledged it"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n", "u_ctrl.u_ring_node.request_toggle", "u_ctrl.u_ring_handshake.acknowledge_toggle", "u_ctrl.u_ring_node.header[7]", "u_ctrl.u_ring_node.address", "u_ctrl.u_ring_node.data", "u_ctrl.u_ring_handshake.response_error", "u_ctrl.u_ring_handshake.response_data"]
-modes = ["shift"]
-reason = "in scan shift both clocks come in phase from the tester and are timed as one, every flop but the synchronizers' first stages takes its scan input, and the first stages are read by nothing"
-
 # MEMORIES AND PARTITIONS
 [[macro]]
 name = "fakeram_256x128"
@@ -136,6 +130,10 @@ gds = "build/pfc_part/final/pfc_part.gds"
 lib = { slow = "$part_views/pfc_part_SS.lib", typical = "$part_views/pfc_part_TT.lib", fast = "$part_views/pfc_part_FF.lib" }
 
 # SCAN
+[[retimed]]
+registers = ["u_stash.signature*"]
+reason = "the signature array is read as a memory and written through one decoded index, which the register-by-register comparison with the RTL cannot pair after synthesis; the equivalence proof holds the synthesized and routed netlists equal, and the random runs cover what the signatures feed"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
