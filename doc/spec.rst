@@ -378,3 +378,10 @@ Every flop except the synchronizers' first stages becomes a scan flop. Each
 partition has four chains, the top's core domain nine and the ring node one,
 with at most 600 flops a chain. Chains are stitched by placement and stay
 inside one level and one clock domain.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit 21cc100, after the first whole sign-off of
+both levels. From then on an RTL change needs a reason from a report, a
+review finding or a failing test, and its commit names that reason.
