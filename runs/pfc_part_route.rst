@@ -132,6 +132,37 @@ Gate-level runs passed from every start (24 of 24). The remaining mutant
 survivors (14, 19, 26 and 99) change no port-level behaviour, as the bench
 and mutant record explains.
 
+Narrow memory straps
+--------------------
+
+The top's sign-off found 13,302 markers of the kit's M4 width rule inside
+the four partition instances, on the M4 shapes (0.216 x 0.096 um) of the
+vias under the partition's 0.216 um memory straps. The partition's own run
+draws the memories' LEF pins over them and passes, while the top sees the
+memories as empty cells. The straps now keep the narrow width of 0.12 um at
+a 0.54 um pitch, as the top's own memory straps do. The fourth run (commit
+360e1c9) ended ``SIGNOFF PASS pfc_part: 27
+passed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 0.216 um at 1.08 um
+     - 0.12 um at 0.54 um
+   * - static drop (%)
+     - 0.46
+     - 0.41
+   * - setup slack, SS (ps)
+     - +85.5
+     - +82.4
+   * - hold slack (ps)
+     - +14.8
+     - +13.7
+   * - cell area (um2)
+     - 960
+     - 952
+
 Scan
 ----
 

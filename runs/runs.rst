@@ -135,3 +135,12 @@ the typical-only memory views are estimates.
      - 1 edge over the adjusted capacity, none short (5% held back)
      - 0 router, 13,302 ``M4.W.3`` inside the partitions
      - 4,206, 30,047 cells
+   * - `Narrow memory straps <pfc_part_route.rst>`_ (commit 360e1c9)
+     - ``pfc_part``
+     - sign-off, PASS
+     - +82.4 (sign-off, SS)
+     - 0
+     - +13.7 (FF)
+     - 0
+     - 0
+     - 952, 6,004 cells, 55% utilization

@@ -4,18 +4,18 @@ pfc_part,bench_distinct_lookups_per_kcycle,1000
 pfc_part,bench_lookup_latency_cycles,10
 pfc_part,bench_mbist_cycles,5297
 pfc_part,bench_mixed_lookups_per_kcycle,944
-pfc_part,cell_area_um2,959.685
+pfc_part,cell_area_um2,952.322
 pfc_part,core_area_um2,6177.49
 pfc_part,die_area_um2,13241
 pfc_part,excepted_endpoints,0
 pfc_part,exceptions,8
-pfc_part,hold_slack_ns,0.014817
+pfc_part,hold_slack_ns,0.013697
 pfc_part,period_ns,0.941
-pfc_part,power_mw,37.2622
-pfc_part,setup_slack_ns,0.085498
+pfc_part,power_mw,37.2737
+pfc_part,setup_slack_ns,0.082411
 pfc_part,synth_cells,4080
 pfc_part,timed_endpoints,10693
-pfc_part,wire_length_um,95534.9
+pfc_part,wire_length_um,94508.7
 pfc_top,bench_cycles,41643
 pfc_top,bench_distinct_lookups_per_kcycle,1000
 pfc_top,bench_lookup_latency_cycles,10
