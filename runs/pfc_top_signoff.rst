@@ -125,3 +125,27 @@ What went unchecked
   markers that these runs did not draw.
 - The memories have a typical view only, so the slack through them is an
   estimate.
+
+Passing run
+-----------
+
+Three changes then followed the final run's open items:
+
+- the partition's memory straps went to the narrow 0.12 um width at a
+  0.54 um pitch, which removed every ``M4.W.3`` marker (13,302 before);
+- the stash signatures were listed under ``[[retimed]]``, since the RTL check
+  cannot pair the 768 bits of that array after synthesis while equivalence
+  proves the netlist;
+- the scan shift ``[[crossing]]`` entry, which matched nothing, was removed.
+
+The partition was rebuilt and passed its own whole run first (commit
+360e1c9). The top was rerouted on the new partition views, and its whole
+run (commit 751d821) ended::
+
+    SIGNOFF PASS pfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    setup_slack_ns=0.028107 hold_slack_ns=0.014253 synth_cells=19331 cell_area_um2=4160
+    power_mw=184.23 wire_length_um=3.5989e+05 timed_endpoints=34034 excepted_endpoints=224
+
+The DRC deck still samples windows (the note of the run gives how many), and
+the memories' timing and power rest on typical-only views, so their figures
+are estimates.

@@ -144,3 +144,12 @@ the typical-only memory views are estimates.
      - 0
      - 0
      - 952, 6,004 cells, 55% utilization
+   * - `Top on narrow partition straps <pfc_top_signoff.rst>`_ (commit 751d821)
+     - ``pfc_top``
+     - sign-off, PASS
+     - +28.1 (sign-off, SS)
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 0
+     - 4,160, 19,331 cells synthesized
