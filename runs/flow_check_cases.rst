@@ -28,7 +28,7 @@ Constraints and macros
      - ``make BUILD=build/cases/off_grid SETTINGS_OVERRIDE=tests/cases/off_grid.tcl floorplan-pfc_part``
      - floorplan: ``macro g_way\[1\].u_mem.u_macro is off the site and row grid``
    * - an unconnected supply (``loose_supply.tcl``, a buffer with VDD on ground)
-     - ``laypnr -exit tests/cases/loose_supply.tcl`` on a copy of the floorplan
+     - ``tests/cases/loose_supply.tcl`` run in the layout tool on a copy of the floorplan
      - ``1 supply pins are not on their rail, first spare_buffer/VDD``
 
 An earlier step of 0.25 um also failed, but in the macro placer itself
@@ -67,6 +67,7 @@ The same script passed all nine checks on the unbroken database.
 Equivalence
 -----------
 
-One AND2 of a copy of the placed netlist was changed into an OR2. eqcheck
+One AND2 of a copy of the placed netlist was changed into an OR2. The
+equivalence check
 then ended ``NOT-EQUIVALENT (exit 1)`` and named the cones behind it, where the
 unchanged netlist was proved equal.

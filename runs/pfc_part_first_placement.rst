@@ -159,7 +159,7 @@ All nine floorplan and scan checks passed: utilization 54.4%, widest channel
 0.24 um (between the stacked ways), no cell in a halo, 444 of 444 pins on the
 north edge of the logic column, orientations as planned, no shape above M6,
 four chains of 346 and 347 flops on ``clk``, an enable tree of fanout 32 at
-most, and no SLVT cell. eqcheck proved the placed netlist equal to the RTL
+most, and no SLVT cell. The equivalence check proved the placed netlist equal to the RTL
 with ``scan_en`` held at 0 and the five memories compared at their pins. The
 early sign-off passed on the placed DEF.
 
