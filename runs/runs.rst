@@ -153,3 +153,12 @@ the typical-only memory views are estimates.
      - 0
      - 0
      - 4,160, 19,331 cells synthesized
+   * - `Whole sign-off from make <make_signoff.rst>`_ (commit 05b6800)
+     - both levels
+     - sign-off, PASS at both levels
+     - +28.1 top, +82.4 partition, +21.1 flat (SS)
+     - 0
+     - +13.7 partition, +14.3 top, +13.9 flat (FF)
+     - 0
+     - 0
+     - as the rows above

@@ -12,7 +12,9 @@ node and a March C- memory BIST controller for all 24 memories.
 
 ## Status
 
-Both levels pass the sign-off command in every mode (`func`, `mbist`,
+One run of `make signoff` (commit `05b6800`, runs/make_signoff.rst) gave
+`SIGNOFF PASS` at both levels and passed the project's own checks. Both
+levels pass the sign-off command in every mode (`func`, `mbist`,
 `shift`) at the slow and fast corners: `SIGNOFF PASS pfc_part` at commit
 `360e1c9` and `SIGNOFF PASS pfc_top` at commit `751d821`, on the same
 partition GDS. The project's own checks (flat timing in every mode, port
