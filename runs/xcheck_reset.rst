@@ -57,10 +57,10 @@ response and eviction queues, and the same testbench passes:
 Bad input
 ---------
 
-``tests/cases/xcheck_unknown_input_tb.sv`` is the same testbench with
-``mbist_mode`` never driven. It was run with
-``make xcheck XCHECK_TB=tests/cases/xcheck_unknown_input_tb.sv`` and failed
-as it must:
+``tests/cases/xcheck_unknown_input.patch`` leaves ``mbist_mode`` undriven in
+the testbench. It was applied to a copy outside the repository and run with
+``make xcheck XCHECK_TB=build/cases_xcheck/xcheck_unknown_input_tb.sv``, and
+it failed as it must. The first run, on a full copy of the testbench, gave:
 
 .. code-block:: text
 
@@ -68,6 +68,11 @@ as it must:
    xcheck: ins_ready unknown on 169 edges, from 308.034 to 624.546 ns
    xcheck: lkp_req_ready unknown on 169 edges, from 308.034 to 624.546 ns
    FATAL: tests/cases/xcheck_unknown_input_tb.sv:138: core ports still closed 601 cycles after reset
+
+The rerun from the patch, on the frozen RTL, stopped on the same outputs::
+
+   ERROR: build/cases_xcheck/xcheck_unknown_input_tb.sv:125: lkp_req_ready unknown at 309.918 ns (core clock)
+   ERROR: build/cases_xcheck/xcheck_unknown_input_tb.sv:125: ins_ready unknown at 309.918 ns (core clock)
 
 The open path of the target was also tried once. With a row ``xcheck`` in
 the list of open items that named only ``lkp_rsp_hit``, the first run above
