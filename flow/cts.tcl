@@ -89,12 +89,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # REPAIR AT BOTH CORNERS
 estimate_parasitics -placement
-repair_design
-set_opt_config -area_per_period $area_per_period
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+repair_setup_and_hold
 
 detailed_placement
 check_placement -verbose -report_file_name $out/placement.rpt

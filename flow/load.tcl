@@ -96,6 +96,17 @@ proc read_constraints {report {stitched 1}} {
   }
 }
 
+# Repairs slew and capacitance, then setup, then hold, on the parasitics
+# estimated last. The delay cells are free for the hold repair alone.
+proc repair_setup_and_hold {} {
+  repair_design
+  set_opt_config -area_per_period $::area_per_period
+  repair_timing -setup -setup_margin $::setup_margin
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $::hold_margin
+  set_dont_use $::hold_cells
+}
+
 # Joins every supply pin to its rail and stops on one that stays loose. Run it
 # after any step that adds cells.
 proc connect_supplies {} {
