@@ -23,3 +23,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# OUTLINE
+# 54% utilization with the four way memories and the reference memory
+# counted gives 76.626 x 172.800 um.
+[[goal]]
+figure = "die_area_um2"
+max = 13241

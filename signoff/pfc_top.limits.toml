@@ -90,3 +90,11 @@ max = 12
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 20000
+
+# OUTLINE
+# The L around four partitions at 54% utilization, 11.07 um channels and the
+# spine: a bounding box of 273.888 x 410.400 um, whose northeast quarter is
+# the notch. The figure counts the whole bounding box.
+[[goal]]
+figure = "die_area_um2"
+max = 112404
