@@ -298,8 +298,12 @@ module pfc_stash
         reason <= 2'd2;
       end
     end
-    if (write_go && spill) begin
-      signature[index] <= owner_sig;
+    // One enable per entry, decoded from every bit of the index, so that an
+    // index past the last entry writes nothing in every reading of the RTL.
+    for (int i = 0; i < STASH_DEPTH; i++) begin
+      if (write_go && spill && index == INDEX_W'(i)) begin
+        signature[i] <= owner_sig;
+      end
     end
   end
 
