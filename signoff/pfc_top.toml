@@ -130,10 +130,6 @@ gds = "build/pfc_part/final/pfc_part.gds"
 lib = { slow = "$part_views/pfc_part_SS.lib", typical = "$part_views/pfc_part_TT.lib", fast = "$part_views/pfc_part_FF.lib" }
 
 # SCAN
-[[retimed]]
-registers = ["u_stash.signature*"]
-reason = "the signature array is read as a memory and written through one decoded index, which the register-by-register comparison with the RTL cannot pair after synthesis; the equivalence proof holds the synthesized and routed netlists equal, and the random runs cover what the signatures feed"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
