@@ -7,8 +7,8 @@ read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
 # The kit gives M8 and M9 no resistance, and the solver stops without one.
-foreach {layer resistance} $layer_resistance {
-  set_layer_rc -layer $layer -resistance $resistance
+foreach {layer resistance} $sheet_resistance {
+  [[ord::get_db_tech] findLayer $layer] setResistance $resistance
 }
 
 # MACRO AND PARTITION POWER

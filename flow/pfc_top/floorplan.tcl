@@ -80,10 +80,9 @@ proc floorplan_area {needed_area} {
 }
 
 # MACROS
-# Partitions first, on the track grid of their pins. The memories stand flush
-# with the core edge under the notch, so no sliver of row is left beside
-# them, stacked from the inner corner of the L with their pins facing west
-# into the top core.
+# Partitions first, on the track grid of their pins. The memories stand in
+# one column of the top core, centred on core_macro_column, stacked from the
+# inner corner of the L with their pins facing west into the top core.
 proc place_macros {} {
   set geometry [plan]
   dict with geometry {}
@@ -111,7 +110,10 @@ proc place_macros {} {
   foreach name $::core_macros {
     set inst [find_inst $name]
     lassign [master_size [[$inst getMaster] getName]] width height
-    set x [snap_down [expr {$half_width - $::core_margin - $width}] 0.054]
+    set x [snap_down [expr {$::core_macro_column - $width / 2}] 0.054]
+    if {$x + $width > $half_width - $::core_margin} {
+      error "$name reaches past the notch edge"
+    }
     place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
     set y [snap_up [expr {$y + $height + 2 * [lindex $::macro_halo 1]}] $::block_grid_y]

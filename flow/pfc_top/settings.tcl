@@ -28,8 +28,11 @@ set partitions {
 }
 
 # MACROS
-# Stacked against the notch edge from the inner corner upwards, pins facing
-# west into the top core.
+# Stacked from the inner corner of the L upwards, pins facing west into the
+# top core, in a column centred between the VSS bumps at x = 100 um and the
+# VDD bumps at x = 125 um, so that both rails' M9 straps pass within 3 um of
+# every memory.
+set core_macro_column 112.5                ;# um, centre of the column
 set core_macros {
   u_stash.u_mem.u_macro_low
   u_stash.u_mem.u_macro_high
@@ -75,9 +78,9 @@ set core_straps {
 set core_connects {
   {M1 M2} {M2 M5} {M5 M6} {M6 M7 -cut_pitch 0.078} {M7 M8} {M8 M9 -cut_pitch 0.114}
 }
-# The eviction queue's memories sit against the notch, 30 um from the nearest
-# VSS bump. At a 2.7 um pitch they dropped 6 mV more than the cells beside
-# them, so their straps are packed to 0.54 um. The straps keep the narrow
+# The eviction queue's memories draw the most current of the top core. At a
+# 2.7 um pitch they dropped 6 mV more than the cells beside them, so the
+# memories' straps are packed to 0.54 um. The straps keep the narrow
 # width, because wider ones take vias whose M4 shapes break the kit's M4
 # width rule on the memory pins.
 set macro_straps {
@@ -105,12 +108,19 @@ foreach shift $bump_straps {
 }
 
 # DROP ANALYSIS
-set layer_resistance {M8 8.4e-3 M9 8.9e-3}   ;# the kit gives them none
+# The planning estimate takes per-square resistances for every layer, M8 and
+# M9 at M7's value (the kit gives them none), as the sign-off command's drop
+# analysis states them in its script, and feeds each rail at its bumps' pads.
+set sheet_resistance {
+  M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.38 M7 0.401 M8 0.401 M9 0.401
+  V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
+}
 set supply_voltage   0.7
 set drop_limit_pct   2.5                  ;# the top's share of the 3 % static drop
-# A partition is its five memories at their planned power (16.8 mW) and its
-# placed logic at the default activity (3.7 mW), with room for its clock tree.
-set macro_power {fakeram7_128x64 2.0 fakeregfile_64x64 1.5 pfc_part 22.0}   ;# mW
+# The memories and partitions take the power that the sign-off's power
+# analysis gave them over its workload (sign-off of the top at 05b6800); the
+# placed logic takes the default activity.
+set macro_power {fakeram7_128x64 4.99 fakeregfile_64x64 7.35 pfc_part 37.3}   ;# mW
 
 # PLACEMENT
 set place_density 0.55
