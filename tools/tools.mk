@@ -16,6 +16,7 @@ PNR         := laypnr
 PNR_THREADS := 8
 pnr_run      = $(PNR) -threads $(PNR_THREADS) -no_splash -exit $(1)
 pnr_blocks_run = STAGE_SCRIPT=$(1) $(PNR) -threads $(PNR_THREADS) -no_splash -exit tools/hooks/blocks.tcl
+pnr_cones_run  = STAGE_SCRIPT=$(1) $(PNR) -threads $(PNR_THREADS) -no_splash -exit tools/hooks/cones.tcl
 pnr_strict   = STAGE_SCRIPT=$(1) $(PNR) -threads $(PNR_THREADS) -no_splash \
                  --no-guess --allow ORD-2011,ORD-2056,STA-9764 -exit tools/hooks/strict.tcl
 
