@@ -396,6 +396,29 @@ budgets: $(FLAT_INPUTS)
 
 .PHONY: flat budgets
 
+# MBIST mode must time the core clock without exceptions. Each level's mbist
+# SDC is read, the partition's on its own netlist and the top's on the flat
+# one, and every exception that the timer then holds is listed and judged.
+MBIST_SDC_pfc_part ?= constraints/pfc_part/mbist.sdc
+MBIST_SDC_pfc_top  ?= constraints/pfc_top/mbist.sdc
+
+define mbist_check
+$(flat_env) FLAT_OUT=$(BUILD)/mbist_exceptions FLAT_CORNER=SS FLAT_DESIGN=$(1) MBIST_SDC=$(MBIST_SDC_$(1)) \
+  $(call pnr_cones_run,signoff/flat/mbist_exceptions.tcl) > $(BUILD)/mbist_exceptions/$(1).log 2>&1; \
+  code=$$?; grep -E "^([0-9#]|none|FAIL|mbist)" $(BUILD)/mbist_exceptions/$(1).log; \
+  if [ $$code -ne 0 ]; then grep -q "^mbist exceptions FAIL" $(BUILD)/mbist_exceptions/$(1).log \
+    || tail -5 $(BUILD)/mbist_exceptions/$(1).log; status=1; fi
+endef
+
+mbist-exceptions: $(FLAT_INPUTS)
+	@rm -rf $(BUILD)/mbist_exceptions && mkdir -p $(BUILD)/mbist_exceptions
+	@status=0; \
+	$(call mbist_check,pfc_part); \
+	$(call mbist_check,pfc_top); \
+	exit $$status
+
+.PHONY: mbist-exceptions
+
 # Every memory's read data must land on flip-flop D pins alone, at each level.
 readpath: $(FLAT_INPUTS)
 	@for level in pfc_part pfc_top; do \
