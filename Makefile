@@ -419,6 +419,27 @@ mbist-exceptions: $(FLAT_INPUTS)
 
 .PHONY: mbist-exceptions
 
+# Insertion delay and skew of clk over every register and memory clock pin of
+# both levels, flat, one session a corner. Both corners must be measured.
+CLOCK_TREE_SDC     ?= constraints/pfc_top/func.sdc
+CLOCK_TREE_CORNERS := SS FF
+
+clock-tree: $(FLAT_INPUTS)
+	@rm -rf $(BUILD)/clock_tree && mkdir -p $(BUILD)/clock_tree
+	@status=0; for corner in $(CLOCK_TREE_CORNERS); do \
+	  $(flat_env) FLAT_OUT=$(BUILD)/clock_tree FLAT_CORNER=$$corner CLOCK_TREE_SDC=$(CLOCK_TREE_SDC) \
+	    $(call pnr_cones_run,signoff/flat/clock_tree.tcl) > $(BUILD)/clock_tree/$$corner.log 2>&1 || status=1; \
+	  grep -E "^(corner|$$corner |FAIL|clock tree)" $(BUILD)/clock_tree/$$corner.log \
+	    || tail -5 $(BUILD)/clock_tree/$$corner.log; \
+	done; \
+	for corner in $(CLOCK_TREE_CORNERS); do \
+	  grep -qE "^clock tree (at $$corner measured|FAIL at $$corner)" $(BUILD)/clock_tree/$$corner.log \
+	    || { echo "clock tree FAIL: $$corner not measured"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: clock-tree
+
 # Every memory's read data must land on flip-flop D pins alone, at each level.
 readpath: $(FLAT_INPUTS)
 	@for level in pfc_part pfc_top; do \
