@@ -451,14 +451,16 @@ early-pfc_top: $(BUILD)/pfc_top/synth/pfc_top.v
 # then on the top, which needs the partition's verdict, and then the project's
 # own checks. Every step runs even after a failure, and the target fails if
 # any step failed. An open item listed in signoff/pending does not fail it.
-SIGNOFF_OWN := check-pfc_part scan-pfc_part scan-pfc_top flat budgets readpath xcheck
+# SIGNOFF_FLAGS passes options to the sign-off command, such as --release.
+SIGNOFF_OWN   := check-pfc_part scan-pfc_part scan-pfc_top flat budgets readpath xcheck
+SIGNOFF_FLAGS ?=
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory route-pfc_part views-pfc_part gds-pfc_part || status=1; \
 	$(MAKE) --no-print-directory route-pfc_top gds-pfc_top || status=1; \
-	signoff run signoff/pfc_part.toml -j 8 || status=1; \
-	signoff run signoff/pfc_top.toml -j 8 || status=1; \
+	signoff run signoff/pfc_part.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pfc_top.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
