@@ -164,17 +164,19 @@ endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call equiv_rules,$(level))))
 
 # CLOCK TREE AND ROUTING
-# These stages repair and report at the slow and the fast corner together.
+# These stages repair and report at the slow and the fast corner together,
+# but for the ECO stage, which repairs setup at the slow corner alone.
 # The finish stage also writes the hand-off DEF, netlist and parasitics into
 # final/.
 define route_rules
 $(call pnr_stage,$(1),cts,$(BUILD)/$(1)/place_detail/$(1).odb flow/corners.tcl,$(1).odb)
 $(call pnr_stage,$(1),global_route,$(BUILD)/$(1)/cts/$(1).odb flow/corners.tcl,$(1).odb)
 $(call pnr_stage,$(1),detailed_route,$(BUILD)/$(1)/global_route/$(1).odb flow/corners.tcl,$(1).odb)
-$(call pnr_stage,$(1),finish,$(BUILD)/$(1)/detailed_route/$(1).odb flow/corners.tcl,$(1).odb)
+$(call pnr_stage,$(1),eco,$(BUILD)/$(1)/detailed_route/$(1).odb,$(1).odb)
+$(call pnr_stage,$(1),finish,$(BUILD)/$(1)/eco/$(1).odb flow/corners.tcl,$(1).odb)
 
 route-$(1): $(BUILD)/$(1)/finish/$(1).odb
-	@cat $(BUILD)/$(1)/{cts,global_route,detailed_route,finish}/runtime
+	@cat $(BUILD)/$(1)/{cts,global_route,detailed_route,eco,finish}/runtime
 	@echo "slack after routing, extracted:" && cat $(BUILD)/$(1)/finish/slack.rpt
 .PHONY: route-$(1)
 endef

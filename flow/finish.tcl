@@ -1,7 +1,7 @@
 source [file dirname [file normalize [info script]]]/load.tcl
 source $flow_dir/corners.tcl
 
-load_stage detailed_route
+load_stage eco
 set out [stage_dir finish]
 set final $build/final
 file mkdir $out $final

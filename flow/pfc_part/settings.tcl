@@ -99,6 +99,8 @@ set hold_margin     10                    ;# ps, of which flat timing at the top
 set area_per_period 20                    ;# percent of area that 1% of period is worth
 set hold_cells      {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+set eco_setup_margin 0                  ;# ps; the partition skips the ECO repair
+
 # GLOBAL ROUTE
 set route_adjustment 0.10                 ;# share of tracks held back; 0.15 and 0.25 left edges over it
 

@@ -174,6 +174,11 @@ set hold_margin     10                    ;# ps
 set area_per_period 20                    ;# percent of area that 1% of period is worth
 set hold_cells      {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# The ECO stage repairs setup at the slow corner alone. Sign-off found a
+# port path 16 ps worse than the flow did, with its own extraction and port
+# reference, so the ECO aims 20 ps beyond zero.
+set eco_setup_margin 20                   ;# ps
+
 # GLOBAL ROUTE
 set route_adjustment 0.05                 ;# share of tracks held back; 0.10 and 0.15 left edges over it
 
