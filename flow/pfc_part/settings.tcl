@@ -14,6 +14,7 @@ set macro_grid_y 2.16                     ;# common multiple of the 0.27 um rows
 set macro_halo   {1.08 0.54}              ;# x y, kept free of rows and cells
 set channel_max  12.0
 set logic_column_min 14.0                 ;# narrower rows beside a macro get no taps
+set notch        {}                       ;# none, the partition is a rectangle
 
 # MACROS
 set way_master fakeram_256x128
@@ -42,6 +43,7 @@ set pin_min_tracks 3
 set signal_layers M2-M6
 set clock_layers  M4-M6
 set top_layer     M6
+set power_only_layers {}                  ;# nothing above top_layer, supplies included
 
 # POWER
 # Connections are lower and upper layer, then any options of the via.
@@ -77,6 +79,7 @@ set scan_out_port      scan_out
 set scan_enable_fanout 32
 set scan_inverter      INVx2_ASAP7_75t_R
 set scan_buffer        BUFx2_ASAP7_75t_R
+set block_scan_chains  {}
 
 # PORT BUFFERS
 set port_buffer BUFx2_ASAP7_75t_R

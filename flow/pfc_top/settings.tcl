@@ -17,6 +17,7 @@ set spine_height   21.6                   ;# lower leg, from the partitions to t
 set block_grid_x   0.432                  ;# common multiple of the site and the M3 and M5 pitches
 set block_grid_y   2.16                   ;# common multiple of the rows and the M4 pitch
 set macro_halo     {1.08 1.08}            ;# x y, kept free of rows and cells, blocks too
+set notch          {0.5 0.5 1.0 1.0}      ;# northeast quarter, left bottom right top as shares of the die box
 
 # PARTITIONS
 # Lower leg west to east, then the west leg, whose pin edge faces south.
@@ -38,6 +39,10 @@ set core_macros {
   u_stash.u_mem.u_macro_high
   u_evict_queue.u_mem.u_macro_low
   u_evict_queue.u_mem.u_macro_high
+}
+set macro_orientations {
+  {u_stash.*}       R0
+  {u_evict_queue.*} R0
 }
 
 # TAPS
@@ -62,6 +67,7 @@ set pin_groups {
 set signal_layers M2-M7
 set clock_layers  M4-M7
 set top_layer     M7
+set power_only_layers {M8 M9}             ;# the bump mesh alone
 
 # POWER
 # Connections are lower and upper layer, then any options of the via. The
@@ -136,6 +142,7 @@ set scan_out_port      scan_out
 set scan_enable_fanout 32
 set scan_inverter      INVx2_ASAP7_75t_R
 set scan_buffer        BUFx2_ASAP7_75t_R
+set block_scan_chains  {{u_part0 0 4} {u_part1 4 4} {u_part2 8 4} {u_part3 12 4}}   ;# instance, first port bit, chains
 
 # PORT BUFFERS
 set port_buffer BUFx2_ASAP7_75t_R
