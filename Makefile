@@ -131,16 +131,29 @@ endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_rules,$(level))))
 
 # CHECKS OF THE FLOORPLAN AND SCAN TARGETS
+# check-LEVEL reads the placed database and check-final-LEVEL the routed one.
+# CHECK_FINAL_STAGE points the final check at a copy kept under another
+# stage name, such as a database broken on purpose.
+CHECK_FINAL_STAGE ?= finish
+
+define check_run
+	@mkdir -p $(BUILD)/$(1)/check
+	@rm -f $(BUILD)/$(1)/check/$(2).rpt
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_STAGE=$(2) CHECK_ROUTED=$(3) \
+	  $(call pnr_run,flow/check/floorplan.tcl) > $(BUILD)/$(1)/check/$(2).log 2>&1; \
+	  status=$$?; cat $(BUILD)/$(1)/check/$(2).rpt 2>/dev/null; \
+	  test $$status -eq 0 || { tail -5 $(BUILD)/$(1)/check/$(2).log; exit 1; }
+endef
+
 define check_rules
 check-$(1): $(BUILD)/$(1)/place_detail/$(1).odb
-	@mkdir -p $(BUILD)/$(1)/check
-	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_STAGE=place_detail \
-	  $$(call pnr_run,flow/check/floorplan.tcl) > $(BUILD)/$(1)/check/check.log 2>&1; \
-	  status=$$$$?; cat $(BUILD)/$(1)/check/check.rpt 2>/dev/null; \
-	  test $$$$status -eq 0 || { tail -5 $(BUILD)/$(1)/check/check.log; exit 1; }
-.PHONY: check-$(1)
+	$$(call check_run,$(1),place_detail,0)
+
+check-final-$(1): $(BUILD)/$(1)/finish/$(1).odb
+	$$(call check_run,$(1),$$(CHECK_FINAL_STAGE),1)
+.PHONY: check-$(1) check-final-$(1)
 endef
-$(foreach level,$(PNR_LEVELS),$(eval $(call check_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
 # PICTURES
 # The layout tool draws nothing, so the placed DEF goes to OpenROAD's viewer.
@@ -452,7 +465,8 @@ early-pfc_top: $(BUILD)/pfc_top/synth/pfc_top.v
 # own checks. Every step runs even after a failure, and the target fails if
 # any step failed. An open item listed in signoff/pending does not fail it.
 # SIGNOFF_FLAGS passes options to the sign-off command, such as --release.
-SIGNOFF_OWN   := check-pfc_part scan-pfc_part scan-pfc_top flat budgets readpath xcheck
+SIGNOFF_OWN   := check-pfc_part check-final-pfc_part check-final-pfc_top scan-pfc_part scan-pfc_top \
+                 flat budgets readpath xcheck
 SIGNOFF_FLAGS ?=
 
 signoff:
