@@ -77,9 +77,15 @@ $memory setPlacementStatus PLACED
 $memory setLocationOrient MY
 
 # A ring pin moved onto the notch edge, a response pin to the west edge of
-# the spine, and a request pin given a second shape on M8.
+# the spine, one pin of every other group off its stretch, and a request pin
+# given a second shape on M8.
 move_pin {ring_in_data[0]} [expr {$half_width - 0.048}] 300.0 $half_width 300.048
 move_pin lkp_rsp_valid 0.0 190.0 0.048 190.048
+move_pin {lkp_req_key[0]} 120.0 0.0 120.048 0.048
+move_pin ring_clk 50.0 [expr {$die_height - 0.048}] 50.048 $die_height
+move_pin scan_en 0.0 200.0 0.048 200.048
+move_pin ins_valid 180.0 0.0 180.048 0.048
+move_pin evict_valid [expr {$die_width - 0.048}] 150.0 $die_width 150.048
 set pin [lindex [[$block findBTerm {lkp_req_tag[0]}] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
 odb::dbBox_create $pin [layer M8] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
