@@ -71,3 +71,197 @@ One AND2 of a copy of the placed netlist was changed into an OR2. The
 equivalence check
 then ended ``NOT-EQUIVALENT (exit 1)`` and named the cones behind it, where the
 unchanged netlist was proved equal.
+
+Layout checks on the routed databases
+-------------------------------------
+
+``make check-final-LEVEL`` runs the floorplan and scan check on
+``build/LEVEL/finish/LEVEL.odb`` at either level, and ``make check-LEVEL``
+runs it on the placed database as before. At the top the check adds the
+channels between the partitions, the notch, one row for each pin group, the
+chains through the partitions and the rule that only supply straps lie on M8
+and M9. Utilization counts cells, taps and memories over the core and leaves
+fillers out. The top has no utilization target of its own.
+
+We ran both targets at commit ``951b4cc`` on layouts rebuilt from it. The
+final DEFs of both levels have the same checksums as those built from
+``f087800``, since the new settings only describe the plan. Each run took 4 s
+at the partition and 6 s at the top.
+
+The routed top passed every row::
+
+   pfc_top, finish database
+   check                  figure                                 limit                              result
+   macro_orientation      8/8                                    as planned                         pass
+   channels               11.070                                 <= 12.0                            pass
+       u_part1 to u_part2 11.070 um, u_part2 to u_part3 11.070 um
+   halos                  0                                      0                                  pass
+   notch_objects          0                                      0 over x > 136.944 y > 205.200     pass
+       738351 cells, 8 macros, 876927 wire and via shapes read
+   notch_pins             0                                      0 on x > 136.944 y > 205.200       pass
+   pins lookup_request    122/122                                west y 183.60-224.64               pass
+   pins clocks            4/4                                    west y 183.60-224.64               pass
+   pins ring              36/36                                  west y 226.80-399.60               pass
+   pins test              55/55                                  west y 226.80-399.60               pass
+   pins lookup_response   42/42                                  east y 183.60-200.88               pass
+   pins insert            126/126                                south x 81.89-104.03               pass
+   pins eviction          130/130                                south x 169.59-191.73              pass
+   pins in no group       0                                      0                                  pass
+   routing_layers         0                                      <= M7, M8/M9 supply only           pass
+       698739 wire and via shapes, 178188 special shapes read
+   scan_chains            26 chains, 16 via blocks, longest 533  <= 600, one clock, one level       pass
+   scan_enable_tree       fanout 30                              <= 32                              pass
+   slvt_share             0.000 (0 of 30681)                     <= 0.25                            pass
+   17 passed, 0 failed
+
+The routed partition failed one row::
+
+   pfc_part, finish database
+   check                  figure                                 limit                              result
+   utilization            0.5517                                 0.54 +-0.02                        pass
+       cells 952.3 um2 (6004), taps 48.5 um2 (1663), memories 5720.1 um2 (5) over the core of 12182.1 um2; 148574 fillers (4290.3 um2) not counted
+   macro_orientation      5/5                                    as planned                         pass
+   channels               0.24                                   <= 12.0 or >= 14.0                 pass
+   halos                  0                                      0                                  pass
+   pin_edge               444/444                                x 19.96-56.65 y 172.80-172.80      pass
+   routing_layers         0                                      <= M6                              pass
+       130293 wire and via shapes, 50842 special shapes read
+   scan_chains            4 chains, longest 347                  <= 600, one clock, one level       pass
+   scan_enable_tree       fanout 36                              <= 32                              FAIL
+       a net of the tree drives 36 pins
+   slvt_share             0.000 (0 of 6004)                      <= 0.25                            pass
+   8 passed, 1 failed
+
+Scan enable fanout of the routed partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan stitch stage builds the scan enable tree for at most 32 pins a net
+(``scan_enable_fanout``) with ``set_max_fanout``. That limit is not part of
+the flow SDC, which the stages from the clock tree on read again, so their
+repair rebuffers the tree without it. After the clock tree one buffer drives
+37 SE pins, and after routing ``rebuffer3344`` (``BUFx16f``) drives 36. The
+top's tree stays within the limit. No fix was made here, because it changes
+the layout: the later stages need the same fanout limit before they repair.
+Until then ``make check-final-pfc_part``, and with it ``make signoff``, fail
+on this row. The figures of the partition before and after routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placed (``make check-pfc_part``)
+     - Routed (``make check-final-pfc_part``)
+   * - utilization
+     - 0.5443
+     - 0.5517
+   * - widest net of the scan enable tree
+     - 31
+     - 36
+   * - longest chain
+     - 347
+     - 347
+   * - SLVT share of the logic cells
+     - 0 of 5063
+     - 0 of 6004
+
+Bad routed databases
+~~~~~~~~~~~~~~~~~~~~
+
+``tests/cases/broken_top_final.tcl``, run in the layout tool with
+``LEVEL=pfc_top``, writes a broken copy of the final top to
+``build/pfc_top/broken``. It moves ``u_part2`` 2.16 um east, turns
+``u_part1`` to MX and a stash memory to MY, puts a ring pin on the notch
+edge and one pin of every other group off its stretch (a response pin on the
+west edge among them), adds a port that no group names, moves a buffer into
+the notch, draws a signal wire and via across the notch, a signal wire and
+via on M8, a signal special wire on M9 and a VDD strap on M9 over the notch,
+gives a request pin a shape on M8, swaps half of the logic to SLVT, splices
+the first flop of chain 16 into chain 5 behind ``u_part1``, feeds
+``u_part2/scan_in[1]`` from the first flop of chain 18, clocks a flop of the
+ring chain from a core clock leaf and cuts ``u_part3`` from the scan enable.
+``make check-final-pfc_top CHECK_FINAL_STAGE=broken`` then failed every
+row::
+
+   pfc_top, broken database
+   check                  figure                                 limit                              result
+   macro_orientation      6/8                                    as planned                         FAIL
+       u_part1 MX (planned R0), u_stash.u_mem.u_macro_low MY (planned R0)
+   channels               13.230                                 <= 12.0                            FAIL
+       u_part1 to u_part2 13.230 um
+   halos                  11463                                  0                                  FAIL
+   notch_objects          4                                      0 over x > 136.944 y > 205.200     FAIL
+       cell rebuffer1, notch_wire M4, notch_wire via VIA45, VDD special M9
+   notch_pins             1                                      0 on x > 136.944 y > 205.200       FAIL
+       ring_in_data[0] at 136.896 300.000
+   pins lookup_request    121/122                                west y 183.60-224.64               FAIL
+       lkp_req_key[0] at 120.000 0.000
+   pins clocks            3/4                                    west y 183.60-224.64               FAIL
+       ring_clk at 50.000 410.352
+   pins ring              35/36                                  west y 226.80-399.60               FAIL
+       ring_in_data[0] at 136.896 300.000
+   pins test              54/55                                  west y 226.80-399.60               FAIL
+       scan_en at 0.000 200.000
+   pins lookup_response   41/42                                  east y 183.60-200.88               FAIL
+       lkp_rsp_valid at 0.000 190.000
+   pins insert            125/126                                south x 81.89-104.03               FAIL
+       ins_valid at 180.000 0.000
+   pins eviction          129/130                                south x 169.59-191.73              FAIL
+       evict_valid at 273.840 150.000
+   pins in no group       1                                      0                                  FAIL
+       spare_port
+   routing_layers         4                                      <= M7, M8/M9 supply only           FAIL
+       high_wire M8, high_wire special M9, high_wire via VIA78, pin lkp_req_tag[0] on M8
+   scan_chains            26 chains, 16 via blocks, longest 533  <= 600, one clock, one level       FAIL
+       chain 5 leaves u_part1 through u_ctrl.u_ring_handshake.access_address[11]$_DFFE_PP_/SI, chain 5 does not reach scan_out[5] from u_part1, chain 9 enters no pin, not u_part2/scan_in[1], chain 16 is empty, chain 16 does not reach scan_out[16], chain 18 enters u_part2/scan_in[1], chain 25 clocks: clk ring_clk, 533 scan flops on no chain, first u_ctrl.core_reset_n$_DFF_P_
+   scan_enable_tree       fanout 30                              <= 32                              FAIL
+       3 of 4 block enable pins reached
+   slvt_share             0.500 (15341 of 30681)                 <= 0.25                            FAIL
+   0 passed, 17 failed
+
+The cells that each halo row names are left out above. At the top they are
+the 11,463 cells that the moved partition now covers. ``tests/cases/broken_part_final.tcl`` does the same for
+the routed partition: way 1 turned to R0, way 2 moved 13 um west, a pin on
+the west edge and one on M7, a signal wire and via up to M7 and a VDD strap
+on M7, chains 0 and 1 joined with one flop clocked from ``rst_n``, 40 scan
+enables on one buffer, half of the logic in SLVT, 800 spare buffers and
+20,000 extra fillers. The fillers left the utilization where the spare
+buffers put it::
+
+   pfc_part, broken database
+   check                  figure                                 limit                              result
+   utilization            0.5728                                 0.54 +-0.02                        FAIL
+       cells 1209.0 um2 (6805), taps 48.5 um2 (1663), memories 5720.1 um2 (5) over the core of 12182.1 um2; 168574 fillers (4873.5 um2) not counted
+   macro_orientation      4/5                                    as planned                         FAIL
+       g_way[1].u_mem.u_macro R0 (planned MY)
+   channels               3.38                                   <= 12.0 or >= 14.0                 FAIL
+       g_way[2].u_mem.u_macro east edge 13.02 um
+   halos                  30315                                  0                                  FAIL
+   pin_edge               443/444                                x 19.96-56.65 y 172.80-172.80      FAIL
+       op_flush at 0.00 80.00
+   routing_layers         4                                      <= M6                              FAIL
+       VDD special M7, high_wire M7, high_wire via VIA67, pin res_busy on M7
+   scan_chains            4 chains, longest 694                  <= 600, one clock, one level       FAIL
+       chain 0 holds 694 flops, chain 0 clocks: clk rst_n, chain 0 does not reach scan_out[0], chain 1 is empty, chain 1 does not reach scan_out[1]
+   scan_enable_tree       fanout 40                              <= 32                              FAIL
+       a net of the tree drives 40 pins
+   slvt_share             0.441 (3003 of 6805)                   <= 0.25                            FAIL
+   0 passed, 9 failed
+
+Two more runs failed as they should. ``make check-final-pfc_part
+CHECK_FINAL_STAGE=place_detail`` read a database without routing and failed
+its routing row with ``no signal wire in a database that should be
+routed``. The same target pointed at a broken copy that did not exist yet
+stopped while loading, wrote no report and failed.
+
+Not checked:
+
+- The lengths of chains 0 to 15 come from the partition's own check. The top
+  checks that each chain enters and leaves its partition through buffers,
+  inverters and delay cells alone.
+- The top reads the partitions as abstracts, so their own wires are judged
+  by the partition's check. The GDS is not read.
+- Pin layers are held to the top routing layer only, not to the layers that
+  the pin placement plans.
+- The spine between the lower row and ``u_part0`` has no width limit and is
+  not checked.
+- A row prints its first eight faults and the count of the rest.
