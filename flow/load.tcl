@@ -63,6 +63,11 @@ proc save_stage {stage} {
 proc read_constraints {report {stitched 1}} {
   read_sdc $::env(SDC_FILE)
   source $::platform/setRC.tcl
+  # Once the chains are stitched, every repair keeps the scan enable tree's
+  # fanout limit, or its rebuffering widens the tree's nets again.
+  if {$stitched} {
+    set_max_fanout $::scan_enable_fanout [current_design]
+  }
   # A level can add constraints that its flow alone needs, such as the
   # budgets of the blocks that it places.
   if {[file exists $::flow_dir/$::level/constraints.tcl]} {
