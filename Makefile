@@ -131,16 +131,29 @@ endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_rules,$(level))))
 
 # CHECKS OF THE FLOORPLAN AND SCAN TARGETS
+# check-LEVEL reads the placed database and check-final-LEVEL the routed one.
+# CHECK_FINAL_STAGE points the final check at a copy kept under another
+# stage name, such as a database broken on purpose.
+CHECK_FINAL_STAGE ?= finish
+
+define check_run
+	@mkdir -p $(BUILD)/$(1)/check
+	@rm -f $(BUILD)/$(1)/check/$(2).rpt
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_STAGE=$(2) CHECK_ROUTED=$(3) \
+	  $(call pnr_run,flow/check/floorplan.tcl) > $(BUILD)/$(1)/check/$(2).log 2>&1; \
+	  status=$$?; cat $(BUILD)/$(1)/check/$(2).rpt 2>/dev/null; \
+	  test $$status -eq 0 || { tail -5 $(BUILD)/$(1)/check/$(2).log; exit 1; }
+endef
+
 define check_rules
 check-$(1): $(BUILD)/$(1)/place_detail/$(1).odb
-	@mkdir -p $(BUILD)/$(1)/check
-	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_STAGE=place_detail \
-	  $$(call pnr_run,flow/check/floorplan.tcl) > $(BUILD)/$(1)/check/check.log 2>&1; \
-	  status=$$$$?; cat $(BUILD)/$(1)/check/check.rpt 2>/dev/null; \
-	  test $$$$status -eq 0 || { tail -5 $(BUILD)/$(1)/check/check.log; exit 1; }
-.PHONY: check-$(1)
+	$$(call check_run,$(1),place_detail,0)
+
+check-final-$(1): $(BUILD)/$(1)/finish/$(1).odb
+	$$(call check_run,$(1),$$(CHECK_FINAL_STAGE),1)
+.PHONY: check-$(1) check-final-$(1)
 endef
-$(foreach level,$(PNR_LEVELS),$(eval $(call check_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
 # PICTURES
 # The layout tool draws nothing, so the placed DEF goes to OpenROAD's viewer.
@@ -164,17 +177,19 @@ endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call equiv_rules,$(level))))
 
 # CLOCK TREE AND ROUTING
-# These stages repair and report at the slow and the fast corner together.
+# These stages repair and report at the slow and the fast corner together,
+# but for the ECO stage, which repairs setup at the slow corner alone.
 # The finish stage also writes the hand-off DEF, netlist and parasitics into
 # final/.
 define route_rules
 $(call pnr_stage,$(1),cts,$(BUILD)/$(1)/place_detail/$(1).odb flow/corners.tcl,$(1).odb)
 $(call pnr_stage,$(1),global_route,$(BUILD)/$(1)/cts/$(1).odb flow/corners.tcl,$(1).odb)
 $(call pnr_stage,$(1),detailed_route,$(BUILD)/$(1)/global_route/$(1).odb flow/corners.tcl,$(1).odb)
-$(call pnr_stage,$(1),finish,$(BUILD)/$(1)/detailed_route/$(1).odb flow/corners.tcl,$(1).odb)
+$(call pnr_stage,$(1),eco,$(BUILD)/$(1)/detailed_route/$(1).odb,$(1).odb)
+$(call pnr_stage,$(1),finish,$(BUILD)/$(1)/eco/$(1).odb flow/corners.tcl,$(1).odb)
 
 route-$(1): $(BUILD)/$(1)/finish/$(1).odb
-	@cat $(BUILD)/$(1)/{cts,global_route,detailed_route,finish}/runtime
+	@cat $(BUILD)/$(1)/{cts,global_route,detailed_route,eco,finish}/runtime
 	@echo "slack after routing, extracted:" && cat $(BUILD)/$(1)/finish/slack.rpt
 .PHONY: route-$(1)
 endef
@@ -495,14 +510,17 @@ early-pfc_top: $(BUILD)/pfc_top/synth/pfc_top.v
 # then on the top, which needs the partition's verdict, and then the project's
 # own checks. Every step runs even after a failure, and the target fails if
 # any step failed. An open item listed in signoff/pending does not fail it.
-SIGNOFF_OWN := check-pfc_part scan-pfc_part scan-pfc_top flat budgets readpath xcheck
+# SIGNOFF_FLAGS passes options to the sign-off command, such as --release.
+SIGNOFF_OWN   := check-pfc_part check-final-pfc_part check-final-pfc_top scan-pfc_part scan-pfc_top \
+                 flat budgets readpath xcheck
+SIGNOFF_FLAGS ?=
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory route-pfc_part views-pfc_part gds-pfc_part || status=1; \
 	$(MAKE) --no-print-directory route-pfc_top gds-pfc_top || status=1; \
-	signoff run signoff/pfc_part.toml -j 8 || status=1; \
-	signoff run signoff/pfc_top.toml -j 8 || status=1; \
+	signoff run signoff/pfc_part.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pfc_top.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
