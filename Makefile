@@ -512,7 +512,7 @@ early-pfc_top: $(BUILD)/pfc_top/synth/pfc_top.v
 # any step failed. An open item listed in signoff/pending does not fail it.
 # SIGNOFF_FLAGS passes options to the sign-off command, such as --release.
 SIGNOFF_OWN   := check-pfc_part check-final-pfc_part check-final-pfc_top scan-pfc_part scan-pfc_top \
-                 flat budgets readpath xcheck
+                 flat budgets readpath mbist-exceptions clock-tree xcheck
 SIGNOFF_FLAGS ?=
 
 signoff:
