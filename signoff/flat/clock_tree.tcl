@@ -166,9 +166,9 @@ foreach instance $instances {
     lappend failures "no registers or no top launch registers for $instance"
     continue
   }
-  lassign [lindex [lsort -real -index 1 $launchers] 0] earliest_name earliest
-  set offset [expr {[mean $registers] - $earliest}]
-  lappend offsets [list $instance $offset [llength $launchers] $earliest_name $earliest]
+  lassign [lindex [lsort -real -index 1 $launchers] 0] launch_name launch_delay
+  set offset [expr {[mean $registers] - $launch_delay}]
+  lappend offsets [list $instance $offset [llength $launchers] $launch_name $launch_delay]
   if {$corner eq $offset_corner && $offset > $offset_limit} {
     lappend failures [format "%s registers sit %.1f ps after the earliest top register into it, over %d ps" \
       $instance $offset $offset_limit]
