@@ -56,7 +56,8 @@ proc group_of {name} {
 
 # INSERTION DELAY
 # Each sink's insertion delay is its rising arrival midway between the early
-# and the late one, which takes out the 5% derates of the SDC.
+# and the late one, which stands close to the arrival without the SDC's 5%
+# derates.
 set insertion [dict create]
 set other_clocks [dict create]
 set unclocked {}
