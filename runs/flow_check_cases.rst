@@ -265,3 +265,129 @@ Not checked:
 - The spine between the lower row and ``u_part0`` has no width limit and is
   not checked.
 - A row prints its first eight faults and the count of the rest.
+
+MBIST mode exceptions
+---------------------
+
+``make mbist-exceptions`` reads the ``mbist`` SDC of each level, the
+partition's on its own routed netlist and the top's on the flat netlist of
+both levels, and has the timer write back what it holds. Each exception of
+that SDC is resolved to cells, pins, ports and clocks. It fails where
+``clk`` both launches and captures its paths, or where it names, or its
+paths pass, a cell of the BIST controller (``u_ctrl.u_mbist_ctrl``), of a
+memory wrapper with its collar, or a memory. The wrappers' muxes lose their
+names in synthesis, so the combinational cells in the fan-in and fan-out of
+the memories and of the wrappers' and controller's registers count with
+them. That is 20,651 of the 55,693 cells of the flat top and 3,483 of the
+partition's 5,990, since the read data registers sit inside the wrappers and
+their compare logic counts too. Case analysis may stand on ports only, and a
+line of the written SDC that is no known constraint fails the check.
+
+On the routed layouts of commit ``6a79103`` (main at ``13091e0`` merged) it
+passed in 7 s for both levels. The partition holds no exception. The top
+holds the six crossing bounds, each traced to its SDC line and reason::
+
+   #   exception                                    launch        capture       objects            verdict
+   1   set_max_delay 941.0000 -ignore_clock_latency clk           ring_clk      18 from, 18 to     pass
+   2   set_max_delay 941.0000 -ignore_clock_latency ring_clk      clk           34 from, 34 to     pass
+   3   set_max_delay 941.0000 -ignore_clock_latency unclocked     clk,ring_clk  2 from, 4 to       pass
+   4   set_false_path -hold                         clk           ring_clk      18 from, 18 to     pass
+   5   set_false_path -hold                         ring_clk      clk           34 from, 34 to     pass
+   6   set_false_path -hold                         unclocked     clk,ring_clk  2 from, 4 to       pass
+
+Each bad SDC below sources the level's ``mbist.sdc`` and adds one line. It
+is passed as ``MBIST_SDC_pfc_top`` or ``MBIST_SDC_pfc_part`` to ``make
+mbist-exceptions``, and every run failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it adds
+     - Where it failed
+   * - ``mbist_stash_multicycle.sdc``, top
+     - a two-cycle setup path from the stash's stage-4 key registers to its
+       stage-5 key registers
+     - ``exception 1 (set_multicycle_path): applies to paths launched and
+       captured on clk``
+   * - ``mbist_collar_false_path.sdc``, top
+     - a false path from ``ring_clk`` through the address pins of
+       ``u_part1``'s way 2 memory
+     - ``names cells of the BIST controller, collars or memories (1), first
+       u_part1/g_way[2].u_mem.u_macro``, while its clocks (``ring_clk`` to
+       ``clk``) passed
+   * - ``mbist_part_disabled_memory.sdc``, partition
+     - every arc of way 0's memory disabled
+     - ``cuts paths launched and captured on clk`` and ``its paths pass
+       cells of the BIST controller, collars or memories (1)``
+   * - ``mbist_data_check.sdc``, partition
+     - a data-to-data check between two read data registers of way 1
+     - ``written SDC line 899: invalid command name "set_data_check"``
+
+A scratch SDC that was not kept also exercised the other kinds: clock groups
+between ``clk`` and ``ring_clk`` passed, since they cut ``clk`` from no clock
+of its own, a case analysis on a data pin failed, and a disabled timing on
+the eviction queue's memory cell failed both rules.
+
+Not checked:
+
+- A gate that feeds both a memory's or the controller's registers and some
+  other path counts with the BIST logic, so an exception on that other path
+  fails although it passes no BIST cell. None of the SDC's exceptions is
+  near one.
+- An exception without ``-from`` is taken as launched by every register and
+  port behind its first point, and one without ``-to`` as captured by every
+  one ahead of its last. The real paths may be fewer.
+- Whether an exception matches any path at all is left to sign-off's own
+  exceptions check.
+
+Clock tree over both levels
+---------------------------
+
+``make clock-tree`` times the flat netlist of both levels with their
+parasitics, from the top's ``func`` SDC with propagated clocks, in one
+session for SS and one for FF. A sink is every register clock pin and every
+memory pin that the memory's Liberty view marks as a clock. The register
+files' write clocks count too, although the timer does not see them as
+register clocks, because they launch nothing. A sink's insertion delay is its
+rising arrival midway between the early and the late one, which takes out
+the SDC's 5% derates. The check fails when it finds no sink, a sink or
+memory without a clock arrival, instances with different sink counts, or a
+corner that was not measured. It also holds, at FF, each partition's register
+mean to at most 30 ps after the earliest top register that feeds its inputs.
+The constraints note derives that share from the partition's minimum input
+delay. At SS the offset is reported only, since the fastest top path is
+slower there.
+
+On the routed layouts of commit ``6a79103`` it measured both corners in
+10 s. The figures are in the specification's Clock tree section.
+
+Two bad SDCs source the top's ``func.sdc`` and are passed as
+``CLOCK_TREE_SDC``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it adds
+     - Where it failed
+   * - ``clock_tree_unclocked_memory.sdc``
+     - the leaf buffer of the stash's low memory disabled, found by query
+       from the memory's clock pin
+     - at both corners, ``1 sinks without a clock arrival, first
+       u_stash.u_mem.u_macro_low/clk``
+   * - ``clock_tree_late_partition.sdc``
+     - 80 ps assigned to the root buffer of ``u_part3``'s tree
+     - at FF, ``u_part3 registers sit 68.6 ps after the earliest top
+       register into it, over 30 ps``. SS read 46.5 ps and passed, as
+       intended.
+
+Not checked:
+
+- Only the rising edge of ``clk`` is read. No register of the design takes
+  the falling edge.
+- The 68 sinks of ``ring_clk`` are counted and left out. Their tree has no
+  figure here.
+- The share at the partition inputs is checked against the mean of the
+  partition's registers, not against each register behind each input. The
+  port budgets check times those pins one by one.
