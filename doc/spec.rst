@@ -271,6 +271,85 @@ Clocks
      - pin, asynchronous to ``clk``
      - ring node and its half of the handshakes
 
+Clock tree
+~~~~~~~~~~
+
+Each partition builds its own tree of ``clk``, and the top's tree takes each
+partition's ``clk`` pin as a sink of the partition's own insertion delay.
+The table gives the insertion delay over both levels, read flat from the
+routed layouts with extracted parasitics and propagated clocks, at every
+register clock pin and every memory clock pin (the register files' read and
+write clocks both). A figure is the rising arrival midway between the early
+and the late one, in ps. They come from ``make clock-tree`` at commit
+``6a79103``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Memory clock pins
+     - SS min, mean, max
+     - SS skew
+     - FF min, mean, max
+     - FF skew
+   * - top
+     - 4,793
+     - 6
+     - 370.2, 381.4, 420.6
+     - 50.4
+     - 199.7, 206.7, 235.3
+     - 35.6
+   * - ``u_part0``
+     - 1,387
+     - 6
+     - 363.7, 367.8, 374.3
+     - 10.5
+     - 197.5, 203.8, 210.8
+     - 13.3
+   * - ``u_part1``
+     - 1,387
+     - 6
+     - 363.6, 367.7, 374.2
+     - 10.5
+     - 197.5, 203.8, 210.8
+     - 13.3
+   * - ``u_part2``
+     - 1,387
+     - 6
+     - 368.1, 372.2, 378.6
+     - 10.5
+     - 199.5, 205.7, 212.8
+     - 13.3
+   * - ``u_part3``
+     - 1,387
+     - 6
+     - 366.6, 370.7, 377.2
+     - 10.5
+     - 199.7, 206.0, 213.0
+     - 13.3
+   * - all
+     - 10,341
+     - 30
+     - 363.6, 375.1, 420.6
+     - 57.0
+     - 197.5, 205.7, 235.3
+     - 37.7
+
+Over registers alone the skew is 36.9 ps at SS and 29.0 ps at FF in the top,
+9.4 and 11.6 ps in each partition, and 43.5 and 31.1 ps over both levels.
+The top's skew is set by its memories. Their clock pins hang on register
+leaves and are clocked 18 to 39 ps after the top's register mean at SS, the
+eviction queue's latest. The memory clock pins load the tree with the
+capacitance of typical-only views, so their figures are estimates.
+
+The requirements set no limit on insertion delay or skew. The one limit is
+the top's share of skew at the partition inputs, from the timing constraints
+note (section Partition port budgets): at FF, a partition's register mean
+may come at most 30 ps after the earliest top register that feeds its
+inputs. The check measures 4.0 to 6.2 ps for the four instances at FF,
+and reads -2.6 to 1.9 ps at SS.
+
 Reset structure
 ~~~~~~~~~~~~~~~
 
