@@ -19,6 +19,13 @@ pnr_blocks_run = STAGE_SCRIPT=$(1) $(PNR) -threads $(PNR_THREADS) -no_splash -ex
 pnr_strict   = STAGE_SCRIPT=$(1) $(PNR) -threads $(PNR_THREADS) -no_splash \
                  --no-guess --allow ORD-2011,ORD-2056,STA-9764 -exit tools/hooks/strict.tcl
 
+# A hand-off SDC is read back the same way. At the top, the timer also notes
+# that the partitions' timing views cannot tell when their pins switch
+# together or are tied (STA-3792, STA-3793). That concerns the views, not
+# the SDC, so it does not stop the read.
+pnr_strict_handoff = STAGE_SCRIPT=$(1) $(PNR) -threads $(PNR_THREADS) -no_splash \
+                 --no-guess --allow ORD-2011,ORD-2056,STA-9764,STA-3792,STA-3793 -exit tools/hooks/strict.tcl
+
 # SIMULATION
 # Runs the file list $(1) with top module $(2) and plusargs $(3). The run
 # exits 1 on $error, $fatal or a failed assertion.
