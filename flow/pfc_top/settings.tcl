@@ -183,3 +183,11 @@ set filler_cells {
   FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 }
 set physical_cells [concat TAPCELL_ASAP7_75t_R $filler_cells]
+
+# VIEWS
+# Each timing view is written in a session that has its own corner alone
+# loaded, with the partition's view of that corner.
+set abstract_corner SS
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corner $::env(VIEW_CORNER)
+}
