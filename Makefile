@@ -465,6 +465,113 @@ signoff:
 	exit $$status
 .PHONY: signoff
 
+# HAND-OFF
+# Both levels go from their final databases into a folder each under
+# build/handoff: the routed database, DEF, GDS and netlist, the abstract, the
+# timing views at SS, TT and FF, the parasitics of the flow's one extraction
+# corner, one SDC per mode written by the timer, and beside the partition's
+# SDCs the port budgets that the routed top gives each instance. Each view is
+# then read back, the top's view is timed in a wrapper against the top's own
+# timing, and a manifest lists every file with its checksum.
+HANDOFF        := $(BUILD)/handoff
+HANDOFF_WORK   := $(BUILD)/handoff_work
+HANDOFF_MODES  := func mbist shift
+HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/finish/$(level).odb $(BUILD)/$(level)/final/$(level).gds) \
+                  $(BLOCK_VIEWS_pfc_top)
+handoff_env     = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR)
+
+# An SDC of the hand-off may source no script and name no path of this
+# machine, and must read on the level's final database under the strict
+# hook, where an object that matches nothing stops the run.
+handoff_sdc_check = \
+  if grep -v '^\#' $(2) | grep -qw source || grep -qE '/(opt|var|work|tmp|home|root)/' $(2); then \
+    echo "$(2): sources a script or names a path of this machine"; exit 1; \
+  fi; \
+  $(call handoff_env,$(1)) HANDOFF_SDC=$(2) $(call pnr_strict_handoff,flow/handoff/read_sdc.tcl) > $(3) 2>&1 \
+    || { tail -5 $(3); echo "$(2): does not read back on the final database of $(1)"; exit 1; }
+
+handoff_views_env = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK)
+
+handoff: $(HANDOFF_INPUTS)
+	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF_WORK) $(HANDOFF)/checks $(addprefix $(HANDOFF)/,$(LEVELS))
+	@date +%s > $(HANDOFF_WORK)/start
+	@for level in $(LEVELS); do \
+	  cp $(foreach kind,odb def gds v spef,$(BUILD)/$$level/final/$$level.$(kind)) $(HANDOFF)/$$level/ || exit 1; \
+	done
+	@cp $(BLOCK_VIEWS_pfc_top) $(HANDOFF)/pfc_part/
+	@echo "hand-off: views of pfc_top"
+	@for corner in $(VIEW_CORNERS); do \
+	  $(call handoff_env,pfc_top) VIEW_CORNER=$$corner SDC_FILE=constraints/pfc_top/views.sdc HANDOFF_OUT=$(HANDOFF)/pfc_top \
+	    $(call pnr_run,flow/handoff/views.tcl) > $(HANDOFF_WORK)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
+	done
+	@grep -h "^abstract:" $(HANDOFF_WORK)/views_*.log
+	@echo "hand-off: one SDC per mode"
+	@for level in $(LEVELS); do for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_env,$$level) HANDOFF_MODE=$$mode HANDOFF_OUT=$(HANDOFF)/$$level \
+	    $(call pnr_run,flow/handoff/sdc.tcl) > $(HANDOFF_WORK)/sdc_$${level}_$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/sdc_$${level}_$$mode.log; exit 1; }; \
+	  $(call handoff_sdc_check,$$level,$(HANDOFF)/$$level/$${level}_$$mode.sdc,$(HANDOFF_WORK)/read_sdc_$${level}_$$mode.log); \
+	  echo "  $${level}_$$mode.sdc: sources nothing, names no machine path, reads back with every object matched"; \
+	done; done
+	@echo "hand-off: port budgets of the partition instances"
+	@$(MAKE) --no-print-directory budgets > $(HANDOFF_WORK)/budgets.log 2>&1; \
+	for corner in $(FLAT_CORNERS); do \
+	  grep -hE "^(every|[0-9]+ port)" $(BUILD)/budgets/pfc_top_$$corner.log | sed 's/^/  /' \
+	    || { tail -5 $(HANDOFF_WORK)/budgets.log; echo "the budgets at $$corner were not judged"; exit 1; }; \
+	  cp $(BUILD)/budgets/budgets_$$corner.rpt $(HANDOFF)/pfc_part/ || exit 1; \
+	done
+	@echo "hand-off: views read back"
+	@for level in $(LEVELS); do \
+	  $(call handoff_env,$$level) HANDOFF_OUT=$(HANDOFF_WORK) $(call pnr_run,flow/handoff/wrapper.tcl) \
+	    > $(HANDOFF_WORK)/wrapper_$$level.log 2>&1 || { tail -20 $(HANDOFF_WORK)/wrapper_$$level.log; exit 1; }; \
+	done
+	@for corner in $(VIEW_CORNERS); do \
+	  $(handoff_views_env) HANDOFF_CORNER=$$corner HANDOFF_LEVEL=pfc_part HANDOFF_NETLIST=$(HANDOFF)/pfc_top/pfc_top.v \
+	    HANDOFF_DESIGN=pfc_top HANDOFF_REPORT=$(HANDOFF)/checks/views_pfc_part_$$corner.rpt \
+	    $(call pnr_run,flow/handoff/read_views.tcl) > $(HANDOFF_WORK)/views_pfc_part_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/views_pfc_part_$$corner.log; exit 1; }; \
+	  $(handoff_views_env) HANDOFF_CORNER=$$corner HANDOFF_LEVEL=pfc_top HANDOFF_NETLIST=$(HANDOFF_WORK)/pfc_top_wrapper.v \
+	    HANDOFF_DESIGN=pfc_top_wrapper HANDOFF_REPORT=$(HANDOFF)/checks/views_pfc_top_$$corner.rpt \
+	    $(call pnr_run,flow/handoff/read_views.tcl) > $(HANDOFF_WORK)/views_pfc_top_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/views_pfc_top_$$corner.log; exit 1; }; \
+	done
+	@grep -h "^read-back" $(HANDOFF_WORK)/views_pfc_*_*.log | sed 's/^/  /'
+	@$(call handoff_env,pfc_top) HANDOFF_LEF=$(HANDOFF)/pfc_top/pfc_top.lef HANDOFF_REPORT=$(HANDOFF)/checks/abstract_pfc_top.rpt \
+	  $(call pnr_run,flow/handoff/check_abstract.tcl) > $(HANDOFF_WORK)/abstract.log 2>&1; \
+	status=$$?; sed 's/^/  /' $(HANDOFF)/checks/abstract_pfc_top.rpt 2>/dev/null; \
+	test $$status -eq 0 || { tail -5 $(HANDOFF_WORK)/abstract.log; exit 1; }
+	@echo "hand-off: the top's view in a wrapper"
+	@for corner in $(FLAT_CORNERS); do \
+	  $(call handoff_env,pfc_top) VIEW_CORNER=$$corner HANDOFF_ROLE=layout HANDOFF_OUT=$(HANDOFF_WORK) \
+	    $(call pnr_run,flow/handoff/port_slack.tcl) > $(HANDOFF_WORK)/layout_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/layout_$$corner.log; exit 1; }; \
+	  $(call handoff_env,pfc_top) VIEW_CORNER=$$corner HANDOFF_ROLE=view HANDOFF_OUT=$(HANDOFF_WORK) \
+	    HANDOFF_VIEW=$(HANDOFF)/pfc_top/pfc_top_$$corner.lib HANDOFF_NETLIST=$(HANDOFF_WORK)/pfc_top_wrapper.v \
+	    $(call pnr_run,flow/handoff/port_slack.tcl) > $(HANDOFF_WORK)/view_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/view_$$corner.log; exit 1; }; \
+	done
+	@tclsh flow/handoff/compare.tcl $(HANDOFF_WORK) $(BUILD)/signoff/pfc_top $(HANDOFF)/pfc_top/pfc_top.def \
+	  $(HANDOFF)/checks/wrapper_pfc_top.rpt | sed 's/^/  /'
+	@tclsh flow/handoff/manifest.tcl $(HANDOFF)
+	@echo "hand-off: $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s"
+
+# One SDC or one top abstract alone, for the bad inputs in tests/cases.
+handoff-check-sdc:
+	@mkdir -p $(HANDOFF_WORK)
+	@$(call handoff_sdc_check,$(CHECK_LEVEL),$(CHECK_SDC),$(HANDOFF_WORK)/check_sdc.log)
+	@echo "$(CHECK_SDC): reads back on the final database of $(CHECK_LEVEL)"
+
+handoff-check-abstract:
+	@mkdir -p $(HANDOFF_WORK)
+	@$(call handoff_env,pfc_top) HANDOFF_LEF=$(CHECK_LEF) HANDOFF_REPORT=$(HANDOFF_WORK)/check_abstract.rpt \
+	  $(call pnr_run,flow/handoff/check_abstract.tcl) > $(HANDOFF_WORK)/check_abstract.log 2>&1; \
+	status=$$?; cat $(HANDOFF_WORK)/check_abstract.rpt 2>/dev/null; \
+	test $$status -eq 0 || { tail -3 $(HANDOFF_WORK)/check_abstract.log; exit 1; }
+
+.PHONY: handoff handoff-check-sdc handoff-check-abstract
+
 # CI
 # Every step runs and reports. A step whose input step failed is marked
 # failed without running again.

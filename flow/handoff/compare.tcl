@@ -1,0 +1,185 @@
+package require json
+
+lassign $argv work signoff_dir def_file report_file
+set corners {SS FF}
+
+proc read_table {file} {
+  if {![file exists $file]} {
+    error "$file is missing"
+  }
+  set channel [open $file]
+  set rows [split [string trim [read $channel]] \n]
+  close $channel
+  return [lmap row $rows {split $row \t}]
+}
+
+# REFERENCE
+# The top's own sign-off serves when its run read the DEF that is handed off.
+# Otherwise the top's own timing of its routed netlist, made by the same
+# target, stands in.
+set reference layout
+set reason "no sign-off run of the top in $signoff_dir"
+set json_file $signoff_dir/report.json
+if {[file exists $json_file]} {
+  set channel [open $json_file]
+  set signoff [json::json2dict [read $channel]]
+  close $channel
+  set inputs [dict get $signoff inputs]
+  set key [dict keys $inputs */[file tail $def_file]]
+  set current [lindex [exec sha256sum $def_file] 0]
+  if {[llength $key] != 1} {
+    set reason "the sign-off run in $signoff_dir names no [file tail $def_file]"
+  } elseif {[dict get $inputs [lindex $key 0]] ne $current} {
+    set reason "the sign-off run in $signoff_dir read another [file tail $def_file]"
+  } else {
+    set reference signoff
+    set reason "sign-off run in $signoff_dir, verdict [dict get $signoff verdict], on the same DEF"
+  }
+}
+
+# Worst slack of each group, clock, direction and check, from the rows of
+# one session, with the clock arrivals at its reference registers.
+proc group_slacks {file} {
+  set worst [dict create]
+  set ports [dict create]
+  set arrivals [dict create]
+  foreach row [read_table $file] {
+    switch -- [lindex $row 0] {
+      port {
+        lassign $row kind port group clock direction check slack
+        set key [list $group $clock $direction $check]
+        dict set ports [list $port $direction $check] $key
+        if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+          dict set worst $key $slack
+        }
+      }
+      reference {
+        lassign $row kind clock early late
+        dict set arrivals $clock [list $early $late]
+      }
+      default {
+        error "unexpected line in $file: [join $row { }]"
+      }
+    }
+  }
+  return [list $worst $ports $arrivals]
+}
+
+# The sign-off's facts give, for each endpoint, the slack of its worst path
+# and that path's startpoint. Inputs are judged by the paths that start at
+# them, outputs by their own endpoint. Each port keeps the group and clock
+# that the top's own timing found for it.
+proc signoff_slacks {file ports} {
+  set worst [dict create]
+  foreach row [read_table $file] {
+    if {[lindex $row 0] ne "slack"} {
+      continue
+    }
+    if {[llength $row] != 7} {
+      error "unexpected slack line in $file: [join $row { }]"
+    }
+    lassign $row kind side check output slack endpoint startpoint
+    set check [lindex $check end]
+    set direction [expr {$output ? "out" : "in"}]
+    set port [expr {$output ? $endpoint : $startpoint}]
+    if {![dict exists $ports [list $port $direction $check]]} {
+      continue
+    }
+    set key [dict get $ports [list $port $direction $check]]
+    set slack [expr {1000.0 * $slack}]
+    if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+      dict set worst $key $slack
+    }
+  }
+  return $worst
+}
+
+# SHIFT TO THE REFERENCE REGISTER
+# The view's slack as if its port delays counted from the top's reference
+# register, as the top's own SDC counts them: inputs arrive later by its late
+# arrival at setup and its early one at hold, and outputs are required later
+# by the same.
+proc shifted {slack direction check early late} {
+  switch -- $direction,$check {
+    in,setup  { return [expr {$slack - $late}] }
+    in,hold   { return [expr {$slack + $early}] }
+    out,setup { return [expr {$slack + $early}] }
+    out,hold  { return [expr {$slack - $late}] }
+  }
+}
+
+proc figure {value} {
+  return [expr {$value eq "-" ? "-" : [format %.1f $value]}]
+}
+
+set channel [open $report_file w]
+puts $channel "reference: $reference ($reason)"
+puts "compared with the $reference: $reason"
+set summary [dict create]
+foreach corner $corners {
+  lassign [group_slacks $work/view_$corner.tsv] view
+  lassign [group_slacks $work/layout_$corner.tsv] layout ports arrivals
+  if {$reference eq "signoff"} {
+    set chosen [signoff_slacks $signoff_dir/timing/func/$corner/sta.tsv $ports]
+  } else {
+    set chosen $layout
+  }
+
+  puts $channel ""
+  puts $channel "corner $corner"
+  dict for {clock pair} $arrivals {
+    puts $channel "  $clock at the top's reference register: [lindex $pair 0] ps early, [lindex $pair 1] ps late"
+  }
+  puts $channel [format "%-16s %-9s %-4s %-6s %9s %9s %9s %9s %9s %9s" group clock dir check view shifted layout \
+    $reference view-ref shift-ref]
+  foreach key [lsort -unique [concat [dict keys $view] [dict keys $layout]]] {
+    lassign $key group clock direction check
+    set slack [expr {[dict exists $view $key] ? [dict get $view $key] : "-"}]
+    set own [expr {[dict exists $layout $key] ? [dict get $layout $key] : "-"}]
+    set other [expr {[dict exists $chosen $key] ? [dict get $chosen $key] : "-"}]
+    set moved "-"
+    set raw_difference "-"
+    set difference "-"
+    if {$slack ne "-" && [dict exists $arrivals $clock]} {
+      set moved [shifted $slack $direction $check {*}[dict get $arrivals $clock]]
+    }
+    if {$moved ne "-" && $other ne "-"} {
+      set raw_difference [expr {$slack - $other}]
+      set difference [expr {$moved - $other}]
+      dict lappend summary [list $corner $direction $check] [list $slack $moved $other]
+    }
+    puts $channel [format "%-16s %-9s %-4s %-6s %9s %9s %9s %9s %9s %9s" $group $clock $direction $check \
+      [figure $slack] [figure $moved] [figure $own] [figure $other] [figure $raw_difference] [figure $difference]]
+  }
+}
+
+# WORST OVER ALL PORTS
+puts $channel ""
+foreach corner $corners {
+  foreach {direction label} {in port-to-register out register-to-port} {
+    foreach check {setup hold} {
+      set key [list $corner $direction $check]
+      if {![dict exists $summary $key]} {
+        error "no $label $check slack at $corner to compare"
+      }
+      set views {}
+      set moved {}
+      set others {}
+      foreach triple [dict get $summary $key] {
+        lassign $triple one two three
+        lappend views $one
+        lappend moved $two
+        lappend others $three
+      }
+      set worst_view [tcl::mathfunc::min {*}$views]
+      set worst_moved [tcl::mathfunc::min {*}$moved]
+      set worst_other [tcl::mathfunc::min {*}$others]
+      set line [format "%s %-17s %-5s %s %6.1f ps, view from its clock pin %6.1f ps (%+.1f), from the reference register %6.1f ps (%+.1f)" \
+        $corner $label $check $reference $worst_other $worst_view [expr {$worst_view - $worst_other}] \
+        $worst_moved [expr {$worst_moved - $worst_other}]]
+      puts $channel $line
+      puts $line
+    }
+  }
+}
+close $channel

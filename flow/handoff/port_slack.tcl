@@ -1,0 +1,95 @@
+set role $::env(HANDOFF_ROLE)
+set out  $::env(HANDOFF_OUT)
+set corner $::env(VIEW_CORNER)
+set core_period 941
+set ring_period 8000
+
+# TOP ALONE OR THE WRAPPER
+# The top's own timing reads its routed netlist and parasitics with the
+# partitions' views, as sign-off does, in the functional mode. The wrapper
+# holds the top's timing view as one cell, with nothing around it.
+if {$role eq "layout"} {
+  source [file dirname [file dirname [file normalize [info script]]]]/load.tcl
+  load_stage finish
+  read_spef $build/final/$level.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/$level/func.sdc
+  set_propagated_clock [all_clocks]
+} else {
+  set platform $::env(PLATFORM_DIR)
+  set level pfc_top
+  set build $::env(BUILD_DIR)
+  source flow/$level/settings.tcl
+  foreach tag {RVT LVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}_${corner}_nldm_*.lib*]] 0]
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty $platform/lib/NLDM/$master.lib
+  }
+  read_liberty $::env(HANDOFF_VIEW)
+  read_verilog $::env(HANDOFF_NETLIST)
+  link_design ${level}_wrapper
+
+  # The top's functional constraints on its ports. The crossings name
+  # registers inside the top and do not apply here.
+  source constraints/$level/clocks.sdc
+  source constraints/$level/drivers.sdc
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports mbist_mode]
+  source constraints/$level/ports.sdc
+  set_propagated_clock [all_clocks]
+}
+
+# WORST SLACK AT EACH PORT
+# Setup and hold slack of the worst path from each input and to each output,
+# in ps, with the pin group of the floorplan and the clock that the path is
+# timed on.
+proc worst_path {side option port} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1 $option $port] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
+set table [open $out/${role}_$corner.tsv w]
+foreach {group edge stretch patterns} $pin_groups {
+  foreach port [get_ports $patterns] {
+    set name [get_name $port]
+    if {$name in {clk ring_clk}} {
+      continue
+    }
+    set direction [expr {[get_property $port direction] eq "input" ? "in" : "out"}]
+    set option [expr {$direction eq "in" ? "-from" : "-to"}]
+    foreach {side check} {max setup min hold} {
+      set path [worst_path $side $option $port]
+      if {$path eq ""} {
+        continue
+      }
+      set clock [get_property $path endpoint_clock]
+      set clock [expr {$clock eq "" ? "-" : [get_name $clock]}]
+      puts $table [join [list port $name $group $clock $direction $check [format %.1f [get_property $path slack]]] \t]
+    }
+  }
+}
+
+# REFERENCE REGISTERS
+# The top's port delays count from the clock arrival at the register nearest
+# the mean, its late arrival for setup and its early one for hold. The view
+# counts them from its clock pins.
+if {$role eq "layout"} {
+  foreach clock {clk ring_clk} {
+    set reference [lindex [at_mean_arrival $clock] end]
+    with_output_to_variable text [list report_arrival -digits 3 $reference]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "no rising arrival of $clock at [get_full_name $reference]"
+    }
+    puts $table [join [list reference $clock [format %.1f $early] [format %.1f $late]] \t]
+  }
+}
+close $table
