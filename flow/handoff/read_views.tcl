@@ -54,6 +54,7 @@ foreach inst $instances {
   }
 }
 set placed [llength [get_cells -quiet -filter "ref_name == $level" *]]
+puts $channel [format "%-28s %s" "views" "$level.lef, ${level}_$corner.lib"]
 puts $channel [format "%-28s %s" "netlist" "[file tail $netlist], linked as $design"]
 puts $channel [format "%-28s %d" "instances" [llength $instances]]
 puts $channel [format "%-28s %d" "instances of $level" $placed]
