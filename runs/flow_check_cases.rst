@@ -265,3 +265,68 @@ Not checked:
 - The spine between the lower row and ``u_part0`` has no width limit and is
   not checked.
 - A row prints its first eight faults and the count of the rest.
+
+Hand-off checks
+---------------
+
+The checks of ``make handoff`` were run on bad inputs after the hand-off of
+commit ``61bd5cc`` had been built, each by the target's own rule or script,
+and each stopped as it should. The unbroken hand-off passed all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Command
+     - Where it stopped
+   * - an SDC that sources the sign-off helper by its path
+       (``handoff_sourced.sdc``)
+     - ``make handoff-check-sdc CHECK_LEVEL=pfc_part CHECK_SDC=tests/cases/handoff_sourced.sdc``
+     - before the read: ``sources a script or names a path of this machine``
+   * - an SDC with no script or path, naming a port the partition lacks
+       (``handoff_unmatched.sdc``)
+     - the same with ``tests/cases/handoff_unmatched.sdc``
+     - strict read: ``port 'op_lookup_valid' not found``, then ``does not
+       read back on the final database of pfc_part``
+   * - the top's abstract one site narrower, with the notch open on V4,
+       ``lkp_rsp_valid`` on the notch's west edge, ``ins_valid`` on M7, the
+       VDD straps on M8 and one VSS strap 3 um off its bumps
+       (``handoff_broken_abstract.tcl``)
+     - ``tclsh tests/cases/handoff_broken_abstract.tcl build/handoff/pfc_top/pfc_top.lef
+       build/cases/handoff/pfc_top.lef``, then ``make handoff-check-abstract
+       CHECK_LEF=build/cases/handoff/pfc_top.lef``
+     - every row of the abstract check, below
+   * - the partition's Liberty cell renamed, and the top's ``lkp_rsp_hit``
+       renamed in its abstract and Liberty view (``handoff_broken_views.tcl``)
+     - ``tclsh tests/cases/handoff_broken_views.tcl build/handoff
+       build/cases/handoff/views``, then ``flow/handoff/read_views.tcl`` on
+       that folder at SS for each level, with the variables that the target
+       sets
+     - ``read-back pfc_part SS FAIL: 4 of pfc_part in pfc_top.v; 4 instances
+       without LEF or Liberty; ... Liberty pins 0 of 444, 444 missing`` and
+       ``read-back pfc_top SS FAIL: ... LEF pins 515 of 515, 1 missing, 1
+       extra ... Liberty pins 515 of 515, 1 missing, 1 extra``
+
+The broken abstract failed every row::
+
+   check          figure                       limit                            result
+   outline        273.834 x 410.400            273.888 x 410.400                FAIL
+   notch_closed   19 of 20 layers              every routing and cut layer      FAIL
+       open on V4
+   pin_edges      513 of 515                   planned edge, stretch, layer     FAIL
+       ins_valid on M7 at 84.456 0.000 (south edge on M5/M3 planned)
+   notch_pins     1                            0 on the notch or its edges      FAIL
+       lkp_rsp_valid at 136.944 300.000
+   supply_layer   16 shapes off M9             VDD and VSS on M9                FAIL
+       VDD has a shape on M8
+   bump_straps    VDD 32, VSS 25 pads          3 straps a pad                   FAIL
+       VSS pad at 250.0 50.0 has no pin at x 255.6
+   0 passed, 6 failed
+
+The first version of the broken abstract also rewrote ``lkp_rsp_valid``'s
+``DIRECTION`` line, since the word holds ``RECT``. The script now matches
+whole keywords.
+
+Not checked: the wrapper comparison has no limit to fail, and the manifest is
+not compared with the folder by a separate check. Either fails when a file
+that it reads is missing or a line of the sign-off's facts does not parse.
