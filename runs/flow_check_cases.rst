@@ -269,9 +269,11 @@ Not checked:
 Hand-off checks
 ---------------
 
-The checks of ``make handoff`` were run on bad inputs after the hand-off of
-commit ``61bd5cc`` had been built, each by the target's own rule or script,
-and each stopped as it should. The unbroken hand-off passed all of them.
+The checks of ``make handoff`` were run on bad inputs, each by the target's
+own rule or script, first on the hand-off of the layout of commit
+``f087800`` and again on that of commit ``e8c1319``. Each stopped as it
+should, with the same lines both times. The unbroken hand-off passed all of
+them.
 
 .. list-table::
    :header-rows: 1
