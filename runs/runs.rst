@@ -162,3 +162,12 @@ the typical-only memory views are estimates.
      - 0
      - 0
      - as the rows above
+   * - `Hand-off views <handoff.rst>`_ (commit 33a9de4)
+     - both levels
+     - hand-off, every view read back; sign-off of the top's slack alone, PASS
+     - +17.9 top (sign-off, SS)
+     - 0
+     - +9.6 top (sign-off, shift at FF)
+     - not judged
+     - not judged
+     - as routed

@@ -65,6 +65,14 @@ the partition's flow through detailed placement with its floorplan and scan
 check, the equivalence proof of that netlist against the RTL, the early
 constraint checks at both levels and the four-state reset check.
 
+`make handoff` gathers what chip integration takes into `build/handoff/`:
+each level's routed database, DEF, GDS, netlist and parasitics, its abstract
+and Liberty views at SS, TT and FF, one SDC per mode written by the timer,
+and the partition's port budgets in the routed top. It reads every view back,
+times the top's view in a wrapper against the top's own timing, and lists
+every file with its commit and checksum in a manifest. The run record "Hand-off
+views of both levels" gives its last run.
+
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off at the
 partition and then the top, and runs the project's own checks. The sign-off
 command (`signoff`, installed on the machine) is required. The tools behind
