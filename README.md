@@ -74,7 +74,7 @@ each step, and their versions, are listed in `tools/README.rst`.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface note, floorplan, constraints and design review |
+| `doc/` | specification, interface note, floorplan, constraints, design review and [integration notes](doc/integration.rst) |
 | `rtl/` | SystemVerilog of both levels, memory wrappers and common cells |
 | `models/` | behavioural models of the four memory macros |
 | `tb/` | the top-level testbench and its reference model |
