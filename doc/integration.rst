@@ -268,7 +268,7 @@ power.
 
    * - Level
      - Power (mW)
-     - Memories and partitions (mW)
+     - Of which memories and partitions (mW)
      - Current at 0.7 V (mA)
      - Worst VDD drop
      - Worst VSS drop
@@ -319,16 +319,16 @@ Clocks
      - west edge, y 215.004 um, M4
      - the ring node and its half of the handshake
 
-``ring_clk`` is asynchronous to ``clk``. Ring accesses cross into the core as a request toggle with held
-address, write flag and data, and the core answers with an acknowledge
-toggle with held read data and error flag. Each toggle enters the other
-domain through a four-stage synchronizer, which equals the three
-synchronizer flops and the distribution register of the reset path, so a
-reset from the other domain always acts no later than a toggle that it
-caused. The held fields are captured only after their toggle has passed the
-synchronizer. The crossings are bounded at 941 ps of wire and logic delay
-(see `Modes`_). In ``shift`` both clocks come from the tester at 10 ns, in
-phase.
+``ring_clk`` is asynchronous to ``clk``. Ring accesses cross into the core
+as a request toggle with held address, write flag and data, and the core
+answers with an acknowledge toggle with held read data and error flag. Each
+toggle enters the other domain through a four-stage synchronizer, which
+equals the three synchronizer flops and the distribution register of the
+reset path, so a reset from the other domain always acts no later than a
+toggle that it caused. The held fields are captured only after their toggle
+has passed the synchronizer. The crossings are bounded at 941 ps of wire and
+logic delay (see `Modes`_). In ``shift`` both clocks come from the tester at
+10 ns, in phase.
 
 Each level's sign-off measures its own registers from its own clock pin. The
 figures below are those arrivals (means over the registers), the skew of the
@@ -413,9 +413,8 @@ is low. The sequence at start-up is:
    synchronizers. They may fall and rise in any order.
 #. After ``rst_n`` rises, the partitions clear all 256 sets, and then
    ``lkp_req_ready`` and ``ins_ready`` rise. The four-state reset check saw
-   the ports open 264 core cycles after the release (``make xcheck``, run
-   record "Four-state reset check"). ``STATUS`` bit 0 is high while the
-   clear runs.
+   the ports open 264 core cycles after the release (four-state check).
+   ``STATUS`` bit 0 is high while the clear runs.
 #. Write the hash seed and the sweep interval over the ring before traffic.
    A write of ``SEED_LO`` or ``SEED_HI`` flushes the cache, which clears the
    sets again.
@@ -477,21 +476,22 @@ The test pins are static. They select the three modes that sign-off times.
      - free
      - both 10 ns from the tester, in phase
 
-Entering each mode:
+The modes are entered as follows.
 
-- ``func``: hold all three pins low, then reset as above.
-- ``mbist``: raise ``mbist_mode`` only while no lookup, insert or ring access
-  is in flight. The outcome of an operation in flight when it rises is
-  undefined. The lookup, insert and eviction handshakes then stay closed.
-  When ``mbist_mode`` falls, the core clears the partitions, the stash and
-  the eviction queue as after a reset, keeping the fail bits and the
-  configuration, before it opens the ports again. Flows and records held
-  before the march are lost.
-- ``shift``: raise ``test_mode`` before the first tester clock, which holds
-  every clock gate open, and use ``scan_en`` to shift. Capture with
-  ``scan_en`` low and ``test_mode`` high is not a mode of its own and is not
-  timed. The chains leave every register at an arbitrary value, so both
-  resets must be applied before functional use.
+- For ``func``, all three pins are held low and both resets are applied as
+  above.
+- For ``mbist``, ``mbist_mode`` may rise only while no lookup, insert or
+  ring access is in flight. The outcome of an operation in flight when it
+  rises is undefined. The lookup, insert and eviction handshakes then stay
+  closed. When ``mbist_mode`` falls, the core clears the partitions, the
+  stash and the eviction queue as after a reset, keeping the fail bits and
+  the configuration, before it opens the ports again. Flows and records
+  held before the march are lost.
+- For ``shift``, ``test_mode`` rises before the first tester clock and
+  holds every clock gate open, and ``scan_en`` selects shifting. Capture
+  with ``scan_en`` low and ``test_mode`` high is not a mode of its own and
+  is not timed. The chains leave every register at an arbitrary value, so
+  both resets must be applied before functional use.
 
 There is no false or multicycle path inside ``clk`` in any mode, and the
 partition has no exception beyond its case analysis. The top's exceptions
@@ -724,7 +724,8 @@ Known risks
        port budgets of every instance, on the routed layouts.
      - ``lookup_latency_cycles`` 10 at both sign-offs. Flat ``func`` setup
        +21.1 ps at SS and hold +13.9 ps at FF, every budget held at SS and
-       FF (flat timing run).
+       FF (flat timing run). On the rebuild, +13.8 ps and +9.6 ps, every
+       budget held (rebuild checks).
    * - The shared BIST controller must reach all sixteen way memories
        through the collars on the crowded channels.
      - Bench ``test=mbist`` (24 clean bits) and ``test=mbist_fault``, in
@@ -734,9 +735,10 @@ Known risks
        core clock at both levels and flat. ``make readpath`` (every read pin
        on one flop D pin).
      - All 16 way bits set with the fault and none without, at both
-       sign-offs, and 5,125 march cycles. Top ``mbist`` setup +28.1 ps (SS) and
-       hold +14.3 ps (FF), flat +21.1 ps and +13.9 ps. 558 partition read
-       pins on flop D pins.
+       sign-offs, and 5,125 march cycles. Top ``mbist`` setup +28.1 ps (SS)
+       and hold +14.3 ps (FF), flat +21.1 ps and +13.9 ps (+13.8 ps and
+       +9.6 ps on the rebuild). 558 partition and 256 top read pins, each on
+       one flop D pin (rebuild checks).
    * - The sweep-versus-insert check on a set is fixed to one cycle, and a
        wrong victim evicts a live flow.
      - Bench ``test=races``, which looks up the way about to be chosen at
@@ -751,11 +753,11 @@ Known risks
        records, as the run record on mutants and coverage gives.
 
 For the third risk, the hit side of the merge is checked exactly at every
-offset. The clear side is not: no directed case times a sweep clear of the
+offset. The clear side is not. No directed case times a sweep clear of the
 insert's own row into the cycles between the set's read and the choice, and
 in ``test=random`` the scoreboard checks only that each record names a flow
-that an insert in flight could evict. A clear merged into the wrong set would
-pass these runs.
+that an insert in flight could evict. A clear merged into the wrong set
+could therefore pass these runs.
 
 Estimates and unchecked items
 -----------------------------
@@ -796,14 +798,21 @@ Runs behind the figures
      - 05b6800
    * - rebuild
      - ``make route-pfc_part views-pfc_part gds-pfc_part route-pfc_top gds-pfc_top``
-     - f087800
+     - 13056f5
+   * - rebuild checks
+     - ``make flat budgets readpath``, on the rebuild
+     - 13056f5
    * - scan shift run
      - ``make scan-pfc_part scan-pfc_top``, on the rebuild
-     - f087800
+     - 13056f5
+   * - four-state check
+     - ``make xcheck``
+     - 13056f5
 
 The rebuild gives the same partition DEF as the partition sign-off, byte for
-byte, so the partition's figures hold for it. The top's memory column moved
-at f087800, after the last passing top sign-off. The top's power, drop,
+byte, so the partition's figures hold for it. The top has changed since its
+last passing sign-off. Its memory column moved at f087800, and an ECO
+stage repairs setup at the slow corner from 13056f5. The top's power, drop,
 clock and exception figures above are **to be filled from** the next passing
-top sign-off (``make signoff``), together with the flat timing and budget
-figures of the first two risks.
+top sign-off (``make signoff``), which also replaces the sign-off figures of
+the first two risks.
