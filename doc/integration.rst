@@ -724,7 +724,7 @@ Known risks
        port budgets of every instance, on the routed layouts.
      - ``lookup_latency_cycles`` 10 at both sign-offs. Flat ``func`` setup
        +21.1 ps at SS and hold +13.9 ps at FF, every budget held at SS and
-       FF (flat timing run). On the rebuild, +13.8 ps and +9.6 ps, every
+       FF (flat timing run). On the rebuild, +24.6 ps and +10.8 ps, every
        budget held (rebuild checks).
    * - The shared BIST controller must reach all sixteen way memories
        through the collars on the crowded channels.
@@ -736,8 +736,8 @@ Known risks
        on one flop D pin).
      - All 16 way bits set with the fault and none without, at both
        sign-offs, and 5,125 march cycles. Top ``mbist`` setup +28.1 ps (SS)
-       and hold +14.3 ps (FF), flat +21.1 ps and +13.9 ps (+13.8 ps and
-       +9.6 ps on the rebuild). 558 partition and 256 top read pins, each on
+       and hold +14.3 ps (FF), flat +21.1 ps and +13.9 ps (+24.6 ps and
+       +10.8 ps on the rebuild). 558 partition and 256 top read pins, each on
        one flop D pin (rebuild checks).
    * - The sweep-versus-insert check on a set is fixed to one cycle, and a
        wrong victim evicts a live flow.
@@ -798,21 +798,21 @@ Runs behind the figures
      - 05b6800
    * - rebuild
      - ``make route-pfc_part views-pfc_part gds-pfc_part route-pfc_top gds-pfc_top``
-     - 13056f5
+     - 13091e0
    * - rebuild checks
      - ``make flat budgets readpath``, on the rebuild
-     - 13056f5
+     - 13091e0
    * - scan shift run
      - ``make scan-pfc_part scan-pfc_top``, on the rebuild
-     - 13056f5
+     - 13091e0
    * - four-state check
      - ``make xcheck``
-     - 13056f5
+     - 13091e0
 
-The rebuild gives the same partition DEF as the partition sign-off, byte for
-byte, so the partition's figures hold for it. The top has changed since its
-last passing sign-off. Its memory column moved at f087800, and an ECO
-stage repairs setup at the slow corner from 13056f5. The top's power, drop,
-clock and exception figures above are **to be filled from** the next passing
-top sign-off (``make signoff``), which also replaces the sign-off figures of
-the first two risks.
+Both levels have changed since their last passing sign-off. The top's memory
+column moved at f087800, an ECO stage repairs the top's setup at the slow
+corner from 13056f5, and from 13091e0 every repair keeps the scan enable
+fanout limit, which changes the routed partition too. The power, drop, clock
+and exception figures of both levels above are **to be filled from** the
+next passing sign-off of each level (``make signoff``), which also replaces
+the sign-off figures of the first two risks.
