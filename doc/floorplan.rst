@@ -63,10 +63,15 @@ Placement
 ---------
 
 The partitions and memories are placed by script and found by name. The
-memories stand flush with the core edge under the notch, so no narrow row is
-left beside them. They stack from the inner corner upwards, stash first,
-because the stash is on the lookup path, with their pins facing west into the
-top core. The rest of the top is placed freely. No fence or region is used,
+memories stack from the inner corner upwards, stash first, because the stash
+is on the lookup path, with their pins facing west into the top core. They
+stand in one column centred at x = 112.5 um, between the VSS bumps at
+x = 100 um and the VDD bumps at x = 125 um, so that an M9 strap of each
+rail passes within 3 um of every memory. The eviction queue's memories draw
+about 7.4 mW each over the workload. Flush with the notch edge, 30 um from the
+nearest VSS bump, they set the top's worst static drop (2.45% of VSS against
+the 2.5% share). In the column the estimate falls to 1.97%, and the worst
+point moves to the spine. The rest of the top is placed freely. No fence or region is used,
 because the global placer already gathers each unit beside its pins and
 memories, as the picture shows.
 

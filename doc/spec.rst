@@ -464,3 +464,10 @@ RTL freeze
 The RTL is frozen from commit 21cc100, after the first whole sign-off of
 both levels. From then on an RTL change needs a reason from a report, a
 review finding or a failing test, and its commit names that reason.
+
+One change followed. The sign-off's RTL check found 766 of the stash's 768
+signature bits with next states that differed from the synthesized netlist.
+The write through a 7-bit index into 64 entries left the unreachable indices
+64 to 127 to each reader's handling of an out-of-range write. Commit 19c79b5
+gives each entry its own enable, decoded from every index bit, and the check
+then proves every signature bit.
