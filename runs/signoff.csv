@@ -21,16 +21,16 @@ pfc_top,bench_distinct_lookups_per_kcycle,1000
 pfc_top,bench_lookup_latency_cycles,10
 pfc_top,bench_mbist_cycles,5297
 pfc_top,bench_mixed_lookups_per_kcycle,944
-pfc_top,cell_area_um2,4159.97
+pfc_top,cell_area_um2,4261.65
 pfc_top,core_area_um2,109466
 pfc_top,die_area_um2,112404
 pfc_top,excepted_endpoints,224
 pfc_top,exceptions,14
-pfc_top,hold_slack_ns,0.014253
+pfc_top,hold_slack_ns,0.009643
 pfc_top,max_delays_ns,0.941
 pfc_top,period_ns,0.941
-pfc_top,power_mw,184.232
-pfc_top,setup_slack_ns,0.028107
-pfc_top,synth_cells,19331
+pfc_top,power_mw,184.198
+pfc_top,setup_slack_ns,0.017865
+pfc_top,synth_cells,19277
 pfc_top,timed_endpoints,34034
-pfc_top,wire_length_um,359888
+pfc_top,wire_length_um,366512
