@@ -70,8 +70,8 @@ x = 100 um and the VDD bumps at x = 125 um, so that an M9 strap of each
 rail passes within 3 um of every memory. The eviction queue's memories draw
 about 7.4 mW each over the workload. Flush with the notch edge, 30 um from the
 nearest VSS bump, they set the top's worst static drop (2.45% of VSS against
-the 2.5% share). In the column the estimate falls to 1.97%, and the worst
-point moves to the spine. The rest of the top is placed freely. No fence or region is used,
+the 2.5% share). In the column, sign-off reads 1.73% (commit 5376f82), with
+the worst point inside ``u_part3``. The rest of the top is placed freely. No fence or region is used,
 because the global placer already gathers each unit beside its pins and
 memories, as the picture shows.
 

@@ -171,3 +171,31 @@ the typical-only memory views are estimates.
      - not judged
      - not judged
      - as routed
+
+   * - `Memory column, retimed entry removed <pfc_top_closure.rst>`_ (commit f087800)
+     - ``pfc_top``
+     - sign-off, FAIL (slack, levels, record)
+     - -4.3 (sign-off, SS, ``ins_action[7]``)
+     - -4.3
+     - +15.0 (FF)
+     - 0
+     - not finished
+     - 4,232
+   * - `Setup margin 25 ps <pfc_top_closure.rst>`_
+     - ``pfc_top``
+     - routed, not signed off
+     - -0.9 (flow, SS)
+     - -1.7
+     - +15.2 (flow, FF)
+     - 0
+     - not run
+     - not read
+   * - `ECO stage and scan enable limit <pfc_top_closure.rst>`_ (commit 5376f82, layout of 13091e0)
+     - both levels
+     - sign-off, PASS at both levels
+     - +17.9 top, +83.1 partition (SS)
+     - 0
+     - +9.6 top, +12.7 partition (FF)
+     - 0
+     - 0
+     - 4,262 top, 945 partition
