@@ -11,6 +11,11 @@ build/signoff/pfc_top``) on the same DEF. That run passed its 54 items, with
 itself took 59 s (63 s of wall time for the make call), at 8 threads a
 session and one session at a time.
 
+The release run repeated it on commit 5376f82 after the whole sign-off, on
+the same layout, in 54 s. Every read-back, the abstract check and the
+wrapper comparison gave the same lines, now against the top's whole
+sign-off (record "Release 1.0").
+
 Files
 -----
 

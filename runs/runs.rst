@@ -199,3 +199,13 @@ the typical-only memory views are estimates.
      - 0
      - 0
      - 4,262 top, 945 partition
+
+   * - `Release 1.0 <release_1.0.rst>`_ (commit 5376f82, fresh clone, empty build)
+     - both levels
+     - sign-off with the release bars, PASS at both levels; every own check and the hand-off pass
+     - +17.9 top, +83.1 partition, +24.6 flat (SS)
+     - 0
+     - +9.6 top, +12.7 partition, +9.5 flat (FF)
+     - 0
+     - 0
+     - 4,262 top, 945 partition
