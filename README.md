@@ -12,15 +12,26 @@ node and a March C- memory BIST controller for all 24 memories.
 
 ## Status
 
-One run of `make signoff` (commit `05b6800`, runs/make_signoff.rst) gave
-`SIGNOFF PASS` at both levels and passed the project's own checks. Both
-levels pass the sign-off command in every mode (`func`, `mbist`,
-`shift`) at the slow and fast corners: `SIGNOFF PASS pfc_part` at commit
-`360e1c9` and `SIGNOFF PASS pfc_top` at commit `751d821`, on the same
-partition GDS. The project's own checks (flat timing in every mode, port
-budgets, memory read paths, scan shift through all 26 chains, the four-state
-reset check and the partition's floorplan and scan check) pass on that
-layout. `signoff/pending` is empty. The RTL is frozen from commit `21cc100`.
+Release 1.0 is commit `5376f82`, and every figure below comes from its
+release run (runs/release_1.0.rst): a fresh clone with an empty build folder
+ran `make signoff SIGNOFF_FLAGS=--release` in 38 min 54 s and then
+`make handoff` in 54 s, both with exit 0. The sign-off command gave
+`SIGNOFF PASS pfc_part` (29 passed) and `SIGNOFF PASS pfc_top` (30 passed)
+with the release bars, in every mode (`func`, `mbist`, `shift`) at the slow,
+typical and fast corners. The project's own checks all passed: the layout
+checks on the placed partition and on the routed databases of both levels,
+scan shift through all 26 chains, flat timing in every mode, the port
+budgets, the memory read paths, the MBIST mode's exceptions, the clock tree
+over both levels and the four-state reset check. Two builds from empty and
+the incremental build gave the same final DEFs byte for byte.
+`signoff/pending` is empty. Later commits add records, documents and
+pictures only.
+
+Closed in this release: the outline goals, proof of the stash signatures by
+the RTL check (one RTL change after the freeze, commit `19c79b5`), the
+top's drop margin (from 2.45% to 1.73%, runs/pfc_top_closure.rst), the
+layout and cross-level checks, and the hand-off views with the integration
+notes (doc/integration.rst).
 
 Open, and not judged by any check:
 
@@ -29,26 +40,35 @@ Open, and not judged by any check:
 - The DRC deck samples windows of each die, and the memories have no layout.
 - The owner's size estimates (24,000 and 16,000 cells) are far from the
   design; the specification corrects them (section "Size").
-- The top's static drop of 2.45% leaves little margin under its 2.5% share.
+- No directed bench case times a partition's sweep clear of an insert's own
+  row between the set's read and the victim choice.
+- Hold margins are thin: +9.6 ps at the top and +9.5 ps flat in `shift` at
+  FF.
 
 ## Targets and results
 
+All at commit `5376f82`, release run, unless the row says otherwise.
+
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, partition | 941 ps | +82.4 ps setup (SS), +13.7 ps hold (FF) | partition sign-off, `360e1c9` |
-| Core clock, top | 941 ps | +28.1 ps setup (SS), +14.3 ps hold (FF) | top sign-off, `751d821` |
-| Flat timing across both levels | no negative slack | func and mbist +21.1 ps setup (SS), +13.9 ps hold (FF); shift +13.9 ps hold (FF) | `make flat`, `751d821` |
-| Partition port budgets in every instance | as the partition SDC assumes | all hold at SS and FF | `make budgets`, `751d821` |
-| Mixed throughput (`mixed_lookups_per_kcycle`) | at least 800 | 944 | bench `test=workload`, `751d821` |
-| Distinct-partition throughput | 1000 | 1000 | bench `test=distinct`, `751d821` |
-| Lookup latency | at most 12 cycles | 10 | bench `test=distinct`, `751d821` |
-| March over all 24 macros | at most 20,000 cycles | 5,125 (`MBIST_CYCLES`), 5,297 by the bench with ring polling | bench `test=mbist`, `751d821` |
+| Core clock, partition | 941 ps | +83.1 ps setup (SS), +12.7 ps hold (FF) | partition sign-off |
+| Core clock, top | 941 ps | +17.9 ps setup (SS), +9.6 ps hold (FF) | top sign-off |
+| Flat timing across both levels | no negative slack | func and mbist +24.6 ps setup (SS), +10.8 ps hold (FF); shift +9.5 ps hold (FF) | `make flat` |
+| Partition port budgets in every instance | as the partition SDC assumes | all hold at SS and FF | `make budgets` |
+| Outline | 13,241 um2 partition, 112,404 um2 top | 13,241.0 and 112,403.6 um2 | sign-off goals |
+| Mixed throughput (`mixed_lookups_per_kcycle`) | at least 800 | 944 | bench `test=workload` |
+| Distinct-partition throughput | 1000 | 1000 | bench `test=distinct` |
+| Lookup latency | at most 12 cycles | 10 | bench `test=distinct` |
+| March over all 24 macros | at most 20,000 cycles | 5,125 (`MBIST_CYCLES`), 5,297 by the bench with ring polling | bench `test=mbist` |
 | Every macro clean in MBIST simulation | 24 pass bits | 24 clean; each macro kind's injected fault shows in its own bits | bench `test=mbist`, `test=mbist_fault` |
-| Static drop | 0.5% partition, 2.5% top | 0.41%, 2.45% | sign-off `ir` at each level |
-| Partition utilization | 54% | 54.5% (cells, taps and memories over the partition's outline) | `make check-pfc_part` |
-| Channels between partitions | at most 12 um | 11.07 um | top floorplan note |
-| SLVT share | at most 25% per level | 0% at both levels | final netlists, `751d821` |
-| Scan chains | at most 600 flops, one level and one clock | partition 346 to 347; top 526 to 533 (`clk`), 65 (`ring_clk`) | `make scan-pfc_part scan-pfc_top` |
+| MBIST mode at the core clock | no timing exception | none on `clk` to `clk` or through the BIST logic; the top's six are its crossing bounds | `make mbist-exceptions` |
+| Static drop | 0.5% partition, 2.5% top | 0.41%, 1.73% | sign-off `ir` at each level |
+| Partition utilization | 54% | 55.1% routed, 54.4% placed (cells, taps and memories over the core) | `make check-final-pfc_part check-pfc_part` |
+| Channels between partitions | at most 12 um | 11.07 um | `make check-final-pfc_top` |
+| Notch, pin edges, orientations, layers | as planned | nothing over the notch, every pin group on its stretch, `u_part0` MX and the rest R0, M8 and M9 supply only | `make check-final-pfc_top` |
+| SLVT share | at most 25% per level | 0 of 5,985 and 0 of 31,596 cells | `make check-final-pfc_part check-final-pfc_top` |
+| Scan chains | at most 600 flops, one level and one clock | partition 346 to 347; top 526 to 533 (`clk`), 65 (`ring_clk`) | `make scan-pfc_part scan-pfc_top`, `check-final-*` |
+| Clock `clk` over both levels | reported | insertion 363.6 to 420.6 ps (SS), 197.5 to 235.3 ps (FF); skew 57.0 and 37.7 ps | `make clock-tree` |
 | Memory read data | a functional flop, nothing in front | 558 partition and 256 top read pins each on one flop D pin | `make readpath` |
 | Mutants | 26 of 30, 14 of 20 in control | partition 27 and 19, top 29 and 18 | sign-off at each level |
 | Coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.5% | sign-off at each level |
@@ -65,18 +85,19 @@ the partition's flow through detailed placement with its floorplan and scan
 check, the equivalence proof of that netlist against the RTL, the early
 constraint checks at both levels and the four-state reset check.
 
-`make handoff` gathers what chip integration takes into `build/handoff/`:
+`make signoff` rebuilds both levels to GDS, runs the whole sign-off at the
+partition and then the top, and runs the project's own checks;
+`make signoff SIGNOFF_FLAGS=--release` applies the release bars. The
+sign-off command (`signoff`, installed on the machine) is required. The
+tools behind each step, and their versions, are listed in `tools/README.rst`.
+
+`make handoff`, after `make signoff`, gathers what chip integration takes into `build/handoff/`:
 each level's routed database, DEF, GDS, netlist and parasitics, its abstract
 and Liberty views at SS, TT and FF, one SDC per mode written by the timer,
 and the partition's port budgets in the routed top. It reads every view back,
 times the top's view in a wrapper against the top's own timing, and lists
-every file with its commit and checksum in a manifest. The run record "Hand-off
-views of both levels" gives its last run.
-
-`make signoff` rebuilds both levels to GDS, runs the whole sign-off at the
-partition and then the top, and runs the project's own checks. The sign-off
-command (`signoff`, installed on the machine) is required. The tools behind
-each step, and their versions, are listed in `tools/README.rst`.
+every file with its commit and checksum in a manifest. The run records
+"Hand-off views of both levels" and "Release 1.0" give its runs.
 
 ## Documents
 
