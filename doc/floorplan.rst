@@ -75,8 +75,9 @@ the worst point inside ``u_part3``. The rest of the top is placed freely. No fen
 because the global placer already gathers each unit beside its pins and
 memories, as the picture shows.
 
-Utilization of the routed top, cells and taps over the free area of each
-region, fill left out:
+Utilization of the routed top at release 1.0 (commit 5376f82), cells and
+taps over the free area of each region, fill left out, read from the final
+database by cell centre:
 
 .. list-table::
    :header-rows: 1
@@ -88,27 +89,27 @@ region, fill left out:
    * - partition (its own floorplan)
      -
      -
-     - 54.5%
+     - 55.1%
    * - top core
      - x 87.4 to 136.9, y 205.2 to 408.2
-     - 902
-     - 10.2%
+     - 798
+     - 9.0%
    * - spine, lower leg
      - y 183.6 to 205.2, full width
-     - 1,872
-     - 32.1%
+     - 2,156
+     - 37.0%
    * - spine, west leg
      - x 2.2 to 87.4, y 205.2 to 226.8
-     - 830
-     - 45.1%
+     - 946
+     - 51.4%
    * - channel between ``u_part1`` and ``u_part2``
      - x 87.4 to 98.5, y 10.8 to 183.6
-     - 208
-     - 10.9%
+     - 280
+     - 14.6%
    * - channel between ``u_part2`` and ``u_part3``
      - x 175.1 to 186.2, y 10.8 to 183.6
-     - 534
-     - 27.9%
+     - 208
+     - 10.9%
 
 The 64-entry stash leaves the top core mostly empty. The lookup ingress and
 hash crowd the west end of the spine beside the request pins.
