@@ -158,7 +158,8 @@ SS and 125 ps at FF), so the partitions' registers land with the top's. The
 four memories' clock pins are taken off the net while the tree is built and
 then join the register leaf nearest to each, so that a memory is clocked
 with the registers that feed and read it. Timed flat at release 1.0
-(``make clock-tree``, commit 5376f82), the mean register latency is 381 ps
+(``make clock-tree``, commit 5376f82), the mean insertion delay over registers
+and memory clock pins is 381 ps
 at SS in the top and 368 to 372 ps in the partitions. The specification's
 clock tree section gives the whole table.
 
