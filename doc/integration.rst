@@ -7,9 +7,9 @@ partition ``pfc_part`` and the top's own logic and memories. It runs on a
 941 ps core clock and a 125 MHz register ring clock and takes one 0.7 V
 supply from bumps on M9. Ports, registers and ordering rules are specified in
 the Pangani-FC interface note, and the constraints are explained in the
-Pangani-FC timing constraints note. Each figure below names its run by a
-label from the table in `Runs behind the figures`_, which gives the command
-and the commit.
+Pangani-FC timing constraints note. Every figure below comes from the
+release run of release 1.0 (commit 5376f82) and names the step that gave it
+by a label from the table in `Runs behind the figures`_.
 
 Outline and placement
 ---------------------
@@ -46,7 +46,7 @@ outline in its DEF is the polygon through these corners, in order:
      - 410.400
 
 The partition is 76.626 x 172.800 um, with its pins on its own north edge.
-The instances stand as follows (rebuild):
+The instances stand as follows in the final DEF (release build):
 
 .. list-table::
    :header-rows: 1
@@ -79,17 +79,19 @@ The instances stand as follows (rebuild):
 
 The partitions keep 10.8 um from the west, south and north die edges and
 11.07 um from the east edge, and the two channels between the lower
-partitions are 11.07 um wide. The spine between the rows is 21.6 um tall
-under the notch and 43.2 um in the west leg. The top's four memories stand in
-one column at x = 104.1 to 120.8 um, stacked from the inner corner up to
-y = 311.0 um, all in R0.
+partitions are 11.07 um wide (layout checks). The spine between the rows is
+21.6 um tall under the notch and 43.2 um in the west leg. The top's four
+memories stand in one column centred at x = 112.5 um, between the VSS bumps
+at x = 100 um and the VDD bumps at x = 125 um. They span x = 104.1 to
+120.8 um and are stacked from the inner corner up to y = 311.0 um, all in
+R0.
 
 Keep-outs
 ~~~~~~~~~
 
 - The notch holds nothing of the block. Every routing layer (M1 to M9) and
   the pad layer are blocked over it in the block's database, and no row,
-  cell or pin lies there.
+  cell or pin lies there (layout checks).
 - Everywhere over the L the block uses every layer, so the chip must not
   route across it. Inside the partitions M1 to M6 belong to the partition.
   The top routes signals on M2 to M7, and over the partitions only on M7,
@@ -105,8 +107,9 @@ Pins
 
 Signal pins sit on three edges only: west, south and the east edge of the
 lower leg. The north edge of the west leg and both notch edges carry no
-pins. The table groups the 515 signal pins of the rebuilt top by edge and
-stretch, read from its final DEF.
+pins. The table groups the 515 signal pins by edge and stretch, read from the
+final DEF (release build). Every group lies on its planned stretch (layout
+checks).
 
 .. list-table::
    :header-rows: 1
@@ -192,9 +195,8 @@ edge interleave, so neighbours on different layers can be closer.
 
 The constraints assume a ``BUFx2_ASAP7_75t_R`` driving every input, the
 clocks included, and 4 fF on every output. The port delays below are counted
-from the mean clock arrival at the top's own registers, not from the clock
-pin, so the chip must add the block's insertion delay (see `Clocks`_) when it
-budgets the paths on its side.
+from the clock arrival at the top's reference register, not from the clock
+pin. `Hand-off files`_ gives that arrival and what it asks of the chip.
 
 .. list-table::
    :header-rows: 1
@@ -252,16 +254,17 @@ whole pad lies on the L.
 
 Under each pad run three M9 straps and three M8 straps of its rail, 1.6 um
 wide and 5.6 um apart, so every pad lands on its own rail's mesh. The block's
-supply pins are these M9 straps, 15 for each rail. Below them, M7 straps at
-a 5.4 um pitch cover the whole L and drop onto the partitions' M6 supply
-pins. Sign-off feeds each bump at nine points on the M9 straps under its
-pad.
+supply pins are its M9 straps, 16 for VDD and 15 for VSS. The sixteenth VDD
+strap, at x = 269.4 um along the east edge of the lower leg, lies under no
+pad. Below them, M7 straps at a 5.4 um pitch cover the whole L and drop onto
+the partitions' M6 supply pins. Sign-off feeds each bump at nine points on
+the M9 straps under its pad (288 points for VDD, 225 for VSS).
 
 The static drop of 3% is shared as 0.5% inside a partition and 2.5% in the
 top, because the drops of the two levels add. The power below is that of the
 sign-off workload (bench ``test=workload``) at the typical corner. The top's
 figure is the whole block, with each partition counted at its own run's
-power.
+37.27 mW.
 
 .. list-table::
    :header-rows: 1
@@ -281,24 +284,22 @@ power.
      - 0.38% (2.68 mV) at ``u_ref.u_macro``
      - 0.5%
    * - ``pfc_top``, whole block (top sign-off)
-     - 184.23
+     - 184.20
      - 173.77
-     - 263.2
-     - 1.58% (11.1 mV) at ``u_part0``
-     - 2.45% (17.2 mV) at ``u_evict_queue.u_mem.u_macro_low``
+     - 263.1
+     - 1.58% (11.1 mV) inside ``u_part0``, at (49.113, 312.843) um
+     - 1.73% (12.1 mV) inside ``u_part3``, at (224.505, 97.173) um
      - 2.5%
 
 The currents are the power divided by 0.7 V. Added, the two levels' worst
-points give 1.99% on VDD and 2.83% on VSS, within 3%.
-
-The chip must therefore supply:
+points give 1.99% on VDD and 2.11% on VSS, within 3%. The chip must
+therefore supply:
 
 - 0.7 V at the bumps. Sign-off takes the bumps as ideal sources, so the
   drop in the package and the chip's own grid above the bumps is outside
   the 3%.
 - About 263 mA at the typical corner on the workload, a mean of 8.2 mA per
   VDD bump and 10.5 mA per VSS bump.
-- The 32 VDD and 25 VSS bumps above, on the 50 um grids.
 
 Clocks
 ------
@@ -326,77 +327,47 @@ toggle enters the other domain through a four-stage synchronizer, which
 equals the three synchronizer flops and the distribution register of the
 reset path, so a reset from the other domain always acts no later than a
 toggle that it caused. The held fields are captured only after their toggle
-has passed the synchronizer. The crossings are bounded at 941 ps of wire and
-logic delay (see `Modes`_). In ``shift`` both clocks come from the tester at
-10 ns, in phase.
+has passed the synchronizer. The crossings are bounded as given under
+`Modes`_. In ``shift`` both clocks come from the tester at 10 ns, in phase.
 
 Each level's sign-off measures its own registers from its own clock pin. The
-figures below are those arrivals (means over the registers), the skew of the
-level's registers and the worst clock slew at a register clock pin, which
-sign-off measures at the typical corner against 60 ps.
+table gives the mean arrival over the registers at each corner, the skew of
+the level's registers and the worst clock slew at a register clock pin,
+which sign-off measures at the typical corner against 60 ps.
 
-.. list-table::
-   :header-rows: 1
+.. csv-table::
+   :header: "Level, clock", "Mean arrival SS (ps)", "TT (ps)", "FF (ps)", "Skew (ps)", "Clock slew, TT (ps)"
 
-   * - Level, clock
-     - Mean arrival SS (ps)
-     - TT (ps)
-     - FF (ps)
-     - Skew (ps)
-     - Clock slew, TT (ps)
-   * - ``pfc_part``, ``clk`` (partition sign-off)
-     - 197.2
-     - 139.6
-     - 106.7
-     - 13.4
-     - 24.4
-   * - ``pfc_top``, ``clk``, top registers only (top sign-off)
-     - 382.9
-     - 270.2
-     - 205.9
-     - 17.9
-     - 25.8
-   * - ``pfc_top``, ``ring_clk`` (top sign-off)
-     - 86.7
-     - 60.2
-     - 44.9
-     -
-     -
+   "``pfc_part``, ``clk`` (partition sign-off)", 196.5, 139.4, 106.9, 12.3, 25.9
+   "``pfc_top``, ``clk``, top registers only (top sign-off)", 387.1, 275.5, 211.7, 38.7, 25.0
+   "``pfc_top``, ``ring_clk`` (top sign-off)", 81.5, 56.8, 42.6, not given, not given
 
-The top's tree balances each partition's clk pin to the insertion delay in
-the partition's timing view, so the partition's registers land with the
-top's. The insertion delay and skew over both levels, from the ``clk`` pin
-to every register and memory clock pin of the top and of each instance, are
-measured on the final layouts by ``make clock-tree``:
+Sign-off gives one skew and one slew for each level, not one for each clock.
+At the top the slew is taken over all 4,861 register clock pins, the ring
+node's included.
 
-.. list-table::
-   :header-rows: 1
+The top's tree balances each partition's ``clk`` pin to the insertion delay
+in the partition's timing view, so the partition's registers land with the
+top's. The clock tree check measures the insertion delay of ``clk`` flat over
+both levels on the final layouts, from the ``clk`` pin to the 10,341 register
+and 30 memory clock pins of the top and its four instances. A pin's figure is
+its rising arrival midway between the early and the late one.
 
-   * - Clock, corner
-     - Shortest insertion (ps)
-     - Mean (ps)
-     - Longest (ps)
-     - Skew (ps)
-   * - ``clk``, SS
-     - **to be filled from** ``make clock-tree``
-     - **to be filled from** ``make clock-tree``
-     - **to be filled from** ``make clock-tree``
-     - **to be filled from** ``make clock-tree``
-   * - ``clk``, FF
-     - **to be filled from** ``make clock-tree``
-     - **to be filled from** ``make clock-tree``
-     - **to be filled from** ``make clock-tree``
-     - **to be filled from** ``make clock-tree``
-   * - ``ring_clk``, SS
-     - **to be filled from** ``make clock-tree``
-     - **to be filled from** ``make clock-tree``
-     - **to be filled from** ``make clock-tree``
-     - **to be filled from** ``make clock-tree``
-   * - ``ring_clk``, FF
-     - **to be filled from** ``make clock-tree``
-     - **to be filled from** ``make clock-tree``
-     - **to be filled from** ``make clock-tree``
-     - **to be filled from** ``make clock-tree``
+.. csv-table::
+   :header: "Clock, corner", "Shortest insertion (ps)", "Mean (ps)", "Longest (ps)", "Skew (ps)", "Skew over registers alone (ps)"
+
+   "``clk``, SS", 363.6, 375.1, 420.6, 57.0, 43.5
+   "``clk``, FF", 197.5, 205.7, 235.3, 37.7, 31.1
+
+The shortest insertion is at a register of ``u_part1`` and the longest at the
+read clock of ``u_evict_queue.u_mem.u_macro_high``. The specification's clock
+tree section gives the figures of each instance. At FF the mean of each
+partition's registers comes 4.0 to 6.2 ps after the earliest top register
+that feeds it, against the 30 ps that the partition's port budgets allow.
+
+The check measures ``clk`` only. The 68 clock pins on ``ring_clk`` are not
+counted, so no insertion delay or skew is given for ``ring_clk`` beyond the
+sign-off's mean arrivals above.
 
 Resets
 ------
@@ -412,9 +383,9 @@ is low. The sequence at start-up is:
    ``ring_clk`` periods), so that each reaches both domains through their
    synchronizers. They may fall and rise in any order.
 #. After ``rst_n`` rises, the partitions clear all 256 sets, and then
-   ``lkp_req_ready`` and ``ins_ready`` rise. The four-state reset check saw
-   the ports open 264 core cycles after the release (four-state check).
-   ``STATUS`` bit 0 is high while the clear runs.
+   ``lkp_req_ready`` and ``ins_ready`` rise. The ports opened 264 core
+   cycles after the release (four-state check). ``STATUS`` bit 0 is high
+   while the clear runs.
 #. Write the hash seed and the sweep interval over the ring before traffic.
    A write of ``SEED_LO`` or ``SEED_HI`` flushes the cache, which clears the
    sets again.
@@ -493,6 +464,20 @@ The modes are entered as follows.
   is not timed. The chains leave every register at an arbitrary value, so
   both resets must be applied before functional use.
 
+Every mode closed at both levels and flat. The worst slacks, setup at SS and
+hold at FF, in ps:
+
+.. csv-table::
+   :header: "Mode", "``pfc_part`` setup", "``pfc_part`` hold", "``pfc_top`` setup", "``pfc_top`` hold", "Flat setup", "Flat hold"
+
+   ``func``, +83.1, +12.7, +17.9, +10.6, +24.6, +10.8
+   ``mbist``, +83.1, +12.7, +17.9, +10.6, +24.6, +10.8
+   ``shift``, "+9,073.4", +12.7, "+5,389.3", +9.6, "+5,383.2", +9.5
+
+The level figures are those of the partition and top sign-offs, where the top
+times the partitions through their Liberty views. The flat columns time both
+levels' netlists together (flat timing run).
+
 There is no false or multicycle path inside ``clk`` in any mode, and the
 partition has no exception beyond its case analysis. The top's exceptions
 are these:
@@ -534,8 +519,13 @@ are these:
        absorb a capture one cycle late.
 
 ``shift`` has no exception but its case analysis. Its resets are timed as
-ordinary inputs, since the tester drives them with its clock. The top
-sign-off counts 14 exceptions and 224 excepted endpoints over its modes.
+ordinary inputs, since the tester drives them with its clock. Over its modes
+the partition sign-off counts 8 exceptions, its case settings, and no
+excepted endpoint. The top sign-off counts 14 exceptions and 224 excepted
+endpoints. Beside its case settings, the top holds only the six crossing
+exceptions above (three bounds and their hold false paths), none on ``clk``
+to ``clk`` or through the BIST controller, collars or memories (exception
+check).
 
 MBIST from the ring
 -------------------
@@ -573,10 +563,9 @@ set on an error and, for a read, the register's value in the data word.
      - the ports reopen after the clear
 
 A start is ignored unless ``mbist_mode`` is high and no march runs. The
-march takes 5,125 core cycles with both backgrounds (``MBIST_CYCLES``), and
-the testbench counts 5,297 cycles from the start's header to the read of
-``STATUS`` that shows done, its ring polling included (bench ``test=mbist``,
-both sign-offs). The limit is 20,000.
+testbench counts 5,297 cycles from the start's header to the read of
+``STATUS`` that shows done, its ring polling included, against a limit of
+20,000 (bench ``test=mbist``, both sign-offs).
 
 Fail bit ``5p + w`` is way ``w`` of partition ``u_part<p>`` and bit
 ``5p + 4`` its reference-bit memory. ``MBIST_FAIL_LO`` holds bits 15:0 and
@@ -622,8 +611,8 @@ on the west edge, and one ``scan_en``. Each chain stays inside one level and
 one clock domain. The shift mode clocks both domains at 10 ns (100 MHz), in
 phase. The lengths are those of the stitch reports
 (``build/pfc_part/scan_stitch/chains.rpt`` for each instance and
-``build/pfc_top/scan_stitch/chains.rpt``), and the scan shift run returned
-every pattern after exactly that many clocks (scan shift run).
+``build/pfc_top/scan_stitch/chains.rpt``), and every chain returned its
+pattern after exactly that many clocks (scan shift run).
 
 .. list-table::
    :header-rows: 1
@@ -657,56 +646,150 @@ at 100 MHz.
 Hand-off files
 --------------
 
-``make signoff`` rebuilds both levels from a clean checkout to GDS and signs
-them off, and ``make handoff`` then writes, for each level, one folder
-``build/handoff/LEVEL/`` from the final databases. Both need the sign-off
-command and the tools listed in the Tools note. Nothing under ``build/`` is
-committed.
+``make signoff`` builds both levels from a clean checkout to GDS and signs
+them off, and ``make handoff`` then writes the hand-off from the final
+databases into ``build/handoff/``. Both need the sign-off command and the
+tools listed in the Tools note. Nothing under ``build/`` is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
-   * - ``LEVEL.odb``, ``LEVEL.def``
+   * - ``LEVEL/LEVEL.odb``, ``LEVEL/LEVEL.def``
      - routed database and DEF
-   * - ``LEVEL.gds``
+   * - ``LEVEL/LEVEL.gds``
      - GDS with the kit's cells merged. The memories stay empty cells of
        their own names, and the top holds the partition's GDS
-   * - ``LEVEL.v``
-     - final netlist
-   * - ``LEVEL.lef``
-     - abstract. The top's gives the L as its outline with the notch blocked
-       on every layer, its pins on the edges above and its supply pins on
-       M9
-   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-     - timing views, each written in a session with its own corner alone
-       and from an SDC without port drivers. The top's views time through
-       the partitions
-   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
-     - parasitics at each extraction corner
-   * - ``LEVEL_func.sdc``, ``LEVEL_mbist.sdc``, ``LEVEL_shift.sdc``
+   * - ``LEVEL/LEVEL.v``
+     - final netlist, without taps and fill
+   * - ``LEVEL/LEVEL.lef``
+     - abstract of the routed layout (see below for the top's)
+   * - ``LEVEL/LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing views, each written in a session with its own corner's
+       libraries alone and from an SDC without port drivers. The
+       partition's are those that the top was routed and signed off on. The
+       top's time through the partition's view of the same corner
+   * - ``LEVEL/LEVEL.spef``
+     - parasitics. The flow has one extraction corner (the kit's
+       ``rcx_patterns.rules``), so each level has one SPEF, which serves
+       every timing corner
+   * - ``LEVEL/LEVEL_func.sdc``, ``LEVEL_mbist.sdc``, ``LEVEL_shift.sdc``
      - one SDC per mode, written by the timer after it read the mode's
        constraints on the final netlist, so it sources no script and names no
        path of this machine
-   * - ``budgets/`` (top only)
-     - the port budgets of ``u_part0`` to ``u_part3`` as the top's layout
-       gives them, beside the one partition SDC they are checked against by
-       ``make budgets``
-   * - ``MANIFEST``
-     - every file with its level, corner or mode, the run that made it and
-       its checksum
+   * - ``pfc_part/budgets_SS.rpt``, ``pfc_part/budgets_FF.rpt``
+     - the port budgets of ``u_part0`` to ``u_part3`` as the routed top gives
+       them, checked against ``pfc_part_func.sdc``
+   * - ``checks/``
+     - the read-back reports of the views (``views_LEVEL_CORNER.rpt``), the
+       top's abstract check and the wrapper comparison
+   * - ``MANIFEST.csv``
+     - every file with its level, kind, corner or mode, commit, whether the
+       tree was clean, size and SHA-256
 
-The file names above follow the plan of the target. The exact names, sizes
-and checksums are **to be filled from** ``make handoff``. The target reads
-each view back once (LEF and Liberty with the final netlist in the timer,
-each SDC with no unmatched object) and times a small wrapper around the
-top's Liberty view at SS and FF against the top's own sign-off. The worst
-port-to-register and register-to-port slacks of the wrapper, and their
-difference from the sign-off, are **to be filled from** ``make handoff``.
-Whether the top's abstract blocks the notch with obstructions or with the
-LEF's own construct for a non-rectangular block is **to be filled from**
-``make handoff``.
+The release run wrote 34 files and the manifest at 5376f82, from a clean tree
+(hand-off). Sizes are in bytes:
+
+.. csv-table::
+   :header: "File", "Bytes", "SHA-256"
+
+   ``checks/abstract_pfc_top.rpt``, "595", ``dfe12c6ade7e98f32d39466dc13dd6c56605213bb1473d1514c024c6a03c9f71``
+   ``checks/views_pfc_part_FF.rpt``, "432", ``92af16cc6897a3dbc59d6d2e1073c2b6608b62bd4bf820d9ed499867a040630b``
+   ``checks/views_pfc_part_SS.rpt``, "432", ``357704ad3279f8888c203433765278540777f5c459aa5d67640680e12c8d8775``
+   ``checks/views_pfc_part_TT.rpt``, "432", ``a37f5686958459c683586721b19e51ca4f892b5bb6ded28a4a48007453fa3f4d``
+   ``checks/views_pfc_top_FF.rpt``, "442", ``3904d005f5f7864b1136fb8d405c65c93fde46f1193852944ed6ccf9436c46a0``
+   ``checks/views_pfc_top_SS.rpt``, "442", ``4dce4494202ca2ea8c6f35139b87c9b6ba8709eb968386c808204a1eb63af8f0``
+   ``checks/views_pfc_top_TT.rpt``, "442", ``aa75ddeb502e1f2cd01e8a194306561dcaf1d1673893f690345815c666ce70ea``
+   ``checks/wrapper_pfc_top.rpt``, "7,416", ``45a091ba0e613f5e7deb7525e1d3e6af22562b48ab53199cf838a8a1421111e0``
+   ``pfc_part/budgets_FF.rpt``, "7,669", ``3949b9c48cd57e9d1c4b6dddab32771ad08c7971df4948ac7a3c991163c9b87c``
+   ``pfc_part/budgets_SS.rpt``, "7,669", ``dcee94f6f7a90cc6145ae8fe9275c7f470b73f57e774c5e35094f861c1732363``
+   ``pfc_part/pfc_part.def``, "22,396,494", ``33d3119179ad3857fed17e850db4362b8fc3f2f4d1154f3f93caf11dbf4339ee``
+   ``pfc_part/pfc_part.gds``, "21,408,638", ``47af0244280e26bd34f2d365c6cc234d81302333dc73bc3ed9c4dbe640faa5be``
+   ``pfc_part/pfc_part.lef``, "74,694", ``2173ec7195147e4d268cc46bcfd7f92ed5c6504a3e070febf9907876e5f0ef64``
+   ``pfc_part/pfc_part.odb``, "50,745,338", ``750505f3726d7fc1e9bfe90312486cd860530ad6d59364c87416526729de2309``
+   ``pfc_part/pfc_part.spef``, "12,828,869", ``de2bc4e2ff566979b3bb18df8ea860ca32c9e516a47aa15c5b47642cd75df61d``
+   ``pfc_part/pfc_part.v``, "710,275", ``45a2974aec4ecd99fd9e913eeca3e6245e6bfe26682b1b555aef3e1516923288``
+   ``pfc_part/pfc_part_FF.lib``, "1,121,222", ``6f0c3963963ed9f0cc7f1f479432ac85eaa037e8ff1e73302487cbb73ca38ba1``
+   ``pfc_part/pfc_part_SS.lib``, "1,132,552", ``3937286f6a4aa71c741a00b98cf874356954fbc35344b797442e0ef0c3285278``
+   ``pfc_part/pfc_part_TT.lib``, "1,106,609", ``8420ca5c19bec0f05d30b56d5c64375df10b8f1fd2651e0ed913e1f15817674d``
+   ``pfc_part/pfc_part_func.sdc``, "192,458", ``b94af8ad0f5046a3f7b252f49e47e80c119aaf833c856fb3a865c1c0bf42b270``
+   ``pfc_part/pfc_part_mbist.sdc``, "192,458", ``61d98644a51d6f56e0050d9ba1e1077798fb2d378a4e9ee814c73a6a0691ff3f``
+   ``pfc_part/pfc_part_shift.sdc``, "192,415", ``282ed7204c269c03f9a02ff0de74ae6c88617d0a54602cfcc53c6a72c74c8f70``
+   ``pfc_top/pfc_top.def``, "106,573,630", ``e52491c953480b2f8abf8c605cdb02f6f1b98cc2b6d56d879e404cb47789abdb``
+   ``pfc_top/pfc_top.gds``, "121,513,482", ``4b096f29c2f2751e71c6b3bcf865456d9cb981eb43708772d9a085934f318f8e``
+   ``pfc_top/pfc_top.lef``, "82,905", ``b77188375b1bab37063ccd30653857a600d045b234247ea2526b3549669e0d44``
+   ``pfc_top/pfc_top.odb``, "248,008,606", ``9f42ea89bdab89215398aa89f548477547b9c4a534f776e191b6f35d013ec323``
+   ``pfc_top/pfc_top.spef``, "54,051,266", ``82e7a4bdfc81539069853da39909982a8bd8c9f7c94caec068960c5c3ad985df``
+   ``pfc_top/pfc_top.v``, "3,662,744", ``348a4fa1810503a36dcb48ed112588254ad0d0f8738afbed7e6ddc3e2170662a``
+   ``pfc_top/pfc_top_FF.lib``, "1,397,077", ``95cee19cf0d0243b6e543b3df2ce8281408de1c48366daf7af83df323bc7dd95``
+   ``pfc_top/pfc_top_SS.lib``, "1,394,499", ``4335de72f3b33e2b13548e598088cca2094610d2c15300503bce3b6babb2b32a``
+   ``pfc_top/pfc_top_TT.lib``, "1,377,196", ``19f4e559f446ea8836bc0e27e5aeb498a3ee8b59e6e0abc20c3491ace3415ce8``
+   ``pfc_top/pfc_top_func.sdc``, "239,751", ``23bc33a596026d7b1412e4e31d7ae448223b4e767f8f89123ac1c1370a481b33``
+   ``pfc_top/pfc_top_mbist.sdc``, "239,751", ``b0b8f16e6b09d715e49836f9af8b5e0664fc781c2174e01c2fd05c3b5182a835``
+   ``pfc_top/pfc_top_shift.sdc``, "224,583", ``8070c7ce986ffc4fdc93783b85bd18a23bb8906a70667153f2335ef98b9e065d``
+
+Every SDC sources nothing, names no path of the machine and reads back on its
+level's final database with every object matched. The views of each level
+link at SS, TT and FF with every pin matched, the partition's in the top's
+final netlist (444 of 444 pins) and the top's in a wrapper that brings out
+every port (515 of 515). Every port budget of every instance holds at SS and
+FF.
+
+The top's abstract gives the bounding box, 273.888 x 410.400 um, as its
+outline. The kit's technology LEF has no OVERLAP layer, so the L cannot be
+described by the LEF's own construct for a non-rectangular block. The notch
+(x 136.944 to 273.888 um, y 205.2 to 410.4 um) is closed instead by an
+obstruction on each of the 10 routing layers (M1 to M9 and Pad) and 10 cut
+layers (V0 to V9). Every routing layer is also obstructed over the whole box,
+so the chip routes nothing over the block. The abstract check passed its six
+items: the outline, the notch closed on 20 of 20 layers, 515 of 515 pins on
+their planned edges, stretches and layers, none on the notch or its edges,
+the supply on M9 only, and three straps under each of the 32 VDD and 25 VSS
+pads.
+
+The hand-off also times a wrapper around the top's Liberty view at SS and FF
+with the top's functional clocks, drivers, loads and port delays, and
+compares it with the top's sign-off on the same DEF. The top's port budgets
+count from the clock arrival at its reference register, the register nearest
+the mean arrival of its registers, while the view counts from its clock pin.
+That arrival is:
+
+.. csv-table::
+   :header: "Clock", "SS, early to late (ps)", "FF, early to late (ps)"
+
+   ``clk``, 355.0 to 407.8, 194.2 to 221.4
+   ``ring_clk``, 76.0 to 89.2, 39.8 to 46.3
+
+Timed from its clock pin, the view therefore sees the inputs too early and
+the outputs too late by that arrival. The comparison gives the worst slack
+over all ports both ways, and in parentheses the difference from sign-off,
+in ps:
+
+.. csv-table::
+   :header: "Corner", "Paths", "Check", "Sign-off", "View, from its clock pin", "View, from the reference register"
+
+   SS, port to register, setup, 17.9, 416.7 (+398.8), 8.9 (-9.0)
+   SS, port to register, hold, 43.7, -305.3 (-349.0), 44.4 (+0.7)
+   SS, register to port, setup, 54.3, -344.8 (-399.1), 10.2 (-44.1)
+   SS, register to port, hold, 89.0, 166.9 (+77.9), 77.7 (-11.3)
+   FF, port to register, setup, 172.7, 402.9 (+230.2), 181.5 (+8.8)
+   FF, port to register, hold, 15.5, -169.2 (-184.7), 16.2 (+0.7)
+   FF, register to port, setup, 201.8, -11.8 (-213.6), 182.4 (-19.4)
+   FF, register to port, hold, 42.0, 82.7 (+40.7), 36.4 (-5.6)
+
+With the arrival taken out, the view comes within 1 ps of sign-off on input
+hold and within 9 ps on input setup (9.0 ps pessimistic at SS, 8.8 ps
+optimistic at FF). It is 6 to 44 ps pessimistic on outputs. A chip that
+times the view from the block's ``clk`` pin with the port delays under
+`Pins`_ must account for that arrival, for example by delivering ``clk`` to
+the pin 355 to 408 ps (SS) and 194 to 221 ps (FF) ahead of its own
+registers. Otherwise the outputs miss by up to 345 ps at SS. The ring ports
+need the same for ``ring_clk``.
+
+The view carries no bound on ``rst_n`` and ``ring_rst_n``, because the model
+writer leaves out exceptions that end on registers inside the top. The
+reset pins' ``set_max_delay`` is carried by the mode SDCs instead.
 
 Known risks
 -----------
@@ -723,9 +806,8 @@ Known risks
        turn, ``u_part0`` included. Flat timing across both levels, and the
        port budgets of every instance, on the routed layouts.
      - ``lookup_latency_cycles`` 10 at both sign-offs. Flat ``func`` setup
-       +21.1 ps at SS and hold +13.9 ps at FF, every budget held at SS and
-       FF (flat timing run). On the rebuild, +24.6 ps and +10.8 ps, every
-       budget held (rebuild checks).
+       +24.6 ps at SS and hold +10.8 ps at FF, every budget held at SS and
+       FF (flat timing run).
    * - The shared BIST controller must reach all sixteen way memories
        through the collars on the crowded channels.
      - Bench ``test=mbist`` (24 clean bits) and ``test=mbist_fault``, in
@@ -735,10 +817,9 @@ Known risks
        core clock at both levels and flat. ``make readpath`` (every read pin
        on one flop D pin).
      - All 16 way bits set with the fault and none without, at both
-       sign-offs, and 5,125 march cycles. Top ``mbist`` setup +28.1 ps (SS)
-       and hold +14.3 ps (FF), flat +21.1 ps and +13.9 ps (+24.6 ps and
-       +10.8 ps on the rebuild). 558 partition and 256 top read pins, each on
-       one flop D pin (rebuild checks).
+       sign-offs, and 5,125 march cycles. ``mbist`` slacks as in the table
+       under `Modes`_. 558 partition and 256 top read pins, each on one flop
+       D pin (flat timing run).
    * - The sweep-versus-insert check on a set is fixed to one cycle, and a
        wrong victim evicts a live flow.
      - Bench ``test=races``, which looks up the way about to be chosen at
@@ -750,7 +831,7 @@ Known risks
        ``a_insert_set_held``.
      - All pass at both sign-offs. ``test=ring`` caught the partition's
        control mutant 95 (a stuck row bit of the hand) with 71 of 128
-       records, as the run record on mutants and coverage gives.
+       records (partition sign-off).
 
 For the third risk, the hit side of the merge is checked exactly at every
 offset. The clear side is not. No directed case times a sweep clear of the
@@ -766,53 +847,46 @@ Estimates and unchecked items
   setup and hold) and carry a 10% derate at every corner. Every timing,
   power and drop figure that involves them is an estimate.
 - Memory power is what their Liberty and the planning figures give. The
-  power and drop above are estimates, taken at the typical corner, without
-  glitch power. Worst-case power, dynamic drop and electromigration are not
+  power and drop above are taken at the typical corner, without glitch
+  power. Worst-case power, dynamic drop and electromigration are not
   analysed.
-- The DRC deck samples windows of each die (36 of 144 in the partition,
-  236 of 1,176 in the top at the sign-offs below), so markers may lie in
-  windows that were not drawn.
+- The DRC deck samples windows of each die, 36 of 144 in the partition and
+  236 of 1,176 in the top, so markers may lie in windows that were not
+  drawn. Markers in rules that the kit's stock blocks break too are not
+  judged (14,461 markers in 11 rules in the partition, 246,502 in 16 rules
+  in the top).
 - The memories have no layout. They stand in the GDS as empty cells, and LVS
   traces the metal to their LEF pins. The kit has no LVS deck, so no device
   is extracted.
+- The top's check of the netlist against the RTL is not a full proof: 44 of
+  16,349 compare points, in the ingress registers, rest on 20,000 random
+  cycles.
+- The clock tree check measures ``clk`` only, not ``ring_clk``.
+- The wrapper comparison has no limit, and only the worst path of each
+  endpoint is compared.
 - Scan capture is not timed, and no automatic test patterns are delivered.
 - The open items of sign-off stand in ``signoff/pending``, which is empty.
 
 Runs behind the figures
 -----------------------
 
-.. list-table::
-   :header-rows: 1
+Every figure comes from the release run. A fresh clone of commit 5376f82,
+with an empty build folder, ran ``make signoff SIGNOFF_FLAGS=--release``
+(38 min 54 s, exit 0) and then ``make handoff`` (54 s, exit 0). ``make
+signoff`` ran every step of the table but the last, in this order. Both
+sign-off reports say ``release: true`` and list nothing as not run, and the
+run record "Release 1.0" gives the verdicts.
 
-   * - Label
-     - Command
-     - Commit
-   * - partition sign-off
-     - ``signoff run signoff/pfc_part.toml -j 8``, run by ``make signoff``
-     - 05b6800
-   * - top sign-off
-     - ``signoff run signoff/pfc_top.toml -j 8``, run by ``make signoff``
-     - 05b6800
-   * - flat timing run
-     - ``make flat budgets readpath``, run by ``make signoff``
-     - 05b6800
-   * - rebuild
-     - ``make route-pfc_part views-pfc_part gds-pfc_part route-pfc_top gds-pfc_top``
-     - 13091e0
-   * - rebuild checks
-     - ``make flat budgets readpath``, on the rebuild
-     - 13091e0
-   * - scan shift run
-     - ``make scan-pfc_part scan-pfc_top``, on the rebuild
-     - 13091e0
-   * - four-state check
-     - ``make xcheck``
-     - 13091e0
+.. csv-table::
+   :header: "Label", "Command"
 
-Both levels have changed since their last passing sign-off. The top's memory
-column moved at f087800, an ECO stage repairs the top's setup at the slow
-corner from 13056f5, and from 13091e0 every repair keeps the scan enable
-fanout limit, which changes the routed partition too. The power, drop, clock
-and exception figures of both levels above are **to be filled from** the
-next passing sign-off of each level (``make signoff``), which also replaces
-the sign-off figures of the first two risks.
+   release build, ``make route-pfc_part views-pfc_part gds-pfc_part route-pfc_top gds-pfc_top``
+   partition sign-off, ``signoff run signoff/pfc_part.toml -j 8 --release``
+   top sign-off, ``signoff run signoff/pfc_top.toml -j 8 --release``
+   layout checks, ``make check-pfc_part check-final-pfc_part check-final-pfc_top``
+   scan shift run, ``make scan-pfc_part scan-pfc_top``
+   flat timing run, ``make flat budgets readpath``
+   exception check, ``make mbist-exceptions``
+   clock tree check, ``make clock-tree``
+   four-state check, ``make xcheck``
+   hand-off, "``make handoff``, after ``make signoff``"
