@@ -2104,6 +2104,10 @@ module pfc_tb;
     list.push_back(key);
     check_table(list);
     audit(1000);
+
+    // The sign-off takes at most twelve bench runs, so the sweep race
+    // follows here instead of in a run of its own.
+    sweep_race();
   endtask
 
   // TEST: RING
@@ -2351,6 +2355,307 @@ module pfc_tb;
     traffic_drained();
   endtask
 
+  // TEST: SWEEP RACE
+  // The clock hand of partition 0 clears row r at a chosen offset from an
+  // insert's read of a set, for every offset from 4 edges before the read
+  // to 8 after it. The insert goes into a set of row r itself, or into the
+  // set just below row r (8r-1) or just above it (8r+8), whose neighbours
+  // are cleared. Each set holds four flows with the reference bits 1 1 0 1,
+  // so a merged clear moves the victim from way 2 to way 0.
+  localparam int SWEEP_STEP     = 256;           // interval while racing
+  localparam int SWEEP_TURN     = 32;            // rows per turn of the hand
+  localparam int SWEEP_SPACING  = 3;             // hand steps between trials, so every row is raced
+  localparam int SWEEP_FIRST    = -4;            // clear edge minus read edge
+  localparam int SWEEP_LAST     = 8;
+  localparam int SWEEP_KINDS    = 3;
+  localparam int SWEEP_LEAD     = 200;           // bits set this long before the clear
+
+  // The documents leave open where the hand's clears fall after the ports
+  // reopen and how far an accepted insert is from its partition's input
+  // edge, so both are taken from the RTL. The partitions' clearing ends 3
+  // edges before lkp_req_ready rises, and the first clear is taken one
+  // interval and one edge after that. An insert accepted at edge a into an
+  // idle core reaches the partition's input register at a + 8.
+  localparam int CLEAR_TO_REOPEN = 3;
+  localparam int INSERT_TO_PART  = 8;
+
+  longint hand_first;                            // edge at which the first clear is taken
+  int     hand_applied;                          // clears applied to the table
+
+  function automatic longint hand_edge(int step);
+    return hand_first + longint'(step) * SWEEP_STEP;
+  endfunction
+
+  function automatic void hand_clear(int step);
+    int row;
+    row = step % SWEEP_TURN;
+    for (int p = 0; p < 4; p++)
+      for (int s = 0; s < 8; s++)
+        for (int w = 0; w < 4; w++)
+          tbl.way_ref[bucket_of(p, 8 * row + s)][w] = 0;
+  endfunction
+
+  // Applies to the table every clear taken up to and including the edge.
+  function automatic void hand_to(longint target);
+    while (hand_edge(hand_applied) <= target) begin
+      hand_clear(hand_applied);
+      hand_applied++;
+    end
+  endfunction
+
+  function automatic int hand_step_after(longint target);
+    int step;
+    step = 0;
+    while (hand_edge(step) <= target)
+      step++;
+    return step;
+  endfunction
+
+  task automatic to_edge(longint target);
+    @(negedge clk);
+    while (cycle < target)
+      @(negedge clk);
+    if (cycle != target)
+      fail($sformatf("sweep race: schedule behind, at edge %0d for %0d", cycle, target));
+  endtask
+
+  // Waits until no clear is due within span edges, then brings the table up.
+  task automatic hand_quiet(int span);
+    @(negedge clk);
+    if (hand_edge(hand_step_after(cycle)) <= cycle + span)
+      to_edge(hand_edge(hand_step_after(cycle)) + 2);
+    hand_to(cycle);
+  endtask
+
+  function automatic string ref_bits(int bucket);
+    return $sformatf("%b%b%b%b", tbl.way_ref[bucket][0], tbl.way_ref[bucket][1],
+                     tbl.way_ref[bucket][2], tbl.way_ref[bucket][3]);
+  endfunction
+
+  function automatic string record_list(record_t list [$], key_t ways [4], key_t racing);
+    string text;
+    string name;
+    text = "";
+    foreach (list[i]) begin
+      name = (list[i].key == racing) ? "new" : $sformatf("%h", list[i].key[15:0]);
+      for (int w = 0; w < 4; w++)
+        if (list[i].key == ways[w])
+          name = $sformatf("way%0d", w);
+      text = {text, (i > 0) ? " " : "", $sformatf("%s/%0d", name, list[i].reason)};
+    end
+    return (text == "") ? "none" : text;
+  endfunction
+
+  task automatic sweep_race();
+    string     kind_name [SWEEP_KINDS];
+    int        trial_count;
+    int        trial_set [$];
+    int        trial_kind [$];
+    int        trial_offset [$];
+    key_t      ways [4];
+    key_t      key;
+    key_t      list [$];
+    record_t   expected [$];
+    record_t   seen [$];
+    outcome_e  outcome;
+    insert_item_t item;
+    bit        covered [SWEEP_KINDS][SWEEP_FIRST:SWEEP_LAST];
+    bit        set_used [256];
+    bit [31:0] seed;
+    longint    reopen_edge;
+    longint    clear_edge;
+    longint    accept_edge;
+    longint    read_edge;
+    int        first_step;
+    int        step;
+    int        row;
+    int        set;
+    int        bucket;
+    int        kind;
+    int        offset;
+    int        mark;
+    int        misses;
+    bit        merged;
+    string     bits_before;
+    set_quiet_traffic();
+    quiesce();
+    kind_name[0] = "own row";
+    kind_name[1] = "row below";
+    kind_name[2] = "row above";
+    trial_count = SWEEP_KINDS * (SWEEP_LAST - SWEEP_FIRST + 1);
+
+    // interval, then a flush that puts the hand at row 0
+    reg_write(REG_SWEEP, 16'(SWEEP_STEP));
+    seed = 32'hFFFF_5A3C;
+    reopen_edge = 0;
+    fork
+      begin
+        @(negedge clk);
+        while (lkp_req_ready !== 1'b0)
+          @(negedge clk);
+        while (lkp_req_ready !== 1'b1)
+          @(negedge clk);
+        reopen_edge = cycle;
+      end
+    join_none
+    sb.seed_begin(seed);
+    reg_write(REG_SEED_LO, seed[15:0]);
+    sb.seed_end();
+    tbl.clear();
+    tbl.seed = seed;
+    while (reopen_edge == 0)
+      @(negedge clk);
+    hand_first = reopen_edge - CLEAR_TO_REOPEN + SWEEP_STEP + 1;
+    hand_applied = 0;
+
+    // trial plan: kind and offset both run through every value
+    foreach (set_used[s])
+      set_used[s] = 0;
+    foreach (covered[k, o])
+      covered[k][o] = 0;
+    for (int j = 0; j < trial_count; j++) begin
+      kind = j % SWEEP_KINDS;
+      offset = SWEEP_FIRST + j % (SWEEP_LAST - SWEEP_FIRST + 1);
+      row = (SWEEP_SPACING * j) % SWEEP_TURN;
+      case (kind)
+        0:       set = 8 * row + 1 + j % 6;
+        1:       set = (8 * row + 255) % 256;
+        default: set = (8 * row + 8) % 256;
+      endcase
+      if (set_used[set])
+        fail($sformatf("sweep race: set %0d planned twice", set));
+      set_used[set] = 1;
+      trial_kind.push_back(kind);
+      trial_offset.push_back(offset);
+      trial_set.push_back(set);
+    end
+
+    // four flows in every set, then a whole turn so that every row is clear
+    hand_to(cycle);
+    foreach (trial_set[j])
+      for (int w = 0; w < 4; w++) begin
+        key = key_in(bucket_of(0, trial_set[j]));
+        if (insert_known(key, expected) != OUTCOME_FILL)
+          fail("sweep race: way fill not predicted");
+      end
+    quiesce();
+    if (expected.size() != 0)
+      fail("sweep race: record predicted for a fill");
+    @(negedge clk);
+    first_step = hand_step_after(cycle) + SWEEP_TURN + 1;
+    first_step += (SWEEP_TURN - first_step % SWEEP_TURN) % SWEEP_TURN;
+
+    misses = 0;
+    foreach (trial_set[j]) begin
+      kind = trial_kind[j];
+      offset = trial_offset[j];
+      set = trial_set[j];
+      bucket = bucket_of(0, set);
+      step = first_step + SWEEP_SPACING * j;
+      row = step % SWEEP_TURN;
+      clear_edge = hand_edge(step);
+      for (int w = 0; w < 4; w++)
+        ways[w] = tbl.way_key[bucket][w];
+
+      // reference bits 1 1 0 1
+      to_edge(clear_edge - SWEEP_LEAD);
+      hand_to(cycle);
+      if (ref_bits(bucket) != "0000")
+        fail($sformatf("sweep race: set %0d not clear before its trial (%s)", set, ref_bits(bucket)));
+      list.delete();
+      list.push_back(ways[0]);
+      list.push_back(ways[1]);
+      list.push_back(ways[3]);
+      check_table(list);
+      bits_before = ref_bits(bucket);
+      if (bits_before != "1101")
+        fail($sformatf("sweep race: set %0d reference bits %s before the insert", set, bits_before));
+
+      // insert whose read edge lies offset edges before the clear
+      mark = rec_log.size();
+      item.key = key_with_sig(bucket, fresh_sig(sig_used));
+      item.action = new_action();
+      to_edge(clear_edge - offset - 1 - INSERT_TO_PART - 2);
+      ins_queue.push_back(item);
+      while (ins_queue.size() > 0 || ins_valid)
+        @(negedge clk);
+      accept_edge = last_insert_cycle;
+      read_edge = accept_edge + INSERT_TO_PART + 1;
+      offset = int'(clear_edge - read_edge);
+      if (offset >= SWEEP_FIRST && offset <= SWEEP_LAST)
+        covered[kind][offset] = 1;
+
+      // A clear taken with the read or at either of the next two edges is
+      // merged. The insert's own write owns the port one edge after the
+      // choice, so a clear due then is taken one edge later.
+      expected.delete();
+      hand_to(clear_edge - 1);
+      if (clear_edge == read_edge + 3)
+        clear_edge++;
+      merged = clear_edge <= read_edge + 2;
+      if (merged)
+        hand_to(clear_edge);
+      void'(tbl.insert(item.key, item.action, expected));
+      to_edge(clear_edge + 40);
+      hand_to(cycle);
+
+      // more inserts until the set spills show which ways kept their bit
+      begin
+        int count;
+        count = 0;
+        do begin
+          outcome = insert_known(key_with_sig(bucket, fresh_sig(sig_used)), expected);
+          count++;
+        end while (outcome == OUTCOME_COLD && count < 5);
+        if (outcome != OUTCOME_SPILL_FREE)
+          fail($sformatf("sweep race: set %0d did not end in a spill (%s)", set, outcome.name()));
+      end
+      quiesce();
+      seen.delete();
+      for (int i = mark; i < rec_log.size(); i++)
+        seen.push_back(rec_log[i]);
+      $display("sweep race %-9s offset %2d row %2d set %3d: bits %s, records %s", kind_name[kind], offset,
+               row, set, bits_before, record_list(seen, ways, item.key));
+      if (!same_order(seen, expected)) begin
+        $error("sweep race %s offset %0d row %0d set %0d: records %s, expected %s", kind_name[kind], offset,
+               row, set, record_list(seen, ways, item.key), record_list(expected, ways, item.key));
+        misses++;
+        continue;
+      end
+
+      // every flow of the set where the table has it
+      hand_quiet(60);
+      list.delete();
+      list.push_back(item.key);
+      foreach (ways[w])
+        list.push_back(ways[w]);
+      for (int w = 0; w < 4; w++)
+        list.push_back(tbl.way_key[bucket][w]);
+      check_table(list);
+    end
+
+    foreach (covered[k, o])
+      if (!covered[k][o])
+        fail($sformatf("sweep race: %s offset %0d never raced", kind_name[k], o));
+    if (misses > 0)
+      fail($sformatf("sweep race: %0d of %0d trials with the wrong records", misses, trial_count));
+    audit(200);
+  endtask
+
+  task automatic test_sweep_race();
+    start_up();
+    sweep_race();
+  endtask
+
+  function automatic bit same_order(record_t seen [$], record_t want [$]);
+    if (seen.size() != want.size())
+      return 0;
+    foreach (want[i])
+      if (seen[i].key != want[i].key || seen[i].action != want[i].action || seen[i].reason != want[i].reason)
+        return 0;
+    return 1;
+  endfunction
+
   // MAIN
   // Registers start from any state, so the design's assertions are held off
   // until both resets have reached every flop of their domains.
@@ -2439,6 +2744,7 @@ module pfc_tb;
       "races":          test_races();
       "ring":           test_ring();
       "random":         test_random();
+      "sweep_race":     test_sweep_race();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     traffic_drained();
