@@ -746,18 +746,18 @@ Known risks
        ``test=ring``, which runs the hand at full speed and then one turn at
        an interval of 4 with a cold victim required in one set of every row
        of every partition. Bench ``test=random`` runs the hand at intervals
-       of 0 to 3 cycles over crowded sets. The partition's assertion
-       ``a_insert_set_held``.
+       of 0 to 3 cycles over crowded sets. The sweep race at the end of
+       ``test=races`` times the hand's clear of the insert's own row, and of
+       the rows beside it, at each offset from 4 edges before the set's read
+       to 8 after it, and checks every record against the bench's table of
+       reference bits. The partition's assertion ``a_insert_set_held``.
      - All pass at both sign-offs. ``test=ring`` caught the partition's
        control mutant 95 (a stuck row bit of the hand) with 71 of 128
-       records, as the run record on mutants and coverage gives.
-
-For the third risk, the hit side of the merge is checked exactly at every
-offset. The clear side is not. No directed case times a sweep clear of the
-insert's own row into the cycles between the set's read and the choice, and
-in ``test=random`` the scoreboard checks only that each record names a flow
-that an insert in flight could evict. A clear merged into the wrong set
-could therefore pass these runs.
+       records, as the run record on mutants and coverage gives. The sweep
+       race passes the bench check at both levels. It fails on a clear lost
+       at the read edge and on a clear merged into the row below, which all
+       other runs pass, as the run record on sweep clears against the victim
+       choice gives.
 
 Estimates and unchecked items
 -----------------------------
