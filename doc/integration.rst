@@ -827,18 +827,24 @@ Known risks
        ``test=ring``, which runs the hand at full speed and then one turn at
        an interval of 4 with a cold victim required in one set of every row
        of every partition. Bench ``test=random`` runs the hand at intervals
-       of 0 to 3 cycles over crowded sets. The partition's assertion
-       ``a_insert_set_held``.
+       of 0 to 3 cycles over crowded sets. The sweep race at the end of
+       ``test=races`` times the hand's clear of the insert's own row, and of
+       the rows beside it, at each offset from 4 edges before the set's read
+       to 8 after it, and checks every record against the bench's table of
+       reference bits. The partition's assertion ``a_insert_set_held``.
      - All pass at both sign-offs. ``test=ring`` caught the partition's
        control mutant 95 (a stuck row bit of the hand) with 71 of 128
-       records (partition sign-off).
+       records (partition sign-off). The sweep race, added to
+       ``test=races`` after release 1.0, passes the bench check at both
+       levels. It fails on a clear lost at the read edge and on a clear
+       merged into the row below, which all other runs pass, as the run
+       record on sweep clears against the victim choice gives.
 
-For the third risk, the hit side of the merge is checked exactly at every
-offset. The clear side is not. No directed case times a sweep clear of the
-insert's own row into the cycles between the set's read and the choice, and
-in ``test=random`` the scoreboard checks only that each record names a flow
-that an insert in flight could evict. A clear merged into the wrong set
-could therefore pass these runs.
+For the third risk, both sides of the merge are now checked at every offset
+from 4 edges before the set's read to 8 after it, but only in ``u_part0``.
+A clear held back by a lookup's hit update, rather than by the insert's own
+write, is not timed against a choice. The release run's sign-off ran the
+bench before this case was added.
 
 Estimates and unchecked items
 -----------------------------
