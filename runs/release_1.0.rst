@@ -131,5 +131,7 @@ Not checked
   power and drop figure that involves them is an estimate.
 - The wrapper comparison has no limit, and only the worst path of each
   endpoint is compared.
-- No directed bench case times a sweep clear of an insert's own row between
-  the set's read and the victim choice.
+- No directed bench case timed a sweep clear of an insert's own row between
+  the set's read and the victim choice. Such a case was added to
+  ``test=races`` after this run (record "Sweep clears against the victim
+  choice").

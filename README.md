@@ -40,8 +40,9 @@ Open, and not judged by any check:
 - The DRC deck samples windows of each die, and the memories have no layout.
 - The owner's size estimates (24,000 and 16,000 cells) are far from the
   design; the specification corrects them (section "Size").
-- No directed bench case times a partition's sweep clear of an insert's own
-  row between the set's read and the victim choice.
+- The bench times the sweep's clears against an insert's victim choice in
+  `u_part0` only, and that case was added to `test=races` after release 1.0
+  (runs/bench_sweep_race.rst), so the release run's sign-off did not run it.
 - Hold margins are thin: +9.6 ps at the top and +9.5 ps flat in `shift` at
   FF.
 
