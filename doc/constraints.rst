@@ -158,6 +158,12 @@ netlist with ``views.sdc``. The partition passes them on its placed layout
 too. The crossing entries of the top's sign-off configuration pass in all
 three modes on a flat netlist of the current RTL, before scan insertion.
 
-Not yet checked: the crossings and ``shift`` on stitched chains, the
-reference pins that the port delays get once the clock tree is built, and
-flat timing across the two levels.
+On the routed layouts of release 1.0 (commit 5376f82) the whole sign-off
+passes every mode at both levels, with the crossings and ``shift`` on the
+stitched chains and the port delays on the built tree. The project's own
+checks add what it does not judge. ``make flat`` times both levels flat in
+every mode at SS and FF, ``make budgets`` compares each instance's ports
+with the partition SDC, and ``make mbist-exceptions`` finds no exception of
+the ``mbist`` mode on ``clk`` to ``clk`` or through the BIST controller, a
+collar or a memory. The top's six exceptions there are the crossing bounds
+above.
