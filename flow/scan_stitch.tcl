@@ -155,9 +155,9 @@ close $order
 
 # SCAN ENABLE TREE
 # The flow SDC times scan_en at the core clock, so the tree that the fanout
-# limit builds is then repaired for setup like any other path.
+# limit (read with the constraints) builds is then repaired for setup like
+# any other path.
 read_constraints $out/constraints.rpt
-set_max_fanout $scan_enable_fanout [current_design]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
