@@ -10,14 +10,7 @@ set out $build/check
 file mkdir $out
 file delete $out/$stage.rpt
 
-set results {}
-proc result {name figure limit pass {detail ""}} {
-  lappend ::results [list $name $figure $limit [expr {$pass ? "pass" : "FAIL"}] $detail]
-}
-
-proc box_um {box} {
-  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
-}
+source $flow_dir/check/results.tcl
 
 proc box_dbu {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -45,28 +38,17 @@ proc layer_level {name} {
   return [[$::tech findLayer $name] getRoutingLevel]
 }
 
-# Layer that a wire box or via reaches, and its name for the report.
-proc shape_layer {shape} {
+# Layer that a wire box or via reaches, and its name for the report. A wire
+# shape names its block via with getVia, a special box with getBlockVia.
+proc shape_layer {shape {block_via getVia}} {
   if {[$shape isVia]} {
     set via [$shape getTechVia]
     if {$via eq "NULL"} {
-      set via [$shape getVia]
+      set via [$shape $block_via]
     }
     return [list [[$via getTopLayer] getRoutingLevel] "via [$via getName]"]
   }
   set layer [$shape getTechLayer]
-  return [list [$layer getRoutingLevel] [$layer getName]]
-}
-
-proc sbox_layer {box} {
-  if {[$box isVia]} {
-    set via [$box getTechVia]
-    if {$via eq "NULL"} {
-      set via [$box getBlockVia]
-    }
-    return [list [[$via getTopLayer] getRoutingLevel] "via [$via getName]"]
-  }
-  set layer [$box getTechLayer]
   return [list [$layer getRoutingLevel] [$layer getName]]
 }
 
@@ -303,7 +285,7 @@ if {$notch_area ne ""} {
       foreach box [$swire getWires] {
         incr shape_count
         if {[overlaps [box_dbu $box] $notch_area]} {
-          lappend in_notch "[$net getName] special [lindex [sbox_layer $box] 1]"
+          lappend in_notch "[$net getName] special [lindex [shape_layer $box getBlockVia] 1]"
         }
       }
     }
@@ -462,7 +444,7 @@ foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       incr special_count
-      lassign [sbox_layer $box] number layer_name
+      lassign [shape_layer $box getBlockVia] number layer_name
       if {$number > $top_level && !($supply && $number in $power_levels)} {
         lappend high "[$net getName] special $layer_name"
       }
@@ -738,22 +720,4 @@ result slvt_share [format "%.3f (%d of %d)" $share $slvt $logic] "<= $slvt_max" 
   [expr {$logic > 0 && $share <= $slvt_max}]
 
 # REPORT
-set report [open $out/$stage.rpt w]
-set failed 0
-puts $report "$level, $stage database"
-puts $report [format "%-22s %-38s %-34s %s" check figure limit result]
-foreach line $results {
-  lassign $line name figure limit verdict detail
-  puts $report [format "%-22s %-38s %-34s %s" $name $figure $limit $verdict]
-  if {$detail ne ""} {
-    puts $report "    $detail"
-  }
-  if {$verdict ne "pass"} {
-    incr failed
-  }
-}
-puts $report "[expr {[llength $results] - $failed}] passed, $failed failed"
-close $report
-if {$failed > 0} {
-  error "$failed layout checks failed (see $out/$stage.rpt)"
-}
+write_results $out/$stage.rpt "$level, $stage database" {22 38 34} "layout checks"

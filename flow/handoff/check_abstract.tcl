@@ -9,14 +9,7 @@ if {$master eq "NULL"} {
   error "$lef holds no macro $level"
 }
 
-set results {}
-proc result {name figure limit pass {detail ""}} {
-  lappend ::results [list $name $figure $limit [expr {$pass ? "pass" : "FAIL"}] $detail]
-}
-
-proc box_um {box} {
-  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
-}
+source $flow_dir/check/results.tcl
 
 proc covers {outer inner} {
   lassign $outer left bottom right top
@@ -179,21 +172,4 @@ result bump_straps "[join $counts {, }] pads" "[llength $bump_straps] straps a p
   [expr {[llength $bare] == 0}] [lindex $bare 0]
 
 # REPORT
-set report [open $report_file w]
-set failed 0
-puts $report [format "%-14s %-28s %-32s %s" check figure limit result]
-foreach line $results {
-  lassign $line name figure limit verdict detail
-  puts $report [format "%-14s %-28s %-32s %s" $name $figure $limit $verdict]
-  if {$detail ne ""} {
-    puts $report "    $detail"
-  }
-  if {$verdict ne "pass"} {
-    incr failed
-  }
-}
-puts $report "[expr {[llength $results] - $failed}] passed, $failed failed"
-close $report
-if {$failed > 0} {
-  error "$failed checks of the abstract failed (see $report_file)"
-}
+write_results $report_file "" {14 28 32} "checks of the abstract"
