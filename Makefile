@@ -554,6 +554,13 @@ handoff_sdc_check = \
 
 handoff_views_env = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK)
 
+# Checks the top abstract $(1), reports to $(2) and logs to $(3).
+handoff_abstract_check = \
+  $(call handoff_env,pfc_top) HANDOFF_LEF=$(1) HANDOFF_REPORT=$(2) \
+    $(call pnr_run,flow/handoff/check_abstract.tcl) > $(3) 2>&1; \
+  status=$$?; sed 's/^/  /' $(2) 2>/dev/null; \
+  test $$status -eq 0 || { tail -5 $(3); exit 1; }
+
 handoff: $(HANDOFF_INPUTS)
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF_WORK) $(HANDOFF)/checks $(addprefix $(HANDOFF)/,$(LEVELS))
@@ -600,10 +607,7 @@ handoff: $(HANDOFF_INPUTS)
 	    || { tail -20 $(HANDOFF_WORK)/views_pfc_top_$$corner.log; exit 1; }; \
 	done
 	@grep -h "^read-back" $(HANDOFF_WORK)/views_pfc_*_*.log | sed 's/^/  /'
-	@$(call handoff_env,pfc_top) HANDOFF_LEF=$(HANDOFF)/pfc_top/pfc_top.lef HANDOFF_REPORT=$(HANDOFF)/checks/abstract_pfc_top.rpt \
-	  $(call pnr_run,flow/handoff/check_abstract.tcl) > $(HANDOFF_WORK)/abstract.log 2>&1; \
-	status=$$?; sed 's/^/  /' $(HANDOFF)/checks/abstract_pfc_top.rpt 2>/dev/null; \
-	test $$status -eq 0 || { tail -5 $(HANDOFF_WORK)/abstract.log; exit 1; }
+	@$(call handoff_abstract_check,$(HANDOFF)/pfc_top/pfc_top.lef,$(HANDOFF)/checks/abstract_pfc_top.rpt,$(HANDOFF_WORK)/abstract.log)
 	@echo "hand-off: the top's view in a wrapper"
 	@for corner in $(FLAT_CORNERS); do \
 	  $(call handoff_env,pfc_top) VIEW_CORNER=$$corner HANDOFF_ROLE=layout HANDOFF_OUT=$(HANDOFF_WORK) \
@@ -627,10 +631,7 @@ handoff-check-sdc:
 
 handoff-check-abstract:
 	@mkdir -p $(HANDOFF_WORK)
-	@$(call handoff_env,pfc_top) HANDOFF_LEF=$(CHECK_LEF) HANDOFF_REPORT=$(HANDOFF_WORK)/check_abstract.rpt \
-	  $(call pnr_run,flow/handoff/check_abstract.tcl) > $(HANDOFF_WORK)/check_abstract.log 2>&1; \
-	status=$$?; cat $(HANDOFF_WORK)/check_abstract.rpt 2>/dev/null; \
-	test $$status -eq 0 || { tail -3 $(HANDOFF_WORK)/check_abstract.log; exit 1; }
+	@$(call handoff_abstract_check,$(CHECK_LEF),$(HANDOFF_WORK)/check_abstract.rpt,$(HANDOFF_WORK)/check_abstract.log)
 
 .PHONY: handoff handoff-check-sdc handoff-check-abstract
 
