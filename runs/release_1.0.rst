@@ -10,7 +10,9 @@ folder, an empty ``HOME`` and the locked limits beside it, ran::
 ``make signoff`` built both levels to GDS from nothing at eight threads, ran
 the sign-off command at the partition and then at the top with the release
 bars, and then every check of the project's own. The commits after 5376f82
-add records, documents and pictures only.
+add records, documents, pictures, one bench case and clean-ups of the check
+scripts and of the stitch stage; both levels rebuilt after them gave the
+same final DEFs.
 
 Verdicts
 --------

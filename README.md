@@ -24,8 +24,9 @@ scan shift through all 26 chains, flat timing in every mode, the port
 budgets, the memory read paths, the MBIST mode's exceptions, the clock tree
 over both levels and the four-state reset check. Two builds from empty and
 the incremental build gave the same final DEFs byte for byte.
-`signoff/pending` is empty. Later commits add records, documents and
-pictures only.
+`signoff/pending` is empty. Later commits add records, documents,
+pictures, one bench case and three clean-ups of scripts; both levels rebuilt
+after the clean-ups gave the release DEFs byte for byte.
 
 Closed in this release: the outline goals, proof of the stash signatures by
 the RTL check (one RTL change after the freeze, commit `19c79b5`), the
