@@ -414,6 +414,69 @@ returns each to its reset value; a ring reset alone changes none.
      - R
      - 0
      - core cycles of the last march, from start to done, saturating
+   * - 0x0D
+     - ``STASH_LEVEL``
+     - R
+     - 0
+     - valid stash entries, 0 to 96 (added in release 1.1)
+   * - 0x0E
+     - ``EVICT_LEVEL``
+     - R
+     - 0
+     - records held in the eviction queue, 0 to 64 (added in release 1.1)
+
+Addresses from 0x0F up are not in the map. In release 1.0, 0x0D and 0x0E were
+not in the map either and answered with the error bit.
+
+Level registers
+~~~~~~~~~~~~~~~
+
+``STASH_LEVEL`` and ``EVICT_LEVEL`` were added in release 1.1, so that a host
+can tell a growing backlog from a stall and a stash near full from a quiet one.
+Bits 15:7 of both read 0.
+
+``STASH_LEVEL`` counts the stash entries that a lookup can hit. It moves as
+follows:
+
+- An insert spilled into a free entry adds one when the entry is written.
+- An insert spilled into a full stash replaces the entry under the replacement
+  pointer. That entry stops counting when it is chosen and counts again when the
+  new key is written, so a full stash reads 95 for the cycles in between (at
+  least four). A spilled insert whose signature is already in the stash
+  replaces that entry in the same way.
+- An insert that updates a key already in the stash, a lookup, a hit and the
+  clock-hand sweep leave it unchanged.
+- The flush after a seed write makes it 0, together with the stash.
+- The clear after ``mbist_mode`` falls makes it 0. While ``mbist_mode`` is high
+  it keeps the value that it had when the mode was entered.
+
+``EVICT_LEVEL`` counts the records written to the queue memory and not yet
+read out of it towards ``evict_valid``. Up to four records that have been read
+out (in the memory's read pipeline, the output register and the places that
+feed it) are not counted, so with ``evict_ready`` held low the core holds 68
+records when ``EVICT_LEVEL`` reads 64. It moves as follows:
+
+- Each record written adds one, a stash record and a partition's cold victim
+  alike. Each record read out towards the port takes one away. A write and a
+  read in the same cycle leave it unchanged.
+- With ``evict_ready`` low it rises to 64 at most, and inserts that could
+  evict stop being accepted once the queue's reservations reach 64.
+- The flush after a seed write does not clear the queue. Records go on leaving
+  during the flush, and ``EVICT_LEVEL`` goes on falling with them.
+- While ``mbist_mode`` is high, ``evict_valid`` is low and no record leaves.
+  Reads out of the memory go on until the four places are full, so the level
+  can fall by up to four after the mode is entered and then keeps its value.
+  The clear after ``mbist_mode`` falls drops the records held and makes it 0.
+
+A core reset makes both registers 0 for as long as it lasts, like every
+register of the core domain, and accesses during it fail. A ring reset alone
+changes neither. The first read after either reset ends returns the current
+level, which after a core reset is 0 until the first insert.
+
+Each level is copied into the register file once a core cycle. A read returns
+the level as it stood two core edges before the edge at which the core takes
+the read, so a change in the cycle of the read or in the cycle before is seen
+by the next read.
 
 Macro numbers for the fail bits: macro ``5p + w`` is way ``w`` (0 to 3) of
 partition ``p``, macro ``5p + 4`` its reference-bit memory, 20 and 21 the
