@@ -527,6 +527,32 @@ signoff:
 	exit $$status
 .PHONY: signoff
 
+# RELEASE 1.1 ECO
+# The ECO's sources are release 1.0's with the patches in eco/ applied, in a
+# copy under build/eco/src. The copy's design file names the patched files, so
+# the ECO's sign-off reads them and not rtl/ or tb/.
+ECO         := $(BUILD)/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+RTL_pfc_top_eco := $(addprefix $(ECO)/src/,$(RTL_pfc_top))
+
+$(ECO)/src/inputs.sha: FORCE
+	$(call stamp,$(ECO_PATCHES) design.json $(RTL_pfc_top) $(sort $(wildcard tb/*.sv)),)
+
+$(ECO)/design.json: $(ECO)/src/inputs.sha
+	@echo "eco: patched sources"
+	@rm -rf $(ECO)/src/rtl $(ECO)/src/tb $@
+	@mkdir -p $(ECO)/src
+	@cp -r rtl tb design.json $(ECO)/src/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -N --no-backup-if-mismatch -r - -d $(ECO)/src < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@sed -e 's#"\(rtl\|tb\)/#"$(ECO)/src/\1/#' $(ECO)/src/design.json > $@
+
+eco-sources: $(ECO)/design.json
+bench-pfc_top_eco: $(ECO)/design.json
+
+.PHONY: eco-sources
+
 # HAND-OFF
 # Both levels go from their final databases into a folder each under
 # build/handoff: the routed database, DEF, GDS and netlist, the abstract, the
