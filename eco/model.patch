@@ -1,5 +1,5 @@
 diff --git a/tb/pfc_model_pkg.sv b/tb/pfc_model_pkg.sv
-index 5379224..b3796d1 100644
+index 5379224..db19bbe 100644
 --- a/tb/pfc_model_pkg.sv
 +++ b/tb/pfc_model_pkg.sv
 @@ -6,6 +6,8 @@ package pfc_model_pkg;
@@ -11,7 +11,7 @@ index 5379224..b3796d1 100644
  
    // Cycles of evict_ready high after which an accepted insert must be done.
    localparam longint SETTLE_CYCLES = 256;
-@@ -819,4 +821,252 @@ package pfc_model_pkg;
+@@ -819,4 +821,312 @@ package pfc_model_pkg;
      endfunction
    endclass
  
@@ -171,6 +171,8 @@ index 5379224..b3796d1 100644
 +    int       insert_sig [$];
 +    longint   version_cycle [bit [KEY_W+ACTION_W-1:0]];
 +    longint   version_ready [bit [KEY_W+ACTION_W-1:0]];
++    longint   first_insert [key_t];
++    longint   first_stash_hit [key_t];
 +    longint   record_cycle [$];
 +    key_t     record_key [$];
 +    action_t  record_action [$];
@@ -186,6 +188,13 @@ index 5379224..b3796d1 100644
 +      insert_sig.push_back(int'(h[21:10]));
 +      version_cycle[{key, action}] = cycle;
 +      version_ready[{key, action}] = ready;
++      if (!first_insert.exists(key))
++        first_insert[key] = cycle;
++    endfunction
++
++    function void stash_hit(longint cycle, key_t key);
++      if (!first_stash_hit.exists(key))
++        first_stash_hit[key] = cycle;
 +    endfunction
 +
 +    function void record_delivered(longint cycle, record_t record);
@@ -259,6 +268,57 @@ index 5379224..b3796d1 100644
 +      for (longint t = first; t <= last; t++) begin
 +        running += change[t - first];
 +        bound.push_back(running);
++      end
++    endfunction
++
++    // Stash bounds from the keys found in the stash once traffic stopped.
++    // An entry held at edge t either stays to the end, and was spilled by an
++    // insert of its key accepted by t, or is replaced later with a record
++    // delivered after t. An entry that stays and was hit as a stash entry by
++    // t was held at t, but for the dip of a replacement.
++    function void stash_bounds(longint first, longint last, key_t stayed [$], ref int low [$], ref int high [$]);
++      int rise [$];
++      int seen [$];
++      int leave [$];
++      int later;
++      int dip;
++      int up;
++      int known;
++      rise.delete();
++      seen.delete();
++      leave.delete();
++      for (longint t = first; t <= last + 1; t++) begin
++        rise.push_back(0);
++        seen.push_back(0);
++        leave.push_back(0);
++      end
++      foreach (stayed[i]) begin
++        if (first_insert.exists(stayed[i]))
++          rise[(first_insert[stayed[i]] < first) ? 0 : first_insert[stayed[i]] - first]++;
++        else
++          rise[0]++;
++        if (first_stash_hit.exists(stayed[i]) && first_stash_hit[stayed[i]] <= last)
++          seen[(first_stash_hit[stayed[i]] < first) ? 0 : first_stash_hit[stayed[i]] - first]++;
++      end
++      later = 0;
++      foreach (record_reason[r]) begin
++        if (record_reason[r] != 4'd1 && record_cycle[r] > first) begin
++          later++;
++          if (record_cycle[r] <= last)
++            leave[record_cycle[r] - first]++;
++        end
++      end
++      dip = (later > 0) ? 1 : 0;
++      low.delete();
++      high.delete();
++      up = 0;
++      known = 0;
++      for (longint t = first; t <= last; t++) begin
++        up += rise[t - first];
++        known += seen[t - first];
++        later -= leave[t - first];
++        high.push_back((up + later > STASH_DEPTH) ? STASH_DEPTH : up + later);
++        low.push_back((known - dip < 0) ? 0 : known - dip);
 +      end
 +    endfunction
 +  endclass
