@@ -5,6 +5,10 @@ SYNTH_EFFORT  := medium
 SYNTH_SDC_DIR := /opt/signoff
 SYNTH_RUN      = $(SYNTH) tools/synth.tcl
 
+# Prints the summary of the synthesis log $(1): cells, registers, area and
+# the estimate of the layout against the clock.
+synth_summary  = grep -h -E "FLOW-040" $(1) || true
+
 # PLACE AND ROUTE
 # The constraints stage runs with --no-guess, so that an SDC query that
 # matches nothing stops the flow. ORD-2011 and ORD-2056 only report kit cells
@@ -14,18 +18,24 @@ SYNTH_RUN      = $(SYNTH) tools/synth.tcl
 # listed endpoint itself and stops on any without a slack.
 PNR         := laypnr
 PNR_THREADS := 8
-pnr_run      = $(PNR) -threads $(PNR_THREADS) -no_splash -exit $(1)
-pnr_blocks_run = STAGE_SCRIPT=$(1) $(PNR) -threads $(PNR_THREADS) -no_splash -exit tools/hooks/blocks.tcl
-pnr_cones_run  = STAGE_SCRIPT=$(1) $(PNR) -threads $(PNR_THREADS) -no_splash -exit tools/hooks/cones.tcl
-pnr_strict   = STAGE_SCRIPT=$(1) $(PNR) -threads $(PNR_THREADS) -no_splash \
-                 --no-guess --allow ORD-2011,ORD-2056,STA-9764 -exit tools/hooks/strict.tcl
+PNR_HOOKS   := $(wildcard tools/hooks/*.tcl)
+PNR_ALLOW   := ORD-2011,ORD-2056,STA-9764
+
+# Every session runs a hook, which loads the flow's steps from
+# hooks/steps.tcl and then sources the script in STAGE_SCRIPT. $(1) names the
+# hook, $(2) the script and $(3) any further options of the tool.
+pnr_session    = STAGE_SCRIPT=$(2) $(PNR) -threads $(PNR_THREADS) -no_splash $(3) -exit tools/hooks/$(1).tcl
+pnr_run        = $(call pnr_session,stage,$(1))
+pnr_blocks_run = $(call pnr_session,blocks,$(1))
+pnr_cones_run  = $(call pnr_session,cones,$(1))
+pnr_strict     = $(call pnr_session,strict,$(1),--no-guess --allow $(PNR_ALLOW))
 
 # A hand-off SDC is read back the same way. At the top, the timer also notes
 # that the partitions' timing views cannot tell when their pins switch
 # together or are tied (STA-3792, STA-3793). That concerns the views, not
 # the SDC, so it does not stop the read.
-pnr_strict_handoff = STAGE_SCRIPT=$(1) $(PNR) -threads $(PNR_THREADS) -no_splash \
-                 --no-guess --allow ORD-2011,ORD-2056,STA-9764,STA-3792,STA-3793 -exit tools/hooks/strict.tcl
+PNR_ALLOW_HANDOFF  := $(PNR_ALLOW),STA-3792,STA-3793
+pnr_strict_handoff  = $(call pnr_session,strict,$(1),--no-guess --allow $(PNR_ALLOW_HANDOFF))
 
 # SIMULATION
 # Runs the file list $(1) with top module $(2) and plusargs $(3). The run

@@ -1,3 +1,5 @@
+source [file dirname [file normalize [info script]]]/steps.tcl
+
 # Among hardened blocks, repair_design buffers every net into or over a block
 # against crosstalk that no limit asks for (RSZ-9972, RSZ-9976). At the top
 # that added 8,700 buffers at global route and crowded the spine, so these

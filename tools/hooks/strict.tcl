@@ -1,3 +1,5 @@
+source [file dirname [file normalize [info script]]]/steps.tcl
+
 # Under --no-guess a warning stops the run, so an SDC query that matches
 # nothing fails here. The run also ends failed unless every register is
 # clocked. Untimed endpoints are judged by read_constraints in the stage
