@@ -78,7 +78,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 	  SYNTH_SDC=$(SDC_$(1)) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
 	  $(SYNTH_RUN) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/synth/synth.log; rm -f $$@; exit 1; }
-	@grep -h -E "FLOW-040" $(BUILD)/$(1)/synth/synth.log || true
+	@$(call synth_summary,$(BUILD)/$(1)/synth/synth.log)
 
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 .PHONY: synth-$(1)
@@ -95,7 +95,7 @@ FLOW_COMMON := flow/load.tcl flow/scan.tcl
 define pnr_stage
 $(BUILD)/$(1)/$(2)/inputs.sha: $(3) FORCE
 	$$(call stamp,$(3) $(call stage_script,$(1),$(2)) $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) $(BLOCK_VIEWS_$(1)) \
-	  $(wildcard constraints/$(1)/*.sdc) $(SDC_$(1)) $(SETTINGS_OVERRIDE) tools/tools.mk tools/hooks/strict.tcl,\
+	  $(wildcard constraints/$(1)/*.sdc) $(SDC_$(1)) $(SETTINGS_OVERRIDE) tools/tools.mk $(PNR_HOOKS),\
 	  $(PNR_THREADS) $(TOOL_VERSIONS))
 
 $(BUILD)/$(1)/$(2)/$(4): $(BUILD)/$(1)/$(2)/inputs.sha
@@ -204,7 +204,7 @@ VIEW_CORNERS := SS TT FF
 define view_rules
 $(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/finish/$(1).odb FORCE
 	$$(call stamp,$(BUILD)/$(1)/finish/$(1).odb flow/views.tcl $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) \
-	  $(wildcard constraints/$(1)/*.sdc) tools/tools.mk,$(VIEW_CORNERS) $(PNR_THREADS) $(TOOL_VERSIONS))
+	  $(wildcard constraints/$(1)/*.sdc) tools/tools.mk $(PNR_HOOKS),$(VIEW_CORNERS) $(PNR_THREADS) $(TOOL_VERSIONS))
 
 $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) &: \
   $(BUILD)/$(1)/views/inputs.sha
@@ -419,7 +419,7 @@ MBIST_SDC_pfc_top  ?= constraints/pfc_top/mbist.sdc
 
 define mbist_check
 $(flat_env) FLAT_OUT=$(BUILD)/mbist_exceptions FLAT_CORNER=SS FLAT_DESIGN=$(1) MBIST_SDC=$(MBIST_SDC_$(1)) \
-  $(call pnr_cones_run,signoff/flat/mbist_exceptions.tcl) > $(BUILD)/mbist_exceptions/$(1).log 2>&1; \
+  $(call pnr_run,signoff/flat/mbist_exceptions.tcl) > $(BUILD)/mbist_exceptions/$(1).log 2>&1; \
   code=$$?; grep -E "^([0-9#]|none|FAIL|mbist)" $(BUILD)/mbist_exceptions/$(1).log; \
   if [ $$code -ne 0 ]; then grep -q "^mbist exceptions FAIL" $(BUILD)/mbist_exceptions/$(1).log \
     || tail -5 $(BUILD)/mbist_exceptions/$(1).log; status=1; fi
@@ -443,7 +443,7 @@ clock-tree: $(FLAT_INPUTS)
 	@rm -rf $(BUILD)/clock_tree && mkdir -p $(BUILD)/clock_tree
 	@status=0; for corner in $(CLOCK_TREE_CORNERS); do \
 	  $(flat_env) FLAT_OUT=$(BUILD)/clock_tree FLAT_CORNER=$$corner CLOCK_TREE_SDC=$(CLOCK_TREE_SDC) \
-	    $(call pnr_cones_run,signoff/flat/clock_tree.tcl) > $(BUILD)/clock_tree/$$corner.log 2>&1 || status=1; \
+	    $(call pnr_run,signoff/flat/clock_tree.tcl) > $(BUILD)/clock_tree/$$corner.log 2>&1 || status=1; \
 	  grep -E "^(corner|$$corner |FAIL|clock tree)" $(BUILD)/clock_tree/$$corner.log \
 	    || tail -5 $(BUILD)/clock_tree/$$corner.log; \
 	done; \

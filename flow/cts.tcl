@@ -17,7 +17,7 @@ buffer_ports -inputs -buffer_cell $port_buffer
 detailed_placement
 
 # CLOCK TREE
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+build_clock_tree $clock_buffers $clock_max_skew
 
 # MEMORY CLOCK PINS
 # The tree gives each memory a leaf buffer of its own. That buffer must hang

@@ -8,7 +8,7 @@ read_fast_corner
 set ::clock_tree_built 1
 read_constraints $out/constraints.rpt
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 
 # DETAILED ROUTE
 lassign [split $signal_layers -] bottom_layer top_layer
@@ -16,15 +16,14 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   -output_drc $out/route_drc.rpt
 
 # REPAIR ON EXTRACTED WIRES
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+repair_routed_setup_and_hold $setup_margin $hold_margin $platform/rcx_patterns.rules
 connect_supplies
 save_stage detailed_route
 
 # REPORT
-detailed_route -check_only -output_drc $out/drc.rpt
+report_route_violations $out/drc.rpt
 check_antennas -report_file $out/antenna.rpt
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 report_scenes $out/slack.rpt
 report_checks -path_delay max -scenes $corner -group_path_count $timing_paths -fields {fanout capacitance slew} \
   -digits 1 > $out/setup.rpt

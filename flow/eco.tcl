@@ -14,8 +14,7 @@ if {$eco_setup_margin > 0} {
   set ::clock_tree_built 1
   read_constraints $out/constraints.rpt
   set_propagated_clock [all_clocks]
-  repair_routed_timing -setup_margin $eco_setup_margin -skip_hold \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+  repair_routed_setup $eco_setup_margin $platform/rcx_patterns.rules
   connect_supplies
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   report_worst_slack -max -digits 1 > $out/slack.rpt

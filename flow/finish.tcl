@@ -20,7 +20,7 @@ check_placement -verbose -report_file_name $out/placement.rpt
 # CHECKS
 drt::check_drc -output_file $out/drc.rpt
 check_antennas -report_file $out/antenna.rpt
-set wiring_faults [check_wiring]
+set wiring_faults [check_routed_wiring]
 if {$wiring_faults > 0} {
   error "$wiring_faults wiring faults after fill"
 }

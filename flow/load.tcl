@@ -105,7 +105,7 @@ proc read_constraints {report {stitched 1}} {
 # estimated last. The delay cells are free for the hold repair alone.
 proc repair_setup_and_hold {} {
   repair_design
-  set_opt_config -area_per_period $::area_per_period
+  set_area_per_period $::area_per_period
   repair_timing -setup -setup_margin $::setup_margin
   unset_dont_use $::hold_cells
   repair_timing -hold -hold_margin $::hold_margin

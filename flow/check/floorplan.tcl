@@ -265,15 +265,12 @@ if {$notch_area ne ""} {
 
   # Wires and vias of signal nets, then special wires and their vias.
   set shape_count 0
-  set iterator [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
       continue
     }
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
+    foreach_wire_shape shape $wire {
       incr shape_count
       if {[overlaps [box_dbu $shape] $notch_area]} {
         lappend in_notch "[$net getName] [lindex [shape_layer $shape] 1]"
@@ -435,8 +432,6 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set iterator [odb::dbWireShapeItr]
-set shape [odb::dbShape]
 set wire_count 0
 set special_count 0
 foreach net [$block getNets] {
@@ -454,8 +449,7 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  $iterator begin $wire
-  while {[$iterator next $shape]} {
+  foreach_wire_shape shape $wire {
     incr wire_count
     lassign [shape_layer $shape] number layer_name
     if {$number > $top_level} {

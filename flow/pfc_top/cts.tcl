@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+build_clock_tree $clock_buffers $clock_max_skew
 
 # MEMORY CLOCK PINS ON THE REGISTER TREE
 # Each memory clock pin takes a buffer of its own, driven from the branch

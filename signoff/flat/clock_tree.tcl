@@ -157,7 +157,7 @@ foreach instance $instances {
   }
   set inputs [get_pins -of_objects [get_cells $instance] -filter "direction == input"]
   set launchers {}
-  foreach point [all_fanin -to $inputs -flat -startpoints_only -trace_arcs all] {
+  foreach point [get_fanin -to $inputs -flat -startpoints_only -trace_arcs all] {
     set name [get_full_name $point]
     if {[dict exists $insertion $name] && [group_of $name] eq $top} {
       lappend launchers [list $name [dict get $insertion $name]]

@@ -355,7 +355,7 @@ set register_cells [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set register_cells [cell_of [get_full_name $pin]] 1
 }
-foreach pin [concat [all_fanin -to $inputs -flat -trace_arcs all] [all_fanout -from $outputs -flat -trace_arcs all]] {
+foreach pin [concat [get_fanin -to $inputs -flat -trace_arcs all] [get_fanout -from $outputs -flat -trace_arcs all]] {
   set cell [leaf_cell [get_full_name $pin]]
   if {$cell ne "" && ![dict exists $register_cells $cell]} {
     dict set bist_cells $cell 1
@@ -446,7 +446,7 @@ proc side_clocks {ids side} {
 proc clocks_behind {pins} {
   set clocks {}
   if {[llength $pins] > 0} {
-    foreach point [all_fanin -to $pins -flat -startpoints_only -trace_arcs all] {
+    foreach point [get_fanin -to $pins -flat -startpoints_only -trace_arcs all] {
       lappend clocks {*}[point_clocks $point input_clocks]
     }
   }
@@ -456,7 +456,7 @@ proc clocks_behind {pins} {
 proc clocks_ahead {pins} {
   set clocks {}
   if {[llength $pins] > 0} {
-    foreach point [all_fanout -from $pins -flat -endpoints_only -trace_arcs all] {
+    foreach point [get_fanout -from $pins -flat -endpoints_only -trace_arcs all] {
       lappend clocks {*}[point_clocks $point output_clocks]
     }
   }
@@ -558,19 +558,19 @@ proc path_cells {from to throughs} {
     if {[llength $pins] == 0} {
       return {}
     }
-    lappend cones [pin_set [all_fanout -from $pins -flat -trace_arcs all]]
+    lappend cones [pin_set [get_fanout -from $pins -flat -trace_arcs all]]
   }
   if {[llength $to] > 0} {
     set pins [end_pins $to]
     if {[llength $pins] == 0} {
       return {}
     }
-    lappend cones [pin_set [all_fanin -to $pins -flat -trace_arcs all]]
+    lappend cones [pin_set [get_fanin -to $pins -flat -trace_arcs all]]
   }
   foreach through $throughs {
     set pins [through_pins $through]
-    lappend cones [pin_set [concat [all_fanin -to $pins -flat -trace_arcs all] \
-      [all_fanout -from $pins -flat -trace_arcs all]]]
+    lappend cones [pin_set [concat [get_fanin -to $pins -flat -trace_arcs all] \
+      [get_fanout -from $pins -flat -trace_arcs all]]]
   }
   set region [lindex $cones 0]
   foreach cone [lrange $cones 1 end] {
