@@ -27,7 +27,6 @@ PNR_ALLOW   := ORD-2011,ORD-2056,STA-9764
 pnr_session    = STAGE_SCRIPT=$(2) $(PNR) -threads $(PNR_THREADS) -no_splash $(3) -exit tools/hooks/$(1).tcl
 pnr_run        = $(call pnr_session,stage,$(1))
 pnr_blocks_run = $(call pnr_session,blocks,$(1))
-pnr_cones_run  = $(call pnr_session,cones,$(1))
 pnr_strict     = $(call pnr_session,strict,$(1),--no-guess --allow $(PNR_ALLOW))
 
 # A hand-off SDC is read back the same way. At the top, the timer also notes
