@@ -160,3 +160,102 @@ Second review
        are closed. When it falls, the partitions, stash and eviction queue
        are cleared as after reset, keeping the fail bits.
      - ``test=mbist``
+
+Release 1.1 review
+------------------
+
+The level registers and the ECO plan were reviewed before the RTL patch by a
+reviewer who had no part in them, with the requirements, the new rows of the
+interface note and the plan. The reviewer worked cases at the limits, at
+errors and at mode changes and stopped at five serious faults. Rows E6 to E8
+are minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``rst_n`` is low for 40 ns in mid-traffic and a read of 0x0D ends on
+       the ring one to four ``ring_clk`` edges after it rises. The ring node
+       has not yet seen the core reset end and answers with the error bit,
+       while the note said that the first read after the reset returns the
+       level.
+     - serious
+     - The note says that the ring node sees a core reset end four
+       ``ring_clk`` edges after ``rst_n`` rises, answers with the error bit
+       until then, and returns 0 from the first read after that.
+     - the ECO bench's directed level run (a read as the first access after
+       each reset)
+   * - E2
+     - The 21 new flops are spliced into a 530-flop chain, which ends in a
+       buffer because its length is even. With 551 inverting stages and the
+       old buffer the chain returns the complement of what it is fed.
+     - serious
+     - A segment of odd length ends in an inverter, so every chain keeps an
+       even count of inversions.
+     - ``make scan-eco``, the scan shift simulation of the patched top
+       through every chain
+   * - E3
+     - Two syntheses of the flat top map shared logic differently once the
+       patch adds loads to it, so a register of unchanged function gets a
+       cone of another structure. A structural comparison calls it changed
+       and the transplant grows without bound.
+     - serious
+     - Registers are classified by function: cones of differing structure go
+       to an SMT solver with leaves of one name as one variable. The first
+       run proved 3,865 of 3,873 such cones equal and found the 8 expected
+       changed registers.
+     - ``build/eco/cones/cones.rpt`` in every ECO run, and the sign-off's
+       equivalence of the patched layout with the new synthesis
+   * - E4
+     - The router also moves wires of untouched nets, so release 1.0's
+       parasitics no longer hold for them, the rerouted-net goal is exceeded,
+       new long nets can break the antenna rule, and buffers added by repair
+       after routing are left unrouted.
+     - serious
+     - Timing is judged with every net extracted as sign-off extracts it.
+       Rerouted nets are measured by the sign-off and bounded by a goal.
+       Antennas are checked and repaired after routing. Repair legalizes and
+       routes its own cells in the same round.
+     - the sign-off's ``frozen``, ``goals``, ``slack`` and ``antenna``
+       checks of the patched top
+   * - E5
+     - The filled final top has a filler on every free site, so new cells
+       cannot be legalized with every release cell locked. Removing the fill
+       changes instances that the frozen placement check compares.
+     - serious
+     - The fill is removed before legalization and placed again after. The
+       sign-off's frozen check found no fill change, so no fill is listed as
+       an exception.
+     - the sign-off's ``frozen`` check
+   * - E6
+     - The sweep removes the release's hold buffers on the old cones of
+       ``response_data[6:0]`` and ``response_error``, and the new cones come
+       without them. The chain successor's scan input also gets a new path.
+     - minor
+     - The patch's endpoints include the changed registers' data inputs and
+       the successors' scan inputs, and hold is repaired at both corners
+       wherever one misses its margin.
+     - ``build/eco/repair_SS/endpoints.rpt``, ``build/eco/repair_FF/endpoints.rpt``;
+       ``make flat`` on the patched top in every mode
+   * - E7
+     - The note's read latency counted two edges back from the edge that
+       takes the read, which is one edge before the edge that captures the
+       response, so a change one cycle before the access was said to be
+       unseen although it is seen.
+     - minor
+     - The latency counts from the edge that captures the response data.
+     - the ECO bench's directed level run
+   * - E8
+     - New flops placed at the same spot all hang on one leaf buffer, which
+       nothing may then resize, so the leaf can break its slew limit.
+     - minor
+     - Each flop takes the nearest leaf that drives fewer loads than the
+       largest leaf of the release.
+     - ``make clock-tree`` on the patched top (slew at every clock pin, both
+       corners)

@@ -469,14 +469,17 @@ records when ``EVICT_LEVEL`` reads 64. It moves as follows:
   The clear after ``mbist_mode`` falls drops the records held and makes it 0.
 
 A core reset makes both registers 0 for as long as it lasts, like every
-register of the core domain, and accesses during it fail. A ring reset alone
-changes neither. The first read after either reset ends returns the current
-level, which after a core reset is 0 until the first insert.
+register of the core domain, and accesses during it fail. The ring node learns
+that a core reset has ended through its own synchronizer, four ``ring_clk``
+edges after ``rst_n`` rises (at most 40 ns), and until then it still answers
+with the error bit. The first read after that returns 0, and so does every
+read until the first insert is written. A ring reset alone changes neither
+register, and the first read after it returns the current level.
 
 Each level is copied into the register file once a core cycle. A read returns
-the level as it stood two core edges before the edge at which the core takes
-the read, so a change in the cycle of the read or in the cycle before is seen
-by the next read.
+the level that its counter held two core edges before the edge at which the
+core captures the response data. A change made at that edge or at the one
+before it is seen by the next read.
 
 Macro numbers for the fail bits: macro ``5p + w`` is way ``w`` (0 to 3) of
 partition ``p``, macro ``5p + 4`` its reference-bit memory, 20 and 21 the
