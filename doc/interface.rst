@@ -418,7 +418,7 @@ returns each to its reset value; a ring reset alone changes none.
      - ``STASH_LEVEL``
      - R
      - 0
-     - valid stash entries, 0 to 96 (added in release 1.1)
+     - valid stash entries, 0 to 64 (added in release 1.1)
    * - 0x0E
      - ``EVICT_LEVEL``
      - R
@@ -441,7 +441,7 @@ follows:
 - An insert spilled into a free entry adds one when the entry is written.
 - An insert spilled into a full stash replaces the entry under the replacement
   pointer. That entry stops counting when it is chosen and counts again when the
-  new key is written, so a full stash reads 95 for the cycles in between (at
+  new key is written, so a full stash reads 63 for the cycles in between (at
   least four). A spilled insert whose signature is already in the stash
   replaces that entry in the same way.
 - An insert that updates a key already in the stash, a lookup, a hit and the
