@@ -458,3 +458,13 @@ whole keywords.
 Not checked: the wrapper comparison has no limit to fail, and the manifest is
 not compared with the folder by a separate check. Either fails when a file
 that it reads is missing or a line of the sign-off's facts does not parse.
+
+Rerun with the layout tool's steps behind plain names
+-----------------------------------------------------
+
+The wire walk of the layout checks, the cone walks of the MBIST exception
+and clock tree checks, and the session that every check runs in changed when
+the layout tool's own commands moved behind plain steps. Every bad input
+above that uses them ran again at commit ``c736eec`` and on main before the
+change, and each failed with the same lines both times. The run record
+"Layout tool's own steps behind plain names" lists them.

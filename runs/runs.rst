@@ -209,3 +209,12 @@ the typical-only memory views are estimates.
      - 0
      - 0
      - 4,262 top, 945 partition
+   * - `Layout tool's own steps behind plain names <tools_split.rst>`_ (commit c736eec, empty build)
+     - both levels
+     - GDS, final DEFs equal to release 1.0's byte for byte; every own check as before
+     - +12.6 top, +14.4 partition (flow, SS)
+     - 0
+     - +10.8 top, +12.5 partition (flow, FF)
+     - 0 (same DEFs)
+     - 0
+     - 4,262 top, 945 partition (same DEFs)
