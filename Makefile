@@ -548,10 +548,101 @@ $(ECO)/design.json: $(ECO)/src/inputs.sha
 	done
 	@sed -e 's#"\(rtl\|tb\)/#"$(ECO)/src/\1/#' $(ECO)/src/design.json > $@
 
+# The patched top is synthesized with release 1.0's settings and libraries.
+$(ECO)/synth/inputs.sha: $(ECO)/design.json FORCE
+	$(call stamp,$(RTL_pfc_top_eco) $(wildcard constraints/pfc_top/*.sdc) $(SDC_pfc_top) tools/synth.tcl tools/tools.mk,\
+	  $(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE) $(BLACKBOXES_pfc_top) $(SYNTH_THREADS) $(SYNTH_EFFORT) $(TOOL_VERSIONS))
+
+$(ECO)/synth/pfc_top.v: $(ECO)/synth/inputs.sha
+	@echo "synthesis: patched pfc_top"
+	@rm -rf $(ECO)/synth/stages
+	@LEVEL=pfc_top SYNTH_DIR=$(ECO)/synth SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" DONT_USE="$(DONT_USE)" \
+	  RTL_FILES="$(RTL_pfc_top_eco)" SYNTH_BLACKBOXES="$(BLACKBOXES_pfc_top)" \
+	  SYNTH_SDC=$(SDC_pfc_top) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+	  $(SYNTH_RUN) > $(ECO)/synth/synth.log 2>&1 \
+	  || { tail -30 $(ECO)/synth/synth.log; rm -f $@; exit 1; }
+
+synth-eco: $(ECO)/synth/pfc_top.v
+
 eco-sources: $(ECO)/design.json
 bench-pfc_top_eco: $(ECO)/design.json
 
-.PHONY: eco-sources
+.PHONY: eco-sources synth-eco
+
+# CHANGED CONES
+# The registers whose next state the patch changes, proved by a solver on the
+# two synthesized netlists, and the new cones of those registers.
+ECO_LIBS := $(EQUIV_LIBS) $(MACRO_LIBS) $(BUILD)/pfc_part/views/pfc_part_SS.lib
+
+$(ECO)/cones/inputs.sha: $(ECO)/synth/pfc_top.v $(BUILD)/pfc_top/synth/pfc_top.v FORCE
+	$(call stamp,$(ECO)/synth/pfc_top.v $(BUILD)/pfc_top/synth/pfc_top.v flow/eco/cones.py $(ECO_LIBS),)
+
+$(ECO)/cones/cones.tsv: $(ECO)/cones/inputs.sha
+	@echo "eco: changed cones"
+	@python3 flow/eco/cones.py $(BUILD)/pfc_top/synth/pfc_top.v $(ECO)/synth/pfc_top.v $@ $(ECO)/cones/cones.rpt \
+	  $(ECO_LIBS) || { rm -f $@; exit 1; }
+
+# ECO LAYOUT
+# One scripted stage on a copy of release 1.0's routed top: the transplant,
+# incremental routing, repair at each corner in a session of its own, fill
+# and the hand-off files. Any change of its inputs reruns it from the start.
+ECO_STEPS   := transplant route repair_SS repair_FF finish
+ECO_SCRIPTS := $(sort $(wildcard flow/eco/*.tcl))
+eco_env      = LEVEL=pfc_top BUILD_DIR=$(BUILD)/pfc_top PLATFORM_DIR=$(PLATFORM_DIR) ECO_DIR=$(ECO) \
+               SETTINGS_OVERRIDE=flow/eco/settings.tcl SDC_FILE=$(SDC_pfc_top)
+
+$(ECO)/inputs.sha: $(ECO)/cones/cones.tsv $(BUILD)/pfc_top/finish/pfc_top.odb FORCE
+	$(call stamp,$(ECO)/cones/cones.tsv $(BUILD)/pfc_top/finish/pfc_top.odb $(BUILD)/pfc_top/scan_stitch/chains.tsv \
+	  $(ECO_SCRIPTS) $(FLOW_COMMON) $(wildcard flow/pfc_top/*.tcl) $(BLOCK_VIEWS_pfc_top) \
+	  $(wildcard constraints/pfc_top/*.sdc) tools/tools.mk $(PNR_HOOKS),$(PNR_THREADS) $(TOOL_VERSIONS))
+
+$(ECO)/finish/pfc_top.odb: $(ECO)/inputs.sha
+	@rm -rf $(addprefix $(ECO)/,$(ECO_STEPS) final logs) && mkdir -p $(ECO)/logs
+	@start=$$(date +%s); \
+	for step in $(ECO_STEPS); do \
+	  echo "eco: $$step"; \
+	  case $$step in repair_*) corner=$${step#repair_}; script=repair;; *) corner=; script=$$step;; esac; \
+	  $(eco_env) ECO_CORNER=$$corner $(call pnr_blocks_run,flow/eco/$$script.tcl) > $(ECO)/logs/$$step.log 2>&1 \
+	    || { tail -20 $(ECO)/logs/$$step.log; exit 1; }; \
+	done; \
+	for corner in SS FF; do for mode in func mbist shift; do \
+	  $(eco_env) ECO_CORNER=$$corner ECO_MODE=$$mode $(call pnr_blocks_run,flow/eco/report.tcl) \
+	    > $(ECO)/logs/report_$${mode}_$$corner.log 2>&1 || { tail -20 $(ECO)/logs/report_$${mode}_$$corner.log; exit 1; }; \
+	done; done; \
+	echo "eco $$(( $$(date +%s) - start )) s" > $(ECO)/runtime
+	@$(MAKE) --no-print-directory eco-removed-listed
+	@cp $(ECO)/final/pfc_top.odb $@
+	@cat $(ECO)/cones/cones.rpt | head -2; cat $(ECO)/transplant/transplant.rpt
+	@cat $(ECO)/repair_SS/endpoints.rpt $(ECO)/repair_FF/endpoints.rpt
+	@cat $(ECO)/finish/slack_*_*.rpt
+
+# The stream abstract is named by its full path, since the reader looks for
+# LEF files from the DEF's folder, where release 1.0's merge finds a copy.
+$(ECO)/final/pfc_top.gds: $(ECO)/finish/pfc_top.odb $(BUILD)/pfc_part/final/pfc_part.gds \
+  $(BUILD)/pfc_top/final/pfc_part_stream.lef flow/gds.py
+	@echo "gds: patched pfc_top"
+	@klayout -zz -r flow/gds.py -rd design=pfc_top -rd def_file=$(ECO)/final/pfc_top.def \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS) $(abspath $(BUILD)/pfc_top/final/pfc_part_stream.lef)" \
+	  -rd gds_files="$(GDS_CELLS)" -rd block_gds_files=$(BUILD)/pfc_part/final/pfc_part.gds \
+	  -rd allow_empty='fake.*' -rd out_file=$@ > $(ECO)/final/gds.log 2>&1 \
+	  || { tail -20 $(ECO)/final/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(ECO)/final/gds.log
+
+eco: $(ECO)/final/pfc_top.gds
+
+# Every cell that the transplant removed must stand in the sign-off
+# configuration's [frozen] except list, so that a changed ECO stops here.
+ECO_CONFIG ?= signoff/pfc_top_eco.toml
+
+eco-removed-listed:
+	@test -s $(ECO)/transplant/removed.txt || { echo "eco: no list of removed cells"; exit 1; }
+	@unlisted=$$(awk '{ print $$1 }' $(ECO)/transplant/removed.txt | while read -r name; do \
+	  grep -qF "\"$$name\"" $(ECO_CONFIG) || echo "$$name"; done); \
+	if [ -n "$$unlisted" ]; then echo "eco: removed cells not listed under [frozen] except in $(ECO_CONFIG):" $$unlisted; exit 1; fi; \
+	echo "eco: all $$(wc -l < $(ECO)/transplant/removed.txt) removed cells are listed in $(ECO_CONFIG)"
+
+.PHONY: eco eco-removed-listed
 
 # HAND-OFF
 # Both levels go from their final databases into a folder each under
