@@ -546,7 +546,7 @@ $(ECO)/design.json: $(ECO)/src/inputs.sha
 	@for patch in $(ECO_PATCHES); do \
 	  patch -p1 -s -N --no-backup-if-mismatch -r - -d $(ECO)/src < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
-	@sed -e 's#"\(rtl\|tb\)/#"$(ECO)/src/\1/#' $(ECO)/src/design.json > $@
+	@sed -e 's#"\(rtl\|tb\)/#"$(ECO)/src/\1/#g' $(ECO)/src/design.json > $@
 
 # The patched top is synthesized with release 1.0's settings and libraries.
 $(ECO)/synth/inputs.sha: $(ECO)/design.json FORCE
