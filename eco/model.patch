@@ -1,5 +1,5 @@
 diff --git a/tb/pfc_model_pkg.sv b/tb/pfc_model_pkg.sv
-index 5379224..db19bbe 100644
+index 5379224..e643cd9 100644
 --- a/tb/pfc_model_pkg.sv
 +++ b/tb/pfc_model_pkg.sv
 @@ -6,6 +6,8 @@ package pfc_model_pkg;
@@ -11,7 +11,7 @@ index 5379224..db19bbe 100644
  
    // Cycles of evict_ready high after which an accepted insert must be done.
    localparam longint SETTLE_CYCLES = 256;
-@@ -819,4 +821,312 @@ package pfc_model_pkg;
+@@ -819,4 +821,330 @@ package pfc_model_pkg;
      endfunction
    endclass
  
@@ -172,7 +172,9 @@ index 5379224..db19bbe 100644
 +    longint   version_cycle [bit [KEY_W+ACTION_W-1:0]];
 +    longint   version_ready [bit [KEY_W+ACTION_W-1:0]];
 +    longint   first_insert [key_t];
++    longint   last_insert_ready [key_t];
 +    longint   first_stash_hit [key_t];
++    longint   ready_at [$];                         // ready cycles counted by each edge, by edge
 +    longint   record_cycle [$];
 +    key_t     record_key [$];
 +    action_t  record_action [$];
@@ -190,6 +192,13 @@ index 5379224..db19bbe 100644
 +      version_ready[{key, action}] = ready;
 +      if (!first_insert.exists(key))
 +        first_insert[key] = cycle;
++      last_insert_ready[key] = ready;
++    endfunction
++
++    function void tick(longint cycle, longint ready);
++      while (ready_at.size() < cycle)
++        ready_at.push_back(0);
++      ready_at.push_back(ready);
 +    endfunction
 +
 +    function void stash_hit(longint cycle, key_t key);
@@ -274,12 +283,14 @@ index 5379224..db19bbe 100644
 +    // Stash bounds from the keys found in the stash once traffic stopped.
 +    // An entry held at edge t either stays to the end, and was spilled by an
 +    // insert of its key accepted by t, or is replaced later with a record
-+    // delivered after t. An entry that stays and was hit as a stash entry by
-+    // t was held at t, but for the dip of a replacement.
++    // delivered after t. An entry that stays was held at t, but for the dip
++    // of a replacement, once it was hit as a stash entry or once the last
++    // insert of its key had SETTLE_CYCLES ready cycles to finish.
 +    function void stash_bounds(longint first, longint last, key_t stayed [$], ref int low [$], ref int high [$]);
 +      int rise [$];
 +      int seen [$];
 +      int leave [$];
++      longint held;
 +      int later;
 +      int dip;
 +      int up;
@@ -297,8 +308,15 @@ index 5379224..db19bbe 100644
 +          rise[(first_insert[stayed[i]] < first) ? 0 : first_insert[stayed[i]] - first]++;
 +        else
 +          rise[0]++;
-+        if (first_stash_hit.exists(stayed[i]) && first_stash_hit[stayed[i]] <= last)
-+          seen[(first_stash_hit[stayed[i]] < first) ? 0 : first_stash_hit[stayed[i]] - first]++;
++        held = last + 1;
++        if (first_stash_hit.exists(stayed[i]))
++          held = first_stash_hit[stayed[i]];
++        if (last_insert_ready.exists(stayed[i]))
++          for (longint t = first; t < held && t < ready_at.size(); t++)
++            if (ready_at[t] >= last_insert_ready[stayed[i]] + SETTLE_CYCLES)
++              held = t;
++        if (held <= last)
++          seen[(held < first) ? 0 : held - first]++;
 +      end
 +      later = 0;
 +      foreach (record_reason[r]) begin
