@@ -1,5 +1,5 @@
 diff --git a/tb/pfc_tb.sv b/tb/pfc_tb.sv
-index f39f4c3..b74b873 100644
+index f39f4c3..789c3ba 100644
 --- a/tb/pfc_tb.sv
 +++ b/tb/pfc_tb.sv
 @@ -19,6 +19,8 @@ module pfc_tb;
@@ -55,7 +55,16 @@ index f39f4c3..b74b873 100644
    bit [15:0]     ring_tx [$];
    bit [15:0]     ring_rx_words [$];
    packet_t       ring_rx [$];
-@@ -285,6 +305,8 @@ module pfc_tb;
+@@ -226,6 +246,8 @@ module pfc_tb;
+ 
+     cycle++;
+     sb.tick(evict_valid === 1'b1, evict_ready);
++    if (timing_records)
++      record_times.tick(cycle, sb.ready_cycles);
+     lkp_fire   = lkp_req_valid && lkp_req_ready === 1'b1;
+     rsp_fire   = lkp_rsp_valid === 1'b1 && lkp_rsp_ready;
+     ins_fire   = ins_valid && ins_ready === 1'b1;
+@@ -285,6 +307,8 @@ module pfc_tb;
            hits_seen++;
            tbl.hit(info.key);
          end
@@ -64,7 +73,7 @@ index f39f4c3..b74b873 100644
          latency = int'(cycle - info.accept_cycle);
          if (latency > latency_max)
            latency_max = latency;
-@@ -303,6 +325,9 @@ module pfc_tb;
+@@ -303,6 +327,9 @@ module pfc_tb;
        // insert accepted
        if (ins_fire) begin
          sb.insert_accepted(ins_key, ins_action);
@@ -74,7 +83,7 @@ index f39f4c3..b74b873 100644
          inserts_accepted++;
          last_insert_cycle = cycle;
        end
-@@ -316,6 +341,9 @@ module pfc_tb;
+@@ -316,6 +343,9 @@ module pfc_tb;
          record.reason = evict_reason;
          record.cycle = cycle;
          sb.record_delivered(record);
@@ -84,7 +93,7 @@ index f39f4c3..b74b873 100644
          rec_log.push_back(record);
          records_seen++;
        end
-@@ -326,6 +354,7 @@ module pfc_tb;
+@@ -326,6 +356,7 @@ module pfc_tb;
      evict_low_run = (evict_valid === 1'b1) ? 0 : evict_low_run + 1;
      if (inflight.size() > outstanding_max)
        outstanding_max = inflight.size();
@@ -92,7 +101,7 @@ index f39f4c3..b74b873 100644
  
      // lookup driver
      if (lkp_fire || !lkp_req_valid) begin
-@@ -346,6 +375,8 @@ module pfc_tb;
+@@ -346,6 +377,8 @@ module pfc_tb;
          ins_valid <= 1'b1;
          ins_key <= ins_item.key;
          ins_action <= ins_item.action;
@@ -101,7 +110,7 @@ index f39f4c3..b74b873 100644
        end else begin
          ins_valid <= 1'b0;
        end
-@@ -389,6 +420,55 @@ module pfc_tb;
+@@ -389,6 +422,55 @@ module pfc_tb;
                             key, hit, stash, action, place != 0, place == 2, want_action));
    endfunction
  
@@ -157,7 +166,7 @@ index f39f4c3..b74b873 100644
    // RING SIDE MONITOR AND DRIVER
    always @(posedge ring_clk) begin : ring_side
      bit in_fire;
-@@ -520,8 +600,11 @@ module pfc_tb;
+@@ -520,8 +602,11 @@ module pfc_tb;
        if (waited > 200000)
          fail("records never drained");
      end
@@ -170,7 +179,7 @@ index f39f4c3..b74b873 100644
    endtask
  
    task automatic set_quiet_traffic();
-@@ -567,9 +650,13 @@ module pfc_tb;
+@@ -567,9 +652,13 @@ module pfc_tb;
      bit [15:0] head;
      packet_t packet;
      bit        ok;
@@ -184,7 +193,7 @@ index f39f4c3..b74b873 100644
      if (!ok)
        fail($sformatf("no ring answer to %s of 0x%h", write ? "write" : "read", address));
      check_answer(head, address, data, packet, error);
-@@ -610,6 +697,21 @@ module pfc_tb;
+@@ -610,6 +699,21 @@ module pfc_tb;
        fail($sformatf("%s: register 0x%h reads %h, expected %h", what, address, value, want));
    endtask
  
@@ -206,7 +215,7 @@ index f39f4c3..b74b873 100644
    task automatic write_seed(bit [31:0] seed);
      reg_write(REG_SEED_LO, seed[15:0]);
      reg_write(REG_SEED_HI, seed[31:16]);
-@@ -634,6 +736,7 @@ module pfc_tb;
+@@ -634,6 +738,7 @@ module pfc_tb;
      core_armed = 0;
      arm_pending = 0;
      rst_n = 0;
@@ -214,7 +223,7 @@ index f39f4c3..b74b873 100644
      #(length_ns);
      rst_n = 1;
      since_open_request = 0;
-@@ -642,7 +745,7 @@ module pfc_tb;
+@@ -642,7 +747,7 @@ module pfc_tb;
  
    // The sender is reset with the node. A packet queued during the reset is
    // presented at release, so that the node sees it in its first cycle.
@@ -223,7 +232,7 @@ index f39f4c3..b74b873 100644
      ring_armed = 0;
      ring_rst_n = 0;
      ring_in_valid = 0;
-@@ -652,7 +755,7 @@ module pfc_tb;
+@@ -652,7 +757,7 @@ module pfc_tb;
      ring_rx_words.delete();
      ring_words_sent = 0;
      if (access_after)
@@ -232,7 +241,7 @@ index f39f4c3..b74b873 100644
      #(length_ns);
      ring_rst_n = 1;
      ring_armed = 1;
-@@ -662,10 +765,10 @@ module pfc_tb;
+@@ -662,10 +767,10 @@ module pfc_tb;
      end
    endtask
  
@@ -245,7 +254,7 @@ index f39f4c3..b74b873 100644
      join
    endtask
  
-@@ -745,6 +848,8 @@ module pfc_tb;
+@@ -745,6 +850,8 @@ module pfc_tb;
      item.key = key;
      item.action = new_action();
      outcome = tbl.insert(key, item.action, expected);
@@ -254,7 +263,7 @@ index f39f4c3..b74b873 100644
      ins_queue.push_back(item);
      return outcome;
    endfunction
-@@ -882,13 +987,98 @@ module pfc_tb;
+@@ -882,13 +989,98 @@ module pfc_tb;
      end
    endtask
  
@@ -356,7 +365,7 @@ index f39f4c3..b74b873 100644
    task automatic test_workload();
      longint start_cycle;
      longint start_done;
-@@ -901,6 +1091,11 @@ module pfc_tb;
+@@ -901,6 +1093,11 @@ module pfc_tb;
      evict_burst = 3;
      rsp_stall = 1;
      rsp_burst = 2;
@@ -368,7 +377,7 @@ index f39f4c3..b74b873 100644
  
      // fill
      repeat (5000) begin
-@@ -918,7 +1113,6 @@ module pfc_tb;
+@@ -918,7 +1115,6 @@ module pfc_tb;
      feed_pool_window = 6000;
      fork
        feeder();
@@ -376,7 +385,7 @@ index f39f4c3..b74b873 100644
      join_none
      wait_cycles(400);
      start_cycle = cycle;
-@@ -931,12 +1125,19 @@ module pfc_tb;
+@@ -931,12 +1127,19 @@ module pfc_tb;
               inserts_accepted, records_seen - start_records, cycle - start_cycle);
      feed_on = 0;
      wait_cycles(200);
@@ -396,7 +405,7 @@ index f39f4c3..b74b873 100644
    endtask
  
    // TEST: DISTINCT
-@@ -1204,10 +1405,12 @@ module pfc_tb;
+@@ -1204,10 +1407,12 @@ module pfc_tb;
  
    task automatic leave_march();
      reopen_keeps_seed = 1;
@@ -409,7 +418,7 @@ index f39f4c3..b74b873 100644
    endtask
  
    task automatic test_mbist();
-@@ -2139,6 +2342,8 @@ module pfc_tb;
+@@ -2139,6 +2344,8 @@ module pfc_tb;
      reg_expect(REG_HITS, 16'h0000, "reset value");
      reg_expect(REG_INSERTS, 16'h0000, "reset value");
      reg_expect(REG_EVICTS, 16'h0000, "reset value");
@@ -418,7 +427,7 @@ index f39f4c3..b74b873 100644
  
      // read and write
      reg_write(REG_SWEEP, 16'hFFFF);
-@@ -2161,7 +2366,7 @@ module pfc_tb;
+@@ -2161,7 +2368,7 @@ module pfc_tb;
  
      // read-only and unmapped addresses
      read_only = {REG_ID, REG_STATUS, REG_FAIL_LO, REG_FAIL_HI, REG_LOOKUPS, REG_HITS, REG_INSERTS,
@@ -427,7 +436,7 @@ index f39f4c3..b74b873 100644
      foreach (read_only[i]) begin
        bit [15:0] earlier;
        reg_read(read_only[i], earlier);
-@@ -2170,7 +2375,7 @@ module pfc_tb;
+@@ -2170,7 +2377,7 @@ module pfc_tb;
          fail($sformatf("write of read-only 0x%h answered without error", read_only[i]));
        reg_expect(read_only[i], earlier, "after a failed write");
      end
@@ -436,7 +445,7 @@ index f39f4c3..b74b873 100644
      foreach (unmapped[i]) begin
        reg_access(0, unmapped[i], 16'h0, value, error);
        if (!error)
-@@ -2642,11 +2847,271 @@ module pfc_tb;
+@@ -2642,11 +2849,271 @@ module pfc_tb;
      audit(200);
    endtask
  
@@ -708,7 +717,7 @@ index f39f4c3..b74b873 100644
    function automatic bit same_order(record_t seen [$], record_t want [$]);
      if (seen.size() != want.size())
        return 0;
-@@ -2708,6 +3173,16 @@ module pfc_tb;
+@@ -2708,6 +3175,16 @@ module pfc_tb;
      last_insert_cycle = 0;
      feed_on = 0;
      traffic_on = 0;
@@ -725,7 +734,7 @@ index f39f4c3..b74b873 100644
      foreach (sig_used[i])
        sig_used[i] = 0;
  
-@@ -2719,6 +3194,10 @@ module pfc_tb;
+@@ -2719,6 +3196,10 @@ module pfc_tb;
      keygen = new(rng);
      sb = new();
      tbl = new();
@@ -736,7 +745,7 @@ index f39f4c3..b74b873 100644
      next_action = action_t'(rng.below(1 << 19)) + 1;
      set_quiet_traffic();
      open_counts();
-@@ -2738,7 +3217,8 @@ module pfc_tb;
+@@ -2738,7 +3219,8 @@ module pfc_tb;
        "distinct":       test_distinct();
        "mbist":          test_mbist();
        "mbist_fault":    test_mbist_fault();
