@@ -31,6 +31,12 @@ CLOCKS_pfc_top  := clk ring_clk
 SDC_pfc_part ?= constraints/pfc_part/flow.sdc
 SDC_pfc_top  ?= constraints/pfc_top/flow.sdc
 
+# The own checks of the routed top read it from TOP_BUILD, which the ECO's
+# checks point at the patched top. The layout stages never use it.
+TOP_BUILD   ?= $(BUILD)/pfc_top
+TOP_SIGNOFF ?= pfc_top
+level_dir    = $(if $(filter pfc_top,$(1)),$(TOP_BUILD),$(BUILD)/$(1))
+
 SCAN_ENABLE_PORT := scan_en
 SCAN_OUT_PORT    := scan_out
 
@@ -137,19 +143,19 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_rules,$(level))))
 CHECK_FINAL_STAGE ?= finish
 
 define check_run
-	@mkdir -p $(BUILD)/$(1)/check
-	@rm -f $(BUILD)/$(1)/check/$(2).rpt
-	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_STAGE=$(2) CHECK_ROUTED=$(3) \
-	  $(call pnr_run,flow/check/floorplan.tcl) > $(BUILD)/$(1)/check/$(2).log 2>&1; \
-	  status=$$?; cat $(BUILD)/$(1)/check/$(2).rpt 2>/dev/null; \
-	  test $$status -eq 0 || { tail -5 $(BUILD)/$(1)/check/$(2).log; exit 1; }
+	@mkdir -p $(call level_dir,$(1))/check
+	@rm -f $(call level_dir,$(1))/check/$(2).rpt
+	@LEVEL=$(1) BUILD_DIR=$(call level_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_STAGE=$(2) CHECK_ROUTED=$(3) \
+	  $(call pnr_run,flow/check/floorplan.tcl) > $(call level_dir,$(1))/check/$(2).log 2>&1; \
+	  status=$$?; cat $(call level_dir,$(1))/check/$(2).rpt 2>/dev/null; \
+	  test $$status -eq 0 || { tail -5 $(call level_dir,$(1))/check/$(2).log; exit 1; }
 endef
 
 define check_rules
 check-$(1): $(BUILD)/$(1)/place_detail/$(1).odb
 	$$(call check_run,$(1),place_detail,0)
 
-check-final-$(1): $(BUILD)/$(1)/finish/$(1).odb
+check-final-$(1): $(call level_dir,$(1))/finish/$(1).odb
 	$$(call check_run,$(1),$$(CHECK_FINAL_STAGE),1)
 .PHONY: check-$(1) check-final-$(1)
 endef
@@ -268,19 +274,20 @@ picture-routed-pfc_part: doc/pfc_part_routed.png
 # file that SCAN_CHAINS_LEVEL names instead.
 define scan_rules
 SCAN_CHAINS_$(1) ?= $(BUILD)/$(1)/scan_stitch/chains.rpt
+SCAN_DIR_$(1)    := $(call level_dir,$(1))
 
-$(BUILD)/$(1)/scan/cells.v: $(SYNTH_LIBS)
+$$(SCAN_DIR_$(1))/scan/cells.v: $(SYNTH_LIBS)
 	@mkdir -p $$(@D)
 	@yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $(SYNTH_LIBS); write_verilog -noattr $$@"
 
-scan-$(1): $(BUILD)/$(1)/finish/$(1).odb $(BUILD)/$(1)/scan/cells.v $(SCAN_BLOCKS_$(1))
-	@printf '%s\n' $(BUILD)/$(1)/scan/cells.v tests/scan/ICGx1_ASAP7_75t_R.v \
-	  $(foreach macro,$(MACROS),models/$(macro).sv) $(SCAN_BLOCKS_$(1)) $(BUILD)/$(1)/final/$(1).v \
-	  tests/scan/$(1)_scan_tb.sv > $(BUILD)/$(1)/scan/files.f
-	@$$(call sim_run,$(BUILD)/$(1)/scan/files.f,$(1)_scan_tb,+chains=$$(SCAN_CHAINS_$(1))) \
-	  > $(BUILD)/$(1)/scan/scan.log 2>&1 \
-	  || { grep -E -A1 "ERROR|FATAL|rror" $(BUILD)/$(1)/scan/scan.log | head -20; exit 1; }
-	@grep "^chain" $(BUILD)/$(1)/scan/scan.log
+scan-$(1): $$(SCAN_DIR_$(1))/finish/$(1).odb $$(SCAN_DIR_$(1))/scan/cells.v $(SCAN_BLOCKS_$(1))
+	@printf '%s\n' $$(SCAN_DIR_$(1))/scan/cells.v tests/scan/ICGx1_ASAP7_75t_R.v \
+	  $(foreach macro,$(MACROS),models/$(macro).sv) $(SCAN_BLOCKS_$(1)) $$(SCAN_DIR_$(1))/final/$(1).v \
+	  tests/scan/$(1)_scan_tb.sv > $$(SCAN_DIR_$(1))/scan/files.f
+	@$$(call sim_run,$$(SCAN_DIR_$(1))/scan/files.f,$(1)_scan_tb,+chains=$$(SCAN_CHAINS_$(1))) \
+	  > $$(SCAN_DIR_$(1))/scan/scan.log 2>&1 \
+	  || { grep -E -A1 "ERROR|FATAL|rror" $$(SCAN_DIR_$(1))/scan/scan.log | head -20; exit 1; }
+	@grep "^chain" $$(SCAN_DIR_$(1))/scan/scan.log
 .PHONY: scan-$(1)
 endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call scan_rules,$(level))))
@@ -303,9 +310,9 @@ $(eval $(call route_rules,pfc_top))
 # the order u_part0 to u_part3, so their lengths come from the partition's
 # stitch report.
 SCAN_BLOCKS_pfc_top := $(BUILD)/pfc_part/final/pfc_part.v
-SCAN_CHAINS_pfc_top := $(BUILD)/pfc_top/scan/chains.rpt
+SCAN_CHAINS_pfc_top := $(TOP_BUILD)/scan/chains.rpt
 
-$(SCAN_CHAINS_pfc_top): $(BUILD)/pfc_part/scan_stitch/pfc_part.odb $(BUILD)/pfc_top/scan_stitch/pfc_top.odb
+$(BUILD)/pfc_top/scan/chains.rpt: $(BUILD)/pfc_part/scan_stitch/pfc_part.odb $(BUILD)/pfc_top/scan_stitch/pfc_top.odb
 	@mkdir -p $(@D)
 	@chains=$$(grep -c "^chain" $(BUILD)/pfc_part/scan_stitch/chains.rpt); \
 	for instance in 0 1 2 3; do \
@@ -384,8 +391,8 @@ early-place-pfc_top: $(BUILD)/pfc_top/place_detail/pfc_top.odb
 # instance in the routed top.
 FLAT_MODES   := func mbist shift
 FLAT_CORNERS := SS FF
-FLAT_INPUTS  := $(BUILD)/pfc_top/finish/pfc_top.odb $(BUILD)/pfc_part/finish/pfc_part.odb
-flat_env      = BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_OUT=$(BUILD)/flat
+FLAT_INPUTS  := $(TOP_BUILD)/finish/pfc_top.odb $(BUILD)/pfc_part/finish/pfc_part.odb
+flat_env      = BUILD_DIR=$(BUILD) TOP_BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_OUT=$(BUILD)/flat
 
 flat: $(FLAT_INPUTS)
 	@rm -rf $(BUILD)/flat && mkdir -p $(BUILD)/flat
@@ -394,7 +401,7 @@ flat: $(FLAT_INPUTS)
 	    > $(BUILD)/flat/$${mode}_$$corner.log 2>&1 \
 	    || { tail -5 $(BUILD)/flat/$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	@tclsh signoff/flat/summary.tcl $(BUILD)/flat $(BUILD)/signoff
+	@tclsh signoff/flat/summary.tcl $(BUILD)/flat $(BUILD)/signoff $(TOP_SIGNOFF)
 
 budgets: $(FLAT_INPUTS)
 	@rm -rf $(BUILD)/budgets && mkdir -p $(BUILD)/budgets
@@ -457,11 +464,12 @@ clock-tree: $(FLAT_INPUTS)
 
 # Every memory's read data must land on flip-flop D pins alone, at each level.
 readpath: $(FLAT_INPUTS)
-	@for level in pfc_part pfc_top; do \
-	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(call pnr_run,signoff/readpath.tcl) > $(BUILD)/$$level/readpath.log 2>&1; \
-	  status=$$?; cat $(BUILD)/$$level/readpath.rpt 2>/dev/null | grep -v "drives nothing"; \
-	  test $$status -eq 0 || { tail -3 $(BUILD)/$$level/readpath.log; exit 1; }; \
+	@for entry in pfc_part:$(BUILD)/pfc_part pfc_top:$(TOP_BUILD); do \
+	  level=$${entry%%:*}; dir=$${entry#*:}; \
+	  LEVEL=$$level BUILD_DIR=$$dir PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call pnr_run,signoff/readpath.tcl) > $$dir/readpath.log 2>&1; \
+	  status=$$?; cat $$dir/readpath.rpt 2>/dev/null | grep -v "drives nothing"; \
+	  test $$status -eq 0 || { tail -3 $$dir/readpath.log; exit 1; }; \
 	done
 
 .PHONY: readpath
@@ -471,12 +479,13 @@ readpath: $(FLAT_INPUTS)
 # be unknown once the resets have acted. A run whose only fault is unknowns
 # stands open, and passes, when the xcheck row of the open items names every
 # output that it reports, so that a new unknown still fails.
-XCHECK_TB ?= tests/xcheck/xcheck_tb.sv
+XCHECK_TB  ?= tests/xcheck/xcheck_tb.sv
+XCHECK_RTL ?= $(RTL_pfc_top)
 
 xcheck:
 	@mkdir -p $(BUILD)/xcheck
 	@printf '%s\n' tests/scan/ICGx1_ASAP7_75t_R.v $(foreach macro,$(MACROS),models/$(macro).sv) \
-	  $(RTL_pfc_top) $(XCHECK_TB) > $(BUILD)/xcheck/files.f
+	  $(XCHECK_RTL) $(XCHECK_TB) > $(BUILD)/xcheck/files.f
 	@$(call xcheck_run,$(BUILD)/xcheck/files.f,xcheck_tb) > $(BUILD)/xcheck/xcheck.log 2>&1; \
 	status=$$?; log=$(BUILD)/xcheck/xcheck.log; grep "^xcheck" $$log; \
 	if [ $$status -eq 0 ] && grep -qx "xcheck PASS" $$log; then exit 0; fi; \
@@ -643,6 +652,30 @@ eco-removed-listed:
 	echo "eco: all $$(wc -l < $(ECO)/transplant/removed.txt) removed cells are listed in $(ECO_CONFIG)"
 
 .PHONY: eco eco-removed-listed
+
+# The patched top's chains for the scan shift simulation: the partitions'
+# chains as at release 1.0, then the top's chains in the order that the
+# transplant wrote, spliced segments included.
+$(ECO)/scan/chains.rpt: $(ECO)/finish/pfc_top.odb $(BUILD)/pfc_part/scan_stitch/pfc_part.odb
+	@mkdir -p $(@D)
+	@chains=$$(grep -c "^chain" $(BUILD)/pfc_part/scan_stitch/chains.rpt); \
+	for instance in 0 1 2 3; do \
+	  awk -v first=$$(( instance * chains )) '/^chain/ { print "chain", first + $$2, $$3, "flops" }' \
+	    $(BUILD)/pfc_part/scan_stitch/chains.rpt; \
+	done > $@
+	@awk -F '\t' 'NR > 1 { count[$$1]++ } END { for (chain in count) print "chain", chain, count[chain], "flops" }' \
+	  $(ECO)/transplant/chains.tsv | sort -k2,2n >> $@
+
+# The project's own checks on the patched top, as on release 1.0's.
+ECO_CHECKS := check-final-pfc_top scan-pfc_top flat budgets readpath mbist-exceptions clock-tree xcheck
+
+eco-checks: $(ECO)/final/pfc_top.gds
+	@status=0; for check in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory TOP_BUILD=$(ECO) TOP_SIGNOFF=pfc_top_eco XCHECK_RTL="$(RTL_pfc_top_eco)" $$check \
+	    || { echo "FAIL $$check (patched top)"; status=1; }; \
+	done; exit $$status
+
+.PHONY: eco-checks
 
 # HAND-OFF
 # Both levels go from their final databases into a folder each under

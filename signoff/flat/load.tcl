@@ -24,9 +24,14 @@ set design $top
 if {[info exists ::env(FLAT_DESIGN)]} {
   set design $::env(FLAT_DESIGN)
 }
-read_verilog $build/$block/final/$block.v
+# The top's folder can be another build of it, such as the patched top.
+set level_dir [dict create $block $build/$block $top $build/$top]
+if {[info exists ::env(TOP_BUILD_DIR)] && $::env(TOP_BUILD_DIR) ne ""} {
+  dict set level_dir $top $::env(TOP_BUILD_DIR)
+}
+read_verilog [dict get $level_dir $block]/final/$block.v
 if {$design eq $top} {
-  read_verilog $build/$top/final/$top.v
+  read_verilog [dict get $level_dir $top]/final/$top.v
 }
 link_design $design
 
@@ -42,9 +47,9 @@ if {$design eq $top} {
   }
 }
 foreach inst $instances {
-  read_spef -path $inst $build/$block/final/$block.spef
+  read_spef -path $inst [dict get $level_dir $block]/final/$block.spef
 }
-read_spef $build/$design/final/$design.spef
+read_spef [dict get $level_dir $design]/final/$design.spef
 
 # TOP REGISTERS AT THE MEAN
 # The port delays count from the mean clock arrival at the registers, which

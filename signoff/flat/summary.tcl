@@ -1,14 +1,18 @@
 package require json
 
-lassign $argv flat_dir signoff_dir
+lassign $argv flat_dir signoff_dir top_run
+if {$top_run eq ""} {
+  set top_run pfc_top
+}
 set levels {pfc_part pfc_top}
+set runs [dict create pfc_part pfc_part pfc_top $top_run]
 set modes {func mbist shift}
 set corners {SS FF}
 
 # Each level's own sign-off figures, in ns, where its whole run has left them.
 set level_figures [dict create]
 foreach level $levels {
-  set file $signoff_dir/$level/report.json
+  set file $signoff_dir/[dict get $runs $level]/report.json
   if {[file exists $file]} {
     set channel [open $file]
     dict set level_figures $level [dict get [json::json2dict [read $channel]] figures]
