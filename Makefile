@@ -515,16 +515,31 @@ early-pfc_top: $(BUILD)/pfc_top/synth/pfc_top.v
 .PHONY: bench-% early-pfc_part early-pfc_top
 
 # WHOLE SIGN-OFF
-# Rebuilds both levels to GDS, runs the sign-off command on the partition and
-# then on the top, which needs the partition's verdict, and then the project's
-# own checks. Every step runs even after a failure, and the target fails if
-# any step failed. An open item listed in signoff/pending does not fail it.
-# SIGNOFF_FLAGS passes options to the sign-off command, such as --release.
-SIGNOFF_OWN   := check-pfc_part check-final-pfc_part check-final-pfc_top scan-pfc_part scan-pfc_top \
-                 flat budgets readpath mbist-exceptions clock-tree xcheck
-SIGNOFF_FLAGS ?=
+# Rebuilds release 1.0's levels to GDS, then the ECO on its routed top, runs
+# the sign-off command on the partition and then on the patched top, which
+# needs the partition's verdict, and then the project's own checks of the
+# partition and of the patched top. Every step runs even after a failure, and
+# the target fails if any step failed. An open item listed in signoff/pending
+# does not fail it. SIGNOFF_FLAGS passes options to the sign-off command, such
+# as --release. signoff-1.0 signs off release 1.0's top instead.
+SIGNOFF_PART_OWN := check-pfc_part check-final-pfc_part scan-pfc_part
+SIGNOFF_OWN      := $(SIGNOFF_PART_OWN) check-final-pfc_top scan-pfc_top \
+                    flat budgets readpath mbist-exceptions clock-tree xcheck
+SIGNOFF_FLAGS    ?=
 
 signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory route-pfc_part views-pfc_part gds-pfc_part || status=1; \
+	$(MAKE) --no-print-directory route-pfc_top gds-pfc_top eco || status=1; \
+	signoff run signoff/pfc_part.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pfc_top_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(SIGNOFF_PART_OWN); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+signoff-1.0:
 	@status=0; \
 	$(MAKE) --no-print-directory route-pfc_part views-pfc_part gds-pfc_part || status=1; \
 	$(MAKE) --no-print-directory route-pfc_top gds-pfc_top || status=1; \
@@ -534,7 +549,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
-.PHONY: signoff
+.PHONY: signoff signoff-1.0
 
 # RELEASE 1.1 ECO
 # The ECO's sources are release 1.0's with the patches in eco/ applied, in a
@@ -688,9 +703,11 @@ eco-checks: $(ECO)/final/pfc_top.gds
 HANDOFF        := $(BUILD)/handoff
 HANDOFF_WORK   := $(BUILD)/handoff_work
 HANDOFF_MODES  := func mbist shift
-HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/finish/$(level).odb $(BUILD)/$(level)/final/$(level).gds) \
-                  $(BLOCK_VIEWS_pfc_top)
-handoff_env     = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR)
+HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(call level_dir,$(level))/finish/$(level).odb \
+                    $(call level_dir,$(level))/final/$(level).gds) $(BLOCK_VIEWS_pfc_top)
+# The level may be a shell variable, so its folder is chosen by the shell.
+handoff_dir     = $$(test "$(1)" = pfc_top && echo $(TOP_BUILD) || echo $(BUILD)/$(1))
+handoff_env     = LEVEL=$(1) BUILD_DIR=$(call handoff_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR)
 
 # An SDC of the hand-off may source no script and name no path of this
 # machine, and must read on the level's final database under the strict
@@ -711,12 +728,13 @@ handoff_abstract_check = \
   status=$$?; sed 's/^/  /' $(2) 2>/dev/null; \
   test $$status -eq 0 || { tail -5 $(3); exit 1; }
 
-handoff: $(HANDOFF_INPUTS)
+handoff-views: $(HANDOFF_INPUTS)
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF_WORK) $(HANDOFF)/checks $(addprefix $(HANDOFF)/,$(LEVELS))
 	@date +%s > $(HANDOFF_WORK)/start
 	@for level in $(LEVELS); do \
-	  cp $(foreach kind,odb def gds v spef,$(BUILD)/$$level/final/$$level.$(kind)) $(HANDOFF)/$$level/ || exit 1; \
+	  dir=$(call handoff_dir,$$level); \
+	  cp $(foreach kind,odb def gds v spef,$$dir/final/$$level.$(kind)) $(HANDOFF)/$$level/ || exit 1; \
 	done
 	@cp $(BLOCK_VIEWS_pfc_top) $(HANDOFF)/pfc_part/
 	@echo "hand-off: views of pfc_top"
@@ -768,7 +786,7 @@ handoff: $(HANDOFF_INPUTS)
 	    $(call pnr_run,flow/handoff/port_slack.tcl) > $(HANDOFF_WORK)/view_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/view_$$corner.log; exit 1; }; \
 	done
-	@tclsh flow/handoff/compare.tcl $(HANDOFF_WORK) $(BUILD)/signoff/pfc_top $(HANDOFF)/pfc_top/pfc_top.def \
+	@tclsh flow/handoff/compare.tcl $(HANDOFF_WORK) $(BUILD)/signoff/$(TOP_SIGNOFF) $(HANDOFF)/pfc_top/pfc_top.def \
 	  $(HANDOFF)/checks/wrapper_pfc_top.rpt | sed 's/^/  /'
 	@tclsh flow/handoff/manifest.tcl $(HANDOFF)
 	@echo "hand-off: $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s"
@@ -783,12 +801,19 @@ handoff-check-abstract:
 	@mkdir -p $(HANDOFF_WORK)
 	@$(call handoff_abstract_check,$(CHECK_LEF),$(HANDOFF_WORK)/check_abstract.rpt,$(HANDOFF_WORK)/check_abstract.log)
 
-.PHONY: handoff handoff-check-sdc handoff-check-abstract
+# Release 1.1 hands off the patched top. Release 1.0's top stays available.
+handoff: $(ECO)/final/pfc_top.gds
+	@$(MAKE) --no-print-directory TOP_BUILD=$(ECO) TOP_SIGNOFF=pfc_top_eco handoff-views
+
+handoff-1.0:
+	@$(MAKE) --no-print-directory handoff-views
+
+.PHONY: handoff handoff-1.0 handoff-views handoff-check-sdc handoff-check-abstract
 
 # CI
 # Every step runs and reports. A step whose input step failed is marked
 # failed without running again.
-CI_STEPS := bench-pfc_part bench-pfc_top xcheck place-pfc_part check-pfc_part equiv-pfc_part \
+CI_STEPS := bench-pfc_part bench-pfc_top bench-pfc_top_eco xcheck place-pfc_part check-pfc_part equiv-pfc_part \
             early-pfc_part early-pfc_top
 CI_NEEDS_check-pfc_part := place-pfc_part
 CI_NEEDS_equiv-pfc_part := place-pfc_part
