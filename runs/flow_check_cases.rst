@@ -468,3 +468,48 @@ the layout tool's own commands moved behind plain steps. Every bad input
 above that uses them ran again at commit ``c736eec`` and on main before the
 change, and each failed with the same lines both times. The run record
 "Layout tool's own steps behind plain names" lists them.
+
+Level registers
+---------------
+
+The bench's checks of ``STASH_LEVEL`` and ``EVICT_LEVEL`` (run record
+"Release 1.1 bench: the level registers") ran on six broken copies of the
+ECO's sources, each a patch from ``tests/cases`` applied after ``eco/``, at
+commit ``db5c431``. Release 1.0's bench passes its workload on all six.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``test=levels``
+     - ``test=workload``
+     - ``test=ring``
+   * - ``broken_level_decode.patch``, 0x0D and 0x0E swapped
+     - ``EVICT_LEVEL reads 8, outside the model's range at every edge from 1767 to 1861 (0 to 0)``
+     - ``STASH_LEVEL read 0 between edges 21024 and 21117, when the stash held 1 to 1 entries``
+     - passes
+   * - ``broken_level_high_water.patch``, each sample keeps its highest value
+     - ``EVICT_LEVEL reads 1, outside the model's range at every edge from 4777 to 4871 (0 to 0)``
+     - ``EVICT_LEVEL read 1 between edges 10788 and 10881, when at most 0 records can have been held``
+     - passes
+   * - ``broken_stash_level_flush.patch``, the seed flush leaves the count
+     - ``STASH_LEVEL reads 64, outside the model's range at every edge from 19128 to 19221 (0 to 0)``
+     - passes
+     - passes
+   * - ``broken_stash_level_conflict.patch``, no fall for a signature conflict
+     - ``STASH_LEVEL reads 65, outside the model's range at every edge from 3519 to 3612 (63 to 64)``
+     - passes
+     - passes
+   * - ``broken_stash_level_free_spill.patch``, no rise for a spill into a free entry
+     - ``STASH_LEVEL reads 0, outside the model's range at every edge from 2091 to 2184 (16 to 25)``
+     - ``STASH_LEVEL read 0 between edges 21024 and 21117, when the stash held 1 to 1 entries``
+     - passes
+   * - ``broken_level_write.patch``, 0x0D writable
+     - ``write of STASH_LEVEL answered without error``
+     - passes
+     - ``write of read-only 0x000d answered without error``
+
+The three stash cases also take out the RTL's own assertion that the count
+equals the occupied entries, so that the bench's check is the one that
+fires, as it must for a mutant. The workload and ring runs do not see a flush
+or a conflict, and only the ring and level runs write the registers.
