@@ -471,3 +471,22 @@ The write through a 7-bit index into 64 entries left the unreachable indices
 64 to 127 to each reader's handling of an out-of-range write. Commit 19c79b5
 gives each entry its own enable, decoded from every index bit, and the check
 then proves every signature bit.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only registers ``STASH_LEVEL`` (0x0D) and
+``EVICT_LEVEL`` (0x0E), specified in the interface note (section "Level
+registers"). The RTL of release 1.0 stays frozen, and the change is a patch
+applied to a copy of it:
+
+- ``pfc_stash`` keeps a 7-bit count of the entries in its signature CAM,
+  cleared with them, one lower at the edge that takes an entry out for a
+  replacement and one higher at the write of a spilled entry. An assertion
+  holds it equal to the number of occupied entries;
+- ``pfc_regs`` samples that count and the eviction queue's ``queued`` count
+  every core cycle, like its event inputs, and reads them at 0x0D and 0x0E.
+
+The routed top takes the change as an ECO, planned in "Release 1.1 ECO",
+which adds 21 flops and replaces the data cones of eight flops of the ring
+handshake.
