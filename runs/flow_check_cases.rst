@@ -513,3 +513,28 @@ The three stash cases also take out the RTL's own assertion that the count
 equals the occupied entries, so that the bench's check is the one that
 fires, as it must for a mutant. The workload and ring runs do not see a flush
 or a conflict, and only the ring and level runs write the registers.
+
+Release 1.1 ECO
+---------------
+
+Two checks of the ECO stage were run on bad inputs at commit ``4135359``.
+
+- The cone comparison must stop when the patch would change an output or a
+  memory or partition pin, since the transplant moves register cones only.
+  ``tests/cases/eco_output_change.sed`` turns the inverter that drives
+  ``evict_action[0]`` in the patched netlist into a buffer::
+
+     sed -f tests/cases/eco_output_change.sed build/eco/synth/pfc_top.v > /tmp/bad_new.v
+     python3 flow/eco/cones.py build/pfc_top/synth/pfc_top.v /tmp/bad_new.v ... LIBERTY
+     1 outputs or memory and block pins change, first evict_action[0] (sat)
+
+  It exited 1. On the real netlist it passed with the 29 expected registers.
+- Every cell that the transplant removes must be listed under ``[frozen]``
+  ``except``. ``tests/cases/eco_unlisted_removal.toml`` is the ``[frozen]``
+  table without ``_28816_``::
+
+     make eco-removed-listed ECO_CONFIG=tests/cases/eco_unlisted_removal.toml
+     eco: removed cells not listed under [frozen] except in tests/cases/eco_unlisted_removal.toml: _28816_
+
+  It exited 2. With ``signoff/pfc_top_eco.toml`` it printed "all 59 removed
+  cells are listed".

@@ -218,3 +218,12 @@ the typical-only memory views are estimates.
      - 0 (same DEFs)
      - 0
      - 4,262 top, 945 partition (same DEFs)
+   * - `Release 1.1 ECO <eco_release_1.1.rst>`_ (commit 4135359 and later, incremental build)
+     - ``pfc_top`` patched
+     - ECO stage to GDS in about 70 s; sign-off of the patched top passed every layout and logic check once the GDS merge placed ``u_part0`` right
+     - +16.5 (sign-off, SS)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0
+     - 4,279 top (sign-off)
