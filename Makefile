@@ -692,6 +692,18 @@ eco-checks: $(ECO)/final/pfc_top.gds
 
 .PHONY: eco-checks
 
+# The routed patched top in doc/, drawn as release 1.0's.
+doc/pfc_top_eco_routed.png: $(ECO)/finish/pfc_top.odb flow/pfc_top/picture.tcl
+	@mkdir -p $(ECO)/picture
+	@QT_QPA_PLATFORM=offscreen LEVEL=pfc_top BUILD_DIR=$(BUILD)/pfc_top PLATFORM_DIR=$(PLATFORM_DIR) \
+	  DEF_FILE=$(ECO)/final/pfc_top.def ROUTED=1 IMAGE=$(ECO)/picture/pfc_top.png \
+	  openroad -no_splash -gui -exit flow/pfc_top/picture.tcl > $(ECO)/picture/picture.log 2>&1 \
+	  || { tail -10 $(ECO)/picture/picture.log; exit 1; }
+	@convert $(ECO)/picture/pfc_top.png -resize 60% -colors 16 $@
+
+picture-routed-eco: doc/pfc_top_eco_routed.png
+.PHONY: picture-routed-eco
+
 # HAND-OFF
 # Both levels go from their final databases into a folder each under
 # build/handoff: the routed database, DEF, GDS and netlist, the abstract, the
