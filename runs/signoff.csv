@@ -34,3 +34,21 @@ pfc_top,setup_slack_ns,0.017865
 pfc_top,synth_cells,19277
 pfc_top,timed_endpoints,34034
 pfc_top,wire_length_um,366512
+pfc_top_eco,bench_cycles,47819
+pfc_top_eco,bench_distinct_lookups_per_kcycle,1000
+pfc_top_eco,bench_lookup_latency_cycles,10
+pfc_top_eco,bench_mbist_cycles,5297
+pfc_top_eco,bench_mixed_lookups_per_kcycle,944
+pfc_top_eco,cell_area_um2,4279.01
+pfc_top_eco,core_area_um2,109466
+pfc_top_eco,die_area_um2,112404
+pfc_top_eco,excepted_endpoints,224
+pfc_top_eco,exceptions,14
+pfc_top_eco,hold_slack_ns,0.009644
+pfc_top_eco,max_delays_ns,0.941
+pfc_top_eco,period_ns,0.941
+pfc_top_eco,power_mw,184.471
+pfc_top_eco,setup_slack_ns,0.016764
+pfc_top_eco,synth_cells,19326
+pfc_top_eco,timed_endpoints,34160
+pfc_top_eco,wire_length_um,368951
