@@ -558,9 +558,12 @@ signoff-1.0:
 ECO         := $(BUILD)/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 RTL_pfc_top_eco := $(addprefix $(ECO)/src/,$(RTL_pfc_top))
+# The rewrite of the design file's paths is part of the copy's stamp, so a
+# change of it renews the copy.
+ECO_DESIGN_PATHS := s\#"\(rtl\|tb\)/\#"$(ECO)/src/\1/\#g
 
 $(ECO)/src/inputs.sha: FORCE
-	$(call stamp,$(ECO_PATCHES) design.json $(RTL_pfc_top) $(sort $(wildcard tb/*.sv)),)
+	$(call stamp,$(ECO_PATCHES) design.json $(RTL_pfc_top) $(sort $(wildcard tb/*.sv)),$(ECO_DESIGN_PATHS))
 
 $(ECO)/design.json: $(ECO)/src/inputs.sha
 	@echo "eco: patched sources"
@@ -570,7 +573,7 @@ $(ECO)/design.json: $(ECO)/src/inputs.sha
 	@for patch in $(ECO_PATCHES); do \
 	  patch -p1 -s -N --no-backup-if-mismatch -r - -d $(ECO)/src < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
-	@sed -e 's#"\(rtl\|tb\)/#"$(ECO)/src/\1/#g' $(ECO)/src/design.json > $@
+	@sed -e '$(ECO_DESIGN_PATHS)' $(ECO)/src/design.json > $@
 
 # The patched top is synthesized with release 1.0's settings and libraries.
 $(ECO)/synth/inputs.sha: $(ECO)/design.json FORCE
