@@ -384,7 +384,7 @@ def main():
 
     # NEW CONES
     names = {register for register, _ in changed}
-    starts = [n for register in names for p, n in new.inputs[register] if p not in CLOCK_PINS]
+    starts = [n for register in sorted(names) for p, n in new.inputs[register] if p not in CLOCK_PINS]
     gates = cone(new, starts)
     local = {}
     for index, instance in enumerate(gates):
