@@ -8,8 +8,56 @@ partition ``pfc_part`` and the top's own logic and memories. It runs on a
 supply from bumps on M9. Ports, registers and ordering rules are specified in
 the Pangani-FC interface note, and the constraints are explained in the
 Pangani-FC timing constraints note. Every figure below comes from the
-release run of release 1.0 (commit 5376f82) and names the step that gave it
+release run of release 1.0 (commit 5376f82), but for the section
+`Release 1.1`_, and names the step that gave it
 by a label from the table in `Runs behind the figures`_.
+
+Release 1.1
+-----------
+
+Release 1.1 (commit ``9da7a46``) delivers the same block with two more
+read-only registers, ``STASH_LEVEL`` at 0x0D (valid stash entries, 0 to 64)
+and ``EVICT_LEVEL`` at 0x0E (records in the eviction queue, 0 to 64). The
+interface note gives what each counts in every case and its read latency,
+and accesses to 0x0D and 0x0E no longer answer with the error bit. The
+change is an ECO on release 1.0's routed top: ports, pins, pin order,
+outline, the placement of every cell of release 1.0 and the clock tree stay
+as they were, and the partitions and their hand-off files are release 1.0's.
+The sections below give release 1.0's figures. These moved, all from the
+release run of release 1.1 (runs/release_1.1.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - top cells added, removed
+     - none
+     - 192 added (21 flops, 170 gates, one scan inverter), 59 removed
+   * - top setup slack, SS (top sign-off)
+     - +17.9 ps
+     - +17.7 ps
+   * - flat setup slack, SS, func and mbist (flat timing run)
+     - +24.6 ps
+     - +23.7 ps
+   * - top power over the workload (top sign-off)
+     - 184.2 mW
+     - 184.5 mW
+   * - top clock slew at TT, skew (top sign-off)
+     - 25.0 ps, 38.7 ps
+     - 28.2 ps, 38.3 ps
+   * - ``clk`` insertion over both levels, SS and FF (clock tree check)
+     - 363.6 to 420.6 ps, 197.5 to 235.3 ps
+     - 363.9 to 420.7 ps, 197.6 to 235.3 ps
+   * - scan chain 18
+     - 533 flops
+     - 554 flops, the 21 new flops in two segments, the odd one ending in
+       an inverter so that the chain still reads back what it is fed
+
+Hold slack (+9.6 ps at the top, +9.5 ps flat in ``shift``), the static drop
+(1.73%), the outline and every pin are unchanged. ``make handoff`` now
+writes the patched top's files, and ``make handoff-1.0`` release 1.0's.
 
 Outline and placement
 ---------------------

@@ -7,8 +7,21 @@ The ECO adds ``STASH_LEVEL`` and ``EVICT_LEVEL`` to release 1.0's routed top
 threads on the incremental build, release 1.0's top rebuilt from the frozen
 scripts with its final DEF equal to release 1.0's
 (``dd9ccb1766eddf2d5d3609200a164b0d``). The stage takes about 70 s from the
-patched synthesis to the GDS, and two runs from the same inputs gave the same
-final DEF byte for byte (``1bdbd10ae0075f3ff736129b42feb28f``).
+patched synthesis to the GDS.
+
+Repeatability
+-------------
+
+Two runs in one build folder first gave the same final DEF, but the first
+release run from a fresh clone spliced the register file's segment after
+another flop. The cone list was the cause: ``cones.py`` walked the changed
+registers out of a Python set, whose order changes with the interpreter's
+hash seed, so the new gates got other numbers and the placement's rounds
+visited them in another order. The registers are now sorted first (commit
+``9da7a46``). Three runs of the comparison with hash seeds 1, 2 and 3 then
+wrote the same cone list, and two ECO runs, the second with the cone list
+made afresh, gave the same final DEF (``edf64b7ce922199d19fbdb57df76490a``).
+The release run was restarted from that commit.
 
 Changed registers
 -----------------
@@ -42,8 +55,8 @@ Transplant
    cells removed: 59
    cells added: 192
    nets touched: 423
-   segment u_regs: 14 flops into chain 18 after u_stash.occupied\[59\]$_SDFFE_PP0P_, chain now 547 flops
-   segment u_stash: 7 flops into chain 18 after u_stash.occupied\[2\]$_SDFFE_PP0P_, chain now 554 flops
+   segment u_regs: 14 flops into chain 18 after u_stash.occupied\[22\]$_SDFFE_PP0P_, chain now 547 flops
+   segment u_stash: 7 flops into chain 18 after u_stash.occupied\[51\]$_SDFFE_PP0P_, chain now 554 flops
 
 Legalization moved new cells by at most 4.9 um and no cell of the release.
 The seven-flop segment ends in an inverter, so chain 18 keeps an even count
@@ -67,8 +80,8 @@ inputs of the new and changed registers, and the scan inputs after the
 splices) misses its margin of 5 ps, with the release's cells and untouched
 nets held. None did, so no cell moved::
 
-   SS  before repair: setup 304.6 ps, hold 27.2 ps over 60 endpoints
-   FF  before repair: setup 526.8 ps, hold 11.7 ps over 60 endpoints
+   SS  before repair: setup 304.6 ps, hold 25.7 ps over 60 endpoints
+   FF  before repair: setup 526.8 ps, hold 10.7 ps over 60 endpoints
 
 The stage's slack over all paths is the release's own: the same sessions on
 release 1.0's routed top gave SS setup +13.5 ps and hold -22.2 ps (the
@@ -83,7 +96,7 @@ sign-off's mode constraints and extraction (the kit's rules and via
 resistances). Sign-off counts port delays from the mean clock arrival at the
 registers and this timer from the clock port, so the two differ most on port
 paths. Figures in ps, ``func`` mode, from the ECO stage and the sign-off run
-of the patched top below.
+of the patched top in the release run (runs/release_1.1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +108,7 @@ of the patched top below.
    * - setup, SS
      - +66.8
      - +66.8
-     - +16.5 (``evict_ready``, a port)
+     - +17.7 (``evict_ready``, a port)
    * - hold, SS
      - -22.2 (``ins_key[17]``, a port)
      - +18.7
@@ -103,7 +116,7 @@ of the patched top below.
    * - setup, FF
      - +240.1
      - +541.3
-     - +175.2
+     - +172.8
    * - hold, FF
      - -14.8 (a port)
      - +0.3 (``u_stash.s4_index[5]`` into a memory address pin)
@@ -145,7 +158,7 @@ resized or moved.
 
    * - Figure
      - Goal
-     - First sign-off
+     - Release run
    * - ``cells_added``
      - at most 240
      - 192
@@ -160,9 +173,10 @@ resized or moved.
      - 0
    * - ``nets_rerouted``
      - at most 716
-     - 527
+     - 510
 
-The release run (runs/release_1.1.rst) gives the figures of record.
+The first sign-off, on the ECO before its cone order was fixed, gave 527
+rerouted nets and the same other figures.
 
 Unchecked
 ---------

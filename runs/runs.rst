@@ -227,3 +227,12 @@ the typical-only memory views are estimates.
      - 0
      - 0
      - 4,279 top (sign-off)
+   * - `Release 1.1 <release_1.1.rst>`_ (commit 9da7a46, fresh clone, empty build)
+     - ``pfc_part``, patched ``pfc_top``
+     - sign-off with the release bars, PASS for ``pfc_part`` and ``pfc_top_eco``; every own check and the hand-off pass
+     - +17.7 top, +83.1 partition, +23.7 flat (SS)
+     - 0
+     - +9.6 top, +12.7 partition, +9.5 flat (FF)
+     - 0
+     - 0
+     - 4,279 top, 945 partition
