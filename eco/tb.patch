@@ -1,5 +1,5 @@
 diff --git a/tb/pfc_tb.sv b/tb/pfc_tb.sv
-index f39f4c3..789c3ba 100644
+index f39f4c3..d5340c5 100644
 --- a/tb/pfc_tb.sv
 +++ b/tb/pfc_tb.sv
 @@ -19,6 +19,8 @@ module pfc_tb;
@@ -11,7 +11,16 @@ index f39f4c3..789c3ba 100644
  
    localparam int CLEAR_CYCLES      = 256;           // earliest reopening after reset or march
    localparam int OPEN_LIMIT        = 600;
-@@ -112,8 +114,10 @@ module pfc_tb;
+@@ -26,6 +28,8 @@ module pfc_tb;
+   localparam int RING_GRACE        = 5;
+   localparam int MARCH_CYCLES      = 5125;
+   localparam int FIRST_READ_CYCLES = 256;           // writes of the first march element
++  localparam int FIRST_ONES_CYCLES = 768;           // commands before the first read of ones
++  localparam int FAIL_SETTLE       = 8;             // command to fail bit, with margin
+   localparam real RESET_NS         = 40.0;
+ 
+   // PINS
+@@ -112,8 +116,10 @@ module pfc_tb;
    } lookup_item_t;
  
    typedef struct {
@@ -24,7 +33,7 @@ index f39f4c3..789c3ba 100644
    } insert_item_t;
  
    typedef struct {
-@@ -129,6 +133,9 @@ module pfc_tb;
+@@ -129,6 +135,9 @@ module pfc_tb;
    pfc_keygen     keygen;
    pfc_scoreboard sb;
    pfc_table      tbl;
@@ -34,7 +43,7 @@ index f39f4c3..789c3ba 100644
  
    string         test_name;
    real           period_ns;
-@@ -180,7 +187,20 @@ module pfc_tb;
+@@ -180,7 +189,20 @@ module pfc_tb;
    int            outstanding_max;
    int            ready_low_cycles;
  
@@ -55,7 +64,7 @@ index f39f4c3..789c3ba 100644
    bit [15:0]     ring_tx [$];
    bit [15:0]     ring_rx_words [$];
    packet_t       ring_rx [$];
-@@ -226,6 +246,8 @@ module pfc_tb;
+@@ -226,6 +248,8 @@ module pfc_tb;
  
      cycle++;
      sb.tick(evict_valid === 1'b1, evict_ready);
@@ -64,7 +73,7 @@ index f39f4c3..789c3ba 100644
      lkp_fire   = lkp_req_valid && lkp_req_ready === 1'b1;
      rsp_fire   = lkp_rsp_valid === 1'b1 && lkp_rsp_ready;
      ins_fire   = ins_valid && ins_ready === 1'b1;
-@@ -285,6 +307,8 @@ module pfc_tb;
+@@ -285,6 +309,8 @@ module pfc_tb;
            hits_seen++;
            tbl.hit(info.key);
          end
@@ -73,7 +82,7 @@ index f39f4c3..789c3ba 100644
          latency = int'(cycle - info.accept_cycle);
          if (latency > latency_max)
            latency_max = latency;
-@@ -303,6 +327,9 @@ module pfc_tb;
+@@ -303,6 +329,9 @@ module pfc_tb;
        // insert accepted
        if (ins_fire) begin
          sb.insert_accepted(ins_key, ins_action);
@@ -83,7 +92,7 @@ index f39f4c3..789c3ba 100644
          inserts_accepted++;
          last_insert_cycle = cycle;
        end
-@@ -316,6 +343,9 @@ module pfc_tb;
+@@ -316,6 +345,9 @@ module pfc_tb;
          record.reason = evict_reason;
          record.cycle = cycle;
          sb.record_delivered(record);
@@ -93,7 +102,7 @@ index f39f4c3..789c3ba 100644
          rec_log.push_back(record);
          records_seen++;
        end
-@@ -326,6 +356,7 @@ module pfc_tb;
+@@ -326,6 +358,7 @@ module pfc_tb;
      evict_low_run = (evict_valid === 1'b1) ? 0 : evict_low_run + 1;
      if (inflight.size() > outstanding_max)
        outstanding_max = inflight.size();
@@ -101,7 +110,7 @@ index f39f4c3..789c3ba 100644
  
      // lookup driver
      if (lkp_fire || !lkp_req_valid) begin
-@@ -346,6 +377,8 @@ module pfc_tb;
+@@ -346,6 +379,8 @@ module pfc_tb;
          ins_valid <= 1'b1;
          ins_key <= ins_item.key;
          ins_action <= ins_item.action;
@@ -110,7 +119,7 @@ index f39f4c3..789c3ba 100644
        end else begin
          ins_valid <= 1'b0;
        end
-@@ -389,6 +422,55 @@ module pfc_tb;
+@@ -389,6 +424,55 @@ module pfc_tb;
                             key, hit, stash, action, place != 0, place == 2, want_action));
    endfunction
  
@@ -166,7 +175,7 @@ index f39f4c3..789c3ba 100644
    // RING SIDE MONITOR AND DRIVER
    always @(posedge ring_clk) begin : ring_side
      bit in_fire;
-@@ -520,8 +602,11 @@ module pfc_tb;
+@@ -520,8 +604,11 @@ module pfc_tb;
        if (waited > 200000)
          fail("records never drained");
      end
@@ -179,7 +188,7 @@ index f39f4c3..789c3ba 100644
    endtask
  
    task automatic set_quiet_traffic();
-@@ -567,9 +652,13 @@ module pfc_tb;
+@@ -567,9 +654,13 @@ module pfc_tb;
      bit [15:0] head;
      packet_t packet;
      bit        ok;
@@ -193,7 +202,7 @@ index f39f4c3..789c3ba 100644
      if (!ok)
        fail($sformatf("no ring answer to %s of 0x%h", write ? "write" : "read", address));
      check_answer(head, address, data, packet, error);
-@@ -610,6 +699,21 @@ module pfc_tb;
+@@ -610,6 +701,21 @@ module pfc_tb;
        fail($sformatf("%s: register 0x%h reads %h, expected %h", what, address, value, want));
    endtask
  
@@ -215,7 +224,7 @@ index f39f4c3..789c3ba 100644
    task automatic write_seed(bit [31:0] seed);
      reg_write(REG_SEED_LO, seed[15:0]);
      reg_write(REG_SEED_HI, seed[31:16]);
-@@ -634,6 +738,7 @@ module pfc_tb;
+@@ -634,6 +740,7 @@ module pfc_tb;
      core_armed = 0;
      arm_pending = 0;
      rst_n = 0;
@@ -223,7 +232,7 @@ index f39f4c3..789c3ba 100644
      #(length_ns);
      rst_n = 1;
      since_open_request = 0;
-@@ -642,7 +747,7 @@ module pfc_tb;
+@@ -642,7 +749,7 @@ module pfc_tb;
  
    // The sender is reset with the node. A packet queued during the reset is
    // presented at release, so that the node sees it in its first cycle.
@@ -232,7 +241,7 @@ index f39f4c3..789c3ba 100644
      ring_armed = 0;
      ring_rst_n = 0;
      ring_in_valid = 0;
-@@ -652,7 +757,7 @@ module pfc_tb;
+@@ -652,7 +759,7 @@ module pfc_tb;
      ring_rx_words.delete();
      ring_words_sent = 0;
      if (access_after)
@@ -241,7 +250,7 @@ index f39f4c3..789c3ba 100644
      #(length_ns);
      ring_rst_n = 1;
      ring_armed = 1;
-@@ -662,10 +767,10 @@ module pfc_tb;
+@@ -662,10 +769,10 @@ module pfc_tb;
      end
    endtask
  
@@ -254,7 +263,7 @@ index f39f4c3..789c3ba 100644
      join
    endtask
  
-@@ -745,6 +850,8 @@ module pfc_tb;
+@@ -745,6 +852,8 @@ module pfc_tb;
      item.key = key;
      item.action = new_action();
      outcome = tbl.insert(key, item.action, expected);
@@ -263,7 +272,7 @@ index f39f4c3..789c3ba 100644
      ins_queue.push_back(item);
      return outcome;
    endfunction
-@@ -882,13 +989,98 @@ module pfc_tb;
+@@ -882,13 +991,98 @@ module pfc_tb;
      end
    endtask
  
@@ -301,8 +310,8 @@ index f39f4c3..789c3ba 100644
 +      endcase
 +      ring_wait(level_rng.below(6));
 +    end
-   endtask
- 
++  endtask
++
 +  // Each stash level read against the entries that the stash holds at the
 +  // end and the stash records delivered after the read. Every inserted key
 +  // is looked up once the traffic has stopped.
@@ -341,8 +350,8 @@ index f39f4c3..789c3ba 100644
 +    end
 +    $display("workload: %0d flows in the stash at the end, %0d stash level reads checked", stayed.size(),
 +             stash_read_value.size());
-+  endtask
-+
+   endtask
+ 
 +  // Each queue level read against the records that the delivered ones show
 +  // can have been held within its window.
 +  function automatic void check_evict_reads(longint first);
@@ -365,7 +374,7 @@ index f39f4c3..789c3ba 100644
    task automatic test_workload();
      longint start_cycle;
      longint start_done;
-@@ -901,6 +1093,11 @@ module pfc_tb;
+@@ -901,6 +1095,11 @@ module pfc_tb;
      evict_burst = 3;
      rsp_stall = 1;
      rsp_burst = 2;
@@ -377,7 +386,7 @@ index f39f4c3..789c3ba 100644
  
      // fill
      repeat (5000) begin
-@@ -918,7 +1115,6 @@ module pfc_tb;
+@@ -918,7 +1117,6 @@ module pfc_tb;
      feed_pool_window = 6000;
      fork
        feeder();
@@ -385,7 +394,7 @@ index f39f4c3..789c3ba 100644
      join_none
      wait_cycles(400);
      start_cycle = cycle;
-@@ -931,12 +1127,19 @@ module pfc_tb;
+@@ -931,12 +1129,19 @@ module pfc_tb;
               inserts_accepted, records_seen - start_records, cycle - start_cycle);
      feed_on = 0;
      wait_cycles(200);
@@ -405,7 +414,46 @@ index f39f4c3..789c3ba 100644
    endtask
  
    // TEST: DISTINCT
-@@ -1204,10 +1407,12 @@ module pfc_tb;
+@@ -1099,6 +1304,7 @@ module pfc_tb;
+     bit [23:0] want;
+     longint    write_first;
+     longint    write_answer;
++    longint    read_first;
+     longint    poll_start;
+     longint    poll_before;
+     longint    lower;
+@@ -1127,6 +1333,30 @@ module pfc_tb;
+                        value, cleared_address));
+     end
+ 
++    // fail bits before the first read of ones
++    // A planted fault reads bit 3 as 1, so the first read element (up r0) of
++    // the solid pass sets the fail bit of every faulty macro. A collar that
++    // expects the wrong background on that bit only finds it from the first
++    // read of ones, and still shows a clear bit here.
++    while (cycle < write_answer + FIRST_READ_CYCLES + FAIL_SETTLE)
++      @(posedge clk);
++    ring_send(header(RING_NODE, 0), REG_FAIL_LO, 16'h0);
++    ring_send(header(RING_NODE, 0), REG_FAIL_HI, 16'h0);
++    while (ring_words_sent % 3 != 1)
++      @(posedge ring_clk);
++    read_first = ring_header_cycle;
++    reg_receive_value(REG_FAIL_LO, fail_lo);
++    reg_receive_value(REG_FAIL_HI, fail_hi);
++    $display("march: fail bits %h read %0d to %0d cycles after the start", {fail_hi[7:0], fail_lo},
++             read_first - write_answer, cycle - write_first);
++    if (read_first - write_answer < FIRST_READ_CYCLES + FAIL_SETTLE
++        || cycle - write_first >= FIRST_ONES_CYCLES)
++      fail($sformatf("fail bits read %0d to %0d cycles after the start, outside the first read element",
++                     read_first - write_answer, cycle - write_first));
++    want = expected_fails();
++    if ({fail_hi[7:0], fail_lo} != want || fail_hi[15:8] != 0)
++      fail($sformatf("fail bits %h in the first read element, expected %h", {fail_hi[7:0], fail_lo}, want));
++
+     // poll until done
+     polls = 0;
+     status = 0;
+@@ -1204,10 +1434,12 @@ module pfc_tb;
  
    task automatic leave_march();
      reopen_keeps_seed = 1;
@@ -418,7 +466,7 @@ index f39f4c3..789c3ba 100644
    endtask
  
    task automatic test_mbist();
-@@ -2139,6 +2344,8 @@ module pfc_tb;
+@@ -2139,6 +2371,8 @@ module pfc_tb;
      reg_expect(REG_HITS, 16'h0000, "reset value");
      reg_expect(REG_INSERTS, 16'h0000, "reset value");
      reg_expect(REG_EVICTS, 16'h0000, "reset value");
@@ -427,7 +475,7 @@ index f39f4c3..789c3ba 100644
  
      // read and write
      reg_write(REG_SWEEP, 16'hFFFF);
-@@ -2161,7 +2368,7 @@ module pfc_tb;
+@@ -2161,7 +2395,7 @@ module pfc_tb;
  
      // read-only and unmapped addresses
      read_only = {REG_ID, REG_STATUS, REG_FAIL_LO, REG_FAIL_HI, REG_LOOKUPS, REG_HITS, REG_INSERTS,
@@ -436,7 +484,7 @@ index f39f4c3..789c3ba 100644
      foreach (read_only[i]) begin
        bit [15:0] earlier;
        reg_read(read_only[i], earlier);
-@@ -2170,7 +2377,7 @@ module pfc_tb;
+@@ -2170,7 +2404,7 @@ module pfc_tb;
          fail($sformatf("write of read-only 0x%h answered without error", read_only[i]));
        reg_expect(read_only[i], earlier, "after a failed write");
      end
@@ -445,7 +493,7 @@ index f39f4c3..789c3ba 100644
      foreach (unmapped[i]) begin
        reg_access(0, unmapped[i], 16'h0, value, error);
        if (!error)
-@@ -2642,11 +2849,271 @@ module pfc_tb;
+@@ -2642,11 +2876,271 @@ module pfc_tb;
      audit(200);
    endtask
  
@@ -717,7 +765,7 @@ index f39f4c3..789c3ba 100644
    function automatic bit same_order(record_t seen [$], record_t want [$]);
      if (seen.size() != want.size())
        return 0;
-@@ -2708,6 +3175,16 @@ module pfc_tb;
+@@ -2708,6 +3202,16 @@ module pfc_tb;
      last_insert_cycle = 0;
      feed_on = 0;
      traffic_on = 0;
@@ -734,7 +782,7 @@ index f39f4c3..789c3ba 100644
      foreach (sig_used[i])
        sig_used[i] = 0;
  
-@@ -2719,6 +3196,10 @@ module pfc_tb;
+@@ -2719,6 +3223,10 @@ module pfc_tb;
      keygen = new(rng);
      sb = new();
      tbl = new();
@@ -745,7 +793,7 @@ index f39f4c3..789c3ba 100644
      next_action = action_t'(rng.below(1 << 19)) + 1;
      set_quiet_traffic();
      open_counts();
-@@ -2738,7 +3219,8 @@ module pfc_tb;
+@@ -2738,7 +3246,8 @@ module pfc_tb;
        "distinct":       test_distinct();
        "mbist":          test_mbist();
        "mbist_fault":    test_mbist_fault();
