@@ -185,6 +185,145 @@ reasons taken from the RTL.
   either mutant. The core resets in mid-insert of ``test=resets`` and
   ``test=levels`` pass on both.
 
+Second mutant draw
+------------------
+
+A second draw of the patched top (``--seed 2``) at commit ``4eb0124``
+passed its bars with 26 of 30 caught over all modules and 20 of 20 in control
+logic. The four survivors all lie in release 1.0's memory BIST logic. Each
+collar takes the background of its writes and of its compares from the same
+signals, so against a clean memory none of them sets a fail bit. Only a
+planted fault can show them, and the memory models plant one kind: bit 3 of
+every macro of a kind reads 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Outcome
+   * - 5
+     - in the collar of ``u_part1`` way 0, the odd bits always take the
+       inverse of the solid value
+     - caught by ``test=mbist_fault`` with the fault in the 256x128 macros
+   * - 6
+     - the eviction queue collar swaps the solid and checkerboard backgrounds
+     - no test at the ports with the bench's memory models
+   * - 15
+     - bit 125 of a functional stash write is 1 instead of 0
+     - no test at the ports
+   * - 19
+     - element 4 of the march, down(r1, w0), writes 0 twice instead of
+       reading first
+     - no test at the ports with the bench's memory models
+
+Survivor 5 expects bit 3 of macro 5 to be 1 in the first read element of the
+solid pass (up r0), which the fault matches. The fault is first seen by the
+next element, whose reads expect ones, so the fail bit rises 512 commands
+late. ``run_march`` now reads ``MBIST_FAIL_LO`` and ``MBIST_FAIL_HI`` inside
+the first read element and expects every faulty macro's bit there. The reads
+are sent once 264 cycles have passed since the answer to the start (the 256
+writes of element 0 and 8 cycles for the fail bit to settle), and the bench
+fails if their answers come back 768 cycles or more after the start's header,
+when the first read of ones may have run. In every march of the bench the
+reads lie 280 to 561 cycles after the start. The mutant's run ends with::
+
+    BENCH FAIL fail bits c7bdcf in the first read element, expected c7bdef
+
+We found no test for the other three, for these reasons taken from the RTL:
+
+- Survivor 6 writes and expects its own background, and each pass begins by
+  writing all 64 words, so a clean queue memory matches in both designs.
+  With bit 3 stuck at 1 in both halves, the design fails at the first read
+  of element 1 (address 0, where the solid background expects 0) and the
+  mutant at the second (address 1, where the checkerboard expects 0), two
+  commands later. The fail bits stay set until the next start, so from then
+  on both read the same. Two cycles are well inside the uncertainty of a
+  ring read, whose sampling edge in the core is not seen at the ports. A
+  march with the solid background alone (``MBIST_CTRL`` 0x0001) gives the
+  same result. The queue memory holds the other pattern after the march,
+  but the clear after ``mbist_mode`` falls empties the queue, and every
+  record is written before it is read. A bridge between neighbouring bits
+  would show the mutant, since only the checkerboard finds it.
+- Survivor 15 changes bit 125, one of the three spare bits above the valid
+  bit that the stash writes as 0. Functional reads use bits 124:0 only. In
+  march mode the collar writes its own pattern, and element 0 of each pass
+  writes all 128 words before the first compare. The stored bit therefore
+  reaches no output and no compare.
+- Survivor 19 keeps the number of commands, so ``MBIST_CYCLES`` and
+  ``STATUS`` are unchanged, and every memory holds 0 after element 4 as
+  before. It only drops the reads of element 4. A clean memory fails none
+  of them in either design. With bit 3 stuck at 1, element 1 of the solid
+  pass sets every faulty macro's bit before element 4 starts, and nothing
+  clears it. Only a fault that element 4 alone finds would show the mutant,
+  for example a write of 1 in element 3 that clears a cell at a higher
+  address already written, and the memory models plant no such fault.
+
+Both draws ran after ``make eco-sources`` at commit ``8c73d87``, with
+``--out`` set to a scratch folder and the machine shared with a larger run:
+
+- ``signoff run signoff/pfc_top_eco.toml -j 4 --only design,bench,mutants,coverage``
+- ``signoff run signoff/pfc_top_eco.toml -j 4 --only mutants --seed 2``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - At ``8c73d87``
+     - Bar
+   * - design
+     - PASS, 14 of 14 (``19f9805``)
+     - PASS, 14 of 14
+     -
+   * - bench
+     - PASS, 12 runs, 2.4 s (``19f9805``)
+     - PASS, 12 runs, 3.9 s of RTL simulation
+     - twelve runs, 40 s
+   * - coverage
+     - lines 100%, branches 99.5% (``19f9805``)
+     - lines 100% (951 of 951), branches 99.5% (436 of 438)
+     - 90%
+   * - mutants, default draw, all
+     - 29 of 30 (``19f9805``)
+     - 29 of 30 caught, 1 proved equivalent, 1 set aside
+     - 85%
+   * - mutants, default draw, control
+     - 18 of 20 (``19f9805``)
+     - 18 of 20 caught, 1 proved equivalent
+     - 70%
+   * - mutants, second draw, all
+     - 26 of 30 (``4eb0124``)
+     - 27 of 30 caught, 1 set aside
+     - 85%
+   * - mutants, second draw, control
+     - 20 of 20 (``4eb0124``)
+     - 20 of 20 caught, 2 proved equivalent, 1 set aside
+     - 70%
+   * - ``mbist_cycles``
+     - 5,297 (``19f9805``)
+     - 5,254
+     -
+
+The default draw leaves the three survivors of release 1.0 (4, 96 and 102),
+and the second draw leaves 6, 15 and 19. The other bench figures are as
+before (``mixed_lookups_per_kcycle`` 944, ``distinct_lookups_per_kcycle``
+1000, ``lookup_latency_cycles`` 10). The bench's march figure counts from the
+start's header to the answer of the poll that sees done, and the two reads
+in the first element shift the polls, so it fell by 43 cycles.
+``MBIST_CYCLES`` still reads 5,125. The second draw proved one more control
+mutant equivalent than the first run of that draw, which had set it aside.
+
+Not checked in this step:
+
+- The new reads check the fail bits in the first read element of the solid
+  pass only. Later elements and the checkerboard pass are still judged by
+  the sticky bits at the end.
+- The memory models have neither a bridge between neighbouring bits nor a
+  coupling fault between addresses, so survivors 6 and 19 stay. Adding
+  either would change the models that release 1.0 also uses.
+- Gate-level runs of the ECO's netlist with the new reads were not made.
+
 Bad inputs
 ----------
 
