@@ -3,6 +3,29 @@ SHELL        := /bin/bash
 .DEFAULT_GOAL := place-pfc_part
 
 BUILD        := build
+SIGNOFF_DIR  := build/signoff
+ECO          := build/eco
+
+# SPEED GRADES
+# Release 1.2's 1.125 GHz grade runs the rules below with GRADE=fast: both
+# levels are built in build/fast from release 1.1's patched sources, with the
+# grade's constraints in constraints/LEVEL_fast and its settings in
+# flow/fast/, which the layout sessions read after each level's own. Nothing
+# that release 1.0 or 1.1 reads changes with the grade. fast-TARGET runs
+# TARGET for the grade.
+GRADE        ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+ifneq ($(GRADE),)
+BUILD             := build/$(GRADE)
+SETTINGS_OVERRIDE := flow/$(GRADE)/settings.tcl
+GRADE_SETTINGS    := $(wildcard flow/$(GRADE)/*.tcl)
+export SETTINGS_OVERRIDE
+endif
+SIGNOFF_pfc_part := pfc_part$(GRADE_SUFFIX)
+SIGNOFF_pfc_top  := pfc_top$(GRADE_SUFFIX)
+
+fast-%: FORCE
+	@$(MAKE) --no-print-directory GRADE=fast $*
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
@@ -21,6 +44,11 @@ RTL_pfc_part := rtl/common/pfc_pkg.sv \
                 $(sort $(wildcard rtl/mem/*.sv)) \
                 $(sort $(wildcard rtl/part/*.sv))
 RTL_pfc_top  := $(RTL_pfc_part) $(sort $(wildcard rtl/ctrl/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+RTL_BASE_pfc_top := $(RTL_pfc_top)
+ifneq ($(GRADE),)
+RTL_pfc_part := $(addprefix $(ECO)/src/,$(RTL_pfc_part))
+RTL_pfc_top  := $(addprefix $(ECO)/src/,$(RTL_pfc_top))
+endif
 
 BLACKBOXES_pfc_part :=
 BLACKBOXES_pfc_top  := pfc_part
@@ -28,8 +56,13 @@ BLACKBOXES_pfc_top  := pfc_part
 CLOCKS_pfc_part := clk
 CLOCKS_pfc_top  := clk ring_clk
 
-SDC_pfc_part ?= constraints/pfc_part/flow.sdc
-SDC_pfc_top  ?= constraints/pfc_top/flow.sdc
+# Each level's constraints, and the grade's beside them, which source the
+# level's own where the grade changes nothing.
+SDC_DIR_pfc_part := constraints/pfc_part$(GRADE_SUFFIX)
+SDC_DIR_pfc_top  := constraints/pfc_top$(GRADE_SUFFIX)
+SDC_pfc_part ?= $(SDC_DIR_pfc_part)/flow.sdc
+SDC_pfc_top  ?= $(SDC_DIR_pfc_top)/flow.sdc
+grade_sdcs    = $(wildcard constraints/$(1)/*.sdc $(if $(GRADE),$(SDC_DIR_$(1))/*.sdc))
 
 # The own checks of the routed top read it from TOP_BUILD, which the ECO's
 # checks point at the patched top. The layout stages never use it.
@@ -72,7 +105,7 @@ FORCE:
 # SYNTHESIS
 define synth_rules
 $(BUILD)/$(1)/synth/inputs.sha: FORCE
-	$$(call stamp,$(RTL_$(1)) $(wildcard constraints/$(1)/*.sdc) $(SDC_$(1)) tools/synth.tcl tools/tools.mk,\
+	$$(call stamp,$(RTL_$(1)) $(call grade_sdcs,$(1)) $(SDC_$(1)) tools/synth.tcl tools/tools.mk,\
 	  $(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE) $(BLACKBOXES_$(1)) $(SYNTH_THREADS) $(SYNTH_EFFORT) $(TOOL_VERSIONS))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
@@ -91,6 +124,11 @@ synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
+# The grade synthesizes the patched sources.
+ifneq ($(GRADE),)
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/inputs.sha): $(ECO)/design.json
+endif
+
 # LAYOUT STAGES
 # Each stage reads the checkpoint of the one before and writes its own. A
 # level can run its own script for a stage, named in STAGE_SCRIPT_LEVEL_STAGE.
@@ -101,7 +139,7 @@ FLOW_COMMON := flow/load.tcl flow/scan.tcl
 define pnr_stage
 $(BUILD)/$(1)/$(2)/inputs.sha: $(3) FORCE
 	$$(call stamp,$(3) $(call stage_script,$(1),$(2)) $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) $(BLOCK_VIEWS_$(1)) \
-	  $(wildcard constraints/$(1)/*.sdc) $(SDC_$(1)) $(SETTINGS_OVERRIDE) tools/tools.mk $(PNR_HOOKS),\
+	  $(call grade_sdcs,$(1)) $(SDC_$(1)) $(SETTINGS_OVERRIDE) $(GRADE_SETTINGS) tools/tools.mk $(PNR_HOOKS),\
 	  $(PNR_THREADS) $(TOOL_VERSIONS))
 
 $(BUILD)/$(1)/$(2)/$(4): $(BUILD)/$(1)/$(2)/inputs.sha
@@ -210,14 +248,14 @@ VIEW_CORNERS := SS TT FF
 define view_rules
 $(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/finish/$(1).odb FORCE
 	$$(call stamp,$(BUILD)/$(1)/finish/$(1).odb flow/views.tcl $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) \
-	  $(wildcard constraints/$(1)/*.sdc) tools/tools.mk $(PNR_HOOKS),$(VIEW_CORNERS) $(PNR_THREADS) $(TOOL_VERSIONS))
+	  $(call grade_sdcs,$(1)) $(GRADE_SETTINGS) tools/tools.mk $(PNR_HOOKS),$(VIEW_CORNERS) $(PNR_THREADS) $(TOOL_VERSIONS))
 
 $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) &: \
   $(BUILD)/$(1)/views/inputs.sha
 	@echo "views: $(1)"
 	@for corner in $(VIEW_CORNERS); do \
 	  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$$$corner \
-	    SDC_FILE=constraints/$(1)/views.sdc $$(call pnr_run,flow/views.tcl) \
+	    SDC_FILE=$(SDC_DIR_$(1))/views.sdc $$(call pnr_run,flow/views.tcl) \
 	    > $(BUILD)/$(1)/views/views_$$$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/views/views_$$$$corner.log; rm -f $$@; exit 1; }; \
 	done
@@ -507,10 +545,10 @@ bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage
 
 early-pfc_part: $(BUILD)/pfc_part/place_detail/pfc_part.odb
-	signoff run signoff/pfc_part.toml --early $(BUILD)/pfc_part/place/pfc_part.def
+	signoff run signoff/$(SIGNOFF_pfc_part).toml --early $(BUILD)/pfc_part/place/pfc_part.def
 
 early-pfc_top: $(BUILD)/pfc_top/synth/pfc_top.v
-	signoff run signoff/pfc_top.toml --early $(BUILD)/pfc_top/synth/pfc_top.v
+	signoff run signoff/$(SIGNOFF_pfc_top).toml --early $(BUILD)/pfc_top/synth/pfc_top.v
 
 .PHONY: bench-% early-pfc_part early-pfc_top
 
@@ -555,15 +593,14 @@ signoff-1.0:
 # The ECO's sources are release 1.0's with the patches in eco/ applied, in a
 # copy under build/eco/src. The copy's design file names the patched files, so
 # the ECO's sign-off reads them and not rtl/ or tb/.
-ECO         := $(BUILD)/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-RTL_pfc_top_eco := $(addprefix $(ECO)/src/,$(RTL_pfc_top))
+RTL_pfc_top_eco := $(addprefix $(ECO)/src/,$(RTL_BASE_pfc_top))
 # The rewrite of the design file's paths is part of the copy's stamp, so a
 # change of it renews the copy.
 ECO_DESIGN_PATHS := s\#"\(rtl\|tb\)/\#"$(ECO)/src/\1/\#g
 
 $(ECO)/src/inputs.sha: FORCE
-	$(call stamp,$(ECO_PATCHES) design.json $(RTL_pfc_top) $(sort $(wildcard tb/*.sv)),$(ECO_DESIGN_PATHS))
+	$(call stamp,$(ECO_PATCHES) design.json $(RTL_BASE_pfc_top) $(sort $(wildcard tb/*.sv)),$(ECO_DESIGN_PATHS))
 
 $(ECO)/design.json: $(ECO)/src/inputs.sha
 	@echo "eco: patched sources"
@@ -595,7 +632,18 @@ synth-eco: $(ECO)/synth/pfc_top.v
 eco-sources: $(ECO)/design.json
 bench-pfc_top_eco: $(ECO)/design.json
 
-.PHONY: eco-sources synth-eco
+# The 1.125 GHz grade's design files: the patched top's, and the partition's
+# with the patched sources and bench, both at the grade's period.
+GRADE_DESIGNS := $(ECO)/pfc_top_fast.json $(ECO)/pfc_part_fast.json
+
+$(GRADE_DESIGNS) &: $(ECO)/design.json designs/pfc_part.json designs/grade.py
+	@python3 designs/grade.py $(ECO)/design.json designs/pfc_part.json $(ECO)/src fast 0.888 $(ECO)
+
+grade-designs: $(GRADE_DESIGNS)
+bench-pfc_part_fast bench-pfc_top_fast: $(GRADE_DESIGNS)
+$(foreach level,$(LEVELS),build/fast/$(level)/synth/inputs.sha): $(GRADE_DESIGNS)
+
+.PHONY: eco-sources synth-eco grade-designs
 
 # CHANGED CONES
 # The registers whose next state the patch changes, proved by a solver on the

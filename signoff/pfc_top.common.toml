@@ -1,18 +1,18 @@
-[vars]
-part_views = "build/pfc_part/views"
+# Each top's configuration sets the variables: part, the folder of the
+# partition's build; part_run, its sign-off run; sdc, the top's constraints.
 
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/pfc_top/func.sdc"]
+sdc = ["$sdc/func.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/pfc_top/mbist.sdc"]
+sdc = ["$sdc/mbist.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/pfc_top/shift.sdc"]
+sdc = ["$sdc/shift.sdc"]
 
 # PORT BUDGETS IN SCAN SHIFT
 # The functional budgets hold at the tester's clock too.
@@ -117,9 +117,10 @@ model = ["models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "pfc_part"
-lef = "$part_views/pfc_part.lef"
-gds = "build/pfc_part/final/pfc_part.gds"
-lib = { slow = "$part_views/pfc_part_SS.lib", typical = "$part_views/pfc_part_TT.lib", fast = "$part_views/pfc_part_FF.lib" }
+lef = "$part/views/pfc_part.lef"
+gds = "$part/final/pfc_part.gds"
+lib = { slow = "$part/views/pfc_part_SS.lib", typical = "$part/views/pfc_part_TT.lib", fast = "$part/views/pfc_part_FF.lib" }
+report = "build/signoff/$part_run/report.json"
 
 # SCAN
 [[inserted]]

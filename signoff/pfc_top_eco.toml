@@ -1,6 +1,11 @@
 include = ["signoff/pfc_top_eco.limits.toml", "signoff/pfc_top.common.toml"]
 design = "build/eco/design.json"
 
+[vars]
+part = "build/pfc_part"
+part_run = "pfc_part"
+sdc = "constraints/pfc_top"
+
 [files]
 synth = "build/eco/synth/pfc_top.v"
 def = "build/eco/final/pfc_top.def"

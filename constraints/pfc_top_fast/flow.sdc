@@ -1,0 +1,27 @@
+set core_period 888
+set ring_period 8000
+source [file join [file dirname [info script]] ../pfc_top/clocks.sdc]
+source [file join [file dirname [info script]] ../pfc_top/drivers.sdc]
+
+# TEST PINS
+# The flow repairs every mode at once, so scan_en, test_mode and mbist_mode
+# stay free. A clock gate whose test enable is held high passes no edge in the
+# timer, and its registers would go unrepaired.
+
+source [file join [file dirname [info script]] ports.sdc]
+
+# SCAN ENABLE INTO THE RING NODE
+# Left free here, scan_en reaches the scan flops of both clocks. Timed on clk
+# alone, its paths into the ring node become a crossing with no common
+# period. Each clock's flops take it from an input delay on their own clock,
+# as the shift mode does with both clocks on one 10 ns period.
+set_input_delay {*}$ring -max 250 [get_ports scan_en] -add_delay
+set_input_delay {*}$ring -min 0 [get_ports scan_en] -add_delay
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+source [file join [file dirname [info script]] crossings.sdc]
+
+# CROSSING HOLD
+# Hold stays timed on the crossings here. Both clocks rise together at time
+# zero, so the timer checks them on the same edge, which is the check that
+# scan shift makes with both clocks from the tester.

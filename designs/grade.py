@@ -1,0 +1,56 @@
+"""Writes the design files of a speed grade from release 1.1's patched ones.
+
+Usage: grade.py PATCHED_TOP_JSON PART_JSON PATH_PREFIX GRADE PERIOD_NS OUT_DIR
+
+The grade has release 1.1's function, memories and bench: its top design file
+is the patched top's, and its partition's names the patched sources and the
+patched bench in the same way. Only the core clock's period and synthesis
+target, the flow's constraints and the partition the top places differ. The
+files are written as OUT_DIR/pfc_top_GRADE.json and OUT_DIR/pfc_part_GRADE.json.
+"""
+import json
+import re
+import sys
+
+patched_top, part, prefix, grade, period, out_dir = sys.argv[1:]
+period = float(period)
+
+
+def retime(design):
+    for clock in design["clocks"]:
+        if clock["port"] == "clk":
+            clock["period_ns"] = period
+            clock["target_ns"] = period
+
+
+def regrade_sdcs(design, level):
+    design["flow"]["sdc"] = [name.replace(f"constraints/{level}/", f"constraints/{level}_{grade}/")
+                             for name in design["flow"]["sdc"]]
+
+
+with open(patched_top) as channel:
+    top = json.load(channel)
+with open(part) as channel:
+    part_design = json.load(channel)
+
+# The partition names the patched sources, and its bench is the patched bench
+# with the patched top's runs.
+pattern = re.compile(r"^(rtl|tb)/")
+part_design["files"] = [pattern.sub(prefix + r"/\1/", name) for name in part_design["files"]]
+part_design["bench"]["files"] = [pattern.sub(prefix + r"/\1/", name) for name in part_design["bench"]["files"]]
+part_design["bench"]["plusargs"] = top["bench"]["plusargs"]
+part_design["model"] = pattern.sub(prefix + r"/\1/", part_design["model"])
+retime(part_design)
+regrade_sdcs(part_design, "pfc_part")
+
+part_path = f"{out_dir}/pfc_part_{grade}.json"
+retime(top)
+regrade_sdcs(top, "pfc_top")
+for macro in top["macros"]:
+    if macro.get("hardened"):
+        macro["hardened"] = part_path
+
+for name, design in ((part_path, part_design), (f"{out_dir}/pfc_top_{grade}.json", top)):
+    with open(name, "w") as channel:
+        json.dump(design, channel, indent=2)
+        channel.write("\n")
