@@ -67,7 +67,7 @@ grade_sdcs    = $(wildcard constraints/$(1)/*.sdc $(if $(GRADE),$(SDC_DIR_$(1))/
 # The own checks of the routed top read it from TOP_BUILD, which the ECO's
 # checks point at the patched top. The layout stages never use it.
 TOP_BUILD   ?= $(BUILD)/pfc_top
-TOP_SIGNOFF ?= pfc_top
+TOP_SIGNOFF ?= $(SIGNOFF_pfc_top)
 level_dir    = $(if $(filter pfc_top,$(1)),$(TOP_BUILD),$(BUILD)/$(1))
 
 SCAN_ENABLE_PORT := scan_en
@@ -429,29 +429,33 @@ early-place-pfc_top: $(BUILD)/pfc_top/place_detail/pfc_top.odb
 # instance in the routed top.
 FLAT_MODES   := func mbist shift
 FLAT_CORNERS := SS FF
+# Each product's checks write to a folder of its own: release 1.0's under
+# build, the patched top's under build/eco and the grade's under build/fast.
 FLAT_INPUTS  := $(TOP_BUILD)/finish/pfc_top.odb $(BUILD)/pfc_part/finish/pfc_part.odb
-flat_env      = BUILD_DIR=$(BUILD) TOP_BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_OUT=$(BUILD)/flat
+CHECKS       := $(if $(filter $(BUILD)/pfc_top,$(TOP_BUILD)),$(BUILD),$(TOP_BUILD))
+flat_env      = BUILD_DIR=$(BUILD) TOP_BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_OUT=$(CHECKS)/flat \
+                SDC_SUFFIX=$(GRADE_SUFFIX)
 
 flat: $(FLAT_INPUTS)
-	@rm -rf $(BUILD)/flat && mkdir -p $(BUILD)/flat
+	@rm -rf $(CHECKS)/flat && mkdir -p $(CHECKS)/flat
 	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  $(flat_env) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(call pnr_run,signoff/flat/flat_timing.tcl) \
-	    > $(BUILD)/flat/$${mode}_$$corner.log 2>&1 \
-	    || { tail -5 $(BUILD)/flat/$${mode}_$$corner.log; exit 1; }; \
+	    > $(CHECKS)/flat/$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(CHECKS)/flat/$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	@tclsh signoff/flat/summary.tcl $(BUILD)/flat $(BUILD)/signoff $(TOP_SIGNOFF)
+	@tclsh signoff/flat/summary.tcl $(CHECKS)/flat $(SIGNOFF_DIR) $(TOP_SIGNOFF) $(SIGNOFF_pfc_part)
 
 budgets: $(FLAT_INPUTS)
-	@rm -rf $(BUILD)/budgets && mkdir -p $(BUILD)/budgets
+	@rm -rf $(CHECKS)/budgets && mkdir -p $(CHECKS)/budgets
 	@status=0; for corner in $(FLAT_CORNERS); do \
-	  $(flat_env) FLAT_OUT=$(BUILD)/budgets FLAT_CORNER=$$corner FLAT_DESIGN=pfc_part \
-	    $(call pnr_run,signoff/flat/budgets.tcl) > $(BUILD)/budgets/pfc_part_$$corner.log 2>&1 \
-	    || { tail -5 $(BUILD)/budgets/pfc_part_$$corner.log; exit 1; }; \
-	  $(flat_env) FLAT_OUT=$(BUILD)/budgets FLAT_CORNER=$$corner \
-	    $(call pnr_run,signoff/flat/budgets.tcl) > $(BUILD)/budgets/pfc_top_$$corner.log 2>&1 || status=1; \
-	  grep -E "^(every|[0-9]+ port)" $(BUILD)/budgets/pfc_top_$$corner.log \
-	    || { tail -5 $(BUILD)/budgets/pfc_top_$$corner.log; status=1; }; \
-	  awk 'NR > 1 && $$NF < 0' $(BUILD)/budgets/budgets_$$corner.rpt; \
+	  $(flat_env) FLAT_OUT=$(CHECKS)/budgets FLAT_CORNER=$$corner FLAT_DESIGN=pfc_part \
+	    $(call pnr_run,signoff/flat/budgets.tcl) > $(CHECKS)/budgets/pfc_part_$$corner.log 2>&1 \
+	    || { tail -5 $(CHECKS)/budgets/pfc_part_$$corner.log; exit 1; }; \
+	  $(flat_env) FLAT_OUT=$(CHECKS)/budgets FLAT_CORNER=$$corner \
+	    $(call pnr_run,signoff/flat/budgets.tcl) > $(CHECKS)/budgets/pfc_top_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(every|[0-9]+ port)" $(CHECKS)/budgets/pfc_top_$$corner.log \
+	    || { tail -5 $(CHECKS)/budgets/pfc_top_$$corner.log; status=1; }; \
+	  awk 'NR > 1 && $$NF < 0' $(CHECKS)/budgets/budgets_$$corner.rpt; \
 	done; exit $$status
 
 .PHONY: flat budgets
@@ -459,19 +463,19 @@ budgets: $(FLAT_INPUTS)
 # MBIST mode must time the core clock without exceptions. Each level's mbist
 # SDC is read, the partition's on its own netlist and the top's on the flat
 # one, and every exception that the timer then holds is listed and judged.
-MBIST_SDC_pfc_part ?= constraints/pfc_part/mbist.sdc
-MBIST_SDC_pfc_top  ?= constraints/pfc_top/mbist.sdc
+MBIST_SDC_pfc_part ?= $(SDC_DIR_pfc_part)/mbist.sdc
+MBIST_SDC_pfc_top  ?= $(SDC_DIR_pfc_top)/mbist.sdc
 
 define mbist_check
-$(flat_env) FLAT_OUT=$(BUILD)/mbist_exceptions FLAT_CORNER=SS FLAT_DESIGN=$(1) MBIST_SDC=$(MBIST_SDC_$(1)) \
-  $(call pnr_run,signoff/flat/mbist_exceptions.tcl) > $(BUILD)/mbist_exceptions/$(1).log 2>&1; \
-  code=$$?; grep -E "^([0-9#]|none|FAIL|mbist)" $(BUILD)/mbist_exceptions/$(1).log; \
-  if [ $$code -ne 0 ]; then grep -q "^mbist exceptions FAIL" $(BUILD)/mbist_exceptions/$(1).log \
-    || tail -5 $(BUILD)/mbist_exceptions/$(1).log; status=1; fi
+$(flat_env) FLAT_OUT=$(CHECKS)/mbist_exceptions FLAT_CORNER=SS FLAT_DESIGN=$(1) MBIST_SDC=$(MBIST_SDC_$(1)) \
+  $(call pnr_run,signoff/flat/mbist_exceptions.tcl) > $(CHECKS)/mbist_exceptions/$(1).log 2>&1; \
+  code=$$?; grep -E "^([0-9#]|none|FAIL|mbist)" $(CHECKS)/mbist_exceptions/$(1).log; \
+  if [ $$code -ne 0 ]; then grep -q "^mbist exceptions FAIL" $(CHECKS)/mbist_exceptions/$(1).log \
+    || tail -5 $(CHECKS)/mbist_exceptions/$(1).log; status=1; fi
 endef
 
 mbist-exceptions: $(FLAT_INPUTS)
-	@rm -rf $(BUILD)/mbist_exceptions && mkdir -p $(BUILD)/mbist_exceptions
+	@rm -rf $(CHECKS)/mbist_exceptions && mkdir -p $(CHECKS)/mbist_exceptions
 	@status=0; \
 	$(call mbist_check,pfc_part); \
 	$(call mbist_check,pfc_top); \
@@ -481,19 +485,19 @@ mbist-exceptions: $(FLAT_INPUTS)
 
 # Insertion delay and skew of clk over every register and memory clock pin of
 # both levels, flat, one session a corner. Both corners must be measured.
-CLOCK_TREE_SDC     ?= constraints/pfc_top/func.sdc
+CLOCK_TREE_SDC     ?= $(SDC_DIR_pfc_top)/func.sdc
 CLOCK_TREE_CORNERS := SS FF
 
 clock-tree: $(FLAT_INPUTS)
-	@rm -rf $(BUILD)/clock_tree && mkdir -p $(BUILD)/clock_tree
+	@rm -rf $(CHECKS)/clock_tree && mkdir -p $(CHECKS)/clock_tree
 	@status=0; for corner in $(CLOCK_TREE_CORNERS); do \
-	  $(flat_env) FLAT_OUT=$(BUILD)/clock_tree FLAT_CORNER=$$corner CLOCK_TREE_SDC=$(CLOCK_TREE_SDC) \
-	    $(call pnr_run,signoff/flat/clock_tree.tcl) > $(BUILD)/clock_tree/$$corner.log 2>&1 || status=1; \
-	  grep -E "^(corner|$$corner |FAIL|clock tree)" $(BUILD)/clock_tree/$$corner.log \
-	    || tail -5 $(BUILD)/clock_tree/$$corner.log; \
+	  $(flat_env) FLAT_OUT=$(CHECKS)/clock_tree FLAT_CORNER=$$corner CLOCK_TREE_SDC=$(CLOCK_TREE_SDC) \
+	    $(call pnr_run,signoff/flat/clock_tree.tcl) > $(CHECKS)/clock_tree/$$corner.log 2>&1 || status=1; \
+	  grep -E "^(corner|$$corner |FAIL|clock tree)" $(CHECKS)/clock_tree/$$corner.log \
+	    || tail -5 $(CHECKS)/clock_tree/$$corner.log; \
 	done; \
 	for corner in $(CLOCK_TREE_CORNERS); do \
-	  grep -qE "^clock tree (at $$corner measured|FAIL at $$corner)" $(BUILD)/clock_tree/$$corner.log \
+	  grep -qE "^clock tree (at $$corner measured|FAIL at $$corner)" $(CHECKS)/clock_tree/$$corner.log \
 	    || { echo "clock tree FAIL: $$corner not measured"; status=1; }; \
 	done; \
 	exit $$status
@@ -521,11 +525,11 @@ XCHECK_TB  ?= tests/xcheck/xcheck_tb.sv
 XCHECK_RTL ?= $(RTL_pfc_top)
 
 xcheck:
-	@mkdir -p $(BUILD)/xcheck
+	@mkdir -p $(CHECKS)/xcheck
 	@printf '%s\n' tests/scan/ICGx1_ASAP7_75t_R.v $(foreach macro,$(MACROS),models/$(macro).sv) \
-	  $(XCHECK_RTL) $(XCHECK_TB) > $(BUILD)/xcheck/files.f
-	@$(call xcheck_run,$(BUILD)/xcheck/files.f,xcheck_tb) > $(BUILD)/xcheck/xcheck.log 2>&1; \
-	status=$$?; log=$(BUILD)/xcheck/xcheck.log; grep "^xcheck" $$log; \
+	  $(XCHECK_RTL) $(XCHECK_TB) > $(CHECKS)/xcheck/files.f
+	@$(call xcheck_run,$(CHECKS)/xcheck/files.f,xcheck_tb) > $(CHECKS)/xcheck/xcheck.log 2>&1; \
+	status=$$?; log=$(CHECKS)/xcheck/xcheck.log; grep "^xcheck" $$log; \
 	if [ $$status -eq 0 ] && grep -qx "xcheck PASS" $$log; then exit 0; fi; \
 	grep -E -A1 "FATAL" $$log; grep "^ERROR" $$log | head -6; \
 	grep -qx "xcheck FAIL" $$log || exit 1; \
@@ -818,9 +822,9 @@ handoff-views: $(HANDOFF_INPUTS)
 	@echo "hand-off: port budgets of the partition instances"
 	@$(MAKE) --no-print-directory budgets > $(HANDOFF_WORK)/budgets.log 2>&1; \
 	for corner in $(FLAT_CORNERS); do \
-	  grep -hE "^(every|[0-9]+ port)" $(BUILD)/budgets/pfc_top_$$corner.log | sed 's/^/  /' \
+	  grep -hE "^(every|[0-9]+ port)" $(CHECKS)/budgets/pfc_top_$$corner.log | sed 's/^/  /' \
 	    || { tail -5 $(HANDOFF_WORK)/budgets.log; echo "the budgets at $$corner were not judged"; exit 1; }; \
-	  cp $(BUILD)/budgets/budgets_$$corner.rpt $(HANDOFF)/pfc_part/ || exit 1; \
+	  cp $(CHECKS)/budgets/budgets_$$corner.rpt $(HANDOFF)/pfc_part/ || exit 1; \
 	done
 	@echo "hand-off: views read back"
 	@for level in $(LEVELS); do \
@@ -849,7 +853,7 @@ handoff-views: $(HANDOFF_INPUTS)
 	    $(call pnr_run,flow/handoff/port_slack.tcl) > $(HANDOFF_WORK)/view_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/view_$$corner.log; exit 1; }; \
 	done
-	@tclsh flow/handoff/compare.tcl $(HANDOFF_WORK) $(BUILD)/signoff/$(TOP_SIGNOFF) $(HANDOFF)/pfc_top/pfc_top.def \
+	@tclsh flow/handoff/compare.tcl $(HANDOFF_WORK) $(SIGNOFF_DIR)/$(TOP_SIGNOFF) $(HANDOFF)/pfc_top/pfc_top.def \
 	  $(HANDOFF)/checks/wrapper_pfc_top.rpt | sed 's/^/  /'
 	@tclsh flow/handoff/manifest.tcl $(HANDOFF)
 	@echo "hand-off: $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s"

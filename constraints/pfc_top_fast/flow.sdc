@@ -25,3 +25,14 @@ source [file join [file dirname [info script]] crossings.sdc]
 # Hold stays timed on the crossings here. Both clocks rise together at time
 # zero, so the timer checks them on the same edge, which is the check that
 # scan shift makes with both clocks from the tester.
+
+# RESET PINS IN SCAN SHIFT
+# Shift mode times rst_n and ring_rst_n as inputs of their own clocks, and
+# the ring clock's tree is about 400 ps shorter than the core clock's, so the
+# ring reset into the core synchronizer needs hold delay. Held here, every
+# repair from the tree on keeps that delay, which a later setup repair
+# otherwise takes out again.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_input_delay -min 0 {*}$core [get_ports rst_n] -add_delay
+  set_input_delay -min 0 {*}$ring [get_ports ring_rst_n] -add_delay
+}

@@ -5,6 +5,9 @@ set top      pfc_top
 set block    pfc_part
 set memories {fakeram_256x128 fakeregfile_32x46 fakeram7_128x64 fakeregfile_64x64}
 
+# A speed grade reads its own constraints, in constraints/LEVEL_GRADE.
+set sdc_suffix [expr {[info exists ::env(SDC_SUFFIX)] ? $::env(SDC_SUFFIX) : ""}]
+
 # LIBRARIES
 # One corner a session. The kit ships a second, later SIMPLE RVT file at FF
 # only, and the flow times with the first, which matches the SS and TT files.

@@ -1,11 +1,14 @@
 package require json
 
-lassign $argv flat_dir signoff_dir top_run
+lassign $argv flat_dir signoff_dir top_run part_run
 if {$top_run eq ""} {
   set top_run pfc_top
 }
+if {$part_run eq ""} {
+  set part_run pfc_part
+}
 set levels {pfc_part pfc_top}
-set runs [dict create pfc_part pfc_part pfc_top $top_run]
+set runs [dict create pfc_part $part_run pfc_top $top_run]
 set modes {func mbist shift}
 set corners {SS FF}
 
