@@ -293,7 +293,7 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call gds_rules,$(level))))
 
 # The routed partition's picture in doc/, drawn by the placement picture
 # script from a folder whose placed DEF is the final one.
-doc/pfc_part_routed.png: $(BUILD)/pfc_part/finish/pfc_part.odb flow/picture.tcl
+doc/pfc_part$(GRADE_SUFFIX)_routed.png: $(BUILD)/pfc_part/finish/pfc_part.odb flow/picture.tcl
 	@mkdir -p $(BUILD)/pfc_part/routed/place
 	@ln -sfn $(abspath $(BUILD)/pfc_part/final/pfc_part.def) $(BUILD)/pfc_part/routed/place/pfc_part.def
 	@QT_QPA_PLATFORM=offscreen LEVEL=pfc_part BUILD_DIR=$(BUILD)/pfc_part/routed PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -301,7 +301,7 @@ doc/pfc_part_routed.png: $(BUILD)/pfc_part/finish/pfc_part.odb flow/picture.tcl
 	  || { tail -10 $(BUILD)/pfc_part/routed/picture.log; exit 1; }
 	@convert $(BUILD)/pfc_part/routed/place/pfc_part.png -resize 60% -colors 16 $@
 
-picture-routed-pfc_part: doc/pfc_part_routed.png
+picture-routed-pfc_part: doc/pfc_part$(GRADE_SUFFIX)_routed.png
 .PHONY: picture-routed-pfc_part
 
 # SCAN SHIFT SIMULATION
@@ -397,17 +397,17 @@ drop-pfc_top: $(BUILD)/pfc_top/place_detail/pfc_top.odb
 
 # The picture of the placed top in doc/, cut to a few grey levels to stay
 # small, with the congestion map beside the full-size one in the build.
-doc/pfc_top_placed.png: $(BUILD)/pfc_top/place_detail/pfc_top.odb flow/pfc_top/picture.tcl
+doc/pfc_top$(GRADE_SUFFIX)_placed.png: $(BUILD)/pfc_top/place_detail/pfc_top.odb flow/pfc_top/picture.tcl
 	@QT_QPA_PLATFORM=offscreen LEVEL=pfc_top BUILD_DIR=$(BUILD)/pfc_top PLATFORM_DIR=$(PLATFORM_DIR) \
 	  IMAGE=$(BUILD)/pfc_top/place/pfc_top.png CONGESTION=$(BUILD)/pfc_top/place/pfc_top_congestion.png \
 	  openroad -no_splash -gui -exit flow/pfc_top/picture.tcl > $(BUILD)/pfc_top/place/picture.log 2>&1 \
 	  || { tail -10 $(BUILD)/pfc_top/place/picture.log; exit 1; }
 	@convert $(BUILD)/pfc_top/place/pfc_top.png -resize 60% -colors 8 $@
 
-picture-pfc_top: doc/pfc_top_placed.png
+picture-pfc_top: doc/pfc_top$(GRADE_SUFFIX)_placed.png
 
 # The routed top in doc/, with the top's signal layers and without supplies.
-doc/pfc_top_routed.png: $(BUILD)/pfc_top/finish/pfc_top.odb flow/pfc_top/picture.tcl
+doc/pfc_top$(GRADE_SUFFIX)_routed.png: $(BUILD)/pfc_top/finish/pfc_top.odb flow/pfc_top/picture.tcl
 	@mkdir -p $(BUILD)/pfc_top/routed
 	@QT_QPA_PLATFORM=offscreen LEVEL=pfc_top BUILD_DIR=$(BUILD)/pfc_top PLATFORM_DIR=$(PLATFORM_DIR) \
 	  DEF_FILE=$(BUILD)/pfc_top/final/pfc_top.def ROUTED=1 IMAGE=$(BUILD)/pfc_top/routed/pfc_top.png \
@@ -415,7 +415,7 @@ doc/pfc_top_routed.png: $(BUILD)/pfc_top/finish/pfc_top.odb flow/pfc_top/picture
 	  || { tail -10 $(BUILD)/pfc_top/routed/picture.log; exit 1; }
 	@convert $(BUILD)/pfc_top/routed/pfc_top.png -resize 60% -colors 16 $@
 
-picture-routed-pfc_top: doc/pfc_top_routed.png
+picture-routed-pfc_top: doc/pfc_top$(GRADE_SUFFIX)_routed.png
 
 early-place-pfc_top: $(BUILD)/pfc_top/place_detail/pfc_top.odb
 	signoff run signoff/pfc_top.toml --early $(BUILD)/pfc_top/place/pfc_top.def
@@ -557,19 +557,27 @@ early-pfc_top: $(BUILD)/pfc_top/synth/pfc_top.v
 .PHONY: bench-% early-pfc_part early-pfc_top
 
 # WHOLE SIGN-OFF
-# Rebuilds release 1.0's levels to GDS, then the ECO on its routed top, runs
-# the sign-off command on the partition and then on the patched top, which
-# needs the partition's verdict, and then the project's own checks of the
-# partition and of the patched top. Every step runs even after a failure, and
-# the target fails if any step failed. An open item listed in signoff/pending
-# does not fail it. SIGNOFF_FLAGS passes options to the sign-off command, such
-# as --release. signoff-1.0 signs off release 1.0's top instead.
+# Release 1.2 signs off two products: release 1.1 (release 1.0's partition
+# and the ECO on release 1.0's routed top) and the 1.125 GHz grade (both
+# levels built afresh). Each product is rebuilt to GDS, the sign-off command
+# runs on its partition and then on its top, which needs the partition's
+# verdict, and then the project's own checks of both levels run. Every step
+# runs even after a failure, and the target fails if any step failed. An open
+# item listed in signoff/pending does not fail it. SIGNOFF_FLAGS passes
+# options to the sign-off command, such as --release. signoff-1.0,
+# signoff-1.1 and signoff-fast sign off one product each.
 SIGNOFF_PART_OWN := check-pfc_part check-final-pfc_part scan-pfc_part
 SIGNOFF_OWN      := $(SIGNOFF_PART_OWN) check-final-pfc_top scan-pfc_top \
                     flat budgets readpath mbist-exceptions clock-tree xcheck
 SIGNOFF_FLAGS    ?=
 
 signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	$(MAKE) --no-print-directory signoff-fast || status=1; \
+	exit $$status
+
+signoff-1.1:
 	@status=0; \
 	$(MAKE) --no-print-directory route-pfc_part views-pfc_part gds-pfc_part || status=1; \
 	$(MAKE) --no-print-directory route-pfc_top gds-pfc_top eco || status=1; \
@@ -579,6 +587,18 @@ signoff:
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+signoff-fast:
+	@status=0; \
+	$(MAKE) --no-print-directory GRADE=fast route-pfc_part views-pfc_part gds-pfc_part route-pfc_top gds-pfc_top \
+	  || status=1; \
+	$(MAKE) --no-print-directory grade-designs || status=1; \
+	signoff run signoff/pfc_part_fast.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pfc_top_fast.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(SIGNOFF_OWN); do \
+	  $(MAKE) --no-print-directory GRADE=fast $$check || { echo "FAIL $$check (1.125 GHz grade)"; status=1; }; \
+	done; \
 	exit $$status
 
 signoff-1.0:
@@ -591,7 +611,7 @@ signoff-1.0:
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
-.PHONY: signoff signoff-1.0
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-fast
 
 # RELEASE 1.1 ECO
 # The ECO's sources are release 1.0's with the patches in eco/ applied, in a
