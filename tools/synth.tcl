@@ -35,7 +35,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # CONSTRAINTS
-read_sdc -read_dir [setting SYNTH_SDC_DIR .] [setting SYNTH_SDC]
+# An SDC may only source files below its own folder and the folders named
+# here. A speed grade's SDC sources its level's own from the folder beside
+# it, so every folder of SYNTH_SDC_DIR (separated by colons) is named.
+set sdc_folders {}
+foreach folder [split [setting SYNTH_SDC_DIR .] :] {
+  lappend sdc_folders -read_dir $folder
+}
+read_sdc {*}$sdc_folders [setting SYNTH_SDC]
 
 synthesize -effort [setting SYNTH_EFFORT medium] -stages $outdir/stages
 

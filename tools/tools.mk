@@ -2,7 +2,7 @@
 SYNTH         := gatesyn
 SYNTH_THREADS := 4
 SYNTH_EFFORT  := medium
-SYNTH_SDC_DIR := /opt/signoff
+SYNTH_SDC_DIR := /opt/signoff:constraints
 SYNTH_RUN      = $(SYNTH) tools/synth.tcl
 
 # Prints the summary of the synthesis log $(1): cells, registers, area and
