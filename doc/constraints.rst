@@ -167,3 +167,77 @@ with the partition SDC, and ``make mbist-exceptions`` finds no exception of
 the ``mbist`` mode on ``clk`` to ``clk`` or through the BIST controller, a
 collar or a memory. The top's six exceptions there are the crossing bounds
 above.
+
+The 1.125 GHz grade
+-------------------
+
+The grade runs ``clk`` at 888 ps and keeps ``ring_clk`` at 8 ns and scan
+shift at 10 ns. Its SDC files in ``constraints/pfc_part_fast`` and
+``constraints/pfc_top_fast`` set the period and source each level's own
+files, so that nothing release 1.0 reads changes. The top's functional port
+budgets keep their share of the cycle (359, 397 and 486 ps).
+
+With 28 ps of uncertainty, 860 ps of the cycle remain, 53 ps less than at
+941 ps. We keep the estimates of the section "Partition port budgets" and
+move the budgets as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Top share
+     - Partition share
+     - Budget
+     - Spare (top, partition)
+   * - ``op_*``, ``cfg_*``, ``bist_*`` inputs
+     - 330 ps
+     - 67 ps
+     - 600 ps input delay
+     - 270 ps, 193 ps
+   * - ``res_*`` and ``bist_fail`` outputs
+     - 247 ps
+     - 112 ps
+     - 600 ps output delay
+     - 353 ps, 148 ps
+   * - ``rst_n``
+     - 368 ps
+     - 233 ps
+     - 500 ps input delay
+     - 132 ps, 127 ps
+   * - ``scan_in``, ``scan_out``
+     - 505 ps
+     - 67 ps (one scan flop)
+     - 600 ps input and output delay
+     - 95 ps, 193 ps
+   * - ``scan_en``, ``test_mode``, ``mbist_mode``
+     - 405 ps (150 ps pin budget, input buffer, 300 um)
+     - 318 ps (fan-out tree, collar mux, memory setup)
+     - 500 ps input delay
+     - 95 ps, 42 ps
+
+The data ports keep 600 ps. The trial (commit 79fd178 with timed
+synthesis) measured +27.1 ps on the worst partition input and +45.8 ps on
+the worst output at SS, and 27.9 to 56.9 ps of budget margin on the top's
+side, so neither side can give the other much.
+
+The static test pins get a split of their own. At 941 ps they shared the
+600 ps of the data inputs, and the partition's fan-out tree fitted in what
+was left. At 888 ps the 260 ps that remain do not hold the 318 ps from
+``mbist_mode`` through the collar muxes to a memory pin, and the trial
+failed there by -55 to -67 ps in the flow. Sign-off never times these
+paths, since each mode holds the pins by case analysis, but the flow times
+them single-cycle and repairs them first. A false or multicycle path would
+need a proof, so the budget moves instead. The top's assumption for its own
+test pins drops from 250 to 150 ps, which the owner's figures allow because
+they give the test pins no budget, and the partition gets 500 ps.
+
+Hold does not depend on the period. The minimum input delay stays 20 ps on
+every partition input, and the trial measured +8.9 ps at FF on the worst
+partition input and +5.4 ps of budget margin on the output hold of
+``res_ins_key``.
+
+The crossing bounds become ``set_max_delay 888``, one core period as at 941
+ps. Three core cycles, 2,664 ps, remain between the toggle's first stage and
+the capture of the fields in the core, and nearly four ring cycles on the
+way back. The trial met the bound by +17.2 ps at SS on the ring node's data
+into the handshake.

@@ -224,3 +224,62 @@ own M5 straps carry their current there. Packing those straps from 2.7 um to
 changed nothing, which shows that the loss lies in the memories' own straps.
 The straps stay 0.12 um wide, because wider ones take vias whose M4 shapes
 break the kit's M4 width rule on the memory pins.
+
+The 1.125 GHz grade
+-------------------
+
+The grade keeps release 1.1's outline, partition outline, memory column and
+pins, so that either grade fits the same place. The trial at 888 ps with
+release 1.0's floorplan and settings (runs record "Trial of the 1.125 GHz
+grade") closed the spine in flat timing with +145 ps at SS. The thin paths
+lie at the ends of the spine, and the grade's settings in
+``flow/fast/pfc_top.tcl`` and ``flow/fast/pfc_part.tcl`` will move logic,
+not partitions:
+
+- the eviction queue's output registers beside the south pins, because
+  ``evict_ready`` enables each of them (+18.8 ps at SS), and the insert
+  ingress's head registers beside the ``ins_*`` pins;
+- the record mux in front of the eviction queue's write port beside its
+  memories in the top core (+31.3 ps at SS from the stash);
+- in the partition, the insert clock gate and the registers behind
+  ``res_ins_*`` at the pin edge of the logic column.
+
+The utilization stays below 55% in the partition. SLVT cells are allowed in
+repair only, at most 25% of the cells at each level. The trial used none.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Almost all power is switched once a cycle, so it grows with the clock by
+941/888 = 1.060, and leakage does not. Static drop grows with the current in
+the same ratio, because the grid is linear and every source scales alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.1 power
+     - Expected at 888 ps
+     - Release 1.1 drop
+     - Expected drop
+     - Share
+   * - partition
+     - 37.3 mW (0.65 mW leakage)
+     - 39.5 mW
+     - 0.41%
+     - 0.43%
+     - 0.5%
+   * - top, with the partitions
+     - 184.5 mW (0.53 mW leakage)
+     - 195.5 mW
+     - 1.73%
+     - 1.83%
+     - 2.5%
+
+Release 1.1's figures are its sign-off runs' (``pfc_part`` and
+``pfc_top_eco``, commit 9da7a46), on the workload's activity. The logic
+other than memories draws 7% of the partition's power, so even twice the
+logic power from repair buffers and SLVT leakage leaves the partition at
+about 0.46%. The eviction queue corner, which read 2.44% at release 1.0
+before the memory column, would reach 2.59% at 888 ps, so the column stays.
+These figures rest on typical-only memory views and are estimates.

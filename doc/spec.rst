@@ -490,3 +490,46 @@ applied to a copy of it:
 The routed top takes the change as an ECO, planned in "Release 1.1 ECO",
 which adds 21 flops and replaces the data cones of eight flops of the ring
 handshake.
+
+The 1.125 GHz grade
+-------------------
+
+Release 1.2 adds a faster grade of release 1.1, ``pfc_part_fast`` and
+``pfc_top_fast``, with the same function, memories, outlines and pins, built
+afresh with ``clk`` at 888 ps (1.125 GHz). Cycle counts do not change, so
+the lookup latency in cycles and the throughput per cycle stay those of
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Change from release 1.1
+   * - ``func``
+     - ``clk`` 0.888 ns, ``ring_clk`` 8.0 ns
+     - core period
+   * - ``mbist``
+     - ``clk`` 0.888 ns, ``ring_clk`` 8.0 ns
+     - the march takes 4.55 us in place of 4.82 us
+   * - ``shift``
+     - both 10 ns, synchronous
+     - none
+
+MBIST runs on ``clk``, so the march still takes 5,125 cycles against the
+limit of 20,000. Scan shift runs from the tester at 10 ns in both grades.
+In the trial layout the longest chain holds 535 flops in the top and 347
+in the partition, so one load takes 5.35 us. Shift timing does not depend on the core period,
+but the grade's new layout needs its own shift hold at FF, which the trial
+met by +7.4 ps.
+
+The grade may use SLVT cells in timing repair only, at most 25% of the
+cells at each level. Release 1.1 uses none. The paths that may take them
+are the partition's victim select and the stash's free-slot search, the
+worst register paths of each level in the trial.
+
+The port budgets at 888 ps are derived in the timing constraints note and
+the power and drop in the top-level floorplan note, each in its section
+"The 1.125 GHz grade". The partition's power is expected to rise from 37.3
+to 39.5 mW and its drop from 0.41% to 0.43% of its 0.5% share, and the top's
+from 184.5 to 195.5 mW and 1.73% to 1.83% of its 2.5% share.

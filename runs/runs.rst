@@ -236,3 +236,12 @@ the typical-only memory views are estimates.
      - 0
      - 0
      - 4,279 top, 945 partition
+   * - `Trial of the 1.125 GHz grade <fast_trial.rst>`_ (commit 79fd178 and timed synthesis, empty build)
+     - ``pfc_part_fast``, ``pfc_top_fast``
+     - GDS at both levels with release 1.0's floorplan and settings; flat timing and budgets pass
+     - -67.2 partition at global route (``mbist_mode``, no sign-off mode), +60.1 partition registers, +15.0 top routed, +16.2 flat (SS)
+     - -28,680.9 partition at global route, 0 top
+     - +9.9 partition, +7.4 top and flat (FF)
+     - not read
+     - not read
+     - 19,348 top cells, 4,088 partition cells (synthesis)
