@@ -259,3 +259,166 @@ are minor.
        largest leaf of the release.
      - ``make clock-tree`` on the patched top (slew at every clock pin, both
        corners)
+
+Release 1.2 review
+------------------
+
+The plan of the 1.125 GHz grade was reviewed before its layout work by a
+reviewer who had no part in it, with the requirements, the grade's limits,
+its constraints, settings and sign-off configurations, the sections on the
+grade in the specification, the floorplan note and the timing constraints
+note, and the record of its trial. The reviewer built both levels of the
+grade afresh at commit ``e3ad16f`` (``make route-pfc_part views-pfc_part
+gds-pfc_part route-pfc_top gds-pfc_top eco``, then ``make GRADE=fast
+route-pfc_part views-pfc_part gds-pfc_part route-pfc_top gds-pfc_top``), ran
+``make GRADE=fast flat budgets``, and timed the routed and extracted layout
+with the grade's sign-off mode SDCs in sessions of one corner each, built on
+the flat checks' loader. Release 1.0's and 1.1's final DEFs came out with
+their md5 sums. A second build of the grade's top gave the same DEF (md5
+``f17cc19a0ecec36e``), so the figures below repeat. The reviewer stopped at
+five serious faults. Rows G6 to G9 are minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The trial's top figures do not come out of the commit that records
+       them. Built from empty at ``e3ad16f`` with the record's command, the
+       routed top reads -6.6 ps setup at SS in the flow, and ``make
+       GRADE=fast flat`` fails in ``func`` and ``mbist`` at SS by -15.6 ps
+       (``ins_key[73]`` to ``u_insert_ingress.head_key[73]``, 486 ps budget)
+       and -14.1 ps (``ins_key[85]``). The record gives +15.0 and +16.2 ps
+       and says that flat timing passes. The insert inputs are missing from
+       its class table and from its planned fixes. The head registers stand
+       130 to 175 um up the first channel from the ``ins_*`` pins, and the
+       failing path carries an ``HB1xp67`` of 152 ps. The partition and the
+       port budgets repeat exactly (28.0, 56.9 and 5.4 ps).
+     - serious
+     - proposed: rerun the trial from an empty build folder, record the
+       command, the commit and the final DEF's md5 beside each figure, and
+       redo the class table with the insert inputs as a class of their own.
+     - proposed: ``make GRADE=fast flat`` from empty, and the sign-off's
+       ``slack`` of ``pfc_top_fast``
+   * - G2
+     - The ready inputs are slow because of hold delay, not fanout or
+       distance. ``lkp_rsp_ready`` has +3.4 ps at SS (397 ps budget), worse
+       than the record's worst port path. Its 655 endpoints (the response
+       queue's output register and all 15 storage places, enabled through
+       the queue's free and push terms) already stand 35 to 92 um from the
+       pin, but the worst path holds 127.6 ps of hold buffers
+       (``HB2xp67``, ``HB1xp67`` twice). At FF the shortest path from the
+       pin, with no hold buffer at all, meets hold by +53.3 ps.
+       ``evict_ready`` has 522 endpoints and +10.3 ps at SS, not +18.8 ps.
+       A buffer tree per ready and moving the registers do not give back
+       the 127.6 ps.
+     - serious
+     - proposed: from the tree on, the flow times port hold from the same
+       mean reference as sign-off and repairs hold only against it, so that
+       no hold buffer lands on a port path that sign-off does not need. The
+       fanout of each ready is stated as measured.
+     - proposed: the run record that compares the flow's and sign-off's ten
+       worst port paths at SS and FF; sign-off ``slack`` of ``pfc_top_fast``
+   * - G3
+     - The test-pin budgets break the sign-off configurations. The grade's
+       partition configuration includes the release's common file, which
+       asks for an input delay of at least 600 ps on ``scan_*``,
+       ``test_mode`` and ``mbist_mode``. The top's asks for 250 ps on its
+       test pins. With the partition's static test pins at 500 ps,
+       ``signoff run signoff/pfc_part_fast.toml --only sdc`` fails
+       ``input_delay/shift: mbist_mode: [0.02, 0.5] ns ... (max at least
+       0.6)``, and the top's 150 ps fails the same way. The paths that the
+       change is for are timed by no sign-off mode, and ``make budgets``
+       reads ``func``, where these pins are held, so the new top share of
+       405 ps is never checked. The nearest measured analogue,
+       ``scan_in[*]`` of ``u_part2``, has 28.0 ps of margin, not the 95 ps
+       planned.
+     - serious
+     - proposed: keep the sign-off modes at 600 and 250 ps and carry the
+       lower figure for the static pins in the grade's flow SDC alone, with
+       its reason, or give the grade common files of its own. In either
+       case the static pins' arrival at every instance is checked in a
+       mode that leaves them free.
+     - proposed: ``signoff run signoff/pfc_part_fast.toml --only sdc`` and
+       the top's, and ``make GRADE=fast budgets`` with the static pins
+   * - G4
+     - The ring-to-core crossing is hold delay, not wire. ``data[2]`` to
+       ``access_data[2]`` takes 850.3 ps at SS against the 888 ps bound
+       (+17.2 ps), and 720 ps of it are hold buffers (four ``HB4xp67`` and
+       others). They are there for the same-edge hold check of the flow
+       and of ``shift``, because the ring's tree reaches the toggle at
+       44 ps at FF and the core's reaches the first stage at 235.7 ps. At
+       FF the shortest such path meets hold by +79.8 ps. A delay cell is
+       about three times slower at SS than at FF (an ``HB4xp67`` takes
+       36.5 and 114 ps), so every picosecond that the core's tree grows at
+       FF costs about three of the bound at SS. The grade's tree is already
+       longer (top mean 448.6 ps at SS against 381.4 ps at release 1.0).
+       ``ring_rst_n`` into the core's synchronizer takes 845.8 ps
+       (+40.5 ps). Placing the field registers beside the ring node, as
+       planned, removes wire and the repair puts the delay back.
+     - serious
+     - proposed: give the ring clock an insertion delay close to the
+       core's at the ring node, so that the same-edge check needs no
+       padding. Otherwise derive the bound from the handshake, which allows
+       up to three core cycles less the toggle's own delay, and keep that
+       figure with its reason.
+     - proposed: the sign-off's ``slack`` (path delay group) of
+       ``pfc_top_fast`` and ``make GRADE=fast flat`` (``shift`` hold at FF)
+   * - G5
+     - The top's share of the partition inputs is derived wrongly. The
+       note keeps 330 ps and a spare of 270 ps. Measured at SS, the
+       farthest instance's inputs reach ``u_part3`` at 574.7 ps after its
+       register mean (``cfg_sweep_interval[*]``, margin 44.4 ps) and
+       561.1 ps (``op_lkp_key[*]``, margin 56.9 ps). The top's registers
+       are clocked at 448.6 ps (late) against 405.8 to 407.9 ps in the
+       partitions, so the top launches about 41 ps after the partitions'
+       mean, and the 5% derate on some 430 ps of tree costs about 40 ps
+       more. The estimate leaves out both, so the true spare is 44 to
+       57 ps and nothing can be moved to the partition from it.
+     - serious
+     - proposed: derive the top's share from the two levels' measured
+       clock arrivals at 888 ps with the derate on the clock, and state
+       the measured spare per interface.
+     - ``make GRADE=fast budgets`` (run: margins as above, every budget
+       holds)
+   * - G6
+     - Power and drop are scaled as if every source followed the clock.
+       The requirements' per-macro figures (16.8 mW a partition, 7.0 mW in
+       the top's own memories) are added to the simulated power as fixed
+       values, and leakage does not scale either. Scaled correctly the
+       partition reads about 38.5 mW, not 39.5 mW, and the top about
+       191 mW, not 195.5 mW. The figures in the plan are upper bounds, and
+       its reason is wrong.
+     - minor
+     - proposed: scale only the switched part and state the result as an
+       upper bound.
+     - the sign-off's ``power`` and ``ir`` at both levels of the grade
+   * - G7
+     - The partition share of ``scan_out`` is given as 67 ps (one scan
+       flop), which is the input's. An output needs the register and pin
+       buffer, 112 ps, so its spare is 148 ps, not 193 ps.
+     - minor
+     - proposed: split the row into input and output.
+     - ``make GRADE=fast budgets``
+   * - G8
+     - The plan says each ready enables "over a hundred" registers. The
+       measured fanouts are 522 (``evict_ready``) and 655
+       (``lkp_rsp_ready``) endpoints.
+     - minor
+     - proposed: state the measured figures.
+     - the session of G2
+   * - G9
+     - The trial's remaining margins are thin where the plan does not
+       look: flat ``shift`` hold at FF is +9.9 ps, and the ring-node chain
+       (65 flops) shifts on a tree some 190 ps shorter than the core's.
+       The longest chains, 535 flops at the top and 347 in the partition,
+       match the plan, and shift setup has over 5.3 ns.
+     - minor
+     - proposed: list shift hold at FF among the classes that the grade's
+       repair watches.
+     - ``make GRADE=fast flat`` and the scan shift simulation of the grade
