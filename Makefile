@@ -18,8 +18,10 @@ GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 ifneq ($(GRADE),)
 BUILD             := build/$(GRADE)
 SETTINGS_OVERRIDE := flow/$(GRADE)/settings.tcl
-GRADE_SETTINGS    := $(wildcard flow/$(GRADE)/*.tcl)
+GRADE_SETTINGS    := $(wildcard flow/$(GRADE)/*.tcl flow/$(GRADE)/*/*.tcl) flow/scan_swap.tcl
 export SETTINGS_OVERRIDE
+# The grade's top makes its port register regions after the scan swap.
+STAGE_SCRIPT_pfc_top_scan_swap := flow/$(GRADE)/pfc_top/scan_swap.tcl
 endif
 SIGNOFF_pfc_part := pfc_part$(GRADE_SUFFIX)
 SIGNOFF_pfc_top  := pfc_top$(GRADE_SUFFIX)
