@@ -332,7 +332,8 @@ five serious faults. Rows G6 to G9 are minor.
        test pins. With the partition's static test pins at 500 ps,
        ``signoff run signoff/pfc_part_fast.toml --only sdc`` fails
        ``input_delay/shift: mbist_mode: [0.02, 0.5] ns ... (max at least
-       0.6)``, and the top's 150 ps fails the same way. The paths that the
+       0.6)``. The top's 150 ps is below its 250 ps in the same way, which
+       was read from its configuration and not run. The paths that the
        change is for are timed by no sign-off mode, and ``make budgets``
        reads ``func``, where these pins are held, so the new top share of
        405 ps is never checked. The nearest measured analogue,
