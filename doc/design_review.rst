@@ -304,7 +304,9 @@ five serious faults. Rows G6 to G9 are minor.
        command, the commit and the final DEF's md5 beside each figure, and
        redo the class table with the insert inputs as a class of their own.
      - proposed: ``make GRADE=fast flat`` from empty, and the sign-off's
-       ``slack`` of ``pfc_top_fast``
+       ``slack`` of ``pfc_top_fast``. Commit ``62f5952`` later placed the
+       insert capture registers at the pins, and this review did not rerun
+       it.
    * - G2
      - The ready inputs are slow because of hold delay, not fanout or
        distance. ``lkp_rsp_ready`` has +3.4 ps at SS (397 ps budget), worse
