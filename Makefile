@@ -462,6 +462,29 @@ budgets: $(FLAT_INPUTS)
 
 .PHONY: flat budgets
 
+# The worst setup path at SS and hold path at FF of each class of path, with
+# the sign-off mode SDCs, one session for each level, mode and corner. The
+# partition's classes are read on the partition alone, the top's flat.
+# CLASS_EXTRA adds classes from a file and CLASS_SDC replaces every mode's SDC.
+CLASS_SESSIONS := $(foreach corner,SS FF,$(foreach mode,func mbist,pfc_part:$(mode):$(corner)) \
+                    $(foreach mode,func mbist shift,pfc_top:$(mode):$(corner)))
+CLASS_EXTRA ?=
+CLASS_SDC   ?=
+
+path-classes: $(FLAT_INPUTS)
+	@rm -rf $(CHECKS)/path_classes && mkdir -p $(CHECKS)/path_classes
+	@for session in $(CLASS_SESSIONS); do \
+	  IFS=: read design mode corner <<< "$$session"; \
+	  $(flat_env) FLAT_OUT=$(CHECKS)/path_classes FLAT_DESIGN=$$design FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    CLASS_EXTRA=$(CLASS_EXTRA) CLASS_SDC=$(CLASS_SDC) \
+	    $(call pnr_run,signoff/flat/path_classes.tcl) > $(CHECKS)/path_classes/$${design}_$${mode}_$$corner.log 2>&1 \
+	    || { grep -h "^FAIL" $(CHECKS)/path_classes/$${design}_$${mode}_$$corner.log; \
+	         tail -3 $(CHECKS)/path_classes/$${design}_$${mode}_$$corner.log; }; \
+	done; \
+	tclsh signoff/flat/class_summary.tcl $(CHECKS)/path_classes $(subst :,_,$(CLASS_SESSIONS))
+
+.PHONY: path-classes
+
 # MBIST mode must time the core clock without exceptions. Each level's mbist
 # SDC is read, the partition's on its own netlist and the top's on the flat
 # one, and every exception that the timer then holds is listed and judged.
