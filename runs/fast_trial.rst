@@ -1,197 +1,232 @@
 Trial of the 1.125 GHz grade
 ============================
 
-We built both levels of the grade at 888 ps with release 1.0's floorplan and
-settings, from release 1.1's patched sources, with
-``make GRADE=fast route-pfc_part views-pfc_part gds-pfc_part route-pfc_top
-gds-pfc_top`` from an empty build folder (2 min 28 s). The worst paths of
-each class were then read with the sign-off mode SDCs of the grade
-(``constraints/LEVEL_fast/func.sdc``, ``mbist.sdc`` and ``shift.sdc``) on the
-routed and extracted layouts, one corner a session, besides ``make GRADE=fast
-flat budgets readpath``.
+We built both levels of the grade at 888 ps from release 1.1's patched
+sources, first with release 1.0's floorplan and settings, and then after each
+change of the grade's own settings. Every build started from an empty build
+folder with::
 
-Synthesis without constraints
------------------------------
+  make GRADE=fast route-pfc_part views-pfc_part gds-pfc_part route-pfc_top gds-pfc_top
+  make GRADE=fast flat budgets
+  make GRADE=fast path-classes
 
-The first build (commit 79fd178) synthesized both levels of the grade with
-no clock at all. The grade's SDC sources its level's own files from the
-folder beside it, and synthesis lets an SDC read only below its own folder
-and the folders it is given, so every ``source`` of ``clocks.sdc``,
-``drivers.sdc`` and ``ports.sdc`` failed with a warning only::
+The class report reads the routed and extracted layouts with the grade's
+sign-off mode SDCs, setup at SS and hold at FF, one session a level, mode
+and corner. Partition classes are read on the partition alone, the others
+flat. The report was added at ``bc49b7e``. For the first trial it was put on
+top of ``e3ad16f`` without committing, which changes no file that the build
+reads. Figures that touch a memory rest on its typical-only view and are
+estimates.
 
-  Warning: [SDC-002] constraints/pfc_part_fast/flow.sdc:2: couldn't read
-    "constraints/pfc_part_fast/../pfc_part/clocks.sdc": no such file in the
-    folders that may be read
-  Note: [FLOW-040] 4112 cells, 1387 of them registers, area 6250.3; no path
-    is timed, so the design is built for area
+.. list-table:: Builds
+   :header-rows: 1
 
-The layout stages read the same SDC without that limit, so they were timed,
-but the netlists they started from were built for area. Synthesis now opens
-the constraints folder as well. Its log then reads ``the clock of 888 ps is
-missed by 5 ps`` at both levels, and the top shrinks from 20,242 to 19,348
-cells. Release 1.0's and 1.1's SDC files source nothing outside their own
-folder, so their synthesis is unchanged. Rebuilt from an empty folder with
-``make route-pfc_part views-pfc_part gds-pfc_part route-pfc_top gds-pfc_top
-eco`` (4 min 54 s), the final DEFs of ``pfc_part``, ``pfc_top`` and the
-patched top keep their md5 sums (3410553371ba8deb, dd9ccb1766eddf2d and
-edf64b7ce922199d).
+   * - Commit
+     - Grade settings
+     - ``pfc_part.def`` md5
+     - ``pfc_top.def`` md5
+     - Build time
+   * - ``e3ad16f``
+     - release 1.0's, with timed synthesis
+     - 9a178c33a09e12c2
+     - f17cc19a0ecec36e
+     - 3 min 0 s
+   * - ``1ac0b87``
+     - insert capture registers at the insert pins (``62f5952``)
+     - 9a178c33a09e12c2
+     - 69544f583fe02eb2
+     - 3 min 14 s
+   * - ``bc49b7e``
+     - partition straps packed to 2.7 um (``b1e47f2``)
+     - d56bc08802a87529
+     - b836ef597920782e
+     - 2 min 59 s
+
+Release 1.0's and 1.1's final DEFs came out of the same clone with their md5
+sums (3410553371ba8deb, dd9ccb1766eddf2d and edf64b7ce922199d).
+
+First trial
+-----------
+
+Synthesis of the grade first ran with no clock (``79fd178``), because the
+grade's SDC sources its level's own files from the folder beside it, which
+synthesis was not allowed to read. Since ``10d90db`` its log reads ``the
+clock of 888 ps is missed by 5 ps`` at both levels. Release 1.0's settings
+then gave these flow figures on the routed layouts:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (ps)
-     - Untimed synthesis (79fd178)
-     - Timed synthesis
-   * - partition, detailed placement, flow SDC, SS
-     - -40.4 (``mbist_mode``)
-     - -39.4 (``mbist_mode``)
-   * - partition, global route, SS setup
-     - -65.5 (``mbist_mode``)
-     - -67.2 (``mbist_mode``)
-   * - top, detailed placement, SS
-     - +41.9 (``evict_ready``)
-     - -8.8 (``evict_ready``)
-   * - top, global route, SS setup
-     - -23.9 (``scan_in[9]`` into ``u_part2``)
-     - -11.0 (``ins_key[85]``)
-   * - top, routed, SS setup / FF hold
-     - +21.4 / -3.9
-     - +15.0 / +7.4
-   * - flat, SS setup (func, mbist)
-     - +18.9
-     - +16.2
-   * - flat, FF hold (shift)
-     - -3.9
-     - +7.4
+   * - Level, flow SDC
+     - SS setup
+     - FF hold
+   * - partition
+     - -55.0 ps (``mbist_mode`` to the collar muxes)
+     - +9.9 ps
+   * - top
+     - -6.6 ps (``ins_key[73]``)
+     - +11.1 ps
 
-The timed netlist does not close more at placement, but it is the netlist
-that release 1.0's flow starts from, so every figure below is on it.
+``make GRADE=fast flat`` failed in ``func`` and ``mbist`` at SS::
 
-Worst paths by class
---------------------
+  func   SS     setup      -15.6       -29.6
+  flat timing FAIL: setup in func at SS misses by 15.6 ps, setup in mbist at SS misses by 15.6 ps
 
-Slacks in ps, setup at SS and hold at FF, on the routed layouts with the
-sign-off mode SDCs. ``func`` and ``mbist`` give the same figures, but for the
-memory inputs. Partition figures are read on the partition alone, top
-figures flat.
+The failing path runs from ``ins_key[73]`` to
+``u_insert_ingress.head_key[73]`` against the 486 ps budget. The head
+registers stood 130 to 175 um up the first channel, and the path carried a
+152 ps delay cell. The partition's flow figure comes from paths that no
+sign-off mode times, since ``mbist_mode`` is held in each of them.
+
+Changes
+-------
+
+- ``62f5952`` places the insert capture registers (``head_key``,
+  ``head_action``) in a region in the strip below the partitions at the
+  insert pins. The insert inputs went from -15.6 to +14.9 ps, and flat
+  timing passes.
+- ``b1e47f2`` packs the partition's M5 and M6 straps from 5.4 to 2.7 um for
+  the static drop. It moves every cell of the partition, so the top is built
+  against new views.
+
+Worst path of each class
+------------------------
+
+Slack in ps, setup at SS and hold at FF, from ``make GRADE=fast
+path-classes``.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Setup, SS
-     - Worst setup path
-     - Hold, FF
-     - Worst hold path
+     - ``e3ad16f``
+     - ``1ac0b87``
+     - ``bc49b7e``
+     - Worst path at ``bc49b7e``
    * - partition, register to register
-     - +60.1
-     - ``ins_set[2]`` to ``u_victim.res_ins_key[13]``
-     - +9.9
-     - ``u_victim.res_ins_key[101]`` to a scan input
+     - +60.1 / +9.9
+     - +60.1 / +9.9
+     - +72.7 / +9.6
+     - ``ins_set[2]`` to ``u_victim.res_ins_key[55]``; a scan input
    * - partition, inputs
-     - +27.1
+     - +27.1 / +8.9
+     - +27.1 / +8.9
+     - +22.7 / +12.0
      - ``op_ins_valid`` to the insert clock gate's enable
-     - +8.9
-     - ``op_lkp_key[65]`` to ``lkp_key[65]``
    * - partition, outputs
-     - +45.8
-     - ``u_victim.res_ins_key[6]`` to ``res_ins_key[6]``
-     - +30.5
-     - ``lkp_key[71]`` to ``scan_out[3]``
+     - +45.8 / +30.5
+     - +45.8 / +30.5
+     - +38.4 / +29.2
+     - ``u_victim.res_ins_key[41]`` to its pin
    * - top, register to register
-     - +16.2
-     - ``u_stash.occupied[61]`` to ``u_stash.free_slot[0]``
-     - +7.4
-     - ``u_evict_queue.u_output.storage[2][21]`` to a scan input
-   * - top, ring crossings (bound 888)
-     - +17.2
-     - ``u_ctrl.u_ring_node.data[2]`` to ``access_data[2]``
-     - not timed
-     - hold cut in ``func`` and ``mbist``
-   * - top, port paths
-     - +18.8 in, +49.0 out
-     - ``evict_ready`` to ``u_evict_queue.u_output.out_data[27]``;
-       ``out_data[74]`` to ``evict_key[74]``
-     - +14.8
-     - ``lkp_req_key[56]`` to ``u_lookup_ingress.skid_key[56]``
+     - +16.2 / +11.1
+     - +19.7 / +15.6
+     - +38.5 / +10.9
+     - ``head_part[1]`` to ``u_insert_engine.context_key[1][91]``
+   * - top, ring crossings (hold in ``shift``)
+     - +17.2 / +19.0
+     - +101.0 / +23.5
+     - +58.0 / +11.3
+     - ``u_ring_node.address[12]`` to ``access_address[12]``;
+       ``ring_rst_n`` to its synchronizer
+   * - top, lookup request inputs
+     - +20.3 / +14.9
+     - +21.6 / +22.2
+     - +22.4 / +17.3
+     - ``lkp_req_valid`` to ``u_lookup_ingress.ingress_key[22]``
+   * - top, insert inputs
+     - **-15.6** / +41.2
+     - +14.9 / +21.2
+     - +8.9 / +28.6
+     - ``ins_valid`` to ``u_insert_ingress.head_key[84]``
+   * - top, ready inputs
+     - +3.4 / +53.3
+     - +17.2 / +45.8
+     - +3.2 / +55.5
+     - ``evict_ready`` to ``u_evict_queue.u_output.out_data[88]``
+   * - top, core outputs
+     - +53.8 / +48.8
+     - +6.1 / +70.1
+     - +54.6 / +74.3
+     - ``out_data[34]`` to ``evict_key[34]``
+   * - top, ring ports
+     - +3380.6 / +15.4
+     - +3220.8 / +32.6
+     - +3234.4 / +32.6
+     - ``ring_in_data[2]`` to ``u_ring_node.data[2]`` (hold)
    * - spine, flat
-     - +145.0
-     - ``u_dispatch.op_lkp_key[41]`` to ``u_part3/lkp_key[41]``
-     - +78.3
-     - ``u_ctrl.u_mbist_ctrl.bist_addr[3]`` to ``u_part1/bist_addr_q[3]``
-   * - spine, budgets
-     - +27.9 margin
-     - ``scan_in[*]`` of ``u_part2``; ``op_lkp_key[*]`` of ``u_part3`` +56.9
-     - +5.4 margin
-     - ``res_ins_key[*]`` output hold, every instance
-   * - memory read data to flops
-     - +426.7
-     - eviction queue ``rdata_out[35]`` to ``read_data[35]``
-     - +161.8
-     - ``u_part0`` way 1 ``rd_out[75]`` to ``read_data[75]``
+     - +145.0 / +78.3
+     - +105.5 / +93.3
+     - +131.5 / +76.0
+     - ``u_part0`` ``res_ins_outcome[0]`` to ``u_insert_engine``
+   * - memory read data
+     - +426.7 / +171.6
+     - +356.8 / +171.6
+     - +355.7 / +166.0
+     - eviction queue ``rdata_out[13]`` to ``read_data[77]``
    * - memory inputs, ``func``
-     - +31.3
-     - ``u_stash.state[1]`` to the eviction queue's ``wdata_in[1]``
-     - +22.0
-     - ``u_stash.u_mem.read_data[90]`` to the eviction queue's ``wdata_in[26]``
+     - +30.8 / +22.0
+     - +93.8 / +22.0
+     - +103.7 / +22.6
+     - ``u_stash.spill`` to the eviction queue's ``wdata_in[25]``
    * - memory inputs, ``mbist``
-     - +138.1
-     - ``u_evict_queue.u_mem.bist_addr_q[0]`` to ``wdata_in[1]``
-     - +16.9
-     - ``bist_valid_q`` to a way memory's ``ce_in``
+     - +138.1 / +16.9
+     - +204.7 / +16.9
+     - +59.7 / +28.2
+     - ``bist_addr_q[0]`` to the eviction queue's ``wdata_in[24]``
+   * - scan shift, flat
+     - +5380.6 / +9.9
+     - +5220.8 / +9.9
+     - +5234.4 / +9.6
+     - a partition's ``res_ins_key[70]`` to the next scan input (hold)
 
-Every memory's read data lands on flop D pins alone (``make GRADE=fast
-readpath``: 558 read data pins in the partition and 256 in the top, no
-fault). Flat timing passes in all three modes (``make GRADE=fast flat``), and
-every port budget holds at both corners (``make GRADE=fast budgets``). Scan
-shift stays at 10 ns and has over 5.3 ns of setup slack.
+.. list-table:: Port budget margins, ``make GRADE=fast budgets``
+   :header-rows: 1
 
-The flow's own SDC fails only in the partition, by -67.2 ps at global route
-and -55.0 ps routed. Every failing path starts at ``mbist_mode`` (600 ps input
-budget) and ends at a memory pin through the collar mux. No sign-off mode
-times it, because ``mbist_mode`` is held by case analysis in ``func`` and
-``mbist`` and ``shift`` runs at 10 ns, but the repair spends its effort
-there.
+   * - Commit
+     - Worst input, SS
+     - Worst output hold, FF
+   * - ``e3ad16f``
+     - +28.0 (``u_part2`` ``scan_in[*]``)
+     - +5.4 (``u_part2`` ``res_ins_key[*]``)
+   * - ``1ac0b87``
+     - +9.7 (``u_part3`` ``op_lkp_key[*]``)
+     - +4.5 (``u_part2`` ``res_ins_key[*]``)
+   * - ``bc49b7e``
+     - +27.4 (``u_part0`` ``scan_in[*]``), +37.5 (``u_part3``
+       ``op_lkp_key[*]``)
+     - +4.5 (``u_part1`` ``res_ins_key[*]``)
 
-Planned fixes
--------------
+At ``bc49b7e`` flat timing passes in all three modes with +3.2 ps setup at SS
+(``evict_ready``) and +9.6 ps hold at FF, and every port budget holds at both
+corners. The flow's own top figures are +11.0 ps setup at SS and +10.9 ps hold
+at FF. The partition's flow SDC still reads -56.5 ps at SS, on the
+``mbist_mode`` paths.
 
-- Partition, registers: the victim select compares ``compare_key`` in a
-  chain of OR4 and OR5 gates into ``u_victim.chosen``. We let repair use
-  SLVT on that chain, within the 25% share.
-- Partition, inputs and outputs: the insert clock gate takes ``op_ins_valid``
-  at a clock pin that is earlier than the register mean, and
-  ``u_victim.res_ins_*`` lie away from the pin edge. We place both at the pin
-  edge in the grade's partition settings.
-- Test pins: ``mbist_mode`` fans out to every collar, which does not fit in
-  the 288 ps that a 600 ps budget leaves. The grade's partition budget for
-  the static test pins drops to 500 ps, with the top's own assumption for
-  them lowered from 250 to 150 ps, as derived in the timing constraints note
-  (section "The 1.125 GHz grade").
-- Top, registers: the stash's free-slot search over 64 entries. We let
-  repair use SLVT there and keep the stash logic beside its memories.
-- Ring crossings: the bound is one period. The handshake's field registers
-  are placed next to the ring node.
-- Top ports: ``evict_ready`` and ``lkp_rsp_ready`` each enable over a hundred
-  output registers. The eviction queue's output registers go beside the south
-  pins, as the floorplan note plans for the grade, with a buffer tree for
-  each ready.
-- Spine: flat setup is ample. The tight budget margins are the scan and
-  configuration inputs, whose split moves with the test pins above, and the
-  output hold of ``res_ins_key`` (+5.4 ps at FF), which the top's flow must
-  time from the same reference as sign-off from the tree on.
-- Memory inputs: the stash's record into the eviction queue's write data.
-  The record mux is placed beside the queue's memories in the top core.
+Readings
+--------
+
+The thin classes at ``bc49b7e`` are the ready inputs (+3.2 ps), the insert
+inputs (+8.9 ps), the partition's hold into scan inputs (+9.6 ps, which is
+also flat shift hold) and the output hold of ``res_ins_key`` in the port
+budgets (+4.5 ps). The ready paths now carry one small hold buffer each
+(31.4 ps on ``evict_ready``, 34.0 ps on ``lkp_rsp_ready``), against 127.6 ps
+that the design review read on the ``e3ad16f`` layout, whose DEF is the one
+built here. ``evict_ready`` enables 522 endpoints and
+``lkp_rsp_ready`` 655, counted as endpoints of timed paths from each pin.
+
+The ring crossing's worst path holds 638.6 ps of hold buffers out of 808.4
+ps at SS. The ring clock reaches the request toggle at 62 to 72 ps at FF,
+and the core clock the first synchronizer stage at 193 to 220 ps, so the
+same-edge hold check of the flow and of ``shift`` pads the path.
 
 Not run
 -------
 
-No sign-off run was made on these layouts, and no power or drop was
-measured. The power and drop of the grade are scaled from release 1.1 in
-the specification (section "The 1.125 GHz grade"). The class figures were
-read with a session script that is not in the repository, built on
-``signoff/flat/load.tcl``: it reports ``find_timing_paths -sort_by_slack``
-per class (``-from``/``-to`` the registers of each level, the ports, the
-partition pins, and the memory instances and their input pins). The
-figures rest on the typical-only memory views, so those that touch a
-memory are estimates.
+No full sign-off was run on these layouts. The partition's sign-off ``sdc``
+check passed at ``bc49b7e`` (29 of 29), and the top's (30 of 30), both with
+``--only sdc``. The partition's static drop after ``b1e47f2`` is the figure
+of that commit's run, which was not repeated here. Scan shift simulation,
+readpath, MBIST exceptions and the clock tree check were not run on these
+builds. The clock arrivals and hold buffer sums above were read in a session
+of their own on the ``bc49b7e`` build, which is not in the repository.

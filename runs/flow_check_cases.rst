@@ -538,3 +538,35 @@ Two checks of the ECO stage were run on bad inputs at commit ``4135359``.
 
   It exited 2. With ``signoff/pfc_top_eco.toml`` it printed "all 59 removed
   cells are listed".
+
+Path classes
+------------
+
+The class report (``make path-classes``) was run on two bad inputs at
+commit ``bc49b7e``, on release 1.1's patched top (``TOP_BUILD=build/eco
+TOP_SIGNOFF=pfc_top_eco``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Command
+     - Where it stopped
+   * - a class whose port list matches nothing, and a class between
+       objects that no path joins (``path_class_unmatched.tcl``)
+     - ``make TOP_BUILD=build/eco TOP_SIGNOFF=pfc_top_eco path-classes
+       CLASS_EXTRA=tests/cases/path_class_unmatched.tcl``
+     - ``FAIL top, eviction valid, setup in func: -to eviction_valid matches
+       nothing`` and ``FAIL ring into the partitions, setup in func: no
+       path``, the same at FF, exit 2
+   * - an SDC that sources clocks from a folder it was copied out of
+       (``path_class_lost_source.sdc``)
+     - the same with ``CLASS_SDC=tests/cases/path_class_lost_source.sdc``
+     - every session: ``couldn't read file
+       "tests/cases/../pfc_top/clocks.sdc"``, then ``path classes FAIL:
+       pfc_part_func_SS wrote no results`` for each of the ten sessions,
+       exit 2
+
+In the first case the other classes still printed their figures, and only
+the two added classes failed. Without either input the same command printed
+all 15 classes and exited 0.
