@@ -460,6 +460,27 @@ budgets: $(FLAT_INPUTS)
 
 .PHONY: flat budgets
 
+# PORT PATHS AGAINST SIGN-OFF
+# The ten worst port paths of a routed level at each corner, setup and hold,
+# as the finish stage times them, beside the slack that the level's sign-off
+# run gives the same path in its worst mode. The check fails on a gap over
+# 5 ps, on a path that the sign-off reports lack and on a sign-off run of
+# another layout. PORT_PATHS_SIGNOFF can name another copy of the run.
+signoff_name = $(if $(filter pfc_top,$(1)),$(TOP_SIGNOFF),$(SIGNOFF_$(1)))
+
+define port_path_rules
+port-paths-$(1): $(call level_dir,$(1))/finish/$(1).odb
+	@rm -rf $(call level_dir,$(1))/port_paths && mkdir -p $(call level_dir,$(1))/port_paths
+	@LEVEL=$(1) BUILD_DIR=$(call level_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_$(1)) \
+	  SIGNOFF_RUN=$$(or $$(PORT_PATHS_SIGNOFF),$(SIGNOFF_DIR)/$(call signoff_name,$(1))) \
+	  PORT_PATHS_OUT=$(call level_dir,$(1))/port_paths $$(call pnr_run,flow/check/port_paths.tcl) \
+	  > $(call level_dir,$(1))/port_paths/port_paths.log 2>&1; \
+	  status=$$$$?; cat $(call level_dir,$(1))/port_paths/port_paths.rpt 2>/dev/null; \
+	  test $$$$status -eq 0 || { tail -5 $(call level_dir,$(1))/port_paths/port_paths.log; exit 1; }
+.PHONY: port-paths-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call port_path_rules,$(level))))
+
 # MBIST mode must time the core clock without exceptions. Each level's mbist
 # SDC is read, the partition's on its own netlist and the top's on the flat
 # one, and every exception that the timer then holds is listed and judged.
