@@ -27,8 +27,20 @@ proc read_fast_corner {} {
     lappend slow $::block_views/${master}_$::corner.lib
     lappend fast $::block_views/${master}_$::fast_corner.lib
   }
-  define_scene $::corner -liberty $slow
-  define_scene $::fast_corner -liberty $fast
+  # Where corner_modes is set, each corner is a mode of its own, so that the
+  # constraints can measure the clock tree at that corner alone, as sign-off
+  # does in a session for each corner.
+  if {[info exists ::corner_modes] && $::corner_modes} {
+    set ::corner_scenes [list $::corner $::fast_corner]
+    foreach scene $::corner_scenes libraries [list $slow $fast] {
+      set_mode $scene
+      define_scene $scene -mode $scene -liberty $libraries
+    }
+    set_mode $::corner
+  } else {
+    define_scene $::corner -liberty $slow
+    define_scene $::fast_corner -liberty $fast
+  }
 
   # Linking the scenes warns of arcs that one corner's files lack. Build the
   # timing graph now, so that the warnings stay out of the constraint report.

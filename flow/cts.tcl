@@ -89,6 +89,10 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # REPAIR AT BOTH CORNERS
 estimate_parasitics -placement
+if {[info exists corner_scenes]} {
+  read_constraints $out/constraints_estimated.rpt
+  set_wire_rc -clock -layer $clock_wire_layer
+}
 repair_setup_and_hold
 
 detailed_placement

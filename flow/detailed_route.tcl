@@ -16,6 +16,10 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   -output_drc $out/route_drc.rpt
 
 # REPAIR ON EXTRACTED WIRES
+if {[info exists corner_scenes]} {
+  extract_for_timing $platform/rcx_patterns.rules
+  read_constraints $out/constraints_extracted.rpt
+}
 repair_routed_setup_and_hold $setup_margin $hold_margin $platform/rcx_patterns.rules
 connect_supplies
 save_stage detailed_route

@@ -35,6 +35,9 @@ write_spef $final/$level.spef
 
 # REPORT
 read_spef $final/$level.spef
+if {[info exists corner_scenes]} {
+  read_constraints $out/constraints_final.rpt
+}
 report_scenes $out/slack.rpt
 report_checks -path_delay max -scenes $corner -group_path_count $timing_paths -fields {fanout capacitance slew} \
   -digits 1 > $out/setup.rpt

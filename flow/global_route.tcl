@@ -17,6 +17,9 @@ global_route -congestion_report_file $out/congestion.rpt -verbose
 
 # REPAIR ON THE ROUTES
 estimate_parasitics -global_routing
+if {[info exists corner_scenes]} {
+  read_constraints $out/constraints_routed.rpt
+}
 repair_setup_and_hold
 detailed_placement
 check_placement -verbose -report_file_name $out/placement.rpt

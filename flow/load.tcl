@@ -59,8 +59,24 @@ proc save_stage {stage} {
 
 # Reads the SDC and stops on any endpoint, register or clock that it leaves
 # untimed. Scan inputs of the flops float and scan outputs are tied low until
-# the chains are stitched, so they are let off until then.
+# the chains are stitched, so they are let off until then. Where each corner
+# is a mode of its own, every mode reads the SDC with its corner in
+# port_scene, and each mode's findings go to a report of its own.
 proc read_constraints {report {stitched 1}} {
+  if {![info exists ::corner_scenes]} {
+    read_mode_constraints $report $stitched
+    return
+  }
+  foreach scene $::corner_scenes {
+    set_mode $scene
+    set ::port_scene $scene
+    read_mode_constraints [file rootname $report]_$scene.rpt $stitched
+  }
+  unset ::port_scene
+  set_mode [lindex $::corner_scenes 0]
+}
+
+proc read_mode_constraints {report stitched} {
   read_sdc $::env(SDC_FILE)
   source $::platform/setRC.tcl
   # Once the chains are stitched, every repair keeps the scan enable tree's

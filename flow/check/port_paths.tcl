@@ -15,6 +15,9 @@ set ::clock_tree_built 1
 read_constraints $out/constraints.rpt
 set_propagated_clock [all_clocks]
 read_spef $build/final/$level.spef
+if {[info exists corner_scenes]} {
+  read_constraints $out/constraints_final.rpt
+}
 
 # SAME LAYOUT
 # The sign-off run keeps the DEF that it read, which must be this level's.

@@ -126,6 +126,10 @@ set_input_delay -min 0 {*}[at_mean_arrival ring_clk] [get_ports ring_rst_n] -add
 
 # REPAIR AT BOTH CORNERS
 estimate_parasitics -placement
+if {[info exists corner_scenes]} {
+  read_constraints $out/constraints_estimated.rpt
+  set_wire_rc -clock -layer $clock_wire_layer
+}
 repair_setup_and_hold
 
 detailed_placement
