@@ -7,4 +7,7 @@ source [file join [file dirname [info script]] ../pfc_part/drivers.sdc]
 # stay free. A clock gate whose test enable is held high passes no edge in the
 # timer, and its registers would go unrepaired.
 
+source [file join [file dirname [info script]] port_view.sdc]
+begin_port_view
 source [file join [file dirname [info script]] ../pfc_part/ports.sdc]
+end_port_view

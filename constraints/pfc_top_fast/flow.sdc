@@ -8,6 +8,8 @@ source [file join [file dirname [info script]] ../pfc_top/drivers.sdc]
 # stay free. A clock gate whose test enable is held high passes no edge in the
 # timer, and its registers would go unrepaired.
 
+source [file join [file dirname [info script]] ../pfc_part_fast/port_view.sdc]
+begin_port_view
 source [file join [file dirname [info script]] ports.sdc]
 
 # SCAN ENABLE INTO THE RING NODE
@@ -36,3 +38,5 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_input_delay -min 0 {*}$core [get_ports rst_n] -add_delay
   set_input_delay -min 0 {*}$ring [get_ports ring_rst_n] -add_delay
 }
+
+end_port_view
