@@ -538,3 +538,35 @@ Two checks of the ECO stage were run on bad inputs at commit ``4135359``.
 
   It exited 2. With ``signoff/pfc_top_eco.toml`` it printed "all 59 removed
   cells are listed".
+
+Port paths against sign-off
+---------------------------
+
+``make port-paths-LEVEL`` compares the finish stage's ten worst port paths
+with the same paths in a sign-off run (runs/port_view.rst). It was run on
+bad inputs at commit ``b911e0f`` on the grade's partition, whose real run
+passed with every gap within 3.4 ps. The bad copy of the sign-off run holds
+the six tables of ``func``, ``mbist`` and ``shift`` at SS and FF and a link
+to the run's layout, in ``build/cases/port_paths/pfc_part_fast``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Command
+     - Where it stopped
+   * - one sign-off slack 10 ps worse (``port_paths_hold_slack.awk`` on the
+       ``func`` table at SS takes 10 ps off the worst hold slack of an input
+       port, ``op_ins_key[6]``, from +8.5 to -1.5 ps)
+     - ``make GRADE=fast port-paths-pfc_part PORT_PATHS_SIGNOFF=build/cases/port_paths/pfc_part_fast``
+     - ``SS hold +10.0 -1.5 func +11.5 op_ins_key[6] -> ins_key[6]$_DFF_P_/D *``,
+       then ``1 port paths differ from sign-off by more than 5.0 ps``, exit 2
+   * - the ``mbist`` table at FF removed from the same copy
+     - the same
+     - ``sign-off timing of mode mbist at FF is missing``, exit 2
+   * - a sign-off run of another layout (release 1.0's partition)
+     - ``make GRADE=fast port-paths-pfc_part PORT_PATHS_SIGNOFF=RUN`` with the release run's sign-off folder of ``pfc_part``
+     - ``the sign-off run read another layout than build/fast/pfc_part/final/pfc_part.def``, exit 2
+
+A slack line that can't be read and a sign-off path that is missing also stop
+the check, by the same error path, but were not run on a bad input.
