@@ -175,69 +175,102 @@ The grade runs ``clk`` at 888 ps and keeps ``ring_clk`` at 8 ns and scan
 shift at 10 ns. Its SDC files in ``constraints/pfc_part_fast`` and
 ``constraints/pfc_top_fast`` set the period and source each level's own
 files, so that nothing release 1.0 reads changes. The top's functional port
-budgets keep their share of the cycle (359, 397 and 486 ps).
+budgets keep their share of the cycle (359, 397 and 486 ps). Every
+partition budget stays as at 941 ps, the test pins included (600 ps into
+the partition, 250 ps at the top), because the sign-off configurations of
+both grades ask for those figures.
 
-With 28 ps of uncertainty, 860 ps of the cycle remain, 53 ps less than at
-941 ps. We keep the estimates of the section "Partition port budgets" and
-move the budgets as follows.
+With 28 ps of uncertainty, 860 ps of the cycle remain. The partition's share
+keeps the estimates of the section "Partition port budgets", and its spare is
+what is left of 860 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - Top share
      - Partition share
      - Budget
-     - Spare (top, partition)
+     - Partition spare
    * - ``op_*``, ``cfg_*``, ``bist_*`` inputs
-     - 330 ps
      - 67 ps
      - 600 ps input delay
-     - 270 ps, 193 ps
+     - 193 ps
    * - ``res_*`` and ``bist_fail`` outputs
-     - 247 ps
      - 112 ps
      - 600 ps output delay
-     - 353 ps, 148 ps
+     - 148 ps
    * - ``rst_n``
-     - 368 ps
      - 233 ps
      - 500 ps input delay
-     - 132 ps, 127 ps
-   * - ``scan_in``, ``scan_out``
-     - 505 ps
-     - 67 ps (one scan flop)
-     - 600 ps input and output delay
-     - 95 ps, 193 ps
-   * - ``scan_en``, ``test_mode``, ``mbist_mode``
-     - 405 ps (150 ps pin budget, input buffer, 300 um)
-     - 318 ps (fan-out tree, collar mux, memory setup)
-     - 500 ps input delay
-     - 95 ps, 42 ps
+     - 127 ps
+   * - ``scan_in``
+     - 67 ps (pin buffer, setup)
+     - 600 ps input delay
+     - 193 ps
+   * - ``scan_out``
+     - 112 ps (register, pin buffer)
+     - 600 ps output delay
+     - 148 ps
 
-The data ports keep 600 ps. The trial (commit 79fd178 with timed
-synthesis) measured +27.1 ps on the worst partition input and +45.8 ps on
-the worst output at SS, and 27.9 to 56.9 ps of budget margin on the top's
-side, so neither side can give the other much.
+The top's share is not estimated but measured, because at 888 ps its spare
+is too small for an estimate. It counts from the partition's register mean,
+so it holds the top's own path, the difference between the top's clock
+arrival and the partition's, and the 5% late derate on the launch clock
+(about 20 ps on a 400 ps tree at SS). The trial's layouts (runs record "Trial
+of the 1.125 GHz grade") give:
 
-The static test pins get a split of their own. At 941 ps they shared the
-600 ps of the data inputs, and the partition's fan-out tree fitted in what
-was left. At 888 ps the 260 ps that remain do not hold the 318 ps from
-``mbist_mode`` through the collar muxes to a memory pin, and the trial
-failed there by -55 to -67 ps in the flow. Sign-off never times these
-paths, since each mode holds the pins by case analysis, but the flow times
-them single-cycle and repairs them first. A false or multicycle path would
-need a proof, so the budget moves instead. The top's assumption for its own
-test pins drops from 250 to 150 ps, which the owner's figures allow because
-they give the test pins no budget, and the partition gets 500 ps.
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Top mean, partition mean at SS (late)
+     - Latest input after the partition's mean
+     - Spare
+   * - release 1.0's settings
+     - 448.6 ps, 405.8 to 407.9 ps
+     - 590.6 ps (``u_part2`` ``scan_in``)
+     - 28.0 ps
+   * - packed straps
+     - 417.3 ps, 416.0 ps
+     - 592.1 ps (``u_part0`` ``scan_in``), 581.5 ps (``u_part3``
+       ``op_lkp_key``)
+     - 27.4 ps, 37.5 ps
+
+The top's tree grew by about 40 ps over the partitions' at the first build,
+and that skew alone took most of the spare. A spare of under 40 ps leaves
+nothing to move from the top to the partition, so the split stays. Any
+change to either level's tree must keep the top's mean within a few ps of
+the partitions', which ``make GRADE=fast budgets`` shows for every
+interface.
+
+The flow's own SDC times ``mbist_mode`` single cycle to the collar muxes
+and misses by -56.5 ps in the partition. No sign-off mode times these
+paths, because each holds ``mbist_mode`` by case analysis, and the flow's
+figure is watched rather than fixed by a budget.
 
 Hold does not depend on the period. The minimum input delay stays 20 ps on
-every partition input, and the trial measured +8.9 ps at FF on the worst
-partition input and +5.4 ps of budget margin on the output hold of
-``res_ins_key``.
+every partition input. The trial's last build met hold by +12.0 ps on the
+worst partition input at FF and by +4.5 ps of budget margin on the output
+hold of ``res_ins_key``.
 
-The crossing bounds become ``set_max_delay 888``, one core period as at 941
-ps. Three core cycles, 2,664 ps, remain between the toggle's first stage and
-the capture of the fields in the core, and nearly four ring cycles on the
-way back. The trial met the bound by +17.2 ps at SS on the ring node's data
-into the handshake.
+The ready inputs enable many registers: ``evict_ready`` reaches 522
+endpoints and ``lkp_rsp_ready`` 655. Their setup at SS (+3.2 and +9.0 ps) is
+lost mostly to hold buffers that the flow's own port hold asks for and
+sign-off does not need. Timing the port delays in the flow from the same
+register mean as sign-off is the work of the flow's port view, and removes
+that delay.
+
+The crossing bounds become ``set_max_delay 888``, one core period as at
+941 ps. Three core cycles, 2,664 ps, remain between the toggle's first
+stage and the capture of the fields in the core, and nearly four ring cycles
+on the way back. The bound is not met by wire and logic. At SS the worst
+ring-to-core path takes 808.4 ps, of which 638.6 ps are hold buffers, with
+58.0 ps to spare. They are there for the same-edge hold check of the flow
+and of ``shift``, because the ring clock reaches the request toggle at 62 to
+72 ps at FF and the core clock the first stage at 193 to 220 ps. A delay
+cell is about three times slower at SS than at FF, so each picosecond that
+the core's tree grows at FF costs about three of the bound at SS. The
+ring clock's insertion is therefore a watched risk. The bound keeps one
+period while the crossing's setup keeps 20 ps or more in the class report.
+Below that, the ring clock gets an insertion delay close to the core's at
+the ring node, so that the hold check needs no padding.

@@ -231,16 +231,16 @@ The 1.125 GHz grade
 The grade keeps release 1.1's outline, partition outline, memory column and
 pins, so that either grade fits the same place. The trial at 888 ps with
 release 1.0's floorplan and settings (runs record "Trial of the 1.125 GHz
-grade") closed the spine in flat timing with +145 ps at SS. The thin paths
-lie at the ends of the spine, and the grade's settings in
-``flow/fast/pfc_top.tcl`` and ``flow/fast/pfc_part.tcl`` will move logic,
-not partitions:
+grade") closed the spine in flat timing with +145 ps at SS and failed at the
+insert inputs by -15.6 ps. The thin paths lie at the ends of the spine, and
+the grade's settings in ``flow/fast/pfc_top.tcl`` and
+``flow/fast/pfc_part.tcl`` move logic, not partitions:
 
+- the insert capture registers (``head_key``, ``head_action``) in a region
+  in the strip below the partitions at the insert pins, which took the
+  insert inputs to +8.9 ps;
 - the eviction queue's output registers beside the south pins, because
-  ``evict_ready`` enables each of them (+18.8 ps at SS), and the insert
-  ingress's head registers beside the ``ins_*`` pins;
-- the record mux in front of the eviction queue's write port beside its
-  memories in the top core (+31.3 ps at SS from the stash);
+  ``evict_ready`` enables 522 endpoints (+3.2 ps at SS);
 - in the partition, the insert clock gate and the registers behind
   ``res_ins_*`` at the pin edge of the logic column.
 
@@ -250,36 +250,44 @@ repair only, at most 25% of the cells at each level. The trial used none.
 Power and drop
 ~~~~~~~~~~~~~~
 
-Almost all power is switched once a cycle, so it grows with the clock by
-941/888 = 1.060, and leakage does not. Static drop grows with the current in
-the same ratio, because the grid is linear and every source scales alike.
+Only the switched power of the logic follows the clock, by 941/888 = 1.060.
+The memories' power for drop is the fixed figure that the specification
+gives per macro (16.8 mW in a partition, 7.0 mW in the top's own
+memories), and leakage does not scale either. Static drop grows at most in
+the ratio of the total.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Release 1.1 power
+     - Fixed part
      - Expected at 888 ps
      - Release 1.1 drop
      - Expected drop
      - Share
    * - partition
-     - 37.3 mW (0.65 mW leakage)
-     - 39.5 mW
+     - 37.3 mW
+     - 16.8 mW memories, 0.65 mW leakage
+     - 38.5 mW
      - 0.41%
      - 0.43%
      - 0.5%
    * - top, with the partitions
-     - 184.5 mW (0.53 mW leakage)
-     - 195.5 mW
+     - 184.5 mW
+     - 74.2 mW memories, 3.1 mW leakage
+     - 191 mW
      - 1.73%
-     - 1.83%
+     - 1.79%
      - 2.5%
 
 Release 1.1's figures are its sign-off runs' (``pfc_part`` and
-``pfc_top_eco``, commit 9da7a46), on the workload's activity. The logic
-other than memories draws 7% of the partition's power, so even twice the
-logic power from repair buffers and SLVT leakage leaves the partition at
-about 0.46%. The eviction queue corner, which read 2.44% at release 1.0
-before the memory column, would reach 2.59% at 888 ps, so the column stays.
-These figures rest on typical-only memory views and are estimates.
+``pfc_top_eco``, commit 9da7a46), on the workload's activity. The expected
+figures are upper bounds for the same layout. The grade's layout is new,
+and the partition's sign-off at 888 ps read 38.55 mW but 0.53% on VDD and
+0.56% on VSS at a clock leaf, over its share, because the clock leaves and
+repair buffers sat between straps 5.4 um apart. The grade packs the
+partition's M5 and M6 straps to 2.7 um, the top's pitch, and its sign-off
+then read 0.32% and 0.31% at 38.6 mW. The top's drop at 888 ps has not been
+measured. These figures rest on typical-only memory views and are
+estimates.

@@ -519,17 +519,21 @@ release 1.1.
 MBIST runs on ``clk``, so the march still takes 5,125 cycles against the
 limit of 20,000. Scan shift runs from the tester at 10 ns in both grades.
 In the trial layout the longest chain holds 535 flops in the top and 347
-in the partition, so one load takes 5.35 us. Shift timing does not depend on the core period,
-but the grade's new layout needs its own shift hold at FF, which the trial
-met by +7.4 ps.
+in the partition, so one load takes 5.35 us. Shift setup does not depend on
+the core period, but shift hold at FF does depend on the grade's new layout.
+The trial met it by +9.6 ps, on a partition register into the next scan
+input, and the ring node's chain of 65 flops shifts on a tree some 150 ps
+shorter than the core's at FF. Flat shift hold at FF is one of the classes
+that the grade's repair watches.
 
 The grade may use SLVT cells in timing repair only, at most 25% of the
 cells at each level. Release 1.1 uses none. The paths that may take them
 are the partition's victim select and the stash's free-slot search, the
-worst register paths of each level in the trial.
+worst register paths of each level in the first trial.
 
 The port budgets at 888 ps are derived in the timing constraints note and
 the power and drop in the top-level floorplan note, each in its section
 "The 1.125 GHz grade". The partition's power is expected to rise from 37.3
-to 39.5 mW and its drop from 0.41% to 0.43% of its 0.5% share, and the top's
-from 184.5 to 195.5 mW and 1.73% to 1.83% of its 2.5% share.
+to at most 38.5 mW, and sign-off read 38.6 mW with 0.32% drop on VDD after
+its straps were packed. The top's power is expected to rise from 184.5 to at
+most 191 mW, and its drop from 1.73% to at most 1.79% of its 2.5% share.
