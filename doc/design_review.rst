@@ -300,13 +300,16 @@ five serious faults. Rows G6 to G9 are minor.
        failing path carries an ``HB1xp67`` of 152 ps. The partition and the
        port budgets repeat exactly (28.0, 56.9 and 5.4 ps).
      - serious
-     - proposed: rerun the trial from an empty build folder, record the
-       command, the commit and the final DEF's md5 beside each figure, and
-       redo the class table with the insert inputs as a class of their own.
-     - proposed: ``make GRADE=fast flat`` from empty, and the sign-off's
-       ``slack`` of ``pfc_top_fast``. Commit ``62f5952`` later placed the
-       insert capture registers at the pins, and this review did not rerun
-       it.
+     - The class report is in the repository (``make GRADE=fast
+       path-classes``), with the insert inputs as a class of their own. The
+       trial record was rewritten from empty builds at ``e3ad16f``,
+       ``1ac0b87`` and ``bc49b7e``, each with its DEF md5s. ``e3ad16f``
+       repeats this case exactly (top DEF ``f17cc19a0ecec36e``, flat
+       -15.6 ps). The insert capture registers were placed at the pins
+       (``62f5952``).
+     - ``make GRADE=fast flat path-classes`` from empty at ``bc49b7e``:
+       insert inputs +8.9 ps, flat +3.2 ps at SS. Sign-off ``--only
+       timing`` of ``pfc_top_fast`` at ``62f5952`` passed.
    * - G2
      - The ready inputs are slow because of hold delay, not fanout or
        distance. ``lkp_rsp_ready`` has +3.4 ps at SS (397 ps budget), worse
@@ -320,12 +323,15 @@ five serious faults. Rows G6 to G9 are minor.
        A buffer tree per ready and moving the registers do not give back
        the 127.6 ps.
      - serious
-     - proposed: from the tree on, the flow times port hold from the same
-       mean reference as sign-off and repairs hold only against it, so that
-       no hold buffer lands on a port path that sign-off does not need. The
-       fanout of each ready is stated as measured.
-     - proposed: the run record that compares the flow's and sign-off's ten
-       worst port paths at SS and FF; sign-off ``slack`` of ``pfc_top_fast``
+     - The plan gives the ready paths' hold delay to the flow's port view,
+       which now times the ports from sign-off's reference from the tree on
+       (runs record "Port paths in the flow and in sign-off"). The ready
+       paths stay thin, so the fault stays open: at ``bc49b7e`` the worst
+       holds 31.4 ps of hold buffer with +3.2 ps setup, and the port view's
+       record reads +0.8 ps in sign-off at ``f3637d6`` (``evict_ready``).
+     - open: the class ``top, ready inputs`` of ``make GRADE=fast
+       path-classes``, and the port view's record of the ten worst port
+       paths
    * - G3
      - The test-pin budgets break the sign-off configurations. The grade's
        partition configuration includes the release's common file, which
@@ -342,13 +348,13 @@ five serious faults. Rows G6 to G9 are minor.
        ``scan_in[*]`` of ``u_part2``, has 28.0 ps of margin, not the 95 ps
        planned.
      - serious
-     - proposed: keep the sign-off modes at 600 and 250 ps and carry the
-       lower figure for the static pins in the grade's flow SDC alone, with
-       its reason, or give the grade common files of its own. In either
-       case the static pins' arrival at every instance is checked in a
-       mode that leaves them free.
-     - proposed: ``signoff run signoff/pfc_part_fast.toml --only sdc`` and
-       the top's, and ``make GRADE=fast budgets`` with the static pins
+     - The budget change was dropped. The test pins keep 600 ps into the
+       partition and 250 ps at the top. The flow's own ``mbist_mode``
+       paths (-56.5 ps in the partition's flow SDC) are timed by no sign-off
+       mode and stay a watched flow figure. The static pins' arrival is not
+       checked in a mode that leaves them free.
+     - ``signoff run signoff/pfc_part_fast.toml --only sdc`` (29 of 29) and
+       ``signoff/pfc_top_fast.toml --only sdc`` (30 of 30) at ``bc49b7e``
    * - G4
      - The ring-to-core crossing is hold delay, not wire. ``data[2]`` to
        ``access_data[2]`` takes 850.3 ps at SS against the 888 ps bound
@@ -365,13 +371,13 @@ five serious faults. Rows G6 to G9 are minor.
        (+40.5 ps). Placing the field registers beside the ring node, as
        planned, removes wire and the repair puts the delay back.
      - serious
-     - proposed: give the ring clock an insertion delay close to the
-       core's at the ring node, so that the same-edge check needs no
-       padding. Otherwise derive the bound from the handshake, which allows
-       up to three core cycles less the toggle's own delay, and keep that
-       figure with its reason.
-     - proposed: the sign-off's ``slack`` (path delay group) of
-       ``pfc_top_fast`` and ``make GRADE=fast flat`` (``shift`` hold at FF)
+     - The timing constraints note states the bound's composition (at
+       ``bc49b7e`` 638.6 of 808.4 ps are hold buffers, +58.0 ps) and keeps
+       the ring clock's insertion as a watched risk: below 20 ps of
+       crossing setup the ring clock gets an insertion close to the core's.
+       Not changed in the layout.
+     - class ``top, ring crossings`` of ``make GRADE=fast path-classes`` at
+       ``bc49b7e`` (+58.0 ps setup, +11.3 ps hold in ``shift``)
    * - G5
      - The top's share of the partition inputs is derived wrongly. The
        note keeps 330 ps and a spare of 270 ps. Measured at SS, the
@@ -384,11 +390,11 @@ five serious faults. Rows G6 to G9 are minor.
        more. The estimate leaves out both, so the true spare is 44 to
        57 ps and nothing can be moved to the partition from it.
      - serious
-     - proposed: derive the top's share from the two levels' measured
-       clock arrivals at 888 ps with the derate on the clock, and state
-       the measured spare per interface.
-     - ``make GRADE=fast budgets`` (run: margins as above, every budget
-       holds)
+     - The timing constraints note measures the top's share with the
+       skew between the levels and the late derate, and gives the spare as
+       measured (28.0 ps at ``e3ad16f``, 27.4 and 37.5 ps at ``bc49b7e``).
+       Nothing moves to the partition.
+     - ``make GRADE=fast budgets`` at ``e3ad16f`` and ``bc49b7e``
    * - G6
      - Power and drop are scaled as if every source followed the clock.
        The requirements' per-macro figures (16.8 mW a partition, 7.0 mW in
@@ -398,23 +404,28 @@ five serious faults. Rows G6 to G9 are minor.
        191 mW, not 195.5 mW. The figures in the plan are upper bounds, and
        its reason is wrong.
      - minor
-     - proposed: scale only the switched part and state the result as an
-       upper bound.
-     - the sign-off's ``power`` and ``ir`` at both levels of the grade
+     - The floorplan note scales the switched part alone and gives upper
+       bounds (38.5 and 191 mW). The partition's sign-off read 38.55 mW and
+       0.56% drop, over its share, so its straps were packed (``b1e47f2``).
+       The top's power and drop at 888 ps stay unmeasured.
+     - the partition's sign-off ``power`` and ``ir`` at ``b1e47f2`` (38.6
+       mW, 0.32%); open for the top
    * - G7
      - The partition share of ``scan_out`` is given as 67 ps (one scan
        flop), which is the input's. An output needs the register and pin
        buffer, 112 ps, so its spare is 148 ps, not 193 ps.
      - minor
-     - proposed: split the row into input and output.
-     - ``make GRADE=fast budgets``
+     - Split into ``scan_in`` (67 ps, spare 193 ps) and ``scan_out``
+       (112 ps, spare 148 ps).
+     - ``make GRADE=fast budgets`` at ``bc49b7e``
    * - G8
      - The plan says each ready enables "over a hundred" registers. The
        measured fanouts are 522 (``evict_ready``) and 655
        (``lkp_rsp_ready``) endpoints.
      - minor
-     - proposed: state the measured figures.
-     - the session of G2
+     - The notes give 522 and 655 endpoints.
+     - a session on the ``bc49b7e`` build, counted as endpoints of timed
+       paths from each pin (not in the repository)
    * - G9
      - The trial's remaining margins are thin where the plan does not
        look: flat ``shift`` hold at FF is +9.9 ps, and the ring-node chain
@@ -422,6 +433,7 @@ five serious faults. Rows G6 to G9 are minor.
        The longest chains, 535 flops at the top and 347 in the partition,
        match the plan, and shift setup has over 5.3 ns.
      - minor
-     - proposed: list shift hold at FF among the classes that the grade's
-       repair watches.
-     - ``make GRADE=fast flat`` and the scan shift simulation of the grade
+     - The specification lists flat shift hold at FF among the watched
+       classes, and the class report prints it.
+     - class ``scan shift, flat`` of ``make GRADE=fast path-classes`` at
+       ``bc49b7e`` (+9.6 ps). The scan shift simulation was not run.
