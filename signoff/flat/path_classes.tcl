@@ -64,6 +64,7 @@ if {$design eq $top} {
   set core_outputs [get_ports {lkp_req_ready lkp_rsp_* ins_ready evict_valid evict_key* evict_action* evict_reason*}]
   set ring_inputs [get_ports {ring_in_valid ring_in_data* ring_out_ready}]
   set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data*}]
+  set scan_outputs [get_ports scan_out*]
 }
 
 # CLASSES
@@ -101,6 +102,8 @@ path_class "top, core outputs" pfc_top {func mbist} {func mbist} \
 path_class "top, ring ports" pfc_top {func mbist} {func mbist} \
   {-from ring_inputs} \
   {-to ring_outputs}
+path_class "top, scan outputs" pfc_top {func mbist} {func mbist} \
+  {-to scan_outputs}
 path_class "spine, flat" pfc_top {func mbist} {func mbist} \
   {-from top_registers -to partition_registers} \
   {-from partition_registers -to top_registers}
