@@ -220,10 +220,73 @@ ps at SS. The ring clock reaches the request toggle at 62 to 72 ps at FF,
 and the core clock the first synchronizer stage at 193 to 220 ps, so the
 same-edge hold check of the flow and of ``shift`` pads the path.
 
+After the port view
+-------------------
+
+Main then took the flow's port view (``f03a601``), which times every port
+from sign-off's reference from the tree on and changes both levels of the
+grade. Built from empty at ``006efc7`` (main's ``f03a601`` with the commits
+above) in 4 min 26 s, the final DEFs read ``dda98228454ce287``
+(``pfc_part``) and ``446622b3f23e1f20`` (``pfc_top``). Flat timing fails::
+
+  func   SS     setup      -20.9       -22.0
+  flat timing FAIL: setup in func at SS misses by 20.9 ps, setup in mbist at SS misses by 20.9 ps
+
+The failing path runs from ``u_stash.signature[51][9]`` to ``scan_out[16]``
+against the top's 250 ps budget, which no class of the report held, so a
+class for the top's scan outputs was added at ``add6391``. Its report
+(``make GRADE=fast path-classes``) reads, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Setup, SS
+     - Hold, FF
+     - Worst setup path
+   * - top, scan outputs
+     - **-20.9**
+     - +37.4
+     - ``u_stash.signature[51][9]`` to ``scan_out[16]``
+   * - partition, outputs
+     - **-14.2**
+     - +55.9
+     - ``g_way[3].u_mem.bist_fail`` to ``bist_fail[3]``
+   * - top, core outputs
+     - **-1.0**
+     - +56.8
+     - ``u_flush.mbist_q`` to ``evict_valid``
+   * - top, ready inputs
+     - +7.2
+     - +53.4
+     - ``evict_ready``
+   * - top, ring crossings
+     - +10.8
+     - +20.8 (``shift``)
+     - ``u_ring_node.address[8]`` to ``access_address[8]``
+   * - top, insert inputs
+     - +11.8
+     - +12.9
+     - ``ins_valid``
+   * - top, register to register
+     - +12.4
+     - +12.5
+     - ``head_key[89]`` to ``u_insert_engine.context_key[0][89]``
+   * - scan shift, flat
+     - +5243.9
+     - +12.5
+     -
+
+Every other class keeps more than 17 ps. The port budgets hold at both
+corners (worst +12.0 ps on ``u_part1`` ``scan_in[*]`` at SS, +5.0 ps on
+``res_ins_key[*]`` hold at FF). These misses are the next work of the
+grade. They were not diagnosed here.
+
 Not run
 -------
 
-No full sign-off was run on these layouts. The partition's sign-off ``sdc``
+No full sign-off was run on these layouts. Release 1.0's and 1.1's DEFs were
+checked before ``f03a601`` only. The partition's sign-off ``sdc``
 check passed at ``bc49b7e`` (29 of 29), and the top's (30 of 30), both with
 ``--only sdc``. The partition's static drop after ``b1e47f2`` is the figure
 of that commit's run, which was not repeated here. Scan shift simulation,
