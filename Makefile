@@ -18,9 +18,12 @@ GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 ifneq ($(GRADE),)
 BUILD             := build/$(GRADE)
 SETTINGS_OVERRIDE := flow/$(GRADE)/settings.tcl
-GRADE_SETTINGS    := $(wildcard flow/$(GRADE)/*.tcl flow/$(GRADE)/*/*.tcl) flow/scan_swap.tcl
+GRADE_SETTINGS    := $(wildcard flow/$(GRADE)/*.tcl flow/$(GRADE)/*/*.tcl flow/$(GRADE)/*.pins) \
+                     flow/floorplan.tcl flow/scan_swap.tcl
 export SETTINGS_OVERRIDE
-# The grade's top makes its port register regions after the scan swap.
+# The grade's top puts its pins where release 1.1 has them, and makes its
+# port register regions after the scan swap.
+STAGE_SCRIPT_pfc_top_floorplan := flow/$(GRADE)/pfc_top/floorplan.tcl
 STAGE_SCRIPT_pfc_top_scan_swap := flow/$(GRADE)/pfc_top/scan_swap.tcl
 endif
 SIGNOFF_pfc_part := pfc_part$(GRADE_SUFFIX)
@@ -687,10 +690,16 @@ $(GRADE_DESIGNS) &: $(ECO)/design.json designs/pfc_part.json designs/grade.py
 	@python3 designs/grade.py $(ECO)/design.json designs/pfc_part.json $(ECO)/src fast 0.888 $(ECO)
 
 grade-designs: $(GRADE_DESIGNS)
+
+# Release 1.1's signal pins, which the grade's top keeps. The list is
+# committed, so that the grade builds without release 1.1's layout.
+grade-pins: $(ECO)/final/pfc_top.def
+	@python3 flow/fast/release_pins.py $< flow/fast/pfc_top.pins
+	@git diff --quiet -- flow/fast/pfc_top.pins || echo "flow/fast/pfc_top.pins changed: commit it"
 bench-pfc_part_fast bench-pfc_top_fast: $(GRADE_DESIGNS)
 $(foreach level,$(LEVELS),build/fast/$(level)/synth/inputs.sha): $(GRADE_DESIGNS)
 
-.PHONY: eco-sources synth-eco grade-designs
+.PHONY: eco-sources synth-eco grade-designs grade-pins
 
 # CHANGED CONES
 # The registers whose next state the patch changes, proved by a solver on the
