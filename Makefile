@@ -868,6 +868,20 @@ handoff-check-abstract:
 	@mkdir -p $(HANDOFF_WORK)
 	@$(call handoff_abstract_check,$(CHECK_LEF),$(HANDOFF_WORK)/check_abstract.rpt,$(HANDOFF_WORK)/check_abstract.log)
 
+# PINS OF THE GRADE'S ABSTRACT
+# A grade must drop into release 1.1's place, so its top abstract must give
+# every pin, supplies included, release 1.1's name, direction, use, layers
+# and shapes. The reference is release 1.1's top abstract in build/handoff,
+# which make handoff writes.
+PINS_REFERENCE ?= build/handoff/pfc_top/pfc_top.lef
+PINS_ABSTRACT  ?= build/fast/handoff/pfc_top/pfc_top.lef
+PINS_REPORT    ?= $(HANDOFF_WORK)/abstract_pins.rpt
+abstract_pins_check = tclsh flow/handoff/abstract_pins.tcl $(1) $(2) $(3) | sed 's/^/  /'
+
+abstract-pins:
+	@mkdir -p $(dir $(PINS_REPORT))
+	@$(call abstract_pins_check,$(PINS_REFERENCE),$(PINS_ABSTRACT),$(PINS_REPORT))
+
 # Release 1.1 hands off the patched top. Release 1.0's top stays available.
 handoff: $(ECO)/final/pfc_top.gds
 	@$(MAKE) --no-print-directory TOP_BUILD=$(ECO) TOP_SIGNOFF=pfc_top_eco handoff-views
@@ -875,7 +889,7 @@ handoff: $(ECO)/final/pfc_top.gds
 handoff-1.0:
 	@$(MAKE) --no-print-directory handoff-views
 
-.PHONY: handoff handoff-1.0 handoff-views handoff-check-sdc handoff-check-abstract
+.PHONY: handoff handoff-1.0 handoff-views handoff-check-sdc handoff-check-abstract abstract-pins
 
 # CI
 # Every step runs and reports. A step whose input step failed is marked
