@@ -774,7 +774,7 @@ HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(call level_dir,$(level))/finish/$(
                     $(call level_dir,$(level))/final/$(level).gds) $(BLOCK_VIEWS_pfc_top)
 # The level may be a shell variable, so its folder is chosen by the shell.
 handoff_dir     = $$(test "$(1)" = pfc_top && echo $(TOP_BUILD) || echo $(BUILD)/$(1))
-handoff_env     = LEVEL=$(1) BUILD_DIR=$(call handoff_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR)
+handoff_env     = LEVEL=$(1) BUILD_DIR=$(call handoff_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) SDC_SUFFIX=$(GRADE_SUFFIX)
 
 # An SDC of the hand-off may source no script and name no path of this
 # machine, and must read on the level's final database under the strict
@@ -806,7 +806,7 @@ handoff-views: $(HANDOFF_INPUTS)
 	@cp $(BLOCK_VIEWS_pfc_top) $(HANDOFF)/pfc_part/
 	@echo "hand-off: views of pfc_top"
 	@for corner in $(VIEW_CORNERS); do \
-	  $(call handoff_env,pfc_top) VIEW_CORNER=$$corner SDC_FILE=constraints/pfc_top/views.sdc HANDOFF_OUT=$(HANDOFF)/pfc_top \
+	  $(call handoff_env,pfc_top) VIEW_CORNER=$$corner SDC_FILE=$(SDC_DIR_pfc_top)/views.sdc HANDOFF_OUT=$(HANDOFF)/pfc_top \
 	    $(call pnr_run,flow/handoff/views.tcl) > $(HANDOFF_WORK)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
 	done
@@ -855,8 +855,14 @@ handoff-views: $(HANDOFF_INPUTS)
 	done
 	@tclsh flow/handoff/compare.tcl $(HANDOFF_WORK) $(SIGNOFF_DIR)/$(TOP_SIGNOFF) $(HANDOFF)/pfc_top/pfc_top.def \
 	  $(HANDOFF)/checks/wrapper_pfc_top.rpt | sed 's/^/  /'
+ifneq ($(GRADE),)
+	@echo "hand-off: pins of the top abstract against release 1.1's"
+	@$(call abstract_pins_check,$(PINS_REFERENCE),$(HANDOFF)/pfc_top/pfc_top.lef,$(HANDOFF)/checks/abstract_pins.rpt) \
+	  || touch $(HANDOFF_WORK)/abstract_pins.failed
+endif
 	@tclsh flow/handoff/manifest.tcl $(HANDOFF)
 	@echo "hand-off: $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s"
+	@test ! -e $(HANDOFF_WORK)/abstract_pins.failed || { echo "hand-off FAIL: the top abstract's pins do not compare equal with release 1.1's"; exit 1; }
 
 # One SDC or one top abstract alone, for the bad inputs in tests/cases.
 handoff-check-sdc:
@@ -882,12 +888,19 @@ abstract-pins:
 	@mkdir -p $(dir $(PINS_REPORT))
 	@$(call abstract_pins_check,$(PINS_REFERENCE),$(PINS_ABSTRACT),$(PINS_REPORT))
 
-# Release 1.1 hands off the patched top. Release 1.0's top stays available.
+# Release 1.1 hands off the patched top, and the grade its own two levels
+# into build/fast/handoff. Release 1.0's top stays available. With GRADE set,
+# handoff hands off that grade alone.
+ifeq ($(GRADE),)
 handoff: $(ECO)/final/pfc_top.gds
 	@$(MAKE) --no-print-directory TOP_BUILD=$(ECO) TOP_SIGNOFF=pfc_top_eco handoff-views
+	@$(MAKE) --no-print-directory GRADE=fast handoff-views
 
 handoff-1.0:
 	@$(MAKE) --no-print-directory handoff-views
+else
+handoff: handoff-views
+endif
 
 .PHONY: handoff handoff-1.0 handoff-views handoff-check-sdc handoff-check-abstract abstract-pins
 

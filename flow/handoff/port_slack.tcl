@@ -1,8 +1,26 @@
 set role $::env(HANDOFF_ROLE)
 set out  $::env(HANDOFF_OUT)
 set corner $::env(VIEW_CORNER)
-set core_period 941
-set ring_period 8000
+
+# A speed grade reads its own constraints, in constraints/LEVEL_GRADE, and
+# the level's own for any file that the grade leaves alone.
+proc constraint_file {level name} {
+  set file constraints/$level$::env(SDC_SUFFIX)/$name
+  if {![file exists $file]} {
+    set file constraints/$level/$name
+  }
+  return $file
+}
+
+# The clock periods are the functional mode's own.
+set channel [open [constraint_file pfc_top func.sdc]]
+set text [read $channel]
+close $channel
+foreach name {core_period ring_period} {
+  if {![regexp -line "^set $name (\\S+)\$" $text -> $name]} {
+    error "[constraint_file pfc_top func.sdc] sets no $name"
+  }
+}
 
 # TOP ALONE OR THE WRAPPER
 # The top's own timing reads its routed netlist and parasitics with the
@@ -13,7 +31,7 @@ if {$role eq "layout"} {
   load_stage finish
   read_spef $build/final/$level.spef
   set ::clock_tree_built 1
-  read_sdc constraints/$level/func.sdc
+  read_sdc [constraint_file $level func.sdc]
   set_propagated_clock [all_clocks]
 } else {
   set platform $::env(PLATFORM_DIR)
@@ -34,12 +52,12 @@ if {$role eq "layout"} {
 
   # The top's functional constraints on its ports. The crossings name
   # registers inside the top and do not apply here.
-  source constraints/$level/clocks.sdc
-  source constraints/$level/drivers.sdc
+  source [constraint_file $level clocks.sdc]
+  source [constraint_file $level drivers.sdc]
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports mbist_mode]
-  source constraints/$level/ports.sdc
+  source [constraint_file $level ports.sdc]
   set_propagated_clock [all_clocks]
 }
 
