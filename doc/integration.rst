@@ -736,6 +736,15 @@ tools listed in the Tools note. Nothing under ``build/`` is committed.
      - every file with its level, kind, corner or mode, commit, whether the
        tree was clean, size and SHA-256
 
+The same target then hands off the 1.125 GHz grade into
+``build/fast/handoff/``, with the same files made from the grade's
+constraints at 888 ps. Its ``checks/abstract_pins.rpt`` compares the grade's
+top abstract with release 1.1's, and the target fails unless every pin,
+supplies included, has the same direction, use, layers and rectangles, so
+that either grade drops into the same place on the chip. ``make GRADE=fast
+handoff`` hands off the grade alone, and ``make abstract-pins`` repeats the
+comparison.
+
 The release run wrote 34 files and the manifest at 5376f82, from a clean tree
 (hand-off). Sizes are in bytes:
 

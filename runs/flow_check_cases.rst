@@ -538,3 +538,59 @@ Two checks of the ECO stage were run on bad inputs at commit ``4135359``.
 
   It exited 2. With ``signoff/pfc_top_eco.toml`` it printed "all 59 removed
   cells are listed".
+
+Abstract pins of the grade
+--------------------------
+
+``make abstract-pins`` compares the grade's top abstract with release 1.1's,
+pin by pin, supplies included: direction, use, the layers of its shapes and
+every rectangle, in database units. A line of a pin that the reader does not
+know, a file that ends inside the macro and a file that cannot be read each
+stop it. The cases below ran at commit ``6d4028f`` against release 1.1's top
+abstract, written by ``make handoff`` on that commit from the patched top
+(DEF ``edf64b7ce922199d``). Each exited 2 from make. The case copies are made
+in ``build/cases/abstract_pins/`` by the commands shown, and only the moved
+pin's script is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Command
+     - Where it stopped
+   * - ``lkp_req_valid`` one M4 track (48 nm) north
+       (``abstract_pin_moved.tcl``)
+     - ``tclsh tests/cases/abstract_pin_moved.tcl build/handoff/pfc_top/pfc_top.lef
+       build/cases/abstract_pins/pfc_top.lef``, then ``make abstract-pins
+       PINS_ABSTRACT=build/cases/abstract_pins/pfc_top.lef``
+     - ``1 difference ... shape: lkp_req_valid M4 RECT 0.000 196.752 0.084
+       196.776, reference M4 RECT 0.000 196.704 0.084 196.728``
+   * - ``lkp_req_valid`` renamed ``lkp_req_valud``
+     - ``sed`` on both its ``PIN`` and ``END`` lines
+     - ``2 differences ... missing: lkp_req_valid``, ``extra: lkp_req_valud``
+   * - an ``ANTENNAGATEAREA`` line in ``lkp_req_valid``
+     - ``sed`` before its ``END`` line
+     - ``line 3044: unexpected line in pin lkp_req_valid``
+   * - the first 3,000 of 4,261 lines
+     - ``head -n 3000``
+     - ``ends inside macro pfc_top``
+   * - no file
+     - ``PINS_ABSTRACT=build/cases/abstract_pins/none.lef``
+     - ``none.lef cannot be read``
+
+Release 1.1's abstract against itself passed with 517 pins (515 signal, 2
+supply).
+
+The grade's own abstract, written by ``make handoff`` at ``6d4028f`` from
+the grade's top as built on that commit (DEF ``da517870a345a49d``), fails::
+
+   abstract pins FAIL: 495 differences from build/handoff/pfc_top/pfc_top.lef
+     (0 missing, 0 extra, 0 direction, 0 use, 255 layer, 240 shape)
+     layer: clk on M4, reference M6
+     shape: evict_action[0] M5 RECT 169.632 0.000 169.656 0.084, reference M5 RECT 172.368 0.000 172.392 0.084
+
+Every pin group is hit. The pins stay on their planned edges and stretches
+(the abstract check passed all six rows), but the pin placer assigns the
+slots and layers from the grade's own netlist, so 495 of the 515 signal pins
+land elsewhere. The two supply pins are equal. The grade's floorplan must
+place every pin as release 1.1's top has it before the hand-off can pass.

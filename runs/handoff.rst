@@ -205,6 +205,87 @@ What failed on the way
   also failed, by 4.4 ps on ``op_lkp_key`` of ``u_part3`` at SS. Both passed
   on ``33a9de4``.
 
+The 1.125 GHz grade
+-------------------
+
+At commit ``6d4028f`` we rebuilt release 1.0, the ECO and the grade from an
+empty build folder (``make route-pfc_part views-pfc_part gds-pfc_part
+route-pfc_top gds-pfc_top eco``, 4 min 18 s, then ``make GRADE=fast`` with
+the same targets but ``eco``, 2 min 16 s) and ran ``make handoff
+SIGNOFF_DIR=...`` against the read-only results of a sign-off of the
+patched top. Release 1.0's and 1.1's DEFs came out as released
+(``3410553371ba8deb``, ``dd9ccb1766eddf2d``, ``edf64b7ce922199d``).
+
+Release 1.1's part wrote ``build/handoff`` in 54 s. Its 34 files match, in
+size and SHA-256, those that the target wrote before the grade was added,
+run on the same build from commit ``79fd178``. That sign-off run names no
+``pfc_top.def`` among its inputs, so the wrapper comparison fell back on the
+top's own timing.
+
+The grade's part wrote ``build/fast/handoff`` in 58 s from the grade's
+constraints (``create_clock -period 888``, lookup request budget 359 ps, the
+three crossing bounds at 888 ps in ``pfc_top_func.sdc``). All six SDCs read
+back, the budgets of the four instances held at SS and FF, every view read
+back at SS, TT and FF, and the abstract check passed its six rows. No
+sign-off run of the grade's top existed yet, so the wrapper was compared with
+the top's own timing, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Paths
+     - Check
+     - Layout
+     - View, from the reference register
+   * - SS
+     - port to register
+     - setup
+     - 18.9
+     - 19.0 (+0.1)
+   * - SS
+     - port to register
+     - hold
+     - 34.4
+     - 35.5 (+1.1)
+   * - SS
+     - register to port
+     - setup
+     - 26.1
+     - 10.8 (-15.3)
+   * - SS
+     - register to port
+     - hold
+     - 88.6
+     - 74.1 (-14.5)
+   * - FF
+     - port to register
+     - setup
+     - 174.3
+     - 174.3 (-0.0)
+   * - FF
+     - port to register
+     - hold
+     - 13.0
+     - 13.0 (+0.0)
+   * - FF
+     - register to port
+     - setup
+     - 184.7
+     - 169.9 (-14.8)
+   * - FF
+     - register to port
+     - hold
+     - 43.0
+     - 36.0 (-7.0)
+
+The pin comparison with release 1.1's abstract then failed (record "Flow
+checks on bad inputs", section "Abstract pins of the grade"), so the
+target wrote the manifest (35 files) and exited 1. The grade's layout on
+that commit still misses setup at SS in the partition (-52.9 ps) and hold
+at FF in the top (-3.9 ps), so these figures describe the hand-off's path
+through the grade and not a release.
+
 Not checked
 -----------
 

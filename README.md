@@ -117,6 +117,8 @@ and the partition's port budgets in the routed top. It reads every view back,
 times the top's view in a wrapper against the top's own timing, and lists
 every file with its commit and checksum in a manifest. The run records
 "Hand-off views of both levels", "Release 1.0" and "Release 1.1" give its runs.
+It then hands off the 1.125 GHz grade into `build/fast/handoff/` and fails
+unless the grade's top abstract has release 1.1's pins (`make abstract-pins`).
 
 ## Documents
 
