@@ -548,13 +548,19 @@ xcheck:
 bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage
 
+# A grade runs release 1.1's sources and bench at another period, which the
+# bench of the patched top already covers, so CI checks only its lock and
+# design file.
+design-%:
+	signoff run signoff/$*.toml --only lock,design
+
 early-pfc_part: $(BUILD)/pfc_part/place_detail/pfc_part.odb
 	signoff run signoff/$(SIGNOFF_pfc_part).toml --early $(BUILD)/pfc_part/place/pfc_part.def
 
 early-pfc_top: $(BUILD)/pfc_top/synth/pfc_top.v
 	signoff run signoff/$(SIGNOFF_pfc_top).toml --early $(BUILD)/pfc_top/synth/pfc_top.v
 
-.PHONY: bench-% early-pfc_part early-pfc_top
+.PHONY: bench-% design-% early-pfc_part early-pfc_top
 
 # WHOLE SIGN-OFF
 # Rebuilds release 1.0's levels to GDS, then the ECO on its routed top, runs
@@ -644,7 +650,7 @@ $(GRADE_DESIGNS) &: $(ECO)/design.json designs/pfc_part.json designs/grade.py
 	@python3 designs/grade.py $(ECO)/design.json designs/pfc_part.json $(ECO)/src fast 0.888 $(ECO)
 
 grade-designs: $(GRADE_DESIGNS)
-bench-pfc_part_fast bench-pfc_top_fast: $(GRADE_DESIGNS)
+bench-pfc_part_fast bench-pfc_top_fast design-pfc_part_fast design-pfc_top_fast: $(GRADE_DESIGNS)
 $(foreach level,$(LEVELS),build/fast/$(level)/synth/inputs.sha): $(GRADE_DESIGNS)
 
 .PHONY: eco-sources synth-eco grade-designs
@@ -908,10 +914,21 @@ endif
 # Every step runs and reports. A step whose input step failed is marked
 # failed without running again.
 CI_STEPS := bench-pfc_part bench-pfc_top bench-pfc_top_eco xcheck place-pfc_part check-pfc_part equiv-pfc_part \
-            early-pfc_part early-pfc_top
+            early-pfc_part early-pfc_top grade-designs design-pfc_part_fast design-pfc_top_fast \
+            fast-place-pfc_part fast-check-pfc_part fast-early-pfc_part fast-early-pfc_top
 CI_NEEDS_check-pfc_part := place-pfc_part
 CI_NEEDS_equiv-pfc_part := place-pfc_part
 CI_NEEDS_early-pfc_part := place-pfc_part
+
+# The grade's steps and the patched top's bench share the patched sources,
+# which one step writes before any of them starts.
+CI_NEEDS_bench-pfc_top_eco   := grade-designs
+CI_NEEDS_design-pfc_part_fast := grade-designs
+CI_NEEDS_design-pfc_top_fast  := grade-designs
+CI_NEEDS_fast-place-pfc_part  := grade-designs
+CI_NEEDS_fast-check-pfc_part  := fast-place-pfc_part
+CI_NEEDS_fast-early-pfc_part  := fast-place-pfc_part
+CI_NEEDS_fast-early-pfc_top   := grade-designs
 
 ci:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci

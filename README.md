@@ -98,7 +98,9 @@ command's lock, design, bench, mutant and coverage checks at both levels and
 on the patched top of release 1.1, the partition's flow through detailed
 placement with its floorplan and scan check, the equivalence proof of that
 netlist against the RTL, the early constraint checks at both levels and the
-four-state reset check.
+four-state reset check. For the 1.125 GHz grade it runs the lock and design
+checks of both levels, the partition's flow through detailed placement with
+its floorplan and scan check, and the early constraint checks at both levels.
 
 `make signoff` rebuilds release 1.0's levels to GDS, runs the ECO on its
 routed top (`make eco`), runs the whole sign-off at the partition and then at
