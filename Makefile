@@ -548,9 +548,11 @@ xcheck:
 bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage
 
-# A grade runs release 1.1's sources and bench at another period, which the
-# bench of the patched top already covers, so CI checks only its lock and
-# design file.
+# A grade runs release 1.1's sources and bench at another core period. Its
+# mutants and coverage come out as the patched top's and the partition's,
+# and only the bench's cycle counts move with the ratio of the ring clock to
+# the core clock, so CI checks the grade's lock and design file alone and
+# leaves its bench to the grade's sign-off.
 design-%:
 	signoff run signoff/$*.toml --only lock,design
 
