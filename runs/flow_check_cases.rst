@@ -589,8 +589,10 @@ the grade's top as built on that commit (DEF ``da517870a345a49d``), fails::
      layer: clk on M4, reference M6
      shape: evict_action[0] M5 RECT 169.632 0.000 169.656 0.084, reference M5 RECT 172.368 0.000 172.392 0.084
 
-Every pin group is hit. The pins stay on their planned edges and stretches
+At ``dbd7e3e``, with the grade's synthesis clocked (DEF
+``f17cc19a0ecec36e``), the count was 491 (278 layer, 213 shape). Every pin
+group is hit. The pins stay on their planned edges and stretches
 (the abstract check passed all six rows), but the pin placer assigns the
-slots and layers from the grade's own netlist, so 495 of the 515 signal pins
-land elsewhere. The two supply pins are equal. The grade's floorplan must
+slots and layers from the grade's own netlist, so nearly every signal pin
+lands elsewhere. The two supply pins are equal. The grade's floorplan must
 place every pin as release 1.1's top has it before the hand-off can pass.

@@ -281,10 +281,23 @@ the top's own timing, in ps:
 
 The pin comparison with release 1.1's abstract then failed (record "Flow
 checks on bad inputs", section "Abstract pins of the grade"), so the
-target wrote the manifest (35 files) and exited 1. The grade's layout on
-that commit still misses setup at SS in the partition (-52.9 ps) and hold
-at FF in the top (-3.9 ps), so these figures describe the hand-off's path
-through the grade and not a release.
+target wrote the manifest (35 files) and exited 1.
+
+Synthesis of the grade had run without a clock on that commit. We repeated
+``make handoff`` at ``dbd7e3e`` (clean tree), after main gave the grade's
+synthesis its constraints. It rebuilt every level that the new synthesis
+script touched and both hand-offs in 8 min 44 s. The three release DEFs came
+out as released again, and release 1.1's 34 files matched the earlier ones
+but for the two GDS files, whose merge writes its date into every structure
+(the bytes that differ are those date fields alone). The grade's hand-off
+took 61 s with the same passes as above, its wrapper giving -15.7 ps of
+port-to-register setup at SS from the reference register against -15.6 ps
+of the top's own timing, and its pins failed again, with 491 of 515 signal
+pins moved (278 on another layer, 213 elsewhere on the same one).
+
+The grade's layout on either commit still misses setup at SS (partition
+-52.9 and -55.0 ps, top -6.6 ps at ``dbd7e3e``), so these figures describe
+the hand-off's path through the grade and not a release.
 
 Not checked
 -----------
