@@ -98,7 +98,9 @@ command's lock, design, bench, mutant and coverage checks at both levels and
 on the patched top of release 1.1, the partition's flow through detailed
 placement with its floorplan and scan check, the equivalence proof of that
 netlist against the RTL, the early constraint checks at both levels and the
-four-state reset check.
+four-state reset check. For the 1.125 GHz grade it runs the lock and design
+checks of both levels, the partition's flow through detailed placement with
+its floorplan and scan check, and the early constraint checks at both levels.
 
 `make signoff` rebuilds release 1.0's levels to GDS, runs the ECO on its
 routed top (`make eco`), runs the whole sign-off at the partition and then at
@@ -117,6 +119,8 @@ and the partition's port budgets in the routed top. It reads every view back,
 times the top's view in a wrapper against the top's own timing, and lists
 every file with its commit and checksum in a manifest. The run records
 "Hand-off views of both levels", "Release 1.0" and "Release 1.1" give its runs.
+It then hands off the 1.125 GHz grade into `build/fast/handoff/` and fails
+unless the grade's top abstract has release 1.1's pins (`make abstract-pins`).
 
 ## Documents
 
