@@ -698,6 +698,7 @@ $(GRADE_DESIGNS) &: $(ECO)/design.json designs/pfc_part.json designs/grade.py
 	@python3 designs/grade.py $(ECO)/design.json designs/pfc_part.json $(ECO)/src fast 0.888 $(ECO)
 
 grade-designs: $(GRADE_DESIGNS)
+
 # Release 1.1's signal pins, which the grade's top keeps. The list is
 # committed, so that the grade builds without release 1.1's layout.
 grade-pins: $(ECO)/final/pfc_top.def
