@@ -18,9 +18,12 @@ GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 ifneq ($(GRADE),)
 BUILD             := build/$(GRADE)
 SETTINGS_OVERRIDE := flow/$(GRADE)/settings.tcl
-GRADE_SETTINGS    := $(wildcard flow/$(GRADE)/*.tcl flow/$(GRADE)/*/*.tcl) flow/scan_swap.tcl
+GRADE_SETTINGS    := $(wildcard flow/$(GRADE)/*.tcl flow/$(GRADE)/*/*.tcl flow/$(GRADE)/*.pins) \
+                     flow/floorplan.tcl flow/scan_swap.tcl
 export SETTINGS_OVERRIDE
-# The grade's top makes its port register regions after the scan swap.
+# The grade's top puts its pins where release 1.1 has them, and makes its
+# port register regions after the scan swap.
+STAGE_SCRIPT_pfc_top_floorplan := flow/$(GRADE)/pfc_top/floorplan.tcl
 STAGE_SCRIPT_pfc_top_scan_swap := flow/$(GRADE)/pfc_top/scan_swap.tcl
 endif
 SIGNOFF_pfc_part := pfc_part$(GRADE_SUFFIX)
@@ -594,13 +597,21 @@ xcheck:
 bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage
 
+# A grade runs release 1.1's sources and bench at another core period. Its
+# mutants and coverage come out as the patched top's and the partition's,
+# and only the bench's cycle counts move with the ratio of the ring clock to
+# the core clock, so CI checks the grade's lock and design file alone and
+# leaves its bench to the grade's sign-off.
+design-%:
+	signoff run signoff/$*.toml --only lock,design
+
 early-pfc_part: $(BUILD)/pfc_part/place_detail/pfc_part.odb
 	signoff run signoff/$(SIGNOFF_pfc_part).toml --early $(BUILD)/pfc_part/place/pfc_part.def
 
 early-pfc_top: $(BUILD)/pfc_top/synth/pfc_top.v
 	signoff run signoff/$(SIGNOFF_pfc_top).toml --early $(BUILD)/pfc_top/synth/pfc_top.v
 
-.PHONY: bench-% early-pfc_part early-pfc_top
+.PHONY: bench-% design-% early-pfc_part early-pfc_top
 
 # WHOLE SIGN-OFF
 # Release 1.2 signs off two products: release 1.1 (release 1.0's partition
@@ -710,10 +721,17 @@ $(GRADE_DESIGNS) &: $(ECO)/design.json designs/pfc_part.json designs/grade.py
 	@python3 designs/grade.py $(ECO)/design.json designs/pfc_part.json $(ECO)/src fast 0.888 $(ECO)
 
 grade-designs: $(GRADE_DESIGNS)
-bench-pfc_part_fast bench-pfc_top_fast: $(GRADE_DESIGNS)
+
+# Release 1.1's signal pins, which the grade's top keeps. The list is
+# committed, so that the grade builds without release 1.1's layout.
+grade-pins: $(ECO)/final/pfc_top.def
+	@python3 flow/fast/release_pins.py $< flow/fast/pfc_top.pins
+	@git diff --quiet -- flow/fast/pfc_top.pins || echo "flow/fast/pfc_top.pins changed: commit it"
+
+bench-pfc_part_fast bench-pfc_top_fast design-pfc_part_fast design-pfc_top_fast: $(GRADE_DESIGNS)
 $(foreach level,$(LEVELS),build/fast/$(level)/synth/inputs.sha): $(GRADE_DESIGNS)
 
-.PHONY: eco-sources synth-eco grade-designs
+.PHONY: eco-sources synth-eco grade-designs grade-pins
 
 # CHANGED CONES
 # The registers whose next state the patch changes, proved by a solver on the
@@ -840,7 +858,7 @@ HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(call level_dir,$(level))/finish/$(
                     $(call level_dir,$(level))/final/$(level).gds) $(BLOCK_VIEWS_pfc_top)
 # The level may be a shell variable, so its folder is chosen by the shell.
 handoff_dir     = $$(test "$(1)" = pfc_top && echo $(TOP_BUILD) || echo $(BUILD)/$(1))
-handoff_env     = LEVEL=$(1) BUILD_DIR=$(call handoff_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR)
+handoff_env     = LEVEL=$(1) BUILD_DIR=$(call handoff_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) SDC_SUFFIX=$(GRADE_SUFFIX)
 
 # An SDC of the hand-off may source no script and name no path of this
 # machine, and must read on the level's final database under the strict
@@ -872,7 +890,7 @@ handoff-views: $(HANDOFF_INPUTS)
 	@cp $(BLOCK_VIEWS_pfc_top) $(HANDOFF)/pfc_part/
 	@echo "hand-off: views of pfc_top"
 	@for corner in $(VIEW_CORNERS); do \
-	  $(call handoff_env,pfc_top) VIEW_CORNER=$$corner SDC_FILE=constraints/pfc_top/views.sdc HANDOFF_OUT=$(HANDOFF)/pfc_top \
+	  $(call handoff_env,pfc_top) VIEW_CORNER=$$corner SDC_FILE=$(SDC_DIR_pfc_top)/views.sdc HANDOFF_OUT=$(HANDOFF)/pfc_top \
 	    $(call pnr_run,flow/handoff/views.tcl) > $(HANDOFF_WORK)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
 	done
@@ -921,8 +939,14 @@ handoff-views: $(HANDOFF_INPUTS)
 	done
 	@tclsh flow/handoff/compare.tcl $(HANDOFF_WORK) $(SIGNOFF_DIR)/$(TOP_SIGNOFF) $(HANDOFF)/pfc_top/pfc_top.def \
 	  $(HANDOFF)/checks/wrapper_pfc_top.rpt | sed 's/^/  /'
+ifneq ($(GRADE),)
+	@echo "hand-off: pins of the top abstract against release 1.1's"
+	@$(call abstract_pins_check,$(PINS_REFERENCE),$(HANDOFF)/pfc_top/pfc_top.lef,$(HANDOFF)/checks/abstract_pins.rpt) \
+	  || touch $(HANDOFF_WORK)/abstract_pins.failed
+endif
 	@tclsh flow/handoff/manifest.tcl $(HANDOFF)
 	@echo "hand-off: $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s"
+	@test ! -e $(HANDOFF_WORK)/abstract_pins.failed || { echo "hand-off FAIL: the top abstract's pins do not compare equal with release 1.1's"; exit 1; }
 
 # One SDC or one top abstract alone, for the bad inputs in tests/cases.
 handoff-check-sdc:
@@ -934,23 +958,55 @@ handoff-check-abstract:
 	@mkdir -p $(HANDOFF_WORK)
 	@$(call handoff_abstract_check,$(CHECK_LEF),$(HANDOFF_WORK)/check_abstract.rpt,$(HANDOFF_WORK)/check_abstract.log)
 
-# Release 1.1 hands off the patched top. Release 1.0's top stays available.
+# PINS OF THE GRADE'S ABSTRACT
+# A grade must drop into release 1.1's place, so its top abstract must give
+# every pin, supplies included, release 1.1's name, direction, use, layers
+# and shapes. The reference is release 1.1's top abstract in build/handoff,
+# which make handoff writes.
+PINS_REFERENCE ?= build/handoff/pfc_top/pfc_top.lef
+PINS_ABSTRACT  ?= build/fast/handoff/pfc_top/pfc_top.lef
+PINS_REPORT    ?= $(HANDOFF_WORK)/abstract_pins.rpt
+abstract_pins_check = tclsh flow/handoff/abstract_pins.tcl $(1) $(2) $(3) | sed 's/^/  /'
+
+abstract-pins:
+	@mkdir -p $(dir $(PINS_REPORT))
+	@$(call abstract_pins_check,$(PINS_REFERENCE),$(PINS_ABSTRACT),$(PINS_REPORT))
+
+# Release 1.1 hands off the patched top, and the grade its own two levels
+# into build/fast/handoff. Release 1.0's top stays available. With GRADE set,
+# handoff hands off that grade alone.
+ifeq ($(GRADE),)
 handoff: $(ECO)/final/pfc_top.gds
 	@$(MAKE) --no-print-directory TOP_BUILD=$(ECO) TOP_SIGNOFF=pfc_top_eco handoff-views
+	@$(MAKE) --no-print-directory GRADE=fast handoff-views
 
 handoff-1.0:
 	@$(MAKE) --no-print-directory handoff-views
+else
+handoff: handoff-views
+endif
 
-.PHONY: handoff handoff-1.0 handoff-views handoff-check-sdc handoff-check-abstract
+.PHONY: handoff handoff-1.0 handoff-views handoff-check-sdc handoff-check-abstract abstract-pins
 
 # CI
 # Every step runs and reports. A step whose input step failed is marked
 # failed without running again.
-CI_STEPS := bench-pfc_part bench-pfc_top bench-pfc_top_eco xcheck place-pfc_part check-pfc_part equiv-pfc_part \
-            early-pfc_part early-pfc_top
+CI_STEPS := grade-designs bench-pfc_part bench-pfc_top bench-pfc_top_eco xcheck place-pfc_part check-pfc_part \
+            equiv-pfc_part early-pfc_part early-pfc_top design-pfc_part_fast design-pfc_top_fast \
+            fast-place-pfc_part fast-check-pfc_part fast-early-pfc_part fast-early-pfc_top
 CI_NEEDS_check-pfc_part := place-pfc_part
 CI_NEEDS_equiv-pfc_part := place-pfc_part
 CI_NEEDS_early-pfc_part := place-pfc_part
+
+# The grade's steps and the patched top's bench share the patched sources,
+# which one step writes before any of them starts.
+CI_NEEDS_bench-pfc_top_eco   := grade-designs
+CI_NEEDS_design-pfc_part_fast := grade-designs
+CI_NEEDS_design-pfc_top_fast  := grade-designs
+CI_NEEDS_fast-place-pfc_part  := grade-designs
+CI_NEEDS_fast-check-pfc_part  := fast-place-pfc_part
+CI_NEEDS_fast-early-pfc_part  := fast-place-pfc_part
+CI_NEEDS_fast-early-pfc_top   := grade-designs
 
 ci:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
