@@ -16,6 +16,23 @@ pfc_part,setup_slack_ns,0.082411
 pfc_part,synth_cells,4080
 pfc_part,timed_endpoints,10693
 pfc_part,wire_length_um,94508.7
+pfc_part_fast,bench_cycles,47870
+pfc_part_fast,bench_distinct_lookups_per_kcycle,1000
+pfc_part_fast,bench_lookup_latency_cycles,10
+pfc_part_fast,bench_mbist_cycles,5226
+pfc_part_fast,bench_mixed_lookups_per_kcycle,946
+pfc_part_fast,cell_area_um2,958.052
+pfc_part_fast,core_area_um2,6177.49
+pfc_part_fast,die_area_um2,13241
+pfc_part_fast,excepted_endpoints,0
+pfc_part_fast,exceptions,8
+pfc_part_fast,hold_slack_ns,0.012847
+pfc_part_fast,period_ns,0.888
+pfc_part_fast,power_mw,38.5574
+pfc_part_fast,setup_slack_ns,0.008496
+pfc_part_fast,synth_cells,4083
+pfc_part_fast,timed_endpoints,10693
+pfc_part_fast,wire_length_um,93772.4
 pfc_top,bench_cycles,41643
 pfc_top,bench_distinct_lookups_per_kcycle,1000
 pfc_top,bench_lookup_latency_cycles,10
@@ -52,3 +69,21 @@ pfc_top_eco,setup_slack_ns,0.016764
 pfc_top_eco,synth_cells,19326
 pfc_top_eco,timed_endpoints,34160
 pfc_top_eco,wire_length_um,368951
+pfc_top_fast,bench_cycles,47870
+pfc_top_fast,bench_distinct_lookups_per_kcycle,1000
+pfc_top_fast,bench_lookup_latency_cycles,10
+pfc_top_fast,bench_mbist_cycles,5226
+pfc_top_fast,bench_mixed_lookups_per_kcycle,946
+pfc_top_fast,cell_area_um2,4294.26
+pfc_top_fast,core_area_um2,109466
+pfc_top_fast,die_area_um2,112404
+pfc_top_fast,excepted_endpoints,224
+pfc_top_fast,exceptions,14
+pfc_top_fast,hold_slack_ns,0.011999
+pfc_top_fast,max_delays_ns,0.888
+pfc_top_fast,period_ns,0.888
+pfc_top_fast,power_mw,191.495
+pfc_top_fast,setup_slack_ns,0.011941
+pfc_top_fast,synth_cells,19340
+pfc_top_fast,timed_endpoints,34160
+pfc_top_fast,wire_length_um,379890
