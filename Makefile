@@ -314,14 +314,16 @@ picture-routed-pfc_part: doc/pfc_part$(GRADE_SUFFIX)_routed.png
 # Liberty files, with the project's own clock gate and memory models, and the
 # routed netlists of the blocks it places (SCAN_BLOCKS_LEVEL). Each chain must
 # return its pattern after exactly the length in the stitch report, or in the
-# file that SCAN_CHAINS_LEVEL names instead.
+# file that SCAN_CHAINS_LEVEL names instead. The models cover every threshold
+# voltage that the layout may use, since the grade's repair takes SLVT cells.
+SCAN_LIBS := $(EQUIV_LIBS)
 define scan_rules
 SCAN_CHAINS_$(1) ?= $(BUILD)/$(1)/scan_stitch/chains.rpt
 SCAN_DIR_$(1)    := $(call level_dir,$(1))
 
-$$(SCAN_DIR_$(1))/scan/cells.v: $(SYNTH_LIBS)
+$$(SCAN_DIR_$(1))/scan/cells.v: $(SCAN_LIBS)
 	@mkdir -p $$(@D)
-	@yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $(SYNTH_LIBS); write_verilog -noattr $$@"
+	@yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $(SCAN_LIBS); write_verilog -noattr $$@"
 
 scan-$(1): $$(SCAN_DIR_$(1))/finish/$(1).odb $$(SCAN_DIR_$(1))/scan/cells.v $(SCAN_BLOCKS_$(1))
 	@printf '%s\n' $$(SCAN_DIR_$(1))/scan/cells.v tests/scan/ICGx1_ASAP7_75t_R.v \
@@ -563,7 +565,16 @@ readpath: $(FLAT_INPUTS)
 	  test $$status -eq 0 || { tail -3 $$dir/readpath.log; exit 1; }; \
 	done
 
-.PHONY: readpath
+# A bad input for the check: make readpath-case READPATH_CASE=tests/cases/FILE.v
+READPATH_CASE ?= tests/cases/readpath_gate.v
+readpath-case:
+	@mkdir -p $(BUILD)/readpath_case
+	@LEVEL=pfc_top BUILD_DIR=$(BUILD)/readpath_case PLATFORM_DIR=$(PLATFORM_DIR) READPATH_NETLIST=$(READPATH_CASE) \
+	  $(call pnr_run,signoff/readpath.tcl) > $(BUILD)/readpath_case/readpath.log 2>&1; \
+	  status=$$?; cat $(BUILD)/readpath_case/readpath.rpt 2>/dev/null | grep -v "drives nothing"; \
+	  test $$status -eq 0 || { tail -3 $(BUILD)/readpath_case/readpath.log; exit 1; }
+
+.PHONY: readpath readpath-case
 
 # FOUR-STATE RESET CHECK
 # The top runs from unknown registers and memories, and no control output may

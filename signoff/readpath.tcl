@@ -11,8 +11,15 @@ if {[info exists ::env(READPATH_NETLIST)]} {
 # Every output of a memory is read data. Each must reach the D pins of
 # flip-flops and nothing else. Buffers and delay cells that the layout put on
 # the wire are followed, since they carry the bit unchanged, and are counted.
+# Inverters that the timing repair puts on a wire in pairs carry it unchanged
+# too, so they are followed as well, and a flop that the bit reaches through
+# an odd number of inverters is a fault.
 proc is_repeater {master} {
   return [regexp {^(BUF|HB)[^_]*_ASAP7} $master]
+}
+
+proc is_inverter {master} {
+  return [regexp {^INV[^_]*_ASAP7} $master]
 }
 
 proc is_flop_data {iterm} {
@@ -36,13 +43,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     incr checked
     set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-    set nets [list [$iterm getNet]]
-    if {[lindex $nets 0] eq "NULL"} {
+    # Each entry is a net and the number of inverters, modulo 2, between
+    # the read data pin and that net.
+    set nets [list [list [$iterm getNet] 0]]
+    if {[$iterm getNet] eq "NULL"} {
       puts $report "$pin drives nothing"
       continue
     }
     while {[llength $nets] > 0} {
-      set net [lindex $nets 0]
+      lassign [lindex $nets 0] net inverted
       set nets [lrange $nets 1 end]
       if {[llength [$net getBTerms]] > 0} {
         puts $report "$pin reaches port [[lindex [$net getBTerms] 0] getName]"
@@ -53,13 +62,17 @@ foreach inst [[ord::get_db_block] getInsts] {
           continue
         }
         set load_master [[$load getInst] getMaster]
-        if {[is_flop_data $load]} {
+        if {[is_flop_data $load] && !$inverted} {
           incr flops
-        } elseif {[is_repeater [$load_master getName]]} {
+        } elseif {[is_flop_data $load]} {
+          puts $report "$pin reaches [[$load getInst] getName]/D through an odd number of inverters"
+          incr faults
+        } elseif {[is_repeater [$load_master getName]] || [is_inverter [$load_master getName]]} {
           incr repeaters
+          set next [expr {[is_inverter [$load_master getName]] ? 1 - $inverted : $inverted}]
           foreach output [[$load getInst] getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend nets [$output getNet]
+              lappend nets [list [$output getNet] $next]
             }
           }
         } else {
