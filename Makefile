@@ -321,7 +321,10 @@ define scan_rules
 SCAN_CHAINS_$(1) ?= $(BUILD)/$(1)/scan_stitch/chains.rpt
 SCAN_DIR_$(1)    := $(call level_dir,$(1))
 
-$$(SCAN_DIR_$(1))/scan/cells.v: $(SCAN_LIBS)
+$$(SCAN_DIR_$(1))/scan/cells.sha: FORCE
+	$$(call stamp,$(SCAN_LIBS),)
+
+$$(SCAN_DIR_$(1))/scan/cells.v: $$(SCAN_DIR_$(1))/scan/cells.sha
 	@mkdir -p $$(@D)
 	@yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $(SCAN_LIBS); write_verilog -noattr $$@"
 
