@@ -571,6 +571,49 @@ to the run's layout, in ``build/cases/port_paths/pfc_part_fast``.
 A slack line that can't be read and a sign-off path that is missing also stop
 the check, by the same error path, but were not run on a bad input.
 
+At ``8db9416`` the check compared the sign-off run's own copy of the DEF
+with the level's, and the grade's top stopped on it although the sign-off
+run had read that very DEF: the sign-off command writes its copy again for
+that layout. The check now looks for the level's DEF, by its SHA-256, among
+the inputs listed in the sign-off run's ``report.json``, so a bad copy of a
+run needs that report in place of the link. On the release run of release
+1.2, with that change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Command
+     - Where it stopped
+   * - a sign-off run of another layout (release 1.1's patched top)
+     - ``make GRADE=fast port-paths-pfc_top PORT_PATHS_SIGNOFF=build/signoff/pfc_top_eco``
+     - ``the sign-off run read another layout than build/fast/pfc_top/final/pfc_top.def``, exit 2
+
+Memory read paths
+-----------------
+
+``make readpath`` follows buffers, delay cells and, since ``729ac4c``,
+inverters from every memory read pin, and fails on a flop that the bit
+reaches through an odd number of inverters. ``make readpath-case
+READPATH_CASE=FILE`` runs it on a netlist of the top. Both cases were run
+at ``729ac4c``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Where it stopped
+   * - ``tests/cases/readpath_gate.v``, a gate behind two read bits
+     - ``u_macro/rd_out[0] reaches u_gate/A (AND2x2_ASAP7_75t_R)`` and the
+       same for ``rd_out[1]``, then ``2 read data pins of pfc_top reach
+       other logic than flop D pins``, exit 2
+   * - ``tests/cases/readpath_inverter.v``, one inverter in front of the
+       flop of bit 0 and a pair in front of the flop of bit 1
+     - ``u_macro/rd_out[0] reaches u_flop0/D through an odd number of
+       inverters``, bit 1 counted as one flop D pin behind repeaters, then
+       ``1 read data pins of pfc_top reach other logic than flop D pins``,
+       exit 2
+
 Path classes
 ------------
 

@@ -20,12 +20,19 @@ if {[info exists corner_scenes]} {
 }
 
 # SAME LAYOUT
-# The sign-off run keeps the DEF that it read, which must be this level's.
-set signoff_def $signoff_run/layout/final.def
-if {![file exists $signoff_def]} {
-  error "the sign-off run has no layout ($signoff_def)"
+# The sign-off run's report lists the SHA-256 of every input that it read,
+# and one of them must be a DEF equal to this level's. Its own copy of the
+# layout is no measure, since it may write the DEF again, as it does for the
+# grade's top.
+set signoff_report $signoff_run/report.json
+if {![file exists $signoff_report]} {
+  error "the sign-off run has no report ($signoff_report)"
 }
-if {[lindex [exec md5sum $signoff_def] 0] ne [lindex [exec md5sum $build/final/$level.def] 0]} {
+set channel [open $signoff_report]
+set report_text [read $channel]
+close $channel
+set layout_sum [lindex [exec sha256sum $build/final/$level.def] 0]
+if {![regexp "\"\[^\"\]*\\.def\": *\"$layout_sum\"" $report_text]} {
   error "the sign-off run read another layout than $build/final/$level.def"
 }
 
