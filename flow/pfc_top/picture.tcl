@@ -2,6 +2,10 @@ set level    $::env(LEVEL)
 set build    $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 source [file dirname [file normalize [info script]]]/settings.tcl
+# A grade's settings, such as the threshold voltages that its repair used.
+if {[info exists ::env(SETTINGS_OVERRIDE)] && $::env(SETTINGS_OVERRIDE) ne ""} {
+  source $::env(SETTINGS_OVERRIDE)
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $cell_vts {
