@@ -407,9 +407,11 @@ five serious faults. Rows G6 to G9 are minor.
      - The floorplan note scales the switched part alone and gives upper
        bounds (38.5 and 191 mW). The partition's sign-off read 38.55 mW and
        0.56% drop, over its share, so its straps were packed (``b1e47f2``).
-       The top's power and drop at 888 ps stay unmeasured.
+       The top's sign-off read 191.5 mW, 0.5 mW over the bound, and 1.28%
+       drop.
      - the partition's sign-off ``power`` and ``ir`` at ``b1e47f2`` (38.6
-       mW, 0.32%); open for the top
+       mW, 0.32%); the top's in the release run of release 1.2 at
+       ``8db9416`` (191.5 mW, 1.28%)
    * - G7
      - The partition share of ``scan_out`` is given as 67 ps (one scan
        flop), which is the input's. An output needs the register and pin

@@ -288,6 +288,9 @@ and the partition's sign-off at 888 ps read 38.55 mW but 0.53% on VDD and
 0.56% on VSS at a clock leaf, over its share, because the clock leaves and
 repair buffers sat between straps 5.4 um apart. The grade packs the
 partition's M5 and M6 straps to 2.7 um, the top's pitch, and its sign-off
-then read 0.32% and 0.31% at 38.6 mW. The top's drop at 888 ps has not been
-measured. These figures rest on typical-only memory views and are
-estimates.
+then read 0.32% and 0.31% at 38.6 mW. The top's sign-off at 888 ps read
+191.5 mW, half a milliwatt over the bound, since the grade's top is a new
+layout with more wire (379,890 um against 368,988 um) and SLVT cells, and
+1.28% drop, below release 1.1's 1.73% because the packed partition straps
+take the worst point out of the partitions (release run of release 1.2).
+These figures rest on typical-only memory views and are estimates.

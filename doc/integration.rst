@@ -8,8 +8,8 @@ partition ``pfc_part`` and the top's own logic and memories. It runs on a
 supply from bumps on M9. Ports, registers and ordering rules are specified in
 the Pangani-FC interface note, and the constraints are explained in the
 Pangani-FC timing constraints note. Every figure below comes from the
-release run of release 1.0 (commit 5376f82), but for the section
-`Release 1.1`_, and names the step that gave it
+release run of release 1.0 (commit 5376f82), but for the sections
+`Release 1.1`_ and `The 1.125 GHz grade`_, and names the step that gave it
 by a label from the table in `Runs behind the figures`_.
 
 Release 1.1
@@ -58,6 +58,132 @@ release run of release 1.1 (runs/release_1.1.rst):
 Hold slack (+9.6 ps at the top, +9.5 ps flat in ``shift``), the static drop
 (1.73%), the outline and every pin are unchanged. ``make handoff`` now
 writes the patched top's files, and ``make handoff-1.0`` release 1.0's.
+
+The 1.125 GHz grade
+-------------------
+
+Release 1.2 adds a faster grade of release 1.1: the same function,
+registers, memories, outline and pins, with ``clk`` at 888 ps (1.125 GHz).
+The grade's two levels are built afresh, so every cell inside the outline
+differs from release 1.1's, but its top abstract has release 1.1's pins
+(517 pins equal in name, direction, use, layer and shape, hand-off check
+``abstract-pins``), so either grade drops into the same place on the chip.
+``make handoff`` writes the grade's files into ``build/fast/handoff/``, in
+the same set as release 1.1's (`Hand-off files`_). Every figure in this
+section comes from the release run of release 1.2 (runs/release_1.2.rst);
+the sections below it give release 1.0's and 1.1's.
+
+Clocks and modes. ``ring_clk`` stays at 8.0 ns and scan shift at 10 ns from
+the tester. ``mbist`` runs on ``clk``, so the march's 5,125 cycles take
+4.55 us. The crossings between ``clk`` and ``ring_clk`` are bounded by one
+core period, ``set_max_delay 888``, in place of 941.
+
+Port budgets. The top's functional budgets keep their share of the cycle.
+They count from the clock arrival at the top's reference register, as in
+release 1.1. The reset, ring, test and shift budgets are release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay, release 1.1
+     - Grade
+   * - ``lkp_req_*``
+     - ``clk``
+     - 380 ps
+     - 359 ps
+   * - ``lkp_rsp_*``
+     - ``clk``
+     - 420 ps
+     - 397 ps
+   * - ``ins_*``, ``evict_*``
+     - ``clk``
+     - 515 ps
+     - 486 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4.0 ns
+     - 4.0 ns
+   * - ``scan_*``, ``test_mode``, ``mbist_mode``, ``rst_n``,
+       ``ring_rst_n``
+     - as release 1.1
+     - as `Pins`_ gives
+     - unchanged
+
+Timing views. The grade's views are written as release 1.1's, each corner
+in a session of its own and from constraints without port drivers. The
+mean clock arrival at each level's registers, and its skew and worst clock
+slew, from the grade's sign-off runs:
+
+.. csv-table::
+   :header: "Level, clock", "Mean arrival SS (ps)", "TT (ps)", "FF (ps)", "Skew (ps)", "Clock slew, TT (ps)"
+
+   "``pfc_part_fast``, ``clk``", 198.1, 140.5, 107.8, 10.9, 24.8
+   "``pfc_top_fast``, ``clk``, top registers only", 410.1, 289.5, 220.4, 25.0, 25.0
+   "``pfc_top_fast``, ``ring_clk``", 122.6, 86.6, 65.7, not given, not given
+
+A chip that times the grade's top view from its ``clk`` pin must deliver
+``clk`` that much ahead of its own registers, as for release 1.1. Flat over
+both levels (clock tree check), ``clk`` reaches its 10,362 register and 30
+memory clock pins at 383.2 to 434.5 ps at SS and 206.8 to 232.8 ps at FF.
+Timed from the reference register in the hand-off's wrapper, the view
+agrees with sign-off within 2 ps on input paths at SS and within 7 ps at
+FF, and is 19 to 53 ps pessimistic on output paths: at SS it reads -13.5 ps
+of setup on an output that sign-off meets by +39.9 ps.
+
+Slack. Worst over the three modes, from the sign-off runs and the flat
+timing run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, SS
+     - Hold, FF
+   * - ``pfc_part_fast``
+     - +8.5 ps
+     - +12.8 ps
+   * - ``pfc_top_fast``
+     - +11.9 ps
+     - +12.0 ps
+   * - flat, both levels
+     - +2.5 ps (a partition's scan output into ``scan_out[13]``)
+     - +12.3 ps
+
+Power and drop. On the sign-off workload at the typical corner, with
+each partition counted at its own run's figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power (mW)
+     - Of which memories and partitions (mW)
+     - Current at 0.7 V (mA)
+     - Worst drop
+     - Share
+   * - ``pfc_part_fast``, each instance
+     - 38.56
+     - 35.67
+     - 55.1
+     - 0.32% (2.21 mV) VDD at ``u_ref.u_macro``
+     - 0.5%
+   * - ``pfc_top_fast``, whole block
+     - 191.50
+     - 179.93
+     - 273.6
+     - 1.28% (8.94 mV) VDD at ``u_evict_queue.u_mem.u_macro_high``
+     - 2.5%
+
+Against release 1.1 the block takes 7.0 mW more (3.8%), about 10 mA, a
+mean of 8.5 mA per VDD bump. The grade's partition packs its M5 and M6
+straps at 2.7 um, so the drop inside each instance falls to 0.32%, and the
+top's worst point moves from inside ``u_part3`` to the eviction queue.
+
+Cells. The grade's top uses SLVT cells in timing repair, 2,819 of 31,613
+cells (8.9%), against none in release 1.1. Its leakage at TT is 0.56 mW in
+the top's own logic, against 0.53 mW. The partition uses none.
 
 Outline and placement
 ---------------------

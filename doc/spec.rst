@@ -536,4 +536,6 @@ the power and drop in the top-level floorplan note, each in its section
 "The 1.125 GHz grade". The partition's power is expected to rise from 37.3
 to at most 38.5 mW, and sign-off read 38.6 mW with 0.32% drop on VDD after
 its straps were packed. The top's power is expected to rise from 184.5 to at
-most 191 mW, and its drop from 1.73% to at most 1.79% of its 2.5% share.
+most 191 mW, and its drop from 1.73% to at most 1.79% of its 2.5% share. The
+top's sign-off read 191.5 mW, half a milliwatt over that bound, and 1.28%
+drop, the packed partition straps included (release run of release 1.2).

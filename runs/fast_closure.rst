@@ -97,7 +97,11 @@ at the top. ``make GRADE=fast flat`` passes every mode (+2.5 setup at SS,
 from a partition's scan output to ``scan_out[13]``; +12.3 hold at FF), and
 every partition port budget holds at both corners. The partition's sign-off
 (``signoff run signoff/pfc_part_fast.toml -j 8 --record``) gave SIGNOFF PASS
-with +8.5 setup and +12.8 hold, 0.32% drop and 38.6 mW.
+with +8.5 setup and +12.8 hold, 0.32% drop and 38.6 mW. The top's sign-off
+(``signoff run signoff/pfc_top_fast.toml -j 8 --record``) gave SIGNOFF PASS
+with +11.9 setup and +12.0 hold, 1.28% drop and 191.5 mW. The release run of
+release 1.2 (runs/release_1.2.rst) built the same two DEFs from empty and
+gave the same figures.
 
 The partition's flow still reads about -53 ps at SS on ``mbist_mode`` into
 the memories through the collar multiplexers, paths that the flow times

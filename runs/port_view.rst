@@ -123,6 +123,15 @@ layouts::
      - cc434bf5d310f9d9
      - 284 (partition ``scan_out``); 7.6 otherwise
      - 12 of 40
+   * - grade partition, release run of release 1.2 (``8db9416``)
+     - dda98228454ce287
+     - 6.2 (``mbist_mode`` hold into a collar, ``shift``)
+     - 2 of 40
+   * - grade top, release run of release 1.2 (``8db9416``)
+     - cf173cbdee8e6c3b
+     - 284.0 (partition ``scan_out``); 81.2 at SS (the same kind); 9.5
+       otherwise
+     - 17 of 40
 
 The grade's first runs (``79fd178``) were synthesized without a clock,
 which a later commit on main mended. The runs at ``f3637d6`` include that
@@ -135,6 +144,123 @@ the eviction queue's output register) agree within 3 ps, and its hold at FF
 within 0.6 ps. Two hold paths at SS (``ins_key[1]`` and ``ins_key[93]``,
 5.0 and 7.6 ps) differ by the extraction, and the ten worst setup paths at
 FF are the partitions' ``scan_out`` paths under the budget.
+
+On the release run's layouts, which are the grade's final ones, the check
+fails on both levels, and the requirement that the ten worst port paths of
+each level agree within 5 ps is not met:
+
+- Partition: 38 of 40 paths agree within 4.7 ps. Two hold paths at FF from
+  ``mbist_mode`` into the address of a way memory's collar, timed in
+  ``shift``, read 6.2 ps worse in the flow (+14.0 against +20.2 ps and
+  +17.5 against +23.7 ps). Their cause was not traced; the flow is the
+  pessimistic side.
+- Top: 23 of 40 agree within 5 ps, among them nine of the ten worst setup
+  paths at SS (the ready inputs, within 2.0 ps). Eleven are a partition's
+  ``scan_out`` to a top ``scan_out`` port, 81 ps (one at SS) and 235 to
+  284 ps (the ten worst at FF) worse in the flow, because the top's flow
+  times a partition output from its budget (cause "Partition budgets"
+  above). Six are input hold paths that differ by 5.7 to 9.5 ps:
+  ``lkp_req_key[94]`` and ``lkp_req_key[25]`` read worse in the flow
+  (pessimistic), and ``ins_action[10]`` to ``ins_action[12]`` at FF read
+  5.9 to 6.6 ps better in the flow (+19.5 against +13.0 ps), the flow's
+  optimistic side. Their cause was not traced in this run; the same kind of
+  gap on ``ins_key`` at ``f3637d6`` lay in the extraction of the input net.
+  Sign-off meets all of them.
+
+The check ran with ``make GRADE=fast port-paths-pfc_part`` at ``8db9416``
+and ``make GRADE=fast port-paths-pfc_top`` at ``82397fa``, whose change of
+the check's layout comparison is the only difference (runs record
+"Flow checks on bad inputs", section "Port paths against sign-off").
+
+.. csv-table:: Grade partition, release run of release 1.2 (commit 8db9416)
+   :header: "Corner", "Check", "Path", "Flow", "Sign-off", "Mode", "Gap"
+   :widths: 6, 6, 58, 8, 8, 6, 8
+
+   SS, setup, "``g_way[3].u_mem.bist_fail$_SDFF_PP0_ -> bist_fail[3]``", +5.1, +8.5, func, -3.4
+   SS, setup, "``u_victim.res_ins_key[4]$_DFFE_PP_ -> res_ins_key[4]``", +12.9, +15.3, func, -2.3
+   SS, setup, "``u_clear.busy$_SDFFE_PP1P_ -> res_busy``", +15.1, +17.9, func, -2.7
+   SS, setup, "``u_lookup.res_lkp_hit$_DFF_P_ -> scan_out[1]``", +15.3, +17.8, func, -2.5
+   SS, setup, "``u_victim.res_ins_key[55]$_DFFE_PP_ -> res_ins_key[55]``", +15.3, +17.6, func, -2.3
+   SS, setup, "``g_way[2].u_mem.bist_fail$_SDFF_PP0_ -> bist_fail[2]``", +17.3, +21.9, func, -4.7
+   SS, setup, "``u_victim.res_ins_key[63]$_DFFE_PP_ -> res_ins_key[63]``", +19.7, +21.1, func, -1.4
+   SS, setup, "``u_victim.res_ins_action[10]$_DFFE_PP_ -> res_ins_action[10]``", +20.0, +24.3, func, -4.3
+   SS, setup, "``u_victim.res_ins_action[7]$_DFFE_PP_ -> res_ins_action[7]``", +20.8, +24.2, func, -3.3
+   SS, setup, "``u_lookup.res_lkp_action[14]$_DFF_P_ -> res_lkp_action[14]``", +21.2, +24.1, func, -2.9
+   SS, hold, "``op_ins_key[94] -> ins_key[94]$_DFF_P_/D``", +28.7, +28.6, func, +0.1
+   SS, hold, "``op_ins_key[8] -> ins_key[8]$_DFF_P_/D``", +29.2, +28.1, func, +1.1
+   SS, hold, "``op_ins_key[80] -> ins_key[80]$_DFF_P_/D``", +29.3, +28.7, func, +0.6
+   SS, hold, "``op_ins_key[32] -> ins_key[32]$_DFF_P_/D``", +29.5, +29.4, func, +0.1
+   SS, hold, "``op_ins_key[51] -> ins_key[51]$_DFF_P_/D``", +29.6, +29.1, func, +0.5
+   SS, hold, "``op_ins_key[77] -> ins_key[77]$_DFF_P_/D``", +29.7, +29.6, func, +0.0
+   SS, hold, "``op_ins_key[85] -> ins_key[85]$_DFF_P_/D``", +30.0, +30.0, func, -0.0
+   SS, hold, "``op_ins_key[52] -> ins_key[52]$_DFF_P_/D``", +30.0, +29.4, func, +0.6
+   SS, hold, "``op_ins_key[87] -> ins_key[87]$_DFF_P_/D``", +30.1, +29.3, func, +0.8
+   SS, hold, "``op_ins_key[29] -> ins_key[29]$_DFF_P_/D``", +30.6, +30.0, func, +0.6
+   FF, setup, "``op_ins_valid -> u_ins_gate.u_icg/ENA``", +139.8, +140.9, func, -1.2
+   FF, setup, "``u_lookup.res_lkp_hit$_DFF_P_ -> scan_out[1]``", +141.4, +142.6, func, -1.2
+   FF, setup, "``u_victim.res_ins_action[10]$_DFFE_PP_ -> res_ins_action[10]``", +143.4, +145.1, func, -1.8
+   FF, setup, "``u_victim.res_ins_key[55]$_DFFE_PP_ -> res_ins_key[55]``", +143.8, +144.8, func, -0.9
+   FF, setup, "``u_victim.res_ins_action[7]$_DFFE_PP_ -> res_ins_action[7]``", +144.0, +145.2, func, -1.3
+   FF, setup, "``g_way[3].u_mem.bist_fail$_SDFF_PP0_ -> bist_fail[3]``", +144.9, +146.5, func, -1.6
+   FF, setup, "``u_victim.res_ins_key[4]$_DFFE_PP_ -> res_ins_key[4]``", +145.4, +146.1, func, -0.7
+   FF, setup, "``u_victim.res_ins_action[3]$_DFFE_PP_ -> res_ins_action[3]``", +145.6, +147.2, func, -1.6
+   FF, setup, "``u_victim.res_ins_key[63]$_DFFE_PP_ -> res_ins_key[63]``", +145.6, +144.3, func, +1.4
+   FF, setup, "``u_clear.busy$_SDFFE_PP1P_ -> res_busy``", +145.9, +147.1, func, -1.2
+   FF, hold, "``mbist_mode -> g_way[1].u_mem.u_macro/addr_in[5]``", +12.8, +15.0, shift, -2.2
+   FF, hold, "``mbist_mode -> g_way[1].u_mem.u_macro/addr_in[7]``", +14.0, +20.2, shift, -6.2 *
+   FF, hold, "``mbist_mode -> g_way[3].u_mem.u_macro/addr_in[5]``", +16.8, +19.1, shift, -2.3
+   FF, hold, "``mbist_mode -> g_way[1].u_mem.u_macro/wd_in[126]``", +17.3, +16.3, shift, +1.1
+   FF, hold, "``mbist_mode -> g_way[3].u_mem.u_macro/addr_in[7]``", +17.5, +23.7, shift, -6.2 *
+   FF, hold, "``op_lkp_key[47] -> lkp_key[47]$_DFF_P_/D``", +19.2, +19.0, func, +0.2
+   FF, hold, "``op_lkp_key[48] -> lkp_key[48]$_DFF_P_/D``", +19.6, +19.4, func, +0.2
+   FF, hold, "``op_lkp_key[77] -> lkp_key[77]$_DFF_P_/D``", +19.8, +19.7, func, +0.1
+   FF, hold, "``op_lkp_key[56] -> lkp_key[56]$_DFF_P_/D``", +19.8, +19.0, func, +0.8
+   FF, hold, "``op_lkp_key[100] -> lkp_key[100]$_DFF_P_/D``", +19.9, +19.2, func, +0.7
+
+.. csv-table:: Grade top, release run of release 1.2 (commit 8db9416, check at 82397fa)
+   :header: "Corner", "Check", "Path", "Flow", "Sign-off", "Mode", "Gap"
+   :widths: 6, 6, 58, 8, 8, 6, 8
+
+   SS, setup, "``u_part1 -> scan_out[6]``", +11.0, +92.2, func, -81.2 *
+   SS, setup, "``lkp_rsp_ready -> u_merge.u_queue.out_data[32]$_SDFFE_PP0P_/D``", +11.1, +12.7, func, -1.6
+   SS, setup, "``lkp_rsp_ready -> u_merge.u_queue.out_data[25]$_SDFFE_PP0P_/D``", +11.1, +12.8, func, -1.7
+   SS, setup, "``lkp_rsp_ready -> u_merge.u_queue.out_data[9]$_SDFFE_PP0P_/D``", +11.2, +12.3, func, -1.1
+   SS, setup, "``lkp_rsp_ready -> u_merge.u_queue.out_data[39]$_SDFFE_PP0P_/D``", +11.3, +13.2, func, -1.9
+   SS, setup, "``evict_ready -> u_evict_queue.u_output.out_data[94]$_SDFFE_PP0P_/D``", +11.4, +12.5, func, -1.1
+   SS, setup, "``evict_ready -> u_evict_queue.u_output.out_data[64]$_SDFFE_PP0P_/D``", +11.4, +12.2, func, -0.8
+   SS, setup, "``evict_ready -> u_evict_queue.u_output.storage[2][30]$_DFFE_PP_/D``", +11.5, +13.5, func, -2.0
+   SS, setup, "``evict_ready -> u_evict_queue.u_output.storage[1][108]$_DFFE_PP_/D``", +11.5, +12.9, func, -1.4
+   SS, setup, "``evict_ready -> u_evict_queue.pending[1]$_SDFF_PP0_/D``", +11.9, +11.9, func, -0.1
+   SS, hold, "``lkp_req_key[94] -> u_lookup_ingress.ingress_key[94]$_DFFE_PP_/D``", +51.9, +61.4, func, -9.5 *
+   SS, hold, "``lkp_req_key[20] -> u_lookup_ingress.ingress_key[20]$_DFFE_PP_/D``", +53.5, +51.2, func, +2.3
+   SS, hold, "``lkp_req_key[8] -> u_lookup_ingress.ingress_key[8]$_DFFE_PP_/D``", +54.2, +50.3, func, +3.8
+   SS, hold, "``lkp_req_key[60] -> u_lookup_ingress.ingress_key[60]$_DFFE_PP_/D``", +54.6, +52.2, func, +2.5
+   SS, hold, "``lkp_req_key[59] -> u_lookup_ingress.ingress_key[59]$_DFFE_PP_/D``", +55.1, +55.2, func, -0.1
+   SS, hold, "``lkp_req_key[97] -> u_lookup_ingress.ingress_key[97]$_DFFE_PP_/D``", +57.9, +56.0, func, +1.9
+   SS, hold, "``lkp_req_key[4] -> u_lookup_ingress.ingress_key[4]$_DFFE_PP_/D``", +59.1, +58.8, func, +0.4
+   SS, hold, "``lkp_req_key[5] -> u_lookup_ingress.ingress_key[5]$_DFFE_PP_/D``", +59.4, +56.3, func, +3.0
+   SS, hold, "``lkp_req_valid -> u_ctrl.u_regs.lookup_event$_SDFF_PP0_/D``", +59.7, +58.2, func, +1.4
+   SS, hold, "``lkp_req_key[36] -> u_lookup_ingress.ingress_key[36]$_DFFE_PP_/D``", +60.1, +58.6, func, +1.5
+   FF, setup, "``u_part3 -> scan_out[13]``", +62.5, +297.1, func, -234.5 *
+   FF, setup, "``u_part3 -> scan_out[14]``", +67.8, +339.3, func, -271.5 *
+   FF, setup, "``u_part3 -> scan_out[12]``", +71.3, +318.0, func, -246.8 *
+   FF, setup, "``u_part1 -> scan_out[6]``", +77.6, +360.0, func, -282.4 *
+   FF, setup, "``u_part1 -> scan_out[4]``", +82.3, +366.3, func, -284.0 *
+   FF, setup, "``u_part2 -> scan_out[10]``", +85.1, +358.6, func, -273.5 *
+   FF, setup, "``u_part2 -> scan_out[8]``", +87.4, +365.1, func, -277.7 *
+   FF, setup, "``u_part0 -> scan_out[1]``", +89.9, +348.9, func, -259.0 *
+   FF, setup, "``u_part1 -> scan_out[7]``", +90.3, +361.0, func, -270.7 *
+   FF, setup, "``u_part0 -> scan_out[0]``", +90.4, +362.4, func, -272.0 *
+   FF, hold, "``ins_action[11] -> u_insert_ingress.head_action[11]$_DFFE_PP_/D``", +19.5, +13.0, func, +6.5 *
+   FF, hold, "``ins_action[12] -> u_insert_ingress.head_action[12]$_DFFE_PP_/D``", +19.9, +14.0, func, +5.9 *
+   FF, hold, "``ins_action[10] -> u_insert_ingress.head_action[10]$_DFFE_PP_/D``", +20.6, +14.1, func, +6.6 *
+   FF, hold, "``lkp_req_key[94] -> u_lookup_ingress.ingress_key[94]$_DFFE_PP_/D``", +21.1, +26.7, func, -5.7 *
+   FF, hold, "``lkp_req_key[53] -> u_lookup_ingress.ingress_key[53]$_DFFE_PP_/D``", +21.1, +20.1, func, +1.0
+   FF, hold, "``lkp_req_key[53] -> u_lookup_ingress.skid_key[53]$_DFFE_PP_/D``", +21.1, +20.4, func, +0.7
+   FF, hold, "``lkp_req_key[56] -> u_lookup_ingress.skid_key[56]$_DFFE_PP_/D``", +21.2, +20.4, func, +0.8
+   FF, hold, "``lkp_req_key[25] -> u_lookup_ingress.skid_key[25]$_DFFE_PP_/D``", +21.3, +27.7, func, -6.4 *
+   FF, hold, "``lkp_req_key[49] -> u_lookup_ingress.skid_key[49]$_DFFE_PP_/D``", +21.5, +20.7, func, +0.8
+   FF, hold, "``lkp_req_key[49] -> u_lookup_ingress.ingress_key[49]$_DFFE_PP_/D``", +21.5, +20.8, func, +0.8
 
 Figures below are in ps: flow slack, sign-off slack, the mode that gave the
 worst sign-off slack and the gap (flow less sign-off). A star marks a gap

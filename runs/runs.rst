@@ -245,3 +245,30 @@ the typical-only memory views are estimates.
      - not read
      - not read
      - 19,348 top cells, 4,088 partition cells (synthesis)
+   * - `Closure of the 1.125 GHz grade <fast_closure.rst>`_ (commits 79fd178 to e7e0932, incremental builds)
+     - ``pfc_part_fast``, ``pfc_top_fast``
+     - GDS and sign-off at both levels, PASS
+     - +8.5 partition, +11.9 top, +2.5 flat (sign-off and flat timing, SS)
+     - 0
+     - +12.8 partition, +12.0 top, +12.3 flat (FF)
+     - 0
+     - 0
+     - 4,294 top, 958 partition (sign-off)
+   * - `Port paths in the flow and in sign-off <port_view.rst>`_ (commits 79fd178, f3637d6 and the release run)
+     - ``pfc_part_fast``, ``pfc_top_fast``
+     - finish stage against sign-off, ten worst port paths a corner and check
+     - partition within 4.7 but two hold paths at 6.2; top within 2.0 on the ready inputs, partition ``scan_out`` paths up to 284 worse in the flow
+     - not read
+     - six input hold paths 5.7 to 9.5 apart at the top
+     - not read
+     - not read
+     - as the closure
+   * - `Release 1.2 <release_1.2.rst>`_ (commit 8db9416, fresh clone, empty build)
+     - ``pfc_part``, patched ``pfc_top``, ``pfc_part_fast``, ``pfc_top_fast``
+     - sign-off with the release bars, PASS for all four; two own checks of the grade's top failed in the checks and passed after 729ac4c and 3d3f0bb on the same layouts; hand-off passes
+     - release 1.1 as before; grade +11.9 top, +8.5 partition, +2.5 flat (SS)
+     - 0
+     - grade +12.0 top, +12.8 partition, +12.3 flat (FF)
+     - 0
+     - 0
+     - 4,294 top, 958 partition (grade)

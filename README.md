@@ -12,34 +12,59 @@ node and a March C- memory BIST controller for all 24 memories.
 
 ## Status
 
-Release 1.1 is commit `9da7a46`. It adds two read-only registers,
-`STASH_LEVEL` (0x0D) and `EVICT_LEVEL` (0x0E), as a functional ECO on
-release 1.0's routed top (doc/eco.rst, runs/eco_release_1.1.rst). Release
-1.0's RTL, scripts and constraints stay as they were, so make still rebuilds
-its databases byte for byte; the RTL change is a patch in `eco/` applied to a
-copy, and the ECO stage moves 29 changed registers' cones into a copy of the
-routed top. The partitions are not touched. Against release 1.0's top the
-ECO added 192 cells and removed 59, resized and moved none, rerouted 510
-nets, spliced its 21 new flops into scan chain 18 (554 flops) and clocked
-them from existing leaves.
+Release 1.2 signs off two products of the same function, outline and pins:
+release 1.1, the standard grade at 941 ps (1.0625 GHz), and the 1.125 GHz
+grade at 888 ps, both levels of which are built afresh
+(`pfc_part_fast`, `pfc_top_fast`; doc/spec.rst, section "The 1.125 GHz
+grade"). The grade's top abstract has release 1.1's 517 pins, equal in name,
+direction, use, layer and shape, so the chip can take either grade in the
+same place.
 
-The release run (runs/release_1.1.rst) ran `make signoff
-SIGNOFF_FLAGS=--release` and then `make handoff` from a fresh clone with an
-empty build folder, 55 min 47 s and 71 s, both with exit 0. The sign-off command gave `SIGNOFF PASS
-pfc_part` and `SIGNOFF PASS pfc_top_eco` with the release bars, the latter
-with its `[frozen]` table and goals, its equivalence with the patched
-synthesis and its RTL check against the patched sources. The project's own
-checks all passed on the partition and on the patched layout, and release
-1.0's final DEFs came out byte for byte. `signoff/pending` is empty. A later
-commit adds one bench check for a mutant of a second draw
-(runs/bench_release_1.1.rst), which the release run did not run.
+The release run (runs/release_1.2.rst) ran `make signoff
+SIGNOFF_FLAGS=--release` and then `make handoff` from a fresh clone of
+commit `8db9416` with an empty build folder: 3 h 20 min 30 s with exit 2,
+and 4 min 40 s with exit 0. The sign-off command gave `SIGNOFF PASS` for
+`pfc_part`, `pfc_top_eco`, `pfc_part_fast` and `pfc_top_fast` with the
+release bars. Two of the project's own checks failed on the grade's top in
+that run, both in the checks: the scan simulation had no SLVT cell models,
+and the memory read path check did not follow the inverter pairs that setup
+repair put on 35 read data nets of the eviction queue. Both were mended
+(`729ac4c`, `3d3f0bb`) and passed on the same layouts, which were not
+rebuilt; no second whole run from empty followed. Every other own check
+passed on both products in the run, and release 1.0's and 1.1's final DEFs
+came out byte for byte (`3410553371ba8deb`, `dd9ccb1766eddf2d`,
+`edf64b7ce922199d`). The clone had no locked limits beside it until the
+grade's top was signed off, so three of the four runs compared no lock;
+`signoff lock` and each configuration's lock check passed in the same folder
+afterwards. `signoff/pending` is empty.
 
-Release 1.0 is commit `5376f82` (runs/release_1.0.rst), and `make
-signoff-1.0` and `make handoff-1.0` still build and check its top. Figures
-below that the ECO did not move come from its release run.
+Release 1.1 is commit `9da7a46` (runs/release_1.1.rst): two read-only
+registers, `STASH_LEVEL` (0x0D) and `EVICT_LEVEL` (0x0E), as a functional
+ECO on release 1.0's routed top (doc/eco.rst). Release 1.0 is commit
+`5376f82` (runs/release_1.0.rst). `make signoff-1.0`, `make signoff-1.1` and
+`make signoff-fast` sign off one product each, and `make handoff-1.0` still
+hands off release 1.0's top.
 
 Open, and not judged by any check:
 
+- The grade's margins are thin: flat setup +2.5 ps at SS (a partition's
+  scan output into `scan_out[13]`), partition setup +8.5 ps, and the ready
+  inputs' setup rests on hold buffers that the flow's port hold asks for
+  (design review G2, open).
+- The ring-to-core crossing in the grade is mostly hold delay, about three
+  times slower at SS than at FF, under the 888 ps bound (design review G4, a
+  watched risk).
+- The flow's and sign-off's slacks of the ten worst port paths agree within
+  5 ps on the grade's partition but not on its top: the top's flow times a
+  partition output from the partition's budget where sign-off reads its
+  timing view (the partition `scan_out` paths), and two `ins_key` hold paths
+  differ by the extraction (runs/port_view.rst).
+- The grade's top view, timed from its reference register in the hand-off's
+  wrapper, is up to 53 ps pessimistic on output paths at SS, where it reads
+  -13.5 ps against sign-off's +39.9 ps; the cause was not traced.
+- The grade's partition flow times `mbist_mode` into the memory collars,
+  which no sign-off mode times at the core clock, and reads about -53 ps
+  there.
 - The memories' views are typical only (derated by 10%), so every timing,
   power and drop figure that involves them is an estimate.
 - The DRC deck samples windows of each die, and the memories have no layout.
@@ -47,49 +72,56 @@ Open, and not judged by any check:
   design; the specification corrects them (section "Size").
 - The bench times the sweep's clears against an insert's victim choice in
   `u_part0` only (runs/bench_sweep_race.rst).
-- Hold margins are thin: +9.6 ps at the top and +9.5 ps flat in `shift` at
-  FF.
-- No mutant of either draw landed in the new level logic; the bench's own
-  broken copies of it (tests/cases, runs/flow_check_cases.rst) stand in.
-  A second draw (`--seed 2`) left four survivors in release 1.0's BIST
-  logic (runs/bench_release_1.1.rst).
+- Release 1.1's hold margins are thin: +9.6 ps at the top and +9.5 ps flat
+  in `shift` at FF.
+- No mutant of either draw landed in the level registers' logic; the
+  bench's own broken copies of it (tests/cases, runs/flow_check_cases.rst)
+  stand in. A second draw (`--seed 2`) left four survivors in release 1.0's
+  BIST logic (runs/bench_release_1.1.rst).
 - The workload run barely moves the two levels; their limits, the dip during
   a replacement and the clears are checked by `test=levels` alone.
 
 ## Targets and results
 
-All from the release 1.1 run at commit `9da7a46` for the partition and the
-patched top, unless the row says otherwise.
+All from the release 1.2 run at commit `8db9416` (runs/release_1.2.rst),
+from the sign-off at each level unless the run column says otherwise. The
+standard grade's figures equal release 1.1's, since its layouts came out
+byte for byte.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Core clock, partition | 941 ps | +83.1 ps setup (SS), +12.7 ps hold (FF) | partition sign-off |
-| Core clock, top | 941 ps | +17.7 ps setup (SS), +9.6 ps hold (FF); release 1.0 +17.9 and +9.6 | sign-off of the patched top |
-| ECO against release 1.0's top | goals of the ECO's sign-off | 192 cells added (at most 240), 59 removed (118), 0 resized, 0 moved, 510 nets rerouted (716); `[frozen]` ports, pins, pin order, outline, placement and clock tree kept | sign-off of the patched top |
-| `STASH_LEVEL`, `EVICT_LEVEL` | as the interface note specifies | every read in `test=workload` and `test=levels` within the model's range | ECO bench |
-| Flat timing across both levels | no negative slack | func and mbist +23.7 ps setup (SS), +10.8 ps hold (FF); shift +9.5 ps hold (FF) | `make flat` |
-| Partition port budgets in every instance | as the partition SDC assumes | all hold at SS and FF | `make budgets` |
-| Outline | 13,241 um2 partition, 112,404 um2 top | 13,241.0 and 112,403.6 um2 | sign-off goals |
-| Mixed throughput (`mixed_lookups_per_kcycle`) | at least 800 | 944 | bench `test=workload` |
-| Distinct-partition throughput | 1000 | 1000 | bench `test=distinct` |
-| Lookup latency | at most 12 cycles | 10 | bench `test=distinct` |
-| March over all 24 macros | at most 20,000 cycles | 5,125 (`MBIST_CYCLES`), 5,297 by the bench with ring polling | bench `test=mbist` |
-| Every macro clean in MBIST simulation | 24 pass bits | 24 clean; each macro kind's injected fault shows in its own bits | bench `test=mbist`, `test=mbist_fault` |
-| MBIST mode at the core clock | no timing exception | none on `clk` to `clk` or through the BIST logic; the top's six are its crossing bounds | `make mbist-exceptions` |
-| Static drop | 0.5% partition, 2.5% top | 0.41%, 1.73% | sign-off `ir` at each level |
-| Partition utilization | 54% | 55.1% routed, 54.4% placed (cells, taps and memories over the core) | `make check-final-pfc_part check-pfc_part` |
-| Channels between partitions | at most 12 um | 11.07 um | `make check-final-pfc_top` |
-| Notch, pin edges, orientations, layers | as planned | nothing over the notch, every pin group on its stretch, `u_part0` MX and the rest R0, M8 and M9 supply only | `make check-final-pfc_top` |
-| SLVT share | at most 25% per level | 0 of 5,985 and 0 of 31,729 cells | `make check-final-pfc_part check-final-pfc_top` |
-| Scan chains | at most 600 flops, one level and one clock | partition 346 to 347; top 526 to 554 (`clk`, chain 18 with the 21 new flops), 65 (`ring_clk`) | `make scan-pfc_part scan-pfc_top`, `check-final-*` |
-| Clock `clk` over both levels | reported | insertion 363.9 to 420.7 ps (SS), 197.6 to 235.3 ps (FF); skew 56.8 and 37.6 ps | `make clock-tree` |
-| Memory read data | a functional flop, nothing in front | 558 partition and 256 top read pins each on one flop D pin | `make readpath` |
-| Mutants | 26 of 30, 14 of 20 in control | partition 27 and 19, top 29 and 18 | sign-off at each level |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.5% | sign-off at each level |
+| Target | Limit | Release 1.1, 941 ps | Grade, 888 ps | Run |
+|---|---|---|---|---|
+| Core clock, partition | 941 or 888 ps | +83.1 ps setup (SS), +12.7 ps hold (FF) | +8.5 ps, +12.8 ps | partition sign-off |
+| Core clock, top | 941 or 888 ps | +17.7 ps setup (SS), +9.6 ps hold (FF) | +11.9 ps, +12.0 ps | top sign-off |
+| Flat timing across both levels | no negative slack | func and mbist +23.7 ps setup (SS), +10.8 ps hold (FF); shift +9.5 ps hold (FF) | +2.5 ps setup (SS), +12.3 ps hold (FF) in every mode | `make flat`, `make GRADE=fast flat` |
+| Top port budgets | 380, 420, 515 ps; grade 359, 397, 486 ps | met | met | top sign-off |
+| Partition port budgets in every instance | as the partition SDC assumes | all hold at SS and FF | all hold at SS and FF | `make budgets` |
+| Pins of the top | release 1.1's | release 1.1's | 517 of 517 equal | `make abstract-pins` in `make handoff` |
+| ECO against release 1.0's top | goals of the ECO's sign-off | 192 cells added (at most 240), 59 removed (118), 0 resized, 0 moved, 510 nets rerouted (716) | not an ECO | sign-off of the patched top |
+| `STASH_LEVEL`, `EVICT_LEVEL` | as the interface note specifies | every read in `test=workload` and `test=levels` within the model's range | the same bench | bench |
+| Outline | 13,241 um2 partition, 112,404 um2 top | 13,241.0 and 112,403.6 um2 | the same | sign-off goals |
+| Mixed throughput (`mixed_lookups_per_kcycle`) | at least 800 | 944 | 946 | bench `test=workload` |
+| Distinct-partition throughput | 1000 | 1000 | 1000 | bench `test=distinct` |
+| Lookup latency | at most 12 cycles | 10 | 10 | bench `test=distinct` |
+| March over all 24 macros | at most 20,000 cycles | 5,125 (`MBIST_CYCLES`), 5,254 by the bench with ring polling | 5,125, 5,226 | bench `test=mbist` |
+| MBIST mode at the core clock | no timing exception | none on `clk` to `clk` or through the BIST logic; the top's six are its crossing bounds | the same | `make mbist-exceptions` |
+| Power | reported | 37.27 mW partition, 184.47 mW top | 38.56 mW, 191.50 mW | sign-off `power` at each level |
+| Static drop | 0.5% partition, 2.5% top | 0.41%, 1.73% | 0.32%, 1.28% | sign-off `ir` at each level |
+| Partition utilization | 54% | 55.1% routed | 55.2% routed | `make check-final-pfc_part` |
+| Channels between partitions | at most 12 um | 11.07 um | 11.07 um | `make check-final-pfc_top` |
+| Notch, pin edges, orientations, layers | as planned | all as planned | all as planned | `make check-final-pfc_top` |
+| SLVT share | at most 25% per level | 0 of 5,985 and 0 of 31,729 cells | 0 of 6,067 and 2,819 of 31,613 (8.9%) | `make check-final-pfc_part check-final-pfc_top` |
+| Scan chains | at most 600 flops, one level and one clock | partition 346 to 347; top 526 to 554, 65 on `ring_clk` | 346 to 347; 531 to 535, 65 | `make scan-pfc_part scan-pfc_top`, `check-final-*` |
+| Clock `clk` over both levels | reported | 363.9 to 420.7 ps (SS), 197.6 to 235.3 ps (FF) | 383.2 to 434.5 ps, 206.8 to 232.8 ps | `make clock-tree` |
+| Memory read data | a functional flop, no BIST mux or other logic in front | 558 partition and 256 top read pins each on one flop D pin | the same, the eviction queue's 128 through 113 buffers and inverters in pairs | `make readpath` |
+| Four-state reset | no unknown after reset | 0 unknowns | 0 unknowns | `make xcheck` |
+| Mutants | 26 of 30, 14 of 20 in control | partition 27 and 19, top 29 and 18 | the same | sign-off at each level |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.5% | the same | sign-off at each level |
 
 The die is an L of 273.888 x 410.400 um with the northeast quarter held by
 the crypto engine: 84,302.7 um2 for the L, 112,403.6 um2 for its bounding box
 (sign-off's `die_area_um2`). The partition is 76.626 x 172.8 um.
+
+<img src="doc/pfc_top_fast_routed.png" alt="Routed top level of the 1.125 GHz grade: the same L-shaped die and partition places as release 1.1" width="300">
 
 ## Test
 
@@ -102,14 +134,20 @@ four-state reset check. For the 1.125 GHz grade it runs the lock and design
 checks of both levels, the partition's flow through detailed placement with
 its floorplan and scan check, and the early constraint checks at both levels.
 
-`make signoff` rebuilds release 1.0's levels to GDS, runs the ECO on its
-routed top (`make eco`), runs the whole sign-off at the partition and then at
-the patched top, and runs the project's own checks of both (`make
-eco-checks` for the patched top); `make signoff SIGNOFF_FLAGS=--release`
-applies the release bars. `make signoff-1.0` signs off release 1.0's top
-instead. The sign-off command (`signoff`, installed on the machine) and the
-Z3 solver, which the ECO's cone comparison calls, are required. The tools
-behind each step, and their versions, are listed in `tools/README.rst`.
+`make signoff` signs off both products of release 1.2. For release 1.1 it
+rebuilds release 1.0's levels to GDS, runs the ECO on the routed top (`make
+eco`), runs the whole sign-off at the partition and then at the patched top,
+and runs the project's own checks of both (`make eco-checks` for the patched
+top). For the 1.125 GHz grade it builds both levels from the patched sources
+to GDS (`make GRADE=fast ...`, with the grade's own constraints in
+`constraints/*_fast`, settings and floorplan in `flow/fast`), signs off
+`pfc_part_fast` and then `pfc_top_fast`, and runs every own check on the
+grade's layouts, whose results go to `build/fast`. `make signoff
+SIGNOFF_FLAGS=--release` applies the release bars. `make signoff-1.1`, `make
+signoff-fast` and `make signoff-1.0` sign off one product each. The sign-off
+command (`signoff`, installed on the machine) and the Z3 solver, which the
+ECO's cone comparison calls, are required. The tools behind each step, and
+their versions, are listed in `tools/README.rst`.
 
 `make handoff`, after `make signoff`, gathers what chip integration takes into `build/handoff/`,
 with the patched top for release 1.1 (`make handoff-1.0` takes release 1.0's):
