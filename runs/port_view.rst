@@ -152,7 +152,9 @@ each level agree within 5 ps is not met:
 - Partition: 38 of 40 paths agree within 4.7 ps. Two hold paths at FF from
   ``mbist_mode`` into the address of a way memory's collar, timed in
   ``shift``, read 6.2 ps worse in the flow (+14.0 against +20.2 ps and
-  +17.5 against +23.7 ps). Their cause was not traced; the flow is the
+  +17.5 against +23.7 ps). With sign-off's own SPEF of each corner read in
+  the check's session, the gap stays (6.6 ps), so it is not the
+  extraction. Its cause was not traced further; the flow is the
   pessimistic side.
 - Top: 23 of 40 agree within 5 ps, among them nine of the ten worst setup
   paths at SS (the ready inputs, within 2.0 ps). Eleven are a partition's
@@ -163,9 +165,19 @@ each level agree within 5 ps is not met:
   ``lkp_req_key[94]`` and ``lkp_req_key[25]`` read worse in the flow
   (pessimistic), and ``ins_action[10]`` to ``ins_action[12]`` at FF read
   5.9 to 6.6 ps better in the flow (+19.5 against +13.0 ps), the flow's
-  optimistic side. Their cause was not traced in this run; the same kind of
-  gap on ``ins_key`` at ``f3637d6`` lay in the extraction of the input net.
-  Sign-off meets all of them.
+  optimistic side. Sign-off meets all of them. The FF gaps are the
+  extraction: the flow reads one SPEF for both corners, and with sign-off's
+  SPEF of each corner read in the check's session instead, the ten worst
+  hold paths at FF all agree within 5 ps. At SS the same session reads
+  input hold 5.9 to 11.9 ps worse than sign-off (``lkp_req_key[94]``, and
+  ``ins_valid`` into four ``head_key`` registers), the pessimistic side;
+  that cause was not traced.
+
+The experiment with sign-off's parasitics ran the check's script with its
+``read_spef`` of the flow's SPEF replaced by ``read_spef -corner`` of
+``parasitics/SS.spef`` and ``parasitics/FF.spef`` from each level's
+sign-off run, at ``43a5545`` on the same layouts; the script change was not
+kept.
 
 The check ran with ``make GRADE=fast port-paths-pfc_part`` at ``8db9416``
 and ``make GRADE=fast port-paths-pfc_top`` at ``82397fa``, whose change of

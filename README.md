@@ -55,10 +55,13 @@ Open, and not judged by any check:
   times slower at SS than at FF, under the 888 ps bound (design review G4, a
   watched risk).
 - The flow's and sign-off's slacks of the ten worst port paths agree within
-  5 ps on the grade's partition but not on its top: the top's flow times a
-  partition output from the partition's budget where sign-off reads its
-  timing view (the partition `scan_out` paths), and two `ins_key` hold paths
-  differ by the extraction (runs/port_view.rst).
+  5 ps on neither level of the grade (runs/port_view.rst): the top's flow
+  times a partition output from the partition's budget where sign-off reads
+  its timing view (partition `scan_out` paths, up to 284 ps pessimistic);
+  the flow's one extraction for both corners leaves input hold at FF up to
+  6.6 ps off, optimistic on `ins_action[10]` to `[12]`; and input hold at
+  SS at the top and two `mbist_mode` hold paths in the partition read 6 to
+  12 ps pessimistic for a cause not traced.
 - The grade's top view, timed from its reference register in the hand-off's
   wrapper, is up to 53 ps pessimistic on output paths at SS, where it reads
   -13.5 ps against sign-off's +39.9 ps; the cause was not traced.
