@@ -269,4 +269,13 @@ Unchecked
   scripts among its inputs, that change rebuilt the grade's top from its
   floorplan: its final DEF came out byte for byte again
   (``cf173cbdee8e6c3b``).
+- A second run of the grade alone from empty, ``make signoff-fast
+  SIGNOFF_FLAGS=--release`` in a fresh clone of ``43a5545`` with the locked
+  limits beside it, started after the mended checks. It built the same
+  two DEFs (``dda98228454ce287``, ``cf173cbdee8e6c3b``) and gave ``SIGNOFF
+  PASS pfc_part_fast: 29 passed``, the lock check included. Its top
+  sign-off and own checks had not finished when this record was written,
+  so it is not a result of this release.
+- CI (``.ci/run`` with an empty ``HOME`` on a clean clone of ``43a5545``)
+  passed 16 of 16 steps in 13 min 18 s.
 - Everything listed as open in the README holds for this release too.
