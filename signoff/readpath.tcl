@@ -62,14 +62,17 @@ foreach inst [[ord::get_db_block] getInsts] {
           continue
         }
         set load_master [[$load getInst] getMaster]
-        if {[is_flop_data $load] && !$inverted} {
-          incr flops
-        } elseif {[is_flop_data $load]} {
-          puts $report "$pin reaches [[$load getInst] getName]/D through an odd number of inverters"
-          incr faults
-        } elseif {[is_repeater [$load_master getName]] || [is_inverter [$load_master getName]]} {
+        set inverter [is_inverter [$load_master getName]]
+        if {[is_flop_data $load]} {
+          if {$inverted} {
+            puts $report "$pin reaches [[$load getInst] getName]/D through an odd number of inverters"
+            incr faults
+          } else {
+            incr flops
+          }
+        } elseif {$inverter || [is_repeater [$load_master getName]]} {
           incr repeaters
-          set next [expr {[is_inverter [$load_master getName]] ? 1 - $inverted : $inverted}]
+          set next [expr {$inverter ? 1 - $inverted : $inverted}]
           foreach output [[$load getInst] getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend nets [list [$output getNet] $next]
