@@ -251,6 +251,28 @@ up to 53 ps at SS in the grade, so timed from the reference register it
 reads -13.5 ps on an output where sign-off reads +39.9 ps. The cause was not
 traced in this run.
 
+The grade again from empty
+--------------------------
+
+After the mended checks, a fresh clone of ``43a5545``, with an empty build
+folder, the locked limits beside it and an empty ``HOME``, ran::
+
+   make signoff-fast SIGNOFF_FLAGS=--release     1 h 55 min 45 s, exit 0
+
+Peak memory was 10.4 GB. It built the same two DEFs (``dda98228454ce287``,
+``cf173cbdee8e6c3b``) and gave::
+
+   SIGNOFF PASS pfc_part_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pfc_top_fast: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with the lock check passed in both. Every own check of the grade passed in
+the run itself: layout checks 9, 9 and 17 passed, every scan chain
+returned its pattern (30 chains, the partition's four included), flat
+timing PASS (+2.5 ps setup at SS, +12.3 ps hold at FF), every port budget
+held, 558 and 256 read data pins with 0 faults, the MBIST exceptions PASS
+and the four-state reset check PASS. ``make GRADE=fast handoff`` followed;
+its result was not read before this record was written.
+
 Unchecked
 ---------
 
@@ -269,13 +291,8 @@ Unchecked
   scripts among its inputs, that change rebuilt the grade's top from its
   floorplan: its final DEF came out byte for byte again
   (``cf173cbdee8e6c3b``).
-- A second run of the grade alone from empty, ``make signoff-fast
-  SIGNOFF_FLAGS=--release`` in a fresh clone of ``43a5545`` with the locked
-  limits beside it, started after the mended checks. It built the same
-  two DEFs (``dda98228454ce287``, ``cf173cbdee8e6c3b``) and gave ``SIGNOFF
-  PASS pfc_part_fast: 29 passed``, the lock check included. Its top
-  sign-off and own checks had not finished when this record was written,
-  so it is not a result of this release.
+- The second run above repeats the grade alone, not release 1.1.
+
 - CI (``.ci/run`` with an empty ``HOME`` on a clean clone of ``43a5545``)
   passed 16 of 16 steps in 13 min 18 s.
 - Everything listed as open in the README holds for this release too.

@@ -30,7 +30,10 @@ that run, both in the checks: the scan simulation had no SLVT cell models,
 and the memory read path check did not follow the inverter pairs that setup
 repair put on 35 read data nets of the eviction queue. Both were mended
 (`729ac4c`, `3d3f0bb`) and passed on the same layouts, which were not
-rebuilt; no second whole run from empty followed. Every other own check
+rebuilt. A second run of the grade alone from empty at `43a5545`, `make
+signoff-fast SIGNOFF_FLAGS=--release` (1 h 55 min 45 s, exit 0), gave the
+same DEFs, `SIGNOFF PASS` for both grade levels with the lock, and passed
+every own check. Every other own check
 passed on both products in the run, and release 1.0's and 1.1's final DEFs
 came out byte for byte (`3410553371ba8deb`, `dd9ccb1766eddf2d`,
 `edf64b7ce922199d`). The clone had no locked limits beside it until the
