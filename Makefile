@@ -22,12 +22,28 @@ GRADE_SETTINGS    := $(wildcard flow/$(GRADE)/*.tcl flow/$(GRADE)/*/*.tcl flow/$
                      flow/floorplan.tcl flow/scan_swap.tcl
 export SETTINGS_OVERRIDE
 # The grade's top puts its pins where release 1.1 has them, and makes its
-# port register regions after the scan swap.
-STAGE_SCRIPT_pfc_top_floorplan := flow/$(GRADE)/pfc_top/floorplan.tcl
-STAGE_SCRIPT_pfc_top_scan_swap := flow/$(GRADE)/pfc_top/scan_swap.tcl
+# port register regions after the scan swap. A product's own stage script
+# stands in flow/GRADE/LEVEL/.
+STAGE_SCRIPT_pfc_top_floorplan := $(wildcard flow/$(GRADE)/pfc_top/floorplan.tcl)
+STAGE_SCRIPT_pfc_top_scan_swap := $(wildcard flow/$(GRADE)/pfc_top/scan_swap.tcl)
 endif
 SIGNOFF_pfc_part := pfc_part$(GRADE_SUFFIX)
 SIGNOFF_pfc_top  := pfc_top$(GRADE_SUFFIX)
+
+# THE RECTANGULAR DERIVATIVE
+# GRADE=rect builds release 1.3's derivative: a top of its own in build/rect
+# around release 1.1's partition as built in build/pfc_part. No rule of the
+# derivative places, routes or writes the partition, so its folder is
+# PART_BUILD, and the derivative has no partition layout rules.
+PART_BUILD  := $(BUILD)
+PART_SUFFIX := $(GRADE_SUFFIX)
+PNR_LEVELS  := pfc_part
+ifeq ($(GRADE),rect)
+PART_BUILD       := build
+PART_SUFFIX      :=
+PNR_LEVELS       :=
+SIGNOFF_pfc_part := pfc_part
+endif
 
 fast-%: FORCE
 	@$(MAKE) --no-print-directory GRADE=fast $*
@@ -42,7 +58,6 @@ comma := ,
 
 # DESIGN
 LEVELS     := pfc_part pfc_top
-PNR_LEVELS := pfc_part
 
 RTL_pfc_part := rtl/common/pfc_pkg.sv \
                 $(filter-out rtl/common/pfc_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
@@ -63,11 +78,20 @@ CLOCKS_pfc_top  := clk ring_clk
 
 # Each level's constraints, and the grade's beside them, which source the
 # level's own where the grade changes nothing.
-SDC_DIR_pfc_part := constraints/pfc_part$(GRADE_SUFFIX)
+SDC_DIR_pfc_part := constraints/pfc_part$(PART_SUFFIX)
 SDC_DIR_pfc_top  := constraints/pfc_top$(GRADE_SUFFIX)
 SDC_pfc_part ?= $(SDC_DIR_pfc_part)/flow.sdc
 SDC_pfc_top  ?= $(SDC_DIR_pfc_top)/flow.sdc
 grade_sdcs    = $(wildcard constraints/$(1)/*.sdc $(if $(GRADE),$(SDC_DIR_$(1))/*.sdc))
+
+# The derivative's sign-off modes and views read release 1.1's top
+# constraints, and its flow reads its own SDC, which takes the grade's port
+# view.
+ifeq ($(GRADE),rect)
+SDC_DIR_pfc_top := constraints/pfc_top
+SDC_pfc_top     := constraints/pfc_top_rect/flow.sdc
+grade_sdcs       = $(wildcard constraints/$(1)/*.sdc constraints/$(1)_rect/*.sdc constraints/pfc_part_fast/port_view.sdc)
+endif
 
 # The own checks of the routed top read it from TOP_BUILD, which the ECO's
 # checks point at the patched top. The layout stages never use it.
@@ -206,6 +230,8 @@ $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
 # PICTURES
 # The layout tool draws nothing, so the placed DEF goes to OpenROAD's viewer.
+# The picture scripts read the layout settings but are no input of any stage,
+# so a change to them redraws without rebuilding.
 define picture_rules
 picture-$(1): $(BUILD)/$(1)/place_detail/$(1).odb
 	@QT_QPA_PLATFORM=offscreen LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -342,8 +368,8 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call scan_rules,$(level))))
 
 # TOP LEVEL LAYOUT
 # The top places the partition as a hardened block, from its hand-off views.
-BLOCK_VIEWS_pfc_top := $(BUILD)/pfc_part/views/pfc_part.lef \
-                       $(foreach corner,$(VIEW_CORNERS),$(BUILD)/pfc_part/views/pfc_part_$(corner).lib)
+BLOCK_VIEWS_pfc_top := $(PART_BUILD)/pfc_part/views/pfc_part.lef \
+                       $(foreach corner,$(VIEW_CORNERS),$(PART_BUILD)/pfc_part/views/pfc_part_$(corner).lib)
 
 $(BUILD)/pfc_top/constraints/inputs.sha: $(BLOCK_VIEWS_pfc_top)
 $(eval $(call pnr_rules,pfc_top))
@@ -357,15 +383,15 @@ $(eval $(call route_rules,pfc_top))
 # The top's chains 0 to 15 run through the partitions, four to an instance in
 # the order u_part0 to u_part3, so their lengths come from the partition's
 # stitch report.
-SCAN_BLOCKS_pfc_top := $(BUILD)/pfc_part/final/pfc_part.v
+SCAN_BLOCKS_pfc_top := $(PART_BUILD)/pfc_part/final/pfc_part.v
 SCAN_CHAINS_pfc_top := $(TOP_BUILD)/scan/chains.rpt
 
-$(BUILD)/pfc_top/scan/chains.rpt: $(BUILD)/pfc_part/scan_stitch/pfc_part.odb $(BUILD)/pfc_top/scan_stitch/pfc_top.odb
+$(BUILD)/pfc_top/scan/chains.rpt: $(PART_BUILD)/pfc_part/scan_stitch/pfc_part.odb $(BUILD)/pfc_top/scan_stitch/pfc_top.odb
 	@mkdir -p $(@D)
-	@chains=$$(grep -c "^chain" $(BUILD)/pfc_part/scan_stitch/chains.rpt); \
+	@chains=$$(grep -c "^chain" $(PART_BUILD)/pfc_part/scan_stitch/chains.rpt); \
 	for instance in 0 1 2 3; do \
 	  awk -v first=$$(( instance * chains )) '/^chain/ { print "chain", first + $$2, $$3, "flops" }' \
-	    $(BUILD)/pfc_part/scan_stitch/chains.rpt; \
+	    $(PART_BUILD)/pfc_part/scan_stitch/chains.rpt; \
 	done > $@
 	@grep "^chain" $(BUILD)/pfc_top/scan_stitch/chains.rpt >> $@
 
@@ -381,16 +407,16 @@ $(foreach stage,cts global_route detailed_route finish,$(BUILD)/pfc_top/$(stage)
 # LEF states no ORIGIN, KLayout's DEF reader places a mirrored block by its
 # corner, which put u_part0 (FS) a block height too low. The stream reads a
 # copy of the abstract that states it.
-$(BUILD)/pfc_top/final/pfc_part_stream.lef: $(BUILD)/pfc_part/views/pfc_part.lef
+$(BUILD)/pfc_top/final/pfc_part_stream.lef: $(PART_BUILD)/pfc_part/views/pfc_part.lef
 	@mkdir -p $(@D)
 	@awk '{ print } /^MACRO / { print "  ORIGIN 0 0 ;" }' $< > $@
 
-$(BUILD)/pfc_top/final/pfc_top.gds: $(BUILD)/pfc_top/finish/pfc_top.odb $(BUILD)/pfc_part/final/pfc_part.gds \
+$(BUILD)/pfc_top/final/pfc_top.gds: $(BUILD)/pfc_top/finish/pfc_top.odb $(PART_BUILD)/pfc_part/final/pfc_part.gds \
   $(BUILD)/pfc_top/final/pfc_part_stream.lef flow/gds.py
 	@echo "gds: pfc_top"
 	@klayout -zz -r flow/gds.py -rd design=pfc_top -rd def_file=$(BUILD)/pfc_top/final/pfc_top.def \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS) $(BUILD)/pfc_top/final/pfc_part_stream.lef" \
-	  -rd gds_files="$(GDS_CELLS)" -rd block_gds_files=$(BUILD)/pfc_part/final/pfc_part.gds \
+	  -rd gds_files="$(GDS_CELLS)" -rd block_gds_files=$(PART_BUILD)/pfc_part/final/pfc_part.gds \
 	  -rd allow_empty='fake.*' -rd out_file=$@ > $(BUILD)/pfc_top/final/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/pfc_top/final/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(BUILD)/pfc_top/final/gds.log
@@ -407,21 +433,21 @@ drop-pfc_top: $(BUILD)/pfc_top/place_detail/pfc_top.odb
 
 # The picture of the placed top in doc/, cut to a few grey levels to stay
 # small, with the congestion map beside the full-size one in the build.
-doc/pfc_top$(GRADE_SUFFIX)_placed.png: $(BUILD)/pfc_top/place_detail/pfc_top.odb flow/pfc_top/picture.tcl
+doc/pfc_top$(GRADE_SUFFIX)_placed.png: $(BUILD)/pfc_top/place_detail/pfc_top.odb flow/picture_top.tcl
 	@QT_QPA_PLATFORM=offscreen LEVEL=pfc_top BUILD_DIR=$(BUILD)/pfc_top PLATFORM_DIR=$(PLATFORM_DIR) \
 	  IMAGE=$(BUILD)/pfc_top/place/pfc_top.png CONGESTION=$(BUILD)/pfc_top/place/pfc_top_congestion.png \
-	  openroad -no_splash -gui -exit flow/pfc_top/picture.tcl > $(BUILD)/pfc_top/place/picture.log 2>&1 \
+	  openroad -no_splash -gui -exit flow/picture_top.tcl > $(BUILD)/pfc_top/place/picture.log 2>&1 \
 	  || { tail -10 $(BUILD)/pfc_top/place/picture.log; exit 1; }
 	@convert $(BUILD)/pfc_top/place/pfc_top.png -resize 60% -colors 8 $@
 
 picture-pfc_top: doc/pfc_top$(GRADE_SUFFIX)_placed.png
 
 # The routed top in doc/, with the top's signal layers and without supplies.
-doc/pfc_top$(GRADE_SUFFIX)_routed.png: $(BUILD)/pfc_top/finish/pfc_top.odb flow/pfc_top/picture.tcl
+doc/pfc_top$(GRADE_SUFFIX)_routed.png: $(BUILD)/pfc_top/finish/pfc_top.odb flow/picture_top.tcl
 	@mkdir -p $(BUILD)/pfc_top/routed
 	@QT_QPA_PLATFORM=offscreen LEVEL=pfc_top BUILD_DIR=$(BUILD)/pfc_top PLATFORM_DIR=$(PLATFORM_DIR) \
 	  DEF_FILE=$(BUILD)/pfc_top/final/pfc_top.def ROUTED=1 IMAGE=$(BUILD)/pfc_top/routed/pfc_top.png \
-	  openroad -no_splash -gui -exit flow/pfc_top/picture.tcl > $(BUILD)/pfc_top/routed/picture.log 2>&1 \
+	  openroad -no_splash -gui -exit flow/picture_top.tcl > $(BUILD)/pfc_top/routed/picture.log 2>&1 \
 	  || { tail -10 $(BUILD)/pfc_top/routed/picture.log; exit 1; }
 	@convert $(BUILD)/pfc_top/routed/pfc_top.png -resize 60% -colors 16 $@
 
@@ -441,10 +467,10 @@ FLAT_MODES   := func mbist shift
 FLAT_CORNERS := SS FF
 # Each product's checks write to a folder of its own: release 1.0's under
 # build, the patched top's under build/eco and the grade's under build/fast.
-FLAT_INPUTS  := $(TOP_BUILD)/finish/pfc_top.odb $(BUILD)/pfc_part/finish/pfc_part.odb
+FLAT_INPUTS  := $(TOP_BUILD)/finish/pfc_top.odb $(PART_BUILD)/pfc_part/finish/pfc_part.odb
 CHECKS       := $(if $(filter $(BUILD)/pfc_top,$(TOP_BUILD)),$(BUILD),$(TOP_BUILD))
-flat_env      = BUILD_DIR=$(BUILD) TOP_BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_OUT=$(CHECKS)/flat \
-                SDC_SUFFIX=$(GRADE_SUFFIX)
+flat_env      = BUILD_DIR=$(PART_BUILD) TOP_BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_OUT=$(CHECKS)/flat \
+                SDC_DIR_pfc_part=$(SDC_DIR_pfc_part) SDC_DIR_pfc_top=$(SDC_DIR_pfc_top)
 
 flat: $(FLAT_INPUTS)
 	@rm -rf $(CHECKS)/flat && mkdir -p $(CHECKS)/flat
@@ -559,23 +585,25 @@ clock-tree: $(FLAT_INPUTS)
 .PHONY: clock-tree
 
 # Every memory's read data must land on flip-flop D pins alone, at each level.
+# $(1) is the level, $(2) its folder, and $(3) any other settings of the run.
+define readpath_run
+	LEVEL=$(1) BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
+	  $(call pnr_run,signoff/readpath.tcl) > $(2)/readpath.log 2>&1; \
+	status=$$?; cat $(2)/readpath.rpt 2>/dev/null | grep -v "drives nothing"; \
+	test $$status -eq 0 || { tail -3 $(2)/readpath.log; exit 1; }
+endef
+
 readpath: $(FLAT_INPUTS)
-	@for entry in pfc_part:$(BUILD)/pfc_part pfc_top:$(TOP_BUILD); do \
+	@for entry in pfc_part:$(PART_BUILD)/pfc_part pfc_top:$(TOP_BUILD); do \
 	  level=$${entry%%:*}; dir=$${entry#*:}; \
-	  LEVEL=$$level BUILD_DIR=$$dir PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(call pnr_run,signoff/readpath.tcl) > $$dir/readpath.log 2>&1; \
-	  status=$$?; cat $$dir/readpath.rpt 2>/dev/null | grep -v "drives nothing"; \
-	  test $$status -eq 0 || { tail -3 $$dir/readpath.log; exit 1; }; \
+	  $(call readpath_run,$$level,$$dir); \
 	done
 
 # A bad input for the check: make readpath-case READPATH_CASE=tests/cases/FILE.v
 READPATH_CASE ?= tests/cases/readpath_gate.v
 readpath-case:
 	@mkdir -p $(BUILD)/readpath_case
-	@LEVEL=pfc_top BUILD_DIR=$(BUILD)/readpath_case PLATFORM_DIR=$(PLATFORM_DIR) READPATH_NETLIST=$(READPATH_CASE) \
-	  $(call pnr_run,signoff/readpath.tcl) > $(BUILD)/readpath_case/readpath.log 2>&1; \
-	  status=$$?; cat $(BUILD)/readpath_case/readpath.rpt 2>/dev/null | grep -v "drives nothing"; \
-	  test $$status -eq 0 || { tail -3 $(BUILD)/readpath_case/readpath.log; exit 1; }
+	@$(call readpath_run,pfc_top,$(BUILD)/readpath_case,READPATH_NETLIST=$(READPATH_CASE))
 
 .PHONY: readpath readpath-case
 
@@ -745,7 +773,15 @@ grade-pins: $(ECO)/final/pfc_top.def
 bench-pfc_part_fast bench-pfc_top_fast design-pfc_part_fast design-pfc_top_fast: $(GRADE_DESIGNS)
 $(foreach level,$(LEVELS),build/fast/$(level)/synth/inputs.sha): $(GRADE_DESIGNS)
 
-.PHONY: eco-sources synth-eco grade-designs grade-pins
+# The derivative's design file: the patched top at release 1.1's period, with
+# its own flow SDC, placing release 1.1's partition.
+$(ECO)/pfc_top_rect.json: $(ECO)/design.json designs/grade.py
+	@python3 designs/grade.py --keep-part $(ECO)/design.json designs/pfc_part.json $(ECO)/src rect 0.941 $(ECO)
+
+rect-design: $(ECO)/pfc_top_rect.json
+bench-pfc_top_rect design-pfc_top_rect build/rect/pfc_top/synth/inputs.sha: $(ECO)/pfc_top_rect.json
+
+.PHONY: eco-sources synth-eco grade-designs grade-pins rect-design
 
 # CHANGED CONES
 # The registers whose next state the patch changes, proved by a solver on the
@@ -846,11 +882,11 @@ eco-checks: $(ECO)/final/pfc_top.gds
 .PHONY: eco-checks
 
 # The routed patched top in doc/, drawn as release 1.0's.
-doc/pfc_top_eco_routed.png: $(ECO)/finish/pfc_top.odb flow/pfc_top/picture.tcl
+doc/pfc_top_eco_routed.png: $(ECO)/finish/pfc_top.odb flow/picture_top.tcl
 	@mkdir -p $(ECO)/picture
 	@QT_QPA_PLATFORM=offscreen LEVEL=pfc_top BUILD_DIR=$(BUILD)/pfc_top PLATFORM_DIR=$(PLATFORM_DIR) \
 	  DEF_FILE=$(ECO)/final/pfc_top.def ROUTED=1 IMAGE=$(ECO)/picture/pfc_top.png \
-	  openroad -no_splash -gui -exit flow/pfc_top/picture.tcl > $(ECO)/picture/picture.log 2>&1 \
+	  openroad -no_splash -gui -exit flow/picture_top.tcl > $(ECO)/picture/picture.log 2>&1 \
 	  || { tail -10 $(ECO)/picture/picture.log; exit 1; }
 	@convert $(ECO)/picture/pfc_top.png -resize 60% -colors 16 $@
 

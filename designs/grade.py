@@ -1,18 +1,24 @@
 """Writes the design files of a speed grade from release 1.1's patched ones.
 
-Usage: grade.py PATCHED_TOP_JSON PART_JSON PATH_PREFIX GRADE PERIOD_NS OUT_DIR
+Usage: grade.py [--keep-part] PATCHED_TOP_JSON PART_JSON PATH_PREFIX GRADE PERIOD_NS OUT_DIR
 
 The grade has release 1.1's function, memories and bench: its top design file
 is the patched top's, and its partition's names the patched sources and the
 patched bench in the same way. Only the core clock's period and synthesis
 target, the flow's constraints and the partition the top places differ. The
 files are written as OUT_DIR/pfc_top_GRADE.json and OUT_DIR/pfc_part_GRADE.json.
+With --keep-part, only the top's file is written, and it places the partition
+that the patched top names, as built for release 1.1.
 """
 import json
 import re
 import sys
 
-patched_top, part, prefix, grade, period, out_dir = sys.argv[1:]
+arguments = sys.argv[1:]
+keep_part = "--keep-part" in arguments
+if keep_part:
+    arguments.remove("--keep-part")
+patched_top, part, prefix, grade, period, out_dir = arguments
 period = float(period)
 
 
@@ -46,11 +52,14 @@ regrade_sdcs(part_design, "pfc_part")
 part_path = f"{out_dir}/pfc_part_{grade}.json"
 retime(top)
 regrade_sdcs(top, "pfc_top")
-for macro in top["macros"]:
-    if macro.get("hardened"):
-        macro["hardened"] = part_path
+outputs = [(f"{out_dir}/pfc_top_{grade}.json", top)]
+if not keep_part:
+    for macro in top["macros"]:
+        if macro.get("hardened"):
+            macro["hardened"] = part_path
+    outputs.insert(0, (part_path, part_design))
 
-for name, design in ((part_path, part_design), (f"{out_dir}/pfc_top_{grade}.json", top)):
+for name, design in outputs:
     with open(name, "w") as channel:
         json.dump(design, channel, indent=2)
         channel.write("\n")

@@ -1,4 +1,4 @@
-include = ["signoff/pfc_top.limits.toml", "signoff/pfc_top.common.toml"]
+include = ["signoff/pfc_top.limits.toml", "signoff/pfc_top.common.toml", "signoff/pfc_top.bumps.toml"]
 design = "design.json"
 
 [vars]

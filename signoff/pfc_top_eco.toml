@@ -1,4 +1,4 @@
-include = ["signoff/pfc_top_eco.limits.toml", "signoff/pfc_top.common.toml"]
+include = ["signoff/pfc_top_eco.limits.toml", "signoff/pfc_top.common.toml", "signoff/pfc_top.bumps.toml"]
 design = "build/eco/design.json"
 
 [vars]

@@ -1,6 +1,6 @@
 # The top of the 1.125 GHz grade: release 1.1's patched top, built afresh at
 # 888 ps in build/fast around the grade's partition.
-include = ["signoff/pfc_top_fast.limits.toml", "signoff/pfc_top.common.toml"]
+include = ["signoff/pfc_top_fast.limits.toml", "signoff/pfc_top.common.toml", "signoff/pfc_top.bumps.toml"]
 design = "build/eco/pfc_top_fast.json"
 
 [vars]

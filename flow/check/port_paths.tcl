@@ -28,11 +28,18 @@ set signoff_report $signoff_run/report.json
 if {![file exists $signoff_report]} {
   error "the sign-off run has no report ($signoff_report)"
 }
-set channel [open $signoff_report]
-set report_text [read $channel]
-close $channel
+set read_inputs {import json, sys
+for path, digest in json.load(open(sys.argv[1]))["inputs"].items():
+    print(path, digest)}
+set inputs [exec python3 -c $read_inputs $signoff_report]
 set layout_sum [lindex [exec sha256sum $build/final/$level.def] 0]
-if {![regexp "\"\[^\"\]*\\.def\": *\"$layout_sum\"" $report_text]} {
+set same 0
+foreach {path digest} $inputs {
+  if {[file extension $path] eq ".def" && $digest eq $layout_sum} {
+    set same 1
+  }
+}
+if {!$same} {
   error "the sign-off run read another layout than $build/final/$level.def"
 }
 

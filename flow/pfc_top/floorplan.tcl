@@ -79,6 +79,16 @@ proc floorplan_area {needed_area} {
   return [list $die $core]
 }
 
+proc report_macro_places {report} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      puts $report [format "%-34s %-3s at %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    }
+  }
+}
+
 # MACROS
 # Partitions first, on the track grid of their pins. The memories stand in
 # one column of the top core, centred on core_macro_column, stacked from the
@@ -138,13 +148,7 @@ proc place_macros {} {
     [expr {$half_height - $spine_bottom}] [expr {$west_y - $spine_bottom}]]
   puts $report [format "top core      %.3f x %.3f um" [expr {$half_width - $::edge_margin - $part_width}] \
     [expr {$die_height - $half_height - $::core_margin}]]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      puts $report [format "%-34s %-3s at %8.3f %8.3f" [$inst getName] [$inst getOrient] \
-        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-    }
-  }
+  report_macro_places $report
   close $report
 }
 
@@ -193,4 +197,10 @@ proc place_io_pins {} {
   }
   place_pins -hor_layers $::pin_hor_layers -ver_layers $::pin_ver_layers \
     -min_distance $::pin_min_tracks -min_distance_in_tracks
+}
+
+# A derivative of the top with another outline replaces the plan's
+# procedures with its own.
+if {[info exists plan_override]} {
+  source $plan_override
 }

@@ -6,7 +6,7 @@ file mkdir $out
 # The partition's budgets are checked in its functional mode, where the test
 # pins are held and every other port is timed.
 set ::clock_tree_built 1
-read_sdc constraints/$design$sdc_suffix/func.sdc
+read_sdc [level_sdc $design func]
 set_propagated_clock [all_clocks]
 set typical_only [get_lib_cells -quiet {*/fakeram_256x128 */fakeregfile_32x46}]
 set_timing_derate -early -cell_delay 0.90 $typical_only

@@ -9,7 +9,7 @@ file mkdir $out
 # derates its memories, which have a typical view only, and the flat netlist
 # needs the same.
 set ::clock_tree_built 1
-read_sdc constraints/$top$sdc_suffix/$mode.sdc
+read_sdc [level_sdc $top $mode]
 set_propagated_clock [all_clocks]
 set typical_only [get_lib_cells -quiet {*/fakeram_256x128 */fakeregfile_32x46}]
 set_timing_derate -early -cell_delay 0.90 $typical_only

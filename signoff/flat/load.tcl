@@ -5,8 +5,11 @@ set top      pfc_top
 set block    pfc_part
 set memories {fakeram_256x128 fakeregfile_32x46 fakeram7_128x64 fakeregfile_64x64}
 
-# A speed grade reads its own constraints, in constraints/LEVEL_GRADE.
-set sdc_suffix [expr {[info exists ::env(SDC_SUFFIX)] ? $::env(SDC_SUFFIX) : ""}]
+# Each product names each level's constraints folder, since a grade reads
+# its own and the derivative reads release 1.1's partition constraints.
+proc level_sdc {design mode} {
+  return $::env(SDC_DIR_$design)/$mode.sdc
+}
 
 # LIBRARIES
 # One corner a session. The kit ships a second, later SIMPLE RVT file at FF

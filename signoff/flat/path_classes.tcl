@@ -8,7 +8,7 @@ file mkdir $out
 # CONSTRAINTS
 # The mode's sign-off SDC on the built tree, with the memories derated as in
 # the other flat checks. CLASS_SDC replaces it for every mode.
-set sdc constraints/$design$sdc_suffix/$mode.sdc
+set sdc [level_sdc $design $mode]
 if {[info exists ::env(CLASS_SDC)] && $::env(CLASS_SDC) ne ""} {
   set sdc $::env(CLASS_SDC)
 }

@@ -1,22 +1,6 @@
-set level    $::env(LEVEL)
-set build    $::env(BUILD_DIR)
-set platform $::env(PLATFORM_DIR)
-source [file dirname [file normalize [info script]]]/settings.tcl
-# A grade's settings, such as the threshold voltages that its repair used.
-if {[info exists ::env(SETTINGS_OVERRIDE)] && $::env(SETTINGS_OVERRIDE) ne ""} {
-  source $::env(SETTINGS_OVERRIDE)
-}
+# The layout session's own settings and views, without any stage.
+source [file dirname [file normalize [info script]]]/load.tcl
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt $cell_vts {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach master $macro_masters {
-  read_lef $platform/lef/$master.lef
-}
-foreach master $block_masters {
-  read_lef $block_views/$master.lef
-}
 set def_file $build/place/$level.def
 if {[info exists ::env(DEF_FILE)]} {
   set def_file $::env(DEF_FILE)

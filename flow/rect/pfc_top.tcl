@@ -1,0 +1,59 @@
+# PARTITION
+# Release 1.1's routed partition, whose views stay in its own build.
+set block_views [file dirname [file dirname $build]]/pfc_part/views
+
+# FLOORPLAN
+# The chip gives the slot, so the die is set here and the plan checks that
+# the partitions, channels and band fit it.
+set plan_override  [file join [file dirname [file normalize [info script]]] pfc_top plan.tcl]
+set die_size       {362.880 228.960}
+set band_min       40.0                   ;# um, the tallest memory with its halos and the buses under it
+set notch          {}
+set partitions {
+  u_part0 row R0
+  u_part1 row R0
+  u_part2 row R0
+  u_part3 row R0
+}
+
+# MACROS
+# The stash stands mid-band on the lookup path, the eviction queue under its
+# output pins near the east end of the north edge. Both sit against the top
+# of the band, which leaves its lower part to the partition buses, and face
+# their pins west, where each memory's read data flops stand. The gap
+# between the two memories of a pair holds the second one's flops.
+set core_macro_places {
+  u_stash.u_mem.u_macro_low        {176.0 203.04} R0
+  u_stash.u_mem.u_macro_high       {202.0 203.04} R0
+  u_evict_queue.u_mem.u_macro_low  {292.0 196.56} R0
+  u_evict_queue.u_mem.u_macro_high {310.0 196.56} R0
+}
+
+# PINS
+# Requests enter the band from the west and responses leave it to the east.
+# The insert and eviction ports lie on the north edge over the units that
+# take them, and each partition's four scan chains leave through the north
+# edge right above it. Each bit pattern is braced, so that its escaped
+# brackets survive as a glob. The core clock and reset enter at the middle of the
+# north edge, so the root of the core tree is central. The ring, its clock
+# and reset and the remaining test pins use the west margin beside u_part0.
+set north_stretches {
+  insert   {88.0 154.0}
+  clocks   {174.0 184.0}
+  eviction {262.0 330.0}
+}
+set scan_stretch_offset 58.0              ;# um from a partition's west edge
+set scan_stretch_width  16.0
+set pin_groups {
+  scan_part0      north scan0       {{scan_in\[[0-3]\]} {scan_out\[[0-3]\]}}
+  scan_part1      north scan1       {{scan_in\[[4-7]\]} {scan_out\[[4-7]\]}}
+  scan_part2      north scan2       {{scan_in\[[89]\]} {scan_out\[[89]\]} {scan_in\[1[01]\]} {scan_out\[1[01]\]}}
+  scan_part3      north scan3       {{scan_in\[1[2-5]\]} {scan_out\[1[2-5]\]}}
+  lookup_request  west  band_west   {lkp_req_*}
+  lookup_response east  band_east   {lkp_rsp_*}
+  insert          north insert      {ins_*}
+  eviction        north eviction    {evict_*}
+  clocks          north clocks      {clk rst_n}
+  ring            west  margin_west {ring_in_* ring_out_* ring_clk ring_rst_n}
+  test            west  margin_west {scan_en test_mode mbist_mode scan_in* scan_out*}
+}
