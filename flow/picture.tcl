@@ -1,4 +1,8 @@
-# The layout session's own settings and views, without any stage.
+# The layout session's own settings and views, without any stage. The
+# viewer links no netlist, which its set_dont_use needs, and draws no timing,
+# so that command is left out here.
+rename set_dont_use {}
+proc set_dont_use {args} {}
 source [file dirname [file normalize [info script]]]/load.tcl
 
 read_def $build/place/$level.def
