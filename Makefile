@@ -39,6 +39,7 @@ PART_BUILD  := $(BUILD)
 PART_SUFFIX := $(GRADE_SUFFIX)
 PNR_LEVELS  := pfc_part
 ifeq ($(GRADE),rect)
+GRADE_SETTINGS   += tools/joined_inputs.tcl
 PART_BUILD       := build
 PART_SUFFIX      :=
 PNR_LEVELS       :=

@@ -6,11 +6,17 @@
 # after its clk pin. Each input pin of every instance gets an output delay,
 # and each output pin an input delay, counted from that pin, so that the top's
 # repair keeps the budgets, which the partition's timing model alone does not
-# ask for.
+# ask for. Where each corner is a mode of its own, a product can take that
+# corner's latency for both checks, as sign-off does; otherwise the earliest
+# arrival takes the fast corner's latency in every mode.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set period [get_property [get_clocks clk] period]
   set late_latency [dict get $::block_tree_latency $::corner]
   set early_latency [dict get $::block_tree_latency $::fast_corner]
+  if {[info exists ::block_latency_by_scene] && $::block_latency_by_scene && [info exists ::port_scene]} {
+    set late_latency [dict get $::block_tree_latency $::port_scene]
+    set early_latency $late_latency
+  }
   foreach inst [get_cells -filter "ref_name == [lindex $::block_masters 0]" *] {
     set name [get_full_name $inst]
     set clock_pin [get_pins $name/clk]

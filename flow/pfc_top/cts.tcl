@@ -39,6 +39,11 @@ foreach inst [$block getInsts] {
 # CLOCK TREE
 build_clock_tree $clock_buffers $clock_max_skew
 
+# A derivative of the top can balance its trees further once they are built.
+if {[info exists clock_tree_hook]} {
+  source $clock_tree_hook
+}
+
 # MEMORY CLOCK PINS ON THE REGISTER TREE
 # Each memory clock pin takes a buffer of its own, driven from the branch
 # above the register leaf of its clock that lies nearest to it, so that its

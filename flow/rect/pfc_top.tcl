@@ -44,6 +44,7 @@ set north_stretches {
 }
 set scan_stretch_offset 58.0              ;# um from a partition's west edge
 set scan_stretch_width  16.0
+set pin_inset          0.2               ;# um, a pin's width kept inside each end of a stretch
 set pin_groups {
   scan_part0      north scan0       {{scan_in\[[0-3]\]} {scan_out\[[0-3]\]}}
   scan_part1      north scan1       {{scan_in\[[4-7]\]} {scan_out\[[4-7]\]}}
@@ -57,3 +58,20 @@ set pin_groups {
   ring            west  margin_west {ring_in_* ring_out_* ring_clk ring_rst_n}
   test            west  margin_west {scan_en test_mode mbist_mode scan_in* scan_out*}
 }
+
+# CLOCK TREE
+# The ring tree is delayed at its root to the core tree's insertion, by
+# delay cells of about 120 ps at SS and then buffers of about 20 ps.
+set clock_tree_hook  [file join [file dirname [file normalize [info script]]] pfc_top ring_delay.tcl]
+set ring_delay_cells {HB4xp67_ASAP7_75t_R 120.0 BUFx4_ASAP7_75t_R 20.0}
+set ring_delay_max   12
+
+# PARTITION BUDGETS
+# The partition's registers sit 197 ps (SS) and 107 ps (FF) behind its clk
+# pin in this top, measured flat on the first routed trial, against 230 and
+# 125 ps in the partition alone, where an ideal source drives the pin. Each
+# corner's mode takes its own latency for setup and hold. With the fast
+# corner's latency in the slow mode, hold at SS into the insert engine and
+# the merge had asked for some 2,800 delay cells.
+set block_tree_latency     {SS 197 FF 107}
+set block_latency_by_scene 1

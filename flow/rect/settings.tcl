@@ -9,4 +9,13 @@
 # register that sign-off takes at that corner.
 set corner_modes 1
 
-source [file join [file dirname [file normalize [info script]]] $level.tcl]
+# JOINED INPUTS
+# A gate's input pins on one net are timed one arc at a time, as sign-off
+# times them, so that input hold through such gates is not padded for a
+# difference that sign-off does not see.
+source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] tools joined_inputs.tcl]
+
+set level_settings [file join [file dirname [file normalize [info script]]] $level.tcl]
+if {[file exists $level_settings]} {
+  source $level_settings
+}

@@ -131,11 +131,13 @@ proc place_io_pins {} {
     if {[llength $names] == 0} {
       error "pin group $group matches no port"
     }
+    # The placer may centre a pin on the end of its region, where half the
+    # pin would leave the stretch, so the region keeps a pin width inside.
     lassign [dict get $stretches $stretch] left bottom right top
     if {$edge in {west east}} {
-      set range [format "%.3f-%.3f" $bottom $top]
+      set range [format "%.3f-%.3f" [expr {$bottom + $::pin_inset}] [expr {$top - $::pin_inset}]]
     } else {
-      set range [format "%.3f-%.3f" $left $right]
+      set range [format "%.3f-%.3f" [expr {$left + $::pin_inset}] [expr {$right - $::pin_inset}]]
     }
     set side [dict get {west left east right south bottom north top} $edge]
     set_io_pin_constraint -pin_names [get_ports $names] -region $side:$range
