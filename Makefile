@@ -923,6 +923,29 @@ handoff_sdc_check = \
 
 handoff_views_env = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK)
 
+# The top's sign-off run counts when it read a DEF equal to the handed-off
+# one. Its extraction of each corner then serves the top's views and the
+# wrapper comparison, and its timing facts name the reference registers.
+# Otherwise the flow's one extraction serves every corner.
+read_def_digests = import json, sys; \
+  print("\n".join(digest for path, digest in json.load(open(sys.argv[1]))["inputs"].items() if path.endswith(".def")))
+handoff_signoff_run = sum=$$(sha256sum $(HANDOFF)/pfc_top/pfc_top.def | cut -c1-64); \
+  report=$(SIGNOFF_DIR)/$(TOP_SIGNOFF)/report.json; \
+  if [ -f $$report ] && python3 -c '$(read_def_digests)' $$report | grep -qx $$sum; then \
+    echo $(SIGNOFF_DIR)/$(TOP_SIGNOFF); fi > $(HANDOFF_WORK)/signoff_run
+handoff_spef  = $${run:+$$run/parasitics/$$corner.spef}
+handoff_facts = $${run:+$$run/timing/func/$$corner/sta.tsv}
+
+# Times the wrapper around the top's views in $(1) at every corner, into
+# $(2), where the top's own timing has already written its tables.
+handoff_view_slack = \
+  for corner in $(VIEW_CORNERS); do \
+    $(call handoff_env,pfc_top) VIEW_CORNER=$$corner HANDOFF_ROLE=view HANDOFF_OUT=$(2) \
+      HANDOFF_VIEW=$(1)/pfc_top_$$corner.lib HANDOFF_NETLIST=$(HANDOFF_WORK)/pfc_top_wrapper.v \
+      $(call pnr_run,flow/handoff/port_slack.tcl) > $(2)/view_$$corner.log 2>&1 \
+      || { tail -20 $(2)/view_$$corner.log; exit 1; }; \
+  done
+
 # Checks the top abstract $(1), reports to $(2) and logs to $(3).
 handoff_abstract_check = \
   $(call handoff_env,pfc_top) HANDOFF_LEF=$(1) HANDOFF_REPORT=$(2) \
@@ -939,12 +962,16 @@ handoff-views: $(HANDOFF_INPUTS)
 	  cp $(foreach kind,odb def gds v spef,$$dir/final/$$level.$(kind)) $(HANDOFF)/$$level/ || exit 1; \
 	done
 	@cp $(BLOCK_VIEWS_pfc_top) $(HANDOFF)/pfc_part/
+	@$(handoff_signoff_run)
 	@echo "hand-off: views of pfc_top"
-	@for corner in $(VIEW_CORNERS); do \
+	@run=$$(cat $(HANDOFF_WORK)/signoff_run); for corner in $(VIEW_CORNERS); do \
+	  spef=$(handoff_spef); \
 	  $(call handoff_env,pfc_top) VIEW_CORNER=$$corner SDC_FILE=$(SDC_DIR_pfc_top)/views.sdc HANDOFF_OUT=$(HANDOFF)/pfc_top \
+	    HANDOFF_SPEF=$${spef:-$(TOP_BUILD)/final/pfc_top.spef} \
 	    $(call pnr_run,flow/handoff/views.tcl) > $(HANDOFF_WORK)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
 	done
+	@grep -h "^views:" $(HANDOFF_WORK)/views_*.log | sed 's/^/  /'
 	@grep -h "^abstract:" $(HANDOFF_WORK)/views_*.log
 	@echo "hand-off: one SDC per mode"
 	@for level in $(LEVELS); do for mode in $(HANDOFF_MODES); do \
@@ -979,17 +1006,16 @@ handoff-views: $(HANDOFF_INPUTS)
 	@grep -h "^read-back" $(HANDOFF_WORK)/views_pfc_*_*.log | sed 's/^/  /'
 	@$(call handoff_abstract_check,$(HANDOFF)/pfc_top/pfc_top.lef,$(HANDOFF)/checks/abstract_pfc_top.rpt,$(HANDOFF_WORK)/abstract.log)
 	@echo "hand-off: the top's view in a wrapper"
-	@for corner in $(FLAT_CORNERS); do \
+	@run=$$(cat $(HANDOFF_WORK)/signoff_run); for corner in $(VIEW_CORNERS); do \
+	  spef=$(handoff_spef); \
 	  $(call handoff_env,pfc_top) VIEW_CORNER=$$corner HANDOFF_ROLE=layout HANDOFF_OUT=$(HANDOFF_WORK) \
+	    HANDOFF_SPEF=$${spef:-$(TOP_BUILD)/final/pfc_top.spef} HANDOFF_FACTS=$(handoff_facts) \
 	    $(call pnr_run,flow/handoff/port_slack.tcl) > $(HANDOFF_WORK)/layout_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/layout_$$corner.log; exit 1; }; \
-	  $(call handoff_env,pfc_top) VIEW_CORNER=$$corner HANDOFF_ROLE=view HANDOFF_OUT=$(HANDOFF_WORK) \
-	    HANDOFF_VIEW=$(HANDOFF)/pfc_top/pfc_top_$$corner.lib HANDOFF_NETLIST=$(HANDOFF_WORK)/pfc_top_wrapper.v \
-	    $(call pnr_run,flow/handoff/port_slack.tcl) > $(HANDOFF_WORK)/view_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF_WORK)/view_$$corner.log; exit 1; }; \
 	done
+	@$(call handoff_view_slack,$(HANDOFF)/pfc_top,$(HANDOFF_WORK))
 	@tclsh flow/handoff/compare.tcl $(HANDOFF_WORK) $(SIGNOFF_DIR)/$(TOP_SIGNOFF) $(HANDOFF)/pfc_top/pfc_top.def \
-	  $(HANDOFF)/checks/wrapper_pfc_top.rpt | sed 's/^/  /'
+	  $(HANDOFF)/checks/wrapper_pfc_top.rpt | sed 's/^/  /' || touch $(HANDOFF_WORK)/wrapper.failed
 ifneq ($(GRADE),)
 	@echo "hand-off: pins of the top abstract against release 1.1's"
 	@$(call abstract_pins_check,$(PINS_REFERENCE),$(HANDOFF)/pfc_top/pfc_top.lef,$(HANDOFF)/checks/abstract_pins.rpt) \
@@ -998,6 +1024,7 @@ endif
 	@tclsh flow/handoff/manifest.tcl $(HANDOFF)
 	@echo "hand-off: $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s"
 	@test ! -e $(HANDOFF_WORK)/abstract_pins.failed || { echo "hand-off FAIL: the top abstract's pins do not compare equal with release 1.1's"; exit 1; }
+	@test ! -e $(HANDOFF_WORK)/wrapper.failed || { echo "hand-off FAIL: the top's view in the wrapper differs from its reference by more than 5 ps"; exit 1; }
 
 # One SDC or one top abstract alone, for the bad inputs in tests/cases.
 handoff-check-sdc:
@@ -1008,6 +1035,15 @@ handoff-check-sdc:
 handoff-check-abstract:
 	@mkdir -p $(HANDOFF_WORK)
 	@$(call handoff_abstract_check,$(CHECK_LEF),$(HANDOFF_WORK)/check_abstract.rpt,$(HANDOFF_WORK)/check_abstract.log)
+
+# Other views of the top in the wrapper, against the top's own timing that
+# make handoff left in the work folder.
+handoff-check-wrapper:
+	@rm -rf $(HANDOFF_WORK)/check_wrapper && mkdir -p $(HANDOFF_WORK)/check_wrapper
+	@cp $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_WORK)/layout_$(corner).tsv) $(HANDOFF_WORK)/check_wrapper/
+	@$(call handoff_view_slack,$(CHECK_VIEWS),$(HANDOFF_WORK)/check_wrapper)
+	@tclsh flow/handoff/compare.tcl $(HANDOFF_WORK)/check_wrapper $(SIGNOFF_DIR)/$(TOP_SIGNOFF) $(HANDOFF)/pfc_top/pfc_top.def \
+	  $(HANDOFF_WORK)/check_wrapper/wrapper_pfc_top.rpt | sed 's/^/  /'
 
 # PINS OF THE GRADE'S ABSTRACT
 # A grade must drop into release 1.1's place, so its top abstract must give
@@ -1037,7 +1073,7 @@ else
 handoff: handoff-views
 endif
 
-.PHONY: handoff handoff-1.0 handoff-views handoff-check-sdc handoff-check-abstract abstract-pins
+.PHONY: handoff handoff-1.0 handoff-views handoff-check-sdc handoff-check-abstract handoff-check-wrapper abstract-pins
 
 # CI
 # Every step runs and reports. A step whose input step failed is marked

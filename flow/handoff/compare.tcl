@@ -1,7 +1,8 @@
 package require json
 
 lassign $argv work signoff_dir def_file report_file
-set corners {SS FF}
+set corners {SS TT FF}
+set gap_limit 5.0                         ;# ps
 
 proc read_table {file} {
   if {![file exists $file]} {
@@ -25,12 +26,15 @@ if {[file exists $json_file]} {
   set signoff [json::json2dict [read $channel]]
   close $channel
   set inputs [dict get $signoff inputs]
-  set key [dict keys $inputs */[file tail $def_file]]
   set current [lindex [exec sha256sum $def_file] 0]
-  if {[llength $key] != 1} {
-    set reason "the sign-off run in $signoff_dir names no [file tail $def_file]"
-  } elseif {[dict get $inputs [lindex $key 0]] ne $current} {
-    set reason "the sign-off run in $signoff_dir read another [file tail $def_file]"
+  set read_same 0
+  foreach key [dict keys $inputs *.def] {
+    if {[dict get $inputs $key] eq $current} {
+      set read_same 1
+    }
+  }
+  if {!$read_same} {
+    set reason "the sign-off run in $signoff_dir read no DEF equal to $def_file"
   } else {
     set reference signoff
     set reason "sign-off run in $signoff_dir, verdict [dict get $signoff verdict], on the same DEF"
@@ -54,8 +58,8 @@ proc group_slacks {file} {
         }
       }
       reference {
-        lassign $row kind clock early late
-        dict set arrivals $clock [list $early $late]
+        lassign $row kind clock early late pin
+        dict set arrivals $clock [list $early $late $pin]
       }
       default {
         error "unexpected line in $file: [join $row { }]"
@@ -96,15 +100,15 @@ proc signoff_slacks {file ports} {
 
 # SHIFT TO THE REFERENCE REGISTER
 # The view's slack as if its port delays counted from the top's reference
-# register, as the top's own SDC counts them: inputs arrive later by its late
-# arrival at setup and its early one at hold, and outputs are required later
-# by the same.
+# register, as sign-off counts them: from its late arrival at setup and its
+# early one at hold, for inputs and outputs alike. Inputs arrive later by
+# that arrival and outputs are required later by it.
 proc shifted {slack direction check early late} {
   switch -- $direction,$check {
     in,setup  { return [expr {$slack - $late}] }
     in,hold   { return [expr {$slack + $early}] }
-    out,setup { return [expr {$slack + $early}] }
-    out,hold  { return [expr {$slack - $late}] }
+    out,setup { return [expr {$slack + $late}] }
+    out,hold  { return [expr {$slack - $early}] }
   }
 }
 
@@ -120,15 +124,27 @@ foreach corner $corners {
   lassign [group_slacks $work/view_$corner.tsv] view
   lassign [group_slacks $work/layout_$corner.tsv] layout ports arrivals
   if {$reference eq "signoff"} {
-    set chosen [signoff_slacks $signoff_dir/timing/func/$corner/sta.tsv $ports]
+    set facts $signoff_dir/timing/func/$corner/sta.tsv
+    set chosen [signoff_slacks $facts $ports]
+
+    # The shift must use the register that sign-off counted from.
+    foreach row [read_table $facts] {
+      if {[lindex $row 0] eq "reference"} {
+        lassign $row kind clock pin
+        if {![dict exists $arrivals $clock] || [lindex [dict get $arrivals $clock] 2] ne $pin} {
+          error "sign-off counts $clock at $corner from $pin, but $work/layout_$corner.tsv measured another register"
+        }
+      }
+    }
   } else {
     set chosen $layout
   }
 
   puts $channel ""
   puts $channel "corner $corner"
-  dict for {clock pair} $arrivals {
-    puts $channel "  $clock at the top's reference register: [lindex $pair 0] ps early, [lindex $pair 1] ps late"
+  dict for {clock arrival} $arrivals {
+    lassign $arrival early late pin
+    puts $channel "  $clock at the top's reference register $pin: $early ps early, $late ps late"
   }
   puts $channel [format "%-16s %-9s %-4s %-6s %9s %9s %9s %9s %9s %9s" group clock dir check view shifted layout \
     $reference view-ref shift-ref]
@@ -141,7 +157,7 @@ foreach corner $corners {
     set raw_difference "-"
     set difference "-"
     if {$slack ne "-" && [dict exists $arrivals $clock]} {
-      set moved [shifted $slack $direction $check {*}[dict get $arrivals $clock]]
+      set moved [shifted $slack $direction $check {*}[lrange [dict get $arrivals $clock] 0 1]]
     }
     if {$moved ne "-" && $other ne "-"} {
       set raw_difference [expr {$slack - $other}]
@@ -154,6 +170,9 @@ foreach corner $corners {
 }
 
 # WORST OVER ALL PORTS
+# Each corner, path kind and check must come within the gap limit of the
+# reference, timed from the reference register.
+set faults 0
 puts $channel ""
 foreach corner $corners {
   foreach {direction label} {in port-to-register out register-to-port} {
@@ -174,12 +193,21 @@ foreach corner $corners {
       set worst_view [tcl::mathfunc::min {*}$views]
       set worst_moved [tcl::mathfunc::min {*}$moved]
       set worst_other [tcl::mathfunc::min {*}$others]
-      set line [format "%s %-17s %-5s %s %6.1f ps, view from its clock pin %6.1f ps (%+.1f), from the reference register %6.1f ps (%+.1f)" \
+      set gap [expr {$worst_moved - $worst_other}]
+      set result [expr {abs($gap) > $gap_limit ? "FAIL" : "pass"}]
+      if {$result eq "FAIL"} {
+        incr faults
+      }
+      set line [format "%s %-17s %-5s %s %6.1f ps, view from its clock pin %6.1f ps (%+.1f), from the reference register %6.1f ps (%+.1f) %s" \
         $corner $label $check $reference $worst_other $worst_view [expr {$worst_view - $worst_other}] \
-        $worst_moved [expr {$worst_moved - $worst_other}]]
+        $worst_moved $gap $result]
       puts $channel $line
       puts $line
     }
   }
 }
 close $channel
+if {$faults > 0} {
+  puts "$faults of [expr {4 * [llength $corners]}] comparisons differ from the $reference by more than $gap_limit ps"
+  exit 1
+}

@@ -29,7 +29,7 @@ foreach name {core_period ring_period} {
 if {$role eq "layout"} {
   source [file dirname [file dirname [file normalize [info script]]]]/load.tcl
   load_stage finish
-  read_spef $build/final/$level.spef
+  read_spef $::env(HANDOFF_SPEF)
   set ::clock_tree_built 1
   read_sdc [constraint_file $level func.sdc]
   set_propagated_clock [all_clocks]
@@ -99,15 +99,37 @@ foreach {group edge stretch patterns} $pin_groups {
 # REFERENCE REGISTERS
 # The top's port delays count from the clock arrival at the register nearest
 # the mean, its late arrival for setup and its early one for hold. The view
-# counts them from its clock pins.
+# counts them from its clock pins. Sign-off picks that register at each
+# corner on its own parasitics, so its choice, from its timing facts, is
+# measured here where it is given.
 if {$role eq "layout"} {
+  set references {}
+  if {[info exists ::env(HANDOFF_FACTS)] && $::env(HANDOFF_FACTS) ne ""} {
+    set channel [open $::env(HANDOFF_FACTS)]
+    foreach line [split [read $channel] \n] {
+      set fields [split $line \t]
+      if {[lindex $fields 0] eq "reference"} {
+        dict set references [lindex $fields 1] [get_pins [string map {[ \\[ ] \\]} [lindex $fields 2]]]
+      }
+    }
+    close $channel
+    foreach clock {clk ring_clk} {
+      if {![dict exists $references $clock]} {
+        error "$::env(HANDOFF_FACTS) names no reference register of $clock"
+      }
+    }
+  }
   foreach clock {clk ring_clk} {
-    set reference [lindex [at_mean_arrival $clock] end]
+    if {[dict exists $references $clock]} {
+      set reference [dict get $references $clock]
+    } else {
+      set reference [lindex [at_mean_arrival $clock] end]
+    }
     with_output_to_variable text [list report_arrival -digits 3 $reference]
     if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
       error "no rising arrival of $clock at [get_full_name $reference]"
     }
-    puts $table [join [list reference $clock [format %.1f $early] [format %.1f $late]] \t]
+    puts $table [join [list reference $clock [format %.1f $early] [format %.1f $late] [get_full_name $reference]] \t]
   }
 }
 close $table

@@ -4,11 +4,17 @@ load_stage finish
 set out $::env(HANDOFF_OUT)
 file mkdir $out
 
+# PARASITICS
+# Where the top's sign-off run read the handed-off DEF, the view is written
+# from that run's extraction of the corner, so that the chip times the same
+# wires as sign-off. The flow's one extraction put the arcs up to 12 ps off.
+read_spef $::env(HANDOFF_SPEF)
+puts "views: $corner from $::env(HANDOFF_SPEF)"
+
 # CONSTRAINTS
 # The view's SDC is read as it stands. The flow's own reader would add the
 # partitions' budgets on their pins, which serve the top's repair alone and
 # would end paths inside the model.
-read_spef $build/final/$level.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
