@@ -266,6 +266,175 @@ Not checked:
   not checked.
 - A row prints its first eight faults and the count of the rest.
 
+Bad routed database of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's top (``GRADE=rect``) fills a 362.880 x 228.960 um slot
+with no notch. Its four partitions stand in one row in R0 with 11.07 um
+channels, and its pins come in eleven groups, one for each partition's scan
+chains among them. The check reads all of this from the derivative's plan,
+so its report has no notch rows and 19 rows in all.
+
+``tests/cases/broken_top_final.tcl`` breaks either top. The notch steps (the
+ring pin on the notch edge, the buffer, wire and VDD strap in the notch) run
+only where the plan has a notch, and on the L-shaped top the script does
+exactly what it did before. On the derivative it moves ``u_part2`` 2.16 um
+east, turns ``u_part1`` to MX and a stash memory to MY, adds a port that no
+group names on the west edge beside ``u_part0`` (y = 100 um), a signal wire
+and via on M8, a signal special wire on M9 and an M8 shape on a request pin,
+swaps half of the logic to SLVT and makes the same four scan faults as on
+the L-shaped top. One pin of every group leaves its stretch, three of them
+onto the south edge, which carries no pins in this plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Group and planned stretch
+     - Moved to
+   * - ``lkp_req_key[0]``
+     - lookup_request, west y 185.76-224.64
+     - south edge, x 120
+   * - ``lkp_rsp_valid``
+     - lookup_response, east y 185.76-224.64
+     - west edge, y 190, on the request stretch
+   * - ``ins_valid``
+     - insert, north x 88.00-154.00
+     - south edge, x 180
+   * - ``evict_valid``
+     - eviction, north x 262.00-330.00
+     - east edge, y 150
+   * - ``rst_n``
+     - clocks, north x 174.00-184.00
+     - north edge, x 190
+   * - ``ring_clk``
+     - ring, west y 12.96-181.44
+     - north edge, x 50
+   * - ``scan_en``
+     - test, west y 12.96-181.44
+     - west edge, y 200, on the request stretch
+   * - ``scan_in[0]``
+     - scan_part0, north x 68.80-84.80
+     - north edge, x 60
+   * - ``scan_out[4]``
+     - scan_part1, north x 156.50-172.50
+     - west edge, y 100, among the test pins
+   * - ``scan_in[8]``
+     - scan_part2, north x 244.19-260.19
+     - north edge, x 170, on the stretch of ``u_part1``'s chains
+   * - ``scan_out[12]``
+     - scan_part3, north x 331.89-347.89
+     - south edge, x 340
+
+We ran it at commit ``50bc339`` on the routed derivative in the build
+(final DEF ``a7a3004308ad1eff``), in the layout tool's stage session
+(``tools/hooks/stage.tcl``) with ``SETTINGS_OVERRIDE=flow/rect/settings.tcl``,
+``LEVEL=pfc_top`` and ``BUILD_DIR=build/rect/pfc_top``. It wrote
+``build/rect/pfc_top/broken/pfc_top.odb`` in 2 s. The build holds the
+derivative's layouts but not release 1.1's patched sources, so the plain
+target would start again from synthesis. ``-o`` holds the finish database
+as it is, and ``make -n`` showed the check alone::
+
+   make -o build/rect/pfc_top/finish/pfc_top.odb GRADE=rect PNR_THREADS=4 \
+     check-final-pfc_top CHECK_FINAL_STAGE=broken
+
+It exited 2 after 8 s with every row failed::
+
+   pfc_top, broken database
+   check                  figure                                 limit                              result
+   macro_orientation      6/8                                    as planned                         FAIL
+       u_part1 MX (planned R0), u_stash.u_mem.u_macro_low MY (planned R0)
+   channels               13.230                                 <= 12.0                            FAIL
+       u_part1 to u_part2 13.230 um
+   halos                  12801                                  0                                  FAIL
+   pins scan_part0        7/8                                    north x 68.80-84.80                FAIL
+       scan_in[0] at 60.000 228.912
+   pins scan_part1        7/8                                    north x 156.50-172.50              FAIL
+       scan_out[4] at 0.000 100.000
+   pins scan_part2        7/8                                    north x 244.19-260.19              FAIL
+       scan_in[8] at 170.000 228.912
+   pins scan_part3        7/8                                    north x 331.89-347.89              FAIL
+       scan_out[12] at 340.000 0.000
+   pins lookup_request    121/122                                west y 185.76-224.64               FAIL
+       lkp_req_key[0] at 120.000 0.000
+   pins lookup_response   41/42                                  east y 185.76-224.64               FAIL
+       lkp_rsp_valid at 0.000 190.000
+   pins insert            125/126                                north x 88.00-154.00               FAIL
+       ins_valid at 180.000 0.000
+   pins eviction          129/130                                north x 262.00-330.00              FAIL
+       evict_valid at 362.832 150.000
+   pins clocks            1/2                                    north x 174.00-184.00              FAIL
+       rst_n at 190.000 228.912
+   pins ring              37/38                                  west y 12.96-181.44                FAIL
+       ring_clk at 50.000 228.912
+   pins test              22/23                                  west y 12.96-181.44                FAIL
+       scan_en at 0.000 200.000
+   pins in no group       1                                      0                                  FAIL
+       spare_port
+   routing_layers         4                                      <= M7, M8/M9 supply only           FAIL
+       high_wire M8, high_wire special M9, high_wire via VIA78, pin lkp_req_tag[0] on M8
+   scan_chains            26 chains, 16 via blocks, longest 535  <= 600, one clock, one level       FAIL
+       chain 5 leaves u_part1 through u_lookup_ingress.hash_sig[5]$_DFFE_PP_/SI, chain 5 does not reach scan_out[5] from u_part1, chain 9 enters no pin, not u_part2/scan_in[1], chain 16 is empty, chain 16 does not reach scan_out[16], chain 18 enters u_part2/scan_in[1], chain 25 clocks: clk ring_clk, 535 scan flops on no chain, first u_dispatch.issued_sig\[10\]$_DFFE_PP_
+   scan_enable_tree       fanout 31                              <= 32                              FAIL
+       3 of 4 block enable pins reached
+   slvt_share             0.500 (14567 of 29132)                 <= 0.25                            FAIL
+   0 passed, 19 failed
+
+The halo row's cell names are left out. The 12,801 cells are those that
+``u_part2`` and its halo now cover in the channel towards ``u_part3``. That
+channel narrows to 8.91 um, which the limit allows.
+
+The same target without ``CHECK_FINAL_STAGE`` passed all 19 rows on the
+unbroken finish database in 7 s, and that database kept its checksum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finish database
+     - Broken copy
+   * - macro_orientation
+     - 8/8
+     - 6/8
+   * - channels (widest)
+     - 11.070 um
+     - 13.230 um
+   * - halos
+     - 0
+     - 12,801
+   * - pin groups passed
+     - 11 of 11
+     - 0 of 11
+   * - pins in no group
+     - 0
+     - 1
+   * - routing_layers
+     - 0 (685,321 wire and via shapes, 170,403 special shapes)
+     - 4
+   * - scan_chains
+     - 26 chains, longest 535
+     - 8 faults
+   * - scan_enable_tree
+     - fanout 31, 4 of 4 block pins
+     - fanout 31, 3 of 4 block pins
+   * - slvt_share
+     - 0.000 (0 of 29,132)
+     - 0.500 (14,567 of 29,132)
+
+Release 1.0's routed top is not in this build, so the L-shaped case was not
+run again on it. Instead both versions of the script ran with the L-shaped top's
+settings on the derivative's finish database, and the two databases that
+they wrote were equal byte for byte.
+
+Not checked on the derivative:
+
+- The check does not compare the die with the slot or hold the stash and
+  eviction queue memories inside the band. The floorplan stage takes the die
+  from the plan and stops on a memory outside the band.
+- No row of its own keeps the south edge empty. A pin there fails its
+  group's row, or the row of pins in no group.
+- The plan has no notch, so the notch rows are not run.
+
 MBIST mode exceptions
 ---------------------
 

@@ -60,6 +60,7 @@ lassign [lmap value [list [[$block getDieArea] xMax] [[$block getDieArea] yMax]]
   die_width die_height
 set half_width [expr {$die_width / 2}]
 set half_height [expr {$die_height / 2}]
+set notched [expr {[llength $notch] > 0}]   ;# the L-shaped top, not the derivative
 
 # u_part2 moved 2.16 um east, which widens its channel from u_part1 to
 # 13.23 um and brings it into the halo of the cells beside u_part3.
@@ -76,16 +77,27 @@ set memory [find u_stash.u_mem.u_macro_low]
 $memory setPlacementStatus PLACED
 $memory setLocationOrient MY
 
-# A ring pin moved onto the notch edge, a response pin to the west edge of
-# the spine, one pin of every other group off its stretch, and a request pin
-# given a second shape on M8.
-move_pin {ring_in_data[0]} [expr {$half_width - 0.048}] 300.0 $half_width 300.048
+# One pin of every group off its stretch, and a request pin given a second
+# shape on M8. On the L-shaped top a ring pin goes onto the notch edge and a
+# response pin to the west edge of the spine. The derivative's clock group
+# holds no ring clock, and each partition has a scan group, so these lose a
+# pin of their own.
+if {$notched} {
+  move_pin {ring_in_data[0]} [expr {$half_width - 0.048}] 300.0 $half_width 300.048
+}
 move_pin lkp_rsp_valid 0.0 190.0 0.048 190.048
 move_pin {lkp_req_key[0]} 120.0 0.0 120.048 0.048
 move_pin ring_clk 50.0 [expr {$die_height - 0.048}] 50.048 $die_height
 move_pin scan_en 0.0 200.0 0.048 200.048
 move_pin ins_valid 180.0 0.0 180.048 0.048
 move_pin evict_valid [expr {$die_width - 0.048}] 150.0 $die_width 150.048
+if {!$notched} {
+  move_pin rst_n 190.0 [expr {$die_height - 0.048}] 190.048 $die_height
+  move_pin {scan_in[0]} 60.0 [expr {$die_height - 0.048}] 60.048 $die_height
+  move_pin {scan_out[4]} 0.0 100.0 0.048 100.048
+  move_pin {scan_in[8]} 170.0 [expr {$die_height - 0.048}] 170.048 $die_height
+  move_pin {scan_out[12]} 340.0 0.0 340.048 0.048
+}
 set pin [lindex [[$block findBTerm {lkp_req_tag[0]}] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
 odb::dbBox_create $pin [layer M8] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
@@ -95,27 +107,28 @@ set net [odb::dbNet_create $block spare_port]
 set port [odb::dbBTerm_create $net spare_port]
 $port setIoType INPUT
 set pin [odb::dbBPin_create $port]
-odb::dbBox_create $pin [layer M4] 0 [um 250.0] [um 0.048] [um 250.048]
+set spare_y [expr {$notched ? 250.0 : 100.0}]
+odb::dbBox_create $pin [layer M4] 0 [um $spare_y] [um 0.048] [um [expr {$spare_y + 0.048}]]
 $pin setPlacementStatus PLACED
 
-# A buffer moved into the notch.
-foreach inst [$block getInsts] {
-  if {[string match BUFx2_* [[$inst getMaster] getName]]} {
-    $inst setLocation [um 200.0] [um 300.0]
-    break
-  }
-}
-
-# A signal wire across the notch on M4 with a via up to M5, and another in
-# the lower leg on M8, reached from M7.
+# A buffer moved into the notch, a signal wire across the notch on M4 with a
+# via up to M5, and another on M8 near the west edge, reached from M7.
 set encoder [odb::dbWireEncoder]
-set wire [odb::dbWire_create [odb::dbNet_create $block notch_wire]]
-$encoder begin $wire
-$encoder newPath [layer M4] ROUTED
-$encoder addPoint [um 180.0] [um 300.0]
-$encoder addPoint [um 220.0] [um 300.0]
-$encoder addTechVia [$tech findVia VIA45]
-$encoder end
+if {$notched} {
+  foreach inst [$block getInsts] {
+    if {[string match BUFx2_* [[$inst getMaster] getName]]} {
+      $inst setLocation [um 200.0] [um 300.0]
+      break
+    }
+  }
+  set wire [odb::dbWire_create [odb::dbNet_create $block notch_wire]]
+  $encoder begin $wire
+  $encoder newPath [layer M4] ROUTED
+  $encoder addPoint [um 180.0] [um 300.0]
+  $encoder addPoint [um 220.0] [um 300.0]
+  $encoder addTechVia [$tech findVia VIA45]
+  $encoder end
+}
 set wire [odb::dbWire_create [odb::dbNet_create $block high_wire]]
 $encoder begin $wire
 $encoder newPath [layer M7] ROUTED
@@ -125,8 +138,10 @@ $encoder addPoint [um 40.0] [um 120.0]
 $encoder end
 
 # A VDD strap on M9 over the notch, and a special wire of a signal net on M9.
-set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
-odb::dbSBox_create $swire [layer M9] [um 150.0] [um 250.0] [um 250.0] [um 251.6] STRIPE
+if {$notched} {
+  set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
+  odb::dbSBox_create $swire [layer M9] [um 150.0] [um 250.0] [um 250.0] [um 251.6] STRIPE
+}
 set swire [odb::dbSWire_create [$block findNet high_wire] ROUTED]
 odb::dbSBox_create $swire [layer M9] [um 20.0] [um 80.0] [um 60.0] [um 81.6] STRIPE
 
