@@ -274,3 +274,38 @@ ring clock's insertion is therefore a watched risk. The bound keeps one
 period while the crossing's setup keeps 20 ps or more in the class report.
 Below that, the ring clock gets an insertion delay close to the core's at
 the ring node, so that the hold check needs no padding.
+
+The rectangular derivative
+--------------------------
+
+The derivative keeps release 1.1's clocks, modes, port budgets and crossing
+bounds, so its sign-off modes and hand-off views read ``constraints/pfc_top``
+unchanged. Only the flow reads an SDC of its own,
+``constraints/pfc_top_rect/flow.sdc``, which is release 1.1's flow SDC with
+the grade's port view. From the clock tree on, the flow times each corner
+as a mode of its own and counts every port delay from that corner's
+reference register, as sign-off does.
+
+Three settings of the derivative's flow make its timing follow sign-off's
+where release 1.1's flow padded hold:
+
+- Each partition budget is set on the instance's pins from the partition's
+  tree latency behind its clock pin. In this top the partition's registers
+  sit 197 ps (SS) and 107 ps (FF) behind the pin, measured flat on the first
+  routed trial, against 230 and 125 ps on the partition alone, whose pin an
+  ideal source drives. Each corner's mode takes its own latency for both
+  checks. Release 1.1's flow took the fast corner's latency for the
+  earliest arrival in every mode, so at SS it had the partitions' results
+  arrive some 70 ps early, and its hold repair at global route put about
+  2,800 delay cells on the results into the insert engine and the merge.
+- A gate's input pins on one net are timed one arc at a time, as sign-off
+  times them. The layout tool's default switches them together, which read
+  an AO32 or OA332 6 to 11 ps faster and padded input hold through it.
+- The ring tree is delayed at its root to the core tree's insertion (see
+  the top-level floorplan note), so the ring-to-core crossings and the reset
+  pins need no hold delay in scan shift. The crossing bounds stay
+  ``set_max_delay -ignore_clock_latency``, which the delay does not touch.
+
+``make GRADE=rect budgets`` checks the partition budgets in every instance
+flat against the partition's own SDC, so a wrong latency here would show
+there.

@@ -294,3 +294,235 @@ layout with more wire (379,890 um against 368,988 um) and SLVT cells, and
 1.28% drop, below release 1.1's 1.73% because the packed partition straps
 take the worst point out of the partitions (release run of release 1.2).
 These figures rest on typical-only memory views and are estimates.
+
+The rectangular derivative
+--------------------------
+
+The derivative's slot is a rectangle of 362.880 x 228.960 um. It holds the
+four partitions of release 1.1 side by side in R0 along the south margin,
+``u_part0`` to ``u_part3`` from west to east, with their pin edges facing
+north into one band of top logic that runs the full width above them. The
+plan is ``flow/rect/pfc_top.tcl`` with its procedures in
+``flow/rect/pfc_top/plan.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Value
+   * - Edge margin (west, south)
+     - 10.8 um
+   * - Partitions
+     - x = 10.800, 98.496, 186.192, 273.888 um, y = 10.8 um
+   * - Channels
+     - 11.07 um (at most 12)
+   * - East margin
+     - 12.366 um
+   * - Band
+     - y = 183.6 to 226.8 um, 43.2 um tall, 2.16 um core margin at the north edge
+
+The width follows from four partitions (76.626 um), three channels and two
+margins, 350.5 um, so the slot leaves 1.4 um to spare. The height leaves
+the band 43.2 um above the partitions, which takes the tallest memory (28 um
+with its halos) and about 14 um of buses under it.
+
+Band contents
+~~~~~~~~~~~~~
+
+The band follows the data flow from west to east. Placement is timing
+driven, and only the memories are fixed. The first routed trial put the
+units here (flop medians, x in um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Where
+   * - Lookup ingress and hash
+     - 423
+     - west end at the request pins (x 34 to 126, median 49)
+   * - Stash signatures
+     - 1,388 (stash)
+     - beside the hash on the lookup path (median 101)
+   * - Dispatch and partition buses
+     - 327
+     - along the band's lower half (median 121)
+   * - Insert capture (``head_key``, ``head_action``)
+     - 146
+     - under the insert pins (x 135 to 155, y 207 to 226)
+   * - Insert engine
+     - 603
+     - middle of the band (median 161)
+   * - Stash memories and read data flops
+     - 128 read data flops
+     - mid-band, x 176 to 219
+   * - Response merge and queue
+     - 895
+     - east half (median 262), towards the response pins
+   * - Eviction queue memories, read data and output stage
+     - 128 read data and 519 output flops
+     - under the eviction pins, x 279 to 313
+   * - Ring node and BIST controller
+     - 60 and 65
+     - in the channel between ``u_part0`` and ``u_part1`` below the band
+
+Memories
+~~~~~~~~
+
+Each memory faces its pins west and stands against the top of the band, so
+that the lower half stays free for the partition buses. The second memory
+of a pair stands 8 to 9 um east of the first, and its read data flops fill
+the gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Place (lower left, um)
+   * - ``u_stash.u_mem.u_macro_low``
+     - 175.986, 203.040
+   * - ``u_stash.u_mem.u_macro_high``
+     - 201.960, 203.040
+   * - ``u_evict_queue.u_mem.u_macro_low``
+     - 291.978, 196.560
+   * - ``u_evict_queue.u_mem.u_macro_high``
+     - 309.960, 196.560
+
+Every read data pin drives one functional flop with no repeater
+(``make GRADE=rect readpath``: 256 top and 558 partition read pins, 0
+repeaters). The eviction queue's output stage stands under its own pins, so
+``evict_ready`` and the output paths need no SLVT and no repeaters on the
+read data, where the grade's L had 113.
+
+Cell area and tracks
+~~~~~~~~~~~~~~~~~~~~
+
+The routed trial placed 3,776 um2 of cells in the band and 395 um2 below it
+(channels and margins), against 15,676 um2 of band less 1,190 um2 of
+memories, so the band is about 26% full. The buses run east to west on M4
+(900 tracks in the band), M6 (675) and M2 (1,119, shared with the cells).
+The widest cut carries the lookup and insert buses (247 wires) and the
+results of the partitions west of it (150 wires each), at most about 850
+wires against 1,575 M4 and M6 tracks. Global routing of the trial used
+21% of M4 and M6 over the die, and detailed routing ended with no
+violation. The partitions' pin edges take their 444 pins on M3 and M5 into
+the band from below.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stretch
+     - Length
+     - Pins
+     - Layers and slots at three tracks
+   * - West, along the band
+     - 38.9 um
+     - 122
+     - M4 and M6, about 470
+   * - West, beside ``u_part0``
+     - 168.5 um
+     - 61
+     - M4 and M6, about 2,000
+   * - East, along the band
+     - 38.9 um
+     - 42
+     - M4 and M6, about 470
+   * - North, insert
+     - 66 um
+     - 126
+     - M3 and M5, about 1,070
+   * - North, eviction
+     - 68 um
+     - 130
+     - M3 and M5, about 1,100
+   * - North, clocks
+     - 10 um
+     - 2
+     - M3 and M5
+   * - North, each partition's scan
+     - 16 um
+     - 8
+     - M3 and M5
+
+A pin is kept a pin width (0.2 um) inside each end of its stretch, since
+the pin placer may centre a pin on the end of its region.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The grid is release 1.1's: M5 and M6 at 2.7 um, M7 at 5.4 um, the memories'
+M5 straps packed to 0.54 um, and the M8 and M9 mesh under each bump's pad.
+The bumps keep their 50 um grid from the die's corner. On the rectangle 28
+VDD and 28 VSS pads lie wholly on the die (``signoff/bumps.py`` writes the
+list for each outline). A VSS bump stands over each pair of band memories
+(at 200, 200 and 300, 200 um), and the nearest VDD bumps are about 30 um
+away.
+
+Clock trees
+~~~~~~~~~~~
+
+``clk`` enters at the middle of the north edge, so the tree's root stands
+over the middle of the band and every partition's clock pin is at most
+about 180 um away. The tree balances each partition's clock pin so that its
+registers sit with the top's: in the trial the partitions' register means
+were within 4.4 ps (SS) and 9.6 ps (FF) of the top's, inside the skew that
+the partition's budgets allow (the budgets count from the partition's own
+register mean).
+
+``ring_clk`` drives 65 registers from the west margin, and its own tree was
+about 175 ps (SS) shorter than the core tree. In scan shift the tester gives
+both clocks one edge, so every ring-to-core crossing and reset path needed
+that much hold delay (the grade's open items G2 and G4). The derivative's
+tree step puts delay cells at the root of the ring tree until the ring
+registers' mean arrival at SS comes within half a buffer of the core
+registers' (two HB4 delay cells and two buffers in the trial).
+
+Scan
+~~~~
+
+Each partition keeps its four chains (346 to 347 flops), whose ports lie
+over its own pin edge. The top's nine core chains (531 to 535 flops) and the
+ring's chain (65) are stitched by placement; their ports and the scan
+enable use the west margin.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The farthest instances set the budgets' margins. ``make GRADE=rect
+budgets`` on the routed trial gave at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Instance
+     - Assumed
+     - Real
+     - Margin
+   * - lookup bus from the west (``op_lkp_key``)
+     - ``u_part3``
+     - 618.4 ps
+     - 573.9 ps
+     - 44.5 ps
+   * - lookup bus, nearest
+     - ``u_part1``
+     - 619.1 ps
+     - 468.2 ps
+     - 150.9 ps
+   * - results to the merge (``res_ins_outcome``)
+     - ``u_part0``
+     - 287.4 ps
+     - 358.1 ps
+     - 70.7 ps
+   * - ``scan_out`` to its pins
+     - ``u_part0``
+     - 307.0 ps
+     - 343.7 ps
+     - 36.7 ps
+
+At FF the thinnest hold margin is 4.3 ps on ``res_ins_key`` of ``u_part2``
+and ``u_part3``.

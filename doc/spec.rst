@@ -539,3 +539,59 @@ its straps were packed. The top's power is expected to rise from 184.5 to at
 most 191 mW, and its drop from 1.73% to at most 1.79% of its 2.5% share. The
 top's sign-off read 191.5 mW, half a milliwatt over that bound, and 1.28%
 drop, the packed partition straps included (release run of release 1.2).
+
+The rectangular derivative
+--------------------------
+
+Release 1.3 adds a derivative of release 1.1 for the second SmartNIC, whose
+chip floorplan gives the block a rectangular slot of 362.880 x 228.960 um
+(83,085.0 um2) in place of the L. It keeps release 1.1's function (the
+patched sources), the 941 ps core clock, the three modes, the top's port
+budgets, the layers, the SLVT bar, the drop shares, and the scan, MBIST and
+read path targets. The bench is release 1.1's. The partition is release
+1.1's own, reused as built in all four instances (routed DEF
+``3410553371ba8deb``), and only the top, ``pfc_top_rect``, is built afresh.
+
+The slot's neighbours set the pin edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Neighbour
+   * - ``lkp_req_*``
+     - west, along the band
+     - the parser
+   * - ``ring_*``, ``ring_clk``, ``ring_rst_n``
+     - west, beside ``u_part0``
+     - the register ring
+   * - ``lkp_rsp_*``
+     - east, along the band
+     - the match-action stage
+   * - ``ins_*``, ``evict_*``
+     - north
+     - the host queue manager
+   * - ``clk``, ``rst_n``
+     - north, at the middle
+     - the chip's clock and reset
+   * - ``scan_*`` of a partition's four chains
+     - north, above that partition
+     - the tester
+   * - ``scan_en``, ``test_mode``, ``mbist_mode``, the top's ``scan_*``
+     - west, beside ``u_part0``
+     - the tester
+   * - none
+     - south
+     -
+
+The core clock and reset enter at the middle of the north edge so that the
+root of the core tree is central over the band and the four partitions'
+clock pins. Each partition's scan ports sit right above its pin edge,
+because a partition's ``scan_out`` leaves it 600 ps into the cycle and has
+only its 250 ps top budget and the wire left. The ring and the remaining
+test pins are slow (4 ns and 10 ns) and use the west margin.
+
+The derivative's floorplan, clock trees and power are planned in the
+top-level floorplan note and its flow constraints in the timing constraints
+note, each in its section "The rectangular derivative".
