@@ -98,7 +98,7 @@ endif
 # checks point at the patched top. The layout stages never use it.
 TOP_BUILD   ?= $(BUILD)/pfc_top
 TOP_SIGNOFF ?= $(SIGNOFF_pfc_top)
-level_dir    = $(if $(filter pfc_top,$(1)),$(TOP_BUILD),$(BUILD)/$(1))
+level_dir    = $(if $(filter pfc_top,$(1)),$(TOP_BUILD),$(PART_BUILD)/$(1))
 
 SCAN_ENABLE_PORT := scan_en
 SCAN_OUT_PORT    := scan_out
@@ -585,6 +585,20 @@ clock-tree: $(FLAT_INPUTS)
 
 .PHONY: clock-tree
 
+# What the ring crossings, the reset pins and the ready inputs are made of:
+# the worst path of each, setup at SS and hold at FF, and its delay in delay
+# cells, flat in func and shift.
+composition: $(FLAT_INPUTS)
+	@rm -rf $(CHECKS)/composition && mkdir -p $(CHECKS)/composition
+	@for mode in func shift; do for corner in $(FLAT_CORNERS); do \
+	  $(flat_env) FLAT_OUT=$(CHECKS)/composition FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    $(call pnr_run,signoff/flat/composition.tcl) > $(CHECKS)/composition/$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(CHECKS)/composition/$${mode}_$$corner.log; exit 1; }; \
+	  echo "$$mode $$corner"; cat $(CHECKS)/composition/$${mode}_$$corner.rpt; \
+	done; done
+
+.PHONY: composition
+
 # Every memory's read data must land on flip-flop D pins alone, at each level.
 # $(1) is the level, $(2) its folder, and $(3) any other settings of the run.
 define readpath_run
@@ -675,6 +689,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-fast || status=1; \
+	$(MAKE) --no-print-directory signoff-rect || status=1; \
 	exit $$status
 
 signoff-1.1:
@@ -701,6 +716,25 @@ signoff-fast:
 	done; \
 	exit $$status
 
+# The derivative places release 1.1's partition, whose sign-off it needs. A
+# run of that sign-off on the same partition DEF serves; otherwise it runs
+# here first.
+RECT_OWN := check-final-pfc_top scan-pfc_top flat budgets readpath mbist-exceptions clock-tree xcheck
+
+signoff-rect:
+	@status=0; \
+	$(MAKE) --no-print-directory route-pfc_part views-pfc_part gds-pfc_part || status=1; \
+	$(MAKE) --no-print-directory GRADE=rect route-pfc_top gds-pfc_top rect-design || status=1; \
+	sum=$$(sha256sum build/pfc_part/final/pfc_part.def | cut -c1-64); report=$(SIGNOFF_DIR)/pfc_part/report.json; \
+	if ! { [ -f $$report ] && python3 -c '$(read_def_digests)' $$report | grep -qx $$sum; }; then \
+	  signoff run signoff/pfc_part.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	fi; \
+	signoff run signoff/pfc_top_rect.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(RECT_OWN); do \
+	  $(MAKE) --no-print-directory GRADE=rect $$check || { echo "FAIL $$check (derivative)"; status=1; }; \
+	done; \
+	exit $$status
+
 signoff-1.0:
 	@status=0; \
 	$(MAKE) --no-print-directory route-pfc_part views-pfc_part gds-pfc_part || status=1; \
@@ -711,7 +745,7 @@ signoff-1.0:
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-fast
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-fast signoff-rect
 
 # RELEASE 1.1 ECO
 # The ECO's sources are release 1.0's with the patches in eco/ applied, in a
@@ -908,8 +942,9 @@ HANDOFF_MODES  := func mbist shift
 HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(call level_dir,$(level))/finish/$(level).odb \
                     $(call level_dir,$(level))/final/$(level).gds) $(BLOCK_VIEWS_pfc_top)
 # The level may be a shell variable, so its folder is chosen by the shell.
-handoff_dir     = $$(test "$(1)" = pfc_top && echo $(TOP_BUILD) || echo $(BUILD)/$(1))
-handoff_env     = LEVEL=$(1) BUILD_DIR=$(call handoff_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) SDC_SUFFIX=$(GRADE_SUFFIX)
+handoff_dir     = $$(test "$(1)" = pfc_top && echo $(TOP_BUILD) || echo $(PART_BUILD)/$(1))
+handoff_env     = LEVEL=$(1) BUILD_DIR=$(call handoff_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
+                  SDC_DIR_pfc_part=$(SDC_DIR_pfc_part) SDC_DIR_pfc_top=$(SDC_DIR_pfc_top)
 
 # An SDC of the hand-off may source no script and name no path of this
 # machine, and must read on the level's final database under the strict
@@ -1016,7 +1051,7 @@ handoff-views: $(HANDOFF_INPUTS)
 	@$(call handoff_view_slack,$(HANDOFF)/pfc_top,$(HANDOFF_WORK))
 	@tclsh flow/handoff/compare.tcl $(HANDOFF_WORK) $(SIGNOFF_DIR)/$(TOP_SIGNOFF) $(HANDOFF)/pfc_top/pfc_top.def \
 	  $(HANDOFF)/checks/wrapper_pfc_top.rpt | sed 's/^/  /' || touch $(HANDOFF_WORK)/wrapper.failed
-ifneq ($(GRADE),)
+ifeq ($(GRADE),fast)
 	@echo "hand-off: pins of the top abstract against release 1.1's"
 	@$(call abstract_pins_check,$(PINS_REFERENCE),$(HANDOFF)/pfc_top/pfc_top.lef,$(HANDOFF)/checks/abstract_pins.rpt) \
 	  || touch $(HANDOFF_WORK)/abstract_pins.failed
@@ -1059,13 +1094,15 @@ abstract-pins:
 	@mkdir -p $(dir $(PINS_REPORT))
 	@$(call abstract_pins_check,$(PINS_REFERENCE),$(PINS_ABSTRACT),$(PINS_REPORT))
 
-# Release 1.1 hands off the patched top, and the grade its own two levels
-# into build/fast/handoff. Release 1.0's top stays available. With GRADE set,
-# handoff hands off that grade alone.
+# Release 1.1 hands off the patched top, the grade its own two levels into
+# build/fast/handoff, and the derivative its top beside release 1.1's
+# partition into build/rect/handoff. Release 1.0's top stays available. With
+# GRADE set, handoff hands off that product alone.
 ifeq ($(GRADE),)
 handoff: $(ECO)/final/pfc_top.gds
 	@$(MAKE) --no-print-directory TOP_BUILD=$(ECO) TOP_SIGNOFF=pfc_top_eco handoff-views
 	@$(MAKE) --no-print-directory GRADE=fast handoff-views
+	@$(MAKE) --no-print-directory GRADE=rect handoff-views
 
 handoff-1.0:
 	@$(MAKE) --no-print-directory handoff-views
@@ -1080,7 +1117,8 @@ endif
 # failed without running again.
 CI_STEPS := grade-designs bench-pfc_part bench-pfc_top bench-pfc_top_eco xcheck place-pfc_part check-pfc_part \
             equiv-pfc_part early-pfc_part early-pfc_top design-pfc_part_fast design-pfc_top_fast \
-            fast-place-pfc_part fast-check-pfc_part fast-early-pfc_part fast-early-pfc_top
+            fast-place-pfc_part fast-check-pfc_part fast-early-pfc_part fast-early-pfc_top \
+            design-pfc_top_rect
 CI_NEEDS_check-pfc_part := place-pfc_part
 CI_NEEDS_equiv-pfc_part := place-pfc_part
 CI_NEEDS_early-pfc_part := place-pfc_part
@@ -1094,6 +1132,7 @@ CI_NEEDS_fast-place-pfc_part  := grade-designs
 CI_NEEDS_fast-check-pfc_part  := fast-place-pfc_part
 CI_NEEDS_fast-early-pfc_part  := fast-place-pfc_part
 CI_NEEDS_fast-early-pfc_top   := grade-designs
+CI_NEEDS_design-pfc_top_rect  := grade-designs
 
 ci:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci

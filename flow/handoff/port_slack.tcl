@@ -2,10 +2,10 @@ set role $::env(HANDOFF_ROLE)
 set out  $::env(HANDOFF_OUT)
 set corner $::env(VIEW_CORNER)
 
-# A speed grade reads its own constraints, in constraints/LEVEL_GRADE, and
-# the level's own for any file that the grade leaves alone.
+# Each product names each level's constraints folder, and a grade's folder
+# leaves to the level's own any file that the grade does not change.
 proc constraint_file {level name} {
-  set file constraints/$level$::env(SDC_SUFFIX)/$name
+  set file $::env(SDC_DIR_$level)/$name
   if {![file exists $file]} {
     set file constraints/$level/$name
   }

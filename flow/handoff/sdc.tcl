@@ -4,8 +4,8 @@ source $flow_dir/corners.tcl
 load_stage finish
 set mode $::env(HANDOFF_MODE)
 set out $::env(HANDOFF_OUT)
-# A speed grade reads its own constraints, in constraints/LEVEL_GRADE.
-set sdc_suffix $::env(SDC_SUFFIX)
+# Each product names each level's constraints folder.
+set sdc_dir $::env(SDC_DIR_$level)
 file mkdir $out
 
 # CONSTRAINTS OF THE MODE
@@ -15,7 +15,7 @@ file mkdir $out
 read_fast_corner
 read_spef $build/final/$level.spef
 set ::clock_tree_built 1
-read_sdc constraints/$level$sdc_suffix/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 
 write_sdc -no_timestamp $out/${level}_$mode.sdc
