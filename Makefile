@@ -685,12 +685,23 @@ SIGNOFF_OWN      := $(SIGNOFF_PART_OWN) check-final-pfc_top scan-pfc_top \
                     flat budgets readpath mbist-exceptions clock-tree xcheck
 SIGNOFF_FLAGS    ?=
 
+# The grade runs beside release 1.1 and the derivative, which places release
+# 1.1's partition and so follows it. Each of the two lines logs to a file of
+# its own, printed when both have ended. The patched sources and design files
+# that both lines read are written before they start.
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
-	$(MAKE) --no-print-directory signoff-fast || status=1; \
-	$(MAKE) --no-print-directory signoff-rect || status=1; \
-	exit $$status
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@$(MAKE) --no-print-directory eco-sources grade-designs rect-design
+	@{ $(MAKE) --no-print-directory signoff-1.1; echo $$? > $(SIGNOFF_LOGS)/1.1.status; \
+	   $(MAKE) --no-print-directory signoff-rect; echo $$? > $(SIGNOFF_LOGS)/rect.status; \
+	 } > $(SIGNOFF_LOGS)/release_1.1_and_derivative.log 2>&1 & \
+	$(MAKE) --no-print-directory signoff-fast > $(SIGNOFF_LOGS)/grade.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/fast.status; \
+	wait; \
+	cat $(SIGNOFF_LOGS)/release_1.1_and_derivative.log $(SIGNOFF_LOGS)/grade.log; \
+	for product in 1.1 rect fast; do echo "signoff-$$product exit $$(cat $(SIGNOFF_LOGS)/$$product.status)"; done; \
+	! grep -qvx 0 $(SIGNOFF_LOGS)/1.1.status $(SIGNOFF_LOGS)/rect.status $(SIGNOFF_LOGS)/fast.status
 
 signoff-1.1:
 	@status=0; \
