@@ -40,8 +40,10 @@ foreach inst [$block getInsts] {
 build_clock_tree $clock_buffers $clock_max_skew
 
 # A derivative of the top can balance its trees further once they are built.
-if {[info exists clock_tree_hook]} {
-  source $clock_tree_hook
+if {[info exists clock_tree_hooks]} {
+  foreach hook $clock_tree_hooks {
+    source $hook
+  }
 }
 
 # MEMORY CLOCK PINS ON THE REGISTER TREE

@@ -61,8 +61,11 @@ set pin_groups {
 
 # CLOCK TREE
 # The ring tree is delayed at its root to the core tree's insertion, by
-# delay cells of about 120 ps at SS and then buffers of about 20 ps.
-set clock_tree_hook  [file join [file dirname [file normalize [info script]]] pfc_top ring_delay.tcl]
+# delay cells of about 120 ps at SS and then buffers of about 20 ps. After
+# the tree, the input ports' nets to their buffers are held.
+set clock_tree_hooks [lmap name {ring_delay port_nets} {
+  file join [file dirname [file normalize [info script]]] pfc_top $name.tcl
+}]
 set ring_delay_cells {HB4xp67_ASAP7_75t_R 120.0 BUFx4_ASAP7_75t_R 20.0}
 set ring_delay_max   12
 
