@@ -17,16 +17,18 @@ set partitions {
 }
 
 # MACROS
-# The stash stands mid-band on the lookup path, the eviction queue under its
-# output pins near the east end of the north edge. Both sit against the top
-# of the band, which leaves its lower part to the partition buses, and face
-# their pins west, where each memory's read data flops stand. The gap
-# between the two memories of a pair holds the second one's flops.
+# Each pair of memories stands on the band's lower edge, right above a VDD
+# bump of the chip's grid at y = 175 um, since the bumps' top row at 225 um
+# falls off the die. Against the top of the band, 40 um from the nearest VDD
+# bump, the eviction queue dropped 2.8% of VDD. The stash stands mid-band on
+# the lookup path, the eviction queue under its output pins. Both face their
+# pins west, where each memory's read data flops stand, and the gap between
+# the two memories of a pair holds the second one's flops.
 set core_macro_places {
-  u_stash.u_mem.u_macro_low        {176.0 203.04} R0
-  u_stash.u_mem.u_macro_high       {202.0 203.04} R0
-  u_evict_queue.u_mem.u_macro_low  {292.0 196.56} R0
-  u_evict_queue.u_mem.u_macro_high {310.0 196.56} R0
+  u_stash.u_mem.u_macro_low        {158.0 185.76} R0
+  u_stash.u_mem.u_macro_high       {183.0 185.76} R0
+  u_evict_queue.u_mem.u_macro_low  {264.0 185.76} R0
+  u_evict_queue.u_mem.u_macro_high {281.0 185.76} R0
 }
 
 # PINS
