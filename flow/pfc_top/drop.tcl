@@ -21,16 +21,25 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # BUMPS
-# A bump feeds the grid only where its whole pad lies on the L.
+# A bump feeds the grid only where its whole pad lies on the die and off the
+# notch, which the plan gives as shares of the die box, if it has one.
 lassign [ord::get_die_area] die_left die_bottom die_right die_top
-set half_width [expr {$die_right / 2}]
-set half_height [expr {$die_top / 2}]
+set notch_box {}
+if {[llength $notch] > 0} {
+  lassign $notch share_left share_bottom share_right share_top
+  set notch_box [list [expr {$share_left * $die_right}] [expr {$share_bottom * $die_top}] \
+    [expr {$share_right * $die_right}] [expr {$share_top * $die_top}]]
+}
 proc on_die {x y} {
   set reach [expr {$::bump_pad / 2}]
   if {$x - $reach < 0 || $y - $reach < 0 || $x + $reach > $::die_right || $y + $reach > $::die_top} {
     return 0
   }
-  return [expr {$x + $reach <= $::half_width || $y + $reach <= $::half_height}]
+  if {[llength $::notch_box] == 0} {
+    return 1
+  }
+  lassign $::notch_box left bottom right top
+  return [expr {!($x + $reach > $left && $x - $reach < $right && $y + $reach > $bottom && $y - $reach < $top)}]
 }
 
 lassign $bump_origin bump_x bump_y
