@@ -10,11 +10,22 @@ proc set_area_per_period {percent} {
   set_opt_config -area_per_period $percent
 }
 
+# Options of every hold repair. Where a product sets ::hold_missed_only, hold
+# repair pads only the ends that miss the margin, not those that already
+# meet it, which it otherwise pads further as it goes.
+proc hold_repair_options {} {
+  if {[info exists ::hold_missed_only] && $::hold_missed_only} {
+    return {-hold_missed_only}
+  }
+  return {}
+}
+
 # Repairs on extracted parasitics: extract, repair, route the changed nets
 # and extract again, in rounds, undoing a round that loses.
 proc repair_routed_setup_and_hold {setup_margin hold_margin rules} {
+  set hold_options [hold_repair_options]
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] {*}[expr {[llength $hold_options] ? [list -hold_args $hold_options] : {}}]
 }
 
 proc repair_routed_setup {setup_margin rules} {
