@@ -124,7 +124,7 @@ proc repair_setup_and_hold {} {
   set_area_per_period $::area_per_period
   repair_timing -setup -setup_margin $::setup_margin
   unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $::hold_margin
+  repair_timing -hold -hold_margin $::hold_margin {*}[hold_repair_options]
   set_dont_use $::hold_cells
 }
 

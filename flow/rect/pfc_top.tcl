@@ -17,16 +17,18 @@ set partitions {
 }
 
 # MACROS
-# Each pair of memories stands on the band's lower edge, right above a VDD
-# bump of the chip's grid at y = 175 um, since the bumps' top row at 225 um
-# falls off the die. Against the top of the band, 40 um from the nearest VDD
-# bump, the eviction queue dropped 2.8% of VDD. The stash stands mid-band on
-# the lookup path, the eviction queue under its output pins. Both face their
-# pins west, where each memory's read data flops stand, and the gap between
-# the two memories of a pair holds the second one's flops.
+# The stash stands mid-band on the lookup path, against the top of the band,
+# which leaves the band's lower half to the partition buses. The eviction
+# queue stands on the band's lower edge right above the VDD bump at 275, 175
+# um, with its output stage between it and its pins. Against the top of the
+# band, 40 um from that bump, it had dropped 2.8% of VDD, and the stash on
+# the lower edge had left too few tracks over the mouth of the first
+# channel. Both face their pins west, where each memory's read data flops
+# stand, and the gap between the two memories of a pair holds the second
+# one's flops.
 set core_macro_places {
-  u_stash.u_mem.u_macro_low        {158.0 185.76} R0
-  u_stash.u_mem.u_macro_high       {183.0 185.76} R0
+  u_stash.u_mem.u_macro_low        {176.0 203.04} R0
+  u_stash.u_mem.u_macro_high       {202.0 203.04} R0
   u_evict_queue.u_mem.u_macro_low  {264.0 185.76} R0
   u_evict_queue.u_mem.u_macro_high {281.0 185.76} R0
 }
@@ -80,3 +82,17 @@ set ring_delay_max   12
 # the merge had asked for some 2,800 delay cells.
 set block_tree_latency     {SS 197 FF 107}
 set block_latency_by_scene 1
+
+# BAND STRAPS
+# The bumps' top row falls off the die, so the band is fed from the VDD row
+# at y = 175 um, and the M8 mesh had no VDD strap between 181 and 219 um.
+# Two VDD straps across the band, between the VSS straps of the row at
+# y = 200 um, shorten the M7 path to the memories and the band's logic.
+lappend core_straps M8 [list -width $mesh_width -pitch 25.0 -offset [expr {187.5 - $core_margin}] \
+  -number_of_straps 2 -nets VDD]
+
+# TIMING REPAIR
+# Hold repair pads only the ends that miss its margin. Left to pad the rest,
+# it put some 2,300 delay cells on ends that met hold, 240 ps of them on the
+# worst output path and 184 ps on the lookup bus to u_part3.
+set hold_missed_only 1
