@@ -96,3 +96,17 @@ lappend core_straps M8 [list -width $mesh_width -pitch 25.0 -offset [expr {187.5
 # it put some 2,300 delay cells on ends that met hold, 240 ps of them on the
 # worst output path and 184 ps on the lookup bus to u_part3.
 set hold_missed_only 1
+
+# M6 STRAPS
+# At release 1.1's offset the top M6 strap straddles the core's top edge at
+# 226.8 um, and its cut-off shape bends round each via from M5, which the
+# kit's rule M6.AUX.3 forbids. Shifted by 21 tracks, every M6 strap lies
+# inside the core.
+set shifted_straps {}
+foreach {layer options} $core_straps {
+  if {$layer eq "M6"} {
+    dict set options -offset [expr {[dict get $options -offset] + 21 * 0.064}]
+  }
+  lappend shifted_straps $layer $options
+}
+set core_straps $shifted_straps
