@@ -5,6 +5,10 @@ set top      pfc_top
 set block    pfc_part
 set memories {fakeram_256x128 fakeregfile_32x46 fakeram7_128x64 fakeregfile_64x64}
 
+# Gates with input pins on one net are timed one arc at a time, as sign-off
+# times them.
+source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] tools joined_inputs.tcl]
+
 # Each product names each level's constraints folder, since a grade reads
 # its own and the derivative reads release 1.1's partition constraints.
 proc level_sdc {design mode} {
