@@ -29,11 +29,11 @@ source [file join [file dirname [info script]] ../pfc_top/crossings.sdc]
 # scan shift makes with both clocks from the tester.
 
 # RESET PINS IN SCAN SHIFT
-# Shift mode times rst_n and ring_rst_n as inputs of their own clocks, and
-# the ring clock's tree is about 400 ps shorter than the core clock's, so the
-# ring reset into the core synchronizer needs hold delay. Held here, every
-# repair from the tree on keeps that delay, which a later setup repair
-# otherwise takes out again.
+# Shift mode times rst_n and ring_rst_n as inputs of their own clocks, each
+# against its own clock's reference register, while the synchronizers' first
+# stages are clocked up to 40 ps later, so both pins need some hold delay.
+# Held here, every repair from the tree on keeps that delay, which a later
+# setup repair otherwise takes out again.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_input_delay -min 0 {*}$core [get_ports rst_n] -add_delay
   set_input_delay -min 0 {*}$ring [get_ports ring_rst_n] -add_delay

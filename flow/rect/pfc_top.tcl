@@ -65,7 +65,8 @@ set pin_groups {
 
 # CLOCK TREE
 # The ring tree is delayed at its root to the core tree's insertion, by
-# delay cells of about 120 ps at SS and then buffers of about 20 ps. After
+# delay cells of 60 to 70 ps at SS and then buffers of about 24 ps. The
+# steps set the coarse cell's threshold, not the delay. After
 # the tree, the input ports' nets to their buffers are held.
 set clock_tree_hooks [lmap name {ring_delay port_nets} {
   file join [file dirname [file normalize [info script]]] pfc_top $name.tcl

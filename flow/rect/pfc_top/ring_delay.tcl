@@ -1,8 +1,8 @@
 # RING CLOCK DELAY
-# The ring tree drives some 65 registers and comes out about 250 ps shorter
-# than the core tree, so that in scan shift, where the tester gives both
-# clocks one edge, every ring-to-core crossing and reset path needed as much
-# hold delay. Delay cells, then buffers, at the root of the ring tree bring
+# The ring tree drives some 65 registers and comes out about 185 ps shorter
+# than the core tree at SS, so that in scan shift, where the tester gives
+# both clocks one edge, every ring-to-core crossing needed as much hold
+# delay. Delay cells, then buffers, at the root of the ring tree bring
 # the mean arrival at the ring registers to within half a buffer of the core
 # registers' at the slow corner.
 proc mean_register_arrival {clock} {
