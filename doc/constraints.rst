@@ -286,7 +286,7 @@ the grade's port view. From the clock tree on, the flow times each corner
 as a mode of its own and counts every port delay from that corner's
 reference register, as sign-off does.
 
-Three settings of the derivative's flow make its timing follow sign-off's
+Four settings of the derivative's flow make its timing follow sign-off's
 where release 1.1's flow padded hold:
 
 - Each partition budget is set on the instance's pins from the partition's
@@ -296,15 +296,24 @@ where release 1.1's flow padded hold:
   ideal source drives. Each corner's mode takes its own latency for both
   checks. Release 1.1's flow took the fast corner's latency for the
   earliest arrival in every mode, so at SS it had the partitions' results
-  arrive some 70 ps early, and its hold repair at global route put about
-  2,800 delay cells on the results into the insert engine and the merge.
+  arrive some 70 ps early.
 - A gate's input pins on one net are timed one arc at a time, as sign-off
   times them. The layout tool's default switches them together, which read
-  an AO32 or OA332 6 to 11 ps faster and padded input hold through it.
+  an AO32 or OA332 6 to 11 ps faster and padded input hold through it. The
+  flat checks time them the same way.
+- Hold repair pads only the ends that miss its 10 ps margin. By default it
+  also pads ends that already meet it, and in the first trial it put some
+  2,300 delay cells on such ends at global route, 240 ps of them on the
+  worst output path (design review R1). The top went from 3,876 delay cells
+  in the first trial to 589 in the closure build.
 - The ring tree is delayed at its root to the core tree's insertion (see
-  the top-level floorplan note), so the ring-to-core crossings and the reset
-  pins need no hold delay in scan shift. The crossing bounds stay
-  ``set_max_delay -ignore_clock_latency``, which the delay does not touch.
+  the top-level floorplan note), so the ring-to-core crossings need no hold
+  delay in scan shift. The crossing bounds stay ``set_max_delay
+  -ignore_clock_latency``, which the delay does not touch. The reset pins
+  still need some (103 and 139 ps of delay cells on ``ring_rst_n`` and
+  ``rst_n``), since each is timed against its own clock's reference
+  register in shift while the synchronizers' first stages are clocked up to
+  40 ps later.
 
 ``make GRADE=rect budgets`` checks the partition budgets in every instance
 flat against the partition's own SDC, so a wrong latency here would show

@@ -303,7 +303,9 @@ four partitions of release 1.1 side by side in R0 along the south margin,
 ``u_part0`` to ``u_part3`` from west to east, with their pin edges facing
 north into one band of top logic that runs the full width above them. The
 plan is ``flow/rect/pfc_top.tcl`` with its procedures in
-``flow/rect/pfc_top/plan.tcl``.
+``flow/rect/pfc_top/plan.tcl``. Figures below come from the closure build
+(runs record "Closure of the rectangular derivative") unless they name the
+first trial.
 
 .. list-table::
    :header-rows: 1
@@ -324,14 +326,14 @@ plan is ``flow/rect/pfc_top.tcl`` with its procedures in
 The width follows from four partitions (76.626 um), three channels and two
 margins, 350.5 um, so the slot leaves 1.4 um to spare. The height leaves
 the band 43.2 um above the partitions, which takes the tallest memory (28 um
-with its halos) and about 14 um of buses under it.
+with its halos) and about 14 um of buses beside it.
 
 Band contents
 ~~~~~~~~~~~~~
 
 The band follows the data flow from west to east. Placement is timing
-driven, and only the memories are fixed. The first routed trial put the
-units here (flop medians, x in um):
+driven, and only the memories are fixed. The closure build put the units
+here (flops, x in um):
 
 .. list-table::
    :header-rows: 1
@@ -341,28 +343,28 @@ units here (flop medians, x in um):
      - Where
    * - Lookup ingress and hash
      - 423
-     - west end at the request pins (x 34 to 126, median 49)
+     - west end at the request pins (x 32 to 124, median 48)
    * - Stash signatures
      - 1,388 (stash)
-     - beside the hash on the lookup path (median 101)
+     - beside the hash on the lookup path (median 93)
    * - Dispatch and partition buses
      - 327
-     - along the band's lower half (median 121)
+     - along the band's lower half (median 119)
    * - Insert capture (``head_key``, ``head_action``)
      - 146
-     - under the insert pins (x 135 to 155, y 207 to 226)
+     - under the insert pins (x 133 to 156, y 205 to 227)
    * - Insert engine
      - 603
-     - middle of the band (median 161)
+     - middle of the band (median 157)
    * - Stash memories and read data flops
      - 128 read data flops
-     - mid-band, x 176 to 219
+     - mid-band at the top, x 166 to 221
    * - Response merge and queue
      - 895
-     - east half (median 262), towards the response pins
+     - east half (median 256), towards the response pins
    * - Eviction queue memories, read data and output stage
      - 128 read data and 519 output flops
-     - under the eviction pins, x 279 to 313
+     - under the eviction pins, x 264 to 306
    * - Ring node and BIST controller
      - 60 and 65
      - in the channel between ``u_part0`` and ``u_part1`` below the band
@@ -370,44 +372,57 @@ units here (flop medians, x in um):
 Memories
 ~~~~~~~~
 
-Each memory faces its pins west and stands against the top of the band, so
-that the lower half stays free for the partition buses. The second memory
-of a pair stands 8 to 9 um east of the first, and its read data flops fill
-the gap.
+Each memory faces its pins west, and the second memory of a pair stands 8
+to 9 um east of the first, so that its read data flops fill the gap.
 
 .. list-table::
    :header-rows: 1
 
    * - Memory
      - Place (lower left, um)
+     - Reason
    * - ``u_stash.u_mem.u_macro_low``
      - 175.986, 203.040
+     - on the lookup path, against the top of the band
    * - ``u_stash.u_mem.u_macro_high``
      - 201.960, 203.040
+     -
    * - ``u_evict_queue.u_mem.u_macro_low``
-     - 291.978, 196.560
+     - 263.980, 185.760
+     - on the band's lower edge above the VDD bump at 275, 175 um
    * - ``u_evict_queue.u_mem.u_macro_high``
-     - 309.960, 196.560
+     - 280.962, 185.760
+     -
+
+The stash stands against the top of the band and leaves the lower half to
+the buses. On the lower edge (second build) it left too few tracks over the
+mouth of the channel between ``u_part1`` and ``u_part2``, and global routing
+stopped on overflow there. The eviction queue stood against the top of the
+band in the first trial, 40 um from the nearest VDD bump, where sign-off
+found 2.8% of VDD drop (design review R2). On the lower edge, with the band
+straps below, the estimate reads 1.9%. Its output stage stands between the
+memories and the eviction pins.
 
 Every read data pin drives one functional flop with no repeater
 (``make GRADE=rect readpath``: 256 top and 558 partition read pins, 0
-repeaters). The eviction queue's output stage stands under its own pins, so
-``evict_ready`` and the output paths need no SLVT and no repeaters on the
-read data, where the grade's L had 113.
+repeaters), and no SLVT cell is used (``check-final``: 0 of 26,312 cells).
+The grade's L needed 2,819 SLVT cells and 113 read data repeaters for its
+eviction queue, which stood about 150 um from its pins.
 
 Cell area and tracks
 ~~~~~~~~~~~~~~~~~~~~
 
-The routed trial placed 3,776 um2 of cells in the band and 395 um2 below it
-(channels and margins), against 15,676 um2 of band less 1,190 um2 of
-memories, so the band is about 26% full. The buses run east to west on M4
-(900 tracks in the band), M6 (675) and M2 (1,119, shared with the cells).
-The widest cut carries the lookup and insert buses (247 wires) and the
-results of the partitions west of it (150 wires each), at most about 850
-wires against 1,575 M4 and M6 tracks. Global routing of the trial used
-21% of M4 and M6 over the die, and detailed routing ended with no
-violation. The partitions' pin edges take their 444 pins on M3 and M5 into
-the band from below.
+The closure build placed 3,499 um2 of cells in the band and 458 um2 below
+it (channels and margins), against 15,676 um2 of band less 1,190 um2 of
+memories, so the band is about 24% full. The buses run east to west on M4
+(900 tracks in the band, 450 beside a memory, which blocks M1 to M4), M6
+(675) and M2 (1,119, shared with the cells). In the first trial 1,033 nets
+crossed the band at x = 210 um beside the stash (321 on M2, 339 on M4 and
+381 on M6), against 450 M4 and 675 M6 tracks there (design review R3). The
+closure build's final global route used 21% of M4 and 22% of M6 over the
+die and left 25 gcell edges over capacity, and detailed routing ended with
+no violation. The partitions' pin edges take their 444 pins on M3 and M5
+into the band from below.
 
 Pins
 ~~~~
@@ -456,11 +471,42 @@ Power and drop
 
 The grid is release 1.1's: M5 and M6 at 2.7 um, M7 at 5.4 um, the memories'
 M5 straps packed to 0.54 um, and the M8 and M9 mesh under each bump's pad.
-The bumps keep their 50 um grid from the die's corner. On the rectangle 28
-VDD and 28 VSS pads lie wholly on the die (``signoff/bumps.py`` writes the
-list for each outline). A VSS bump stands over each pair of band memories
-(at 200, 200 and 300, 200 um), and the nearest VDD bumps are about 30 um
-away.
+The bumps keep their 50 um grid from the die's corner, and on the rectangle
+28 VDD and 28 VSS pads lie wholly on the die (``signoff/bumps.py`` writes
+the list for each outline). The grid differs in two places:
+
+- The bumps' top row at y = 225 um falls off the die, so the band is fed
+  from the VDD row at y = 175 um, and the M8 mesh had no VDD strap between
+  181 and 219 um. Two VDD straps on M8 at y = 187.5 and 212.5 um, between
+  the VSS straps of the row at 200 um, shorten the M7 path into the band.
+- The M6 straps are shifted by 21 tracks, so that none straddles the core's
+  top edge, where the cut-off strap bent round every via from M5 (the kit's
+  rule M6.AUX.3, found by sign-off on the first trial).
+
+The planning estimate (``make GRADE=rect drop-pfc_top``, on the placed
+grid with the workload's memory power) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Worst VDD drop
+     - Where
+   * - First trial (sign-off ``ir``)
+     - 19.6 mV (2.8%)
+     - ``u_evict_queue.u_mem.u_macro_low`` at the top of the band
+   * - Eviction queue on the lower edge
+     - 17.3 mV (2.48%)
+     - the same memory
+   * - and the band straps
+     - 13.7 mV (1.96%)
+     - the hash at the band's west end
+   * - Closure build (M6 shifted)
+     - 13.4 mV (1.91%)
+     - ``u_stash.s6_key[88]`` beside the stash
+
+VSS drops at most 1.83% (inside ``u_part0``). The estimate takes the notch
+from the plan, so it serves the rectangle and the L alike.
 
 Clock trees
 ~~~~~~~~~~~
@@ -468,18 +514,45 @@ Clock trees
 ``clk`` enters at the middle of the north edge, so the tree's root stands
 over the middle of the band and every partition's clock pin is at most
 about 180 um away. The tree balances each partition's clock pin so that its
-registers sit with the top's: in the trial the partitions' register means
-were within 4.4 ps (SS) and 9.6 ps (FF) of the top's, inside the skew that
-the partition's budgets allow (the budgets count from the partition's own
-register mean).
+registers sit with the top's: in the closure build the partitions' register
+means lie 8.0 to 10.8 ps before the top's at SS and 2.2 to 3.9 ps after them
+at FF, inside the 30 ps that ``make clock-tree`` allows.
 
-``ring_clk`` drives 65 registers from the west margin, and its own tree was
-about 175 ps (SS) shorter than the core tree. In scan shift the tester gives
-both clocks one edge, so every ring-to-core crossing and reset path needed
-that much hold delay (the grade's open items G2 and G4). The derivative's
-tree step puts delay cells at the root of the ring tree until the ring
-registers' mean arrival at SS comes within half a buffer of the core
-registers' (two HB4 delay cells and two buffers in the trial).
+``ring_clk`` drives 65 registers from the west margin, and its own tree is
+185 ps shorter than the core tree at SS (``cts/ring_delay.rpt``: 124.0
+against 309.4 ps on placement estimates). In scan shift the tester gives
+both clocks one edge, so every ring-to-core crossing needed that much hold
+delay (the grade's open items G2 and G4). The derivative's tree step puts
+two HB4 delay cells (67 and 62 ps) and two buffers (24 ps each) at the root
+of the ring tree, which bring the ring registers' mean arrival at SS within
+8 ps of the core registers'. ``make GRADE=rect composition`` gives what the
+crossings and ready inputs are made of, beside the grade's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (worst setup, func at SS)
+     - Derivative: data, delay cells (slack)
+     - Grade: data, delay cells (slack)
+   * - ring to core, within the 941 (888) ps bound
+     - 207.7 ps, 0.0 ps
+     - 853.4 ps, 680.9 ps
+   * - core to ring
+     - 282.0 ps, 0.0 ps
+     - 255.0 ps, 0.0 ps
+   * - ``ring_rst_n`` to its synchronizer
+     - 199.2 ps, 103.2 ps
+     - 831.8 ps, 791.5 ps
+   * - ``lkp_rsp_ready`` (397 or 420 ps budget)
+     - 385.2 ps, 0.0 ps (+31.1 ps)
+     - 377.7 ps, 52.6 ps (+11.4 ps)
+   * - ``evict_ready`` (486 or 515 ps budget)
+     - 268.2 ps, 0.0 ps (+29.9 ps)
+     - 293.1 ps, 30.3 ps (+11.6 ps)
+
+The reset pins still take some hold delay in scan shift (design review R4):
+each is timed against its own clock's reference register, while the
+synchronizers' first stages are clocked up to 40 ps later.
 
 Scan
 ~~~~
@@ -492,8 +565,7 @@ enable use the west margin.
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-The farthest instances set the budgets' margins. ``make GRADE=rect
-budgets`` on the routed trial gave at SS:
+``make GRADE=rect budgets`` on the closure build gave at SS:
 
 .. list-table::
    :header-rows: 1
@@ -505,24 +577,31 @@ budgets`` on the routed trial gave at SS:
      - Margin
    * - lookup bus from the west (``op_lkp_key``)
      - ``u_part3``
-     - 618.4 ps
-     - 573.9 ps
-     - 44.5 ps
-   * - lookup bus, nearest
-     - ``u_part1``
      - 619.1 ps
-     - 468.2 ps
-     - 150.9 ps
-   * - results to the merge (``res_ins_outcome``)
+     - 490.1 ps
+     - 129.0 ps
+   * - lookup bus, nearest (``op_lkp_valid``)
      - ``u_part0``
-     - 287.4 ps
-     - 358.1 ps
-     - 70.7 ps
+     - 619.4 ps
+     - 316.7 ps
+     - 302.7 ps
+   * - results to the merge (``res_lkp_action``)
+     - ``u_part0``
+     - 300.9 ps
+     - 426.3 ps
+     - 125.4 ps
    * - ``scan_out`` to its pins
+     - ``u_part1``
+     - 304.9 ps
+     - 537.7 ps
+     - 232.8 ps
+   * - ``rst_n``, the thinnest
      - ``u_part0``
-     - 307.0 ps
-     - 343.7 ps
-     - 36.7 ps
+     - 519.6 ps
+     - 425.1 ps
+     - 94.5 ps
 
-At FF the thinnest hold margin is 4.3 ps on ``res_ins_key`` of ``u_part2``
-and ``u_part3``.
+At FF the thinnest hold margin is 4.1 ps, on ``res_ins_key`` of
+``u_part2``. In the first trial the farthest instance's lookup bus had 44.5
+ps, and most of its path was hold padding on the trunk that feeds all four
+instances (design review R1).
