@@ -439,3 +439,174 @@ five serious faults. Rows G6 to G9 are minor.
        classes, and the class report prints it.
      - class ``scan shift, flat`` of ``make GRADE=fast path-classes`` at
        ``bc49b7e`` (+9.6 ps). The scan shift simulation was not run.
+
+Release 1.3 review
+------------------
+
+The plan of the rectangular derivative was reviewed before its closure by a
+reviewer who had no part in it. The reviewer read the requirements, the
+derivative's limits and sign-off configuration (with the common and bump
+files), the sections "The rectangular derivative" of the specification, the
+floorplan note and the timing constraints note, the derivative's settings,
+plan, ring delay step, flow SDC and the Makefile's ``GRADE=rect`` rules, and
+for background the release 1.2 review (G2, G4), the floorplan note on the L
+and the runs record "Port paths in the flow and in sign-off". All figures
+come from the first routed trial at commit ``7411b62`` (top DEF md5
+``b822daba9b0265c6``, partition DEF ``3410553371ba8deb``) and its own check
+outputs in ``build/rect``. Nothing was rebuilt. ``make -n -o
+build/rect/pfc_top/finish/pfc_top.odb GRADE=rect flat`` showed that the flat
+check rebuilds nothing, and the trial was then timed in sessions of one
+mode and corner each, built on the flat checks' loader with the sign-off
+mode SDCs (``func``, ``mbist``, ``shift`` at SS and FF). A second kind of
+session was set up as the finish stage with the derivative's flow SDC, and
+a third reran the global-route stage's repair from the trial's clock tree
+database without saving it. The drop estimate ``flow/pfc_top/drop.tcl`` was
+run from a copy outside the repository on the trial's placed database, with
+its bump reach as written and with the whole die. ``signoff run
+signoff/pfc_top_rect.toml --only ir -j 4`` ran into a folder of its own
+(1,333 s). The scan shift simulation was not run again (the trial's log
+gives all 26 chains at their expected length), sign-off timing was not run,
+and the proposed repair setting was tried at global route only, not taken
+through detailed routing. All seven cases of the review were worked
+through. R1 and R2 are serious, R3 and R4 are minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The trial's thinnest margins are hold padding that no check needs,
+       not distance or tree skew. The design's worst setup path
+       (``make GRADE=rect flat``, ``func`` SS, +16.1 ps) runs from
+       ``u_evict_queue.u_output.out_data[42]`` to ``evict_key[42]``, and
+       240.1 ps of it are three delay cells (``HB1xp67`` 41.6,
+       ``HB4xp67`` 104.4 and ``HB2xp67`` 94.1 ps). Its hold is +120.5 ps at
+       FF and would stay +32.6 ps without them. The 44.5 ps margin that the
+       floorplan note gives ``u_part3``'s lookup bus comes from
+       ``u_dispatch.op_lkp_key[89]`` at x = 57.8 um, where six buffers
+       (``hold16213`` to ``hold16218``, 184.2 ps at SS) sit on the trunk
+       that feeds all four instances. Hold through them is +143.0 ps at FF
+       at the nearest instance, and at least +72.1 ps would remain in every
+       mode without them. The top holds 3,719 repair cells (2,793 delay
+       cells and 926 buffers) among its 29,261 standard cells, against a
+       ceiling of 32,000. Of these, 3,120 stand in series chains that could each go
+       whole with every sign-off mode keeping +10 ps of hold at SS and FF.
+       The global-route repair put in 2,298 of them for 190 ends under the
+       10 ps margin (worst -0.08 ps), and the routed repair 783 buffers for
+       one end at +8.97 ps. Rerun from the trial's tree database, that
+       global-route repair took ``evict_key[42]`` from +52.2 to +128.6 ps of
+       hold at FF and ``u_insert_engine.context_key[0][32]`` from +55.4 to
+       +124.4 ps, though neither was among the failing ends. The repair by
+       default keeps slack in hand at ends that already meet its margin.
+       Restricted to the failing ends, the same repair added 107 cells and
+       reached the same worst hold (+10.04 ps). The constraints note's claim
+       that the derivative's settings make the flow follow sign-off where
+       release 1.1 padded hold, and the floorplan note's claim that the
+       farthest instances set the budgets' margins, do not hold on the
+       trial.
+     - serious
+     - Every hold repair of the derivative (tree, global route and routed
+       repair) pads only the ends that miss the margin, through a setting of
+       the derivative and the repair's own option in the flow's hooks
+       (``071557c``). The top was rebuilt and the budget table, the class
+       report and the cell count derived again (floorplan note, section
+       "The rectangular derivative"). The class report does not yet give
+       the repair cells on each class's worst path; ``make composition``
+       gives them for the crossings, reset pins and ready inputs.
+     - closure build (runs record "Closure of the rectangular
+       derivative"): 589 delay cells in 26,441 cells, ``u_part3``'s lookup
+       bus margin 129.0 ps, worst output setup +30.3 ps at SS, flat hold
+       +10.1 ps at FF
+   * - R2
+     - The static drop on VDD is over the top's 2.5% share at the eviction
+       queue's memories. ``signoff run signoff/pfc_top_rect.toml --only
+       ir`` on the trial reads ``drop/VDD: 2.8 % (at most 2.5), 19.6 mV at
+       u_evict_queue.u_mem.u_macro_low (296.158, 210.48)``. VSS passes. The
+       die's height of 228.960 um loses the VDD bump row at y = 225 um,
+       whose 16 um pad would reach 233 um, so the VDD bumps stop at
+       y = 175 um and none lies over the band (y = 183.6 to 226.8 um). The
+       eviction memories stand 21.6 to 49.6 um above that row, and
+       ``u_macro_low`` lies under a VSS column. In the L a 30 um reach to
+       the nearest bump gave sign-off 2.85% at the same memories. The plan gives the bump positions but no
+       drop figure. The planning estimate cannot serve the rectangle as it
+       stands. Its bump reach drops every bump in the northeast quarter of
+       the bounding box (the L's notch), which on the rectangle removes 8 of
+       28 VDD and 8 of 28 VSS bumps around the eviction pair and the stash's
+       second memory, and it reports 86.2 mV (12.3%). With the reach set to the whole die it reads
+       20.2 mV (2.89%) at ``u_evict_queue.u_mem.u_macro_low`` with the
+       settings' memory power (7.35 mW a 64x64 memory, the workload figure),
+       close to sign-off, and 14.0 mV (2.00%) at a cell at the band's west
+       end (50.0, 201.7 um) with the requirements' 1.5 and 2.0 mW.
+     - serious
+     - The drop estimate takes the notch from the plan (``3f609aa``). The eviction queue stands on the band's lower edge
+       above the VDD bump at 275, 175 um, and two VDD straps on M8 at
+       y = 187.5 and 212.5 um feed the band (``071557c``). The slot's bump
+       map is taken as the L's 50 um grid from the die's corner; it is
+       not confirmed with the chip's owner.
+     - ``make GRADE=rect drop-pfc_top`` on the closure build (1.91% of
+       VDD) and sign-off ``ir`` of ``pfc_top_rect`` in the closure record
+   * - R3
+     - The band's track count leaves out the memories' blockage, and the
+       congestion sits where the stash stands over the mouth of the channel
+       between ``u_part1`` and ``u_part2`` and over the west end of
+       ``u_part2``'s pin edge (x = 202.2 to 246.2 um). The memories block
+       M1 to M4 over 21.6 of the band's 43.2 um, so a cut through
+       ``u_stash.u_mem.u_macro_high`` has 450 M4 tracks, not 900. The
+       routed trial carries 1,033 nets across x = 210 um in the band
+       (M2 321, M4 339, M6 381), against the plan's "at most about 850
+       wires". Its two global routes ended with 17 and 21 gcell edges over
+       capacity, the tightest areas at 121% (x = 175.6 to 177.8, y = 181.3 to 183.5 um)
+       and 123% (x = 201.8 to 204.1, y = 213.2 to 215.5 um), and 3.0% of
+       the die above 100%. 874 cells stand above y = 150 um in that channel.
+       Detailed routing still ended with no violation.
+     - minor
+     - The floorplan note derives the cut with the memories' blockage and
+       gives the trial's and the closure build's routing figures. The
+       stash stays at the top of the band. A build with it on the band's
+       lower edge stopped on overflow over the first channel's mouth.
+     - global route of the closure build (25 gcell edges over capacity,
+       detailed routing clean)
+   * - R4
+     - The constraints note says that with the ring tree delayed, the
+       ring-to-core crossings and the reset pins need no hold delay in scan
+       shift. ``rst_n`` into ``u_ctrl.u_core_reset_sync.first_stage`` holds
+       four repair cells, 206.6 ps of its 255.4 ps at SS, and needs them,
+       because that stage is clocked at 226.2 ps at FF, 38.7 ps after the
+       reference register's early arrival (``shift`` FF hold +43.3 ps with
+       them, about -38 ps without). The crossings themselves are fine. The
+       ring and core registers' mean late arrivals agree within 1.8 ps at
+       SS and 1.3 ps at FF, ring to core takes 237.8 ps of the 941 ps bound
+       with 31.2 ps of delay cells, core to ring 309.3 ps with 63.2 ps, and
+       ``ring_rst_n`` 205.9 ps with 44.4 ps. The gap before the ring delay
+       is given as about 175 ps in the floorplan note, 250 ps in
+       ``ring_delay.tcl`` and 400 ps in the flow SDC's reset comment, which
+       still says that the reset needs hold delay. The trial's
+       ``ring_delay.rpt`` reads 179.8 ps, and its two delay cells added
+       67.0 and 61.8 ps where the settings assume about 120 ps.
+     - minor
+     - The floorplan note, the constraints note, the settings and the
+       flow SDC state the ring tree's gap (185 ps at SS), the delay steps
+       (67, 62, 24 and 24 ps) and the reset pins' delay cells as measured.
+     - ``make GRADE=rect composition`` on the closure build
+
+
+Cases that held
+~~~~~~~~~~~~~~~
+
+The other cases gave no fault on the trial. ``u_part0``'s lookup results
+reach the merge with +250.4 ps at SS and no repair cell, and the worst
+``lkp_rsp_*`` output has +109.1 ps. At the north pins ``evict_ready`` has
++38.2 ps at SS with no repair cell, and ``lkp_rsp_ready`` +57.9 ps. The
+insert inputs have +38.8 ps (``ins_valid`` to
+``u_insert_ingress.head_key[16]``) and carry 109.1 ps of delay cells that
+hold needs, because the head registers are clocked at 225.2 ps at FF, 37.7 ps
+after the reference register's early arrival. The shortest paths hold at FF
+by +11.1 ps in every mode (a scan input in ``u_dispatch``). The longest scan
+chains hold 535 flops, shift setup has +5,155 ps at SS, and the trial's
+shift simulation found all 26 chains at their expected length. The ring
+crossing is covered in R4.
