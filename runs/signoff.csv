@@ -87,3 +87,21 @@ pfc_top_fast,setup_slack_ns,0.011941
 pfc_top_fast,synth_cells,19340
 pfc_top_fast,timed_endpoints,34160
 pfc_top_fast,wire_length_um,379890
+pfc_top_rect,bench_cycles,47819
+pfc_top_rect,bench_distinct_lookups_per_kcycle,1000
+pfc_top_rect,bench_lookup_latency_cycles,10
+pfc_top_rect,bench_mbist_cycles,5254
+pfc_top_rect,bench_mixed_lookups_per_kcycle,944
+pfc_top_rect,cell_area_um2,3956.75
+pfc_top_rect,core_area_um2,80546.9
+pfc_top_rect,die_area_um2,83085
+pfc_top_rect,excepted_endpoints,224
+pfc_top_rect,exceptions,14
+pfc_top_rect,hold_slack_ns,0.010026
+pfc_top_rect,max_delays_ns,0.941
+pfc_top_rect,period_ns,0.941
+pfc_top_rect,power_mw,184.828
+pfc_top_rect,setup_slack_ns,0.033114
+pfc_top_rect,synth_cells,19326
+pfc_top_rect,timed_endpoints,34160
+pfc_top_rect,wire_length_um,400685
