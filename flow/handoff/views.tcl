@@ -76,5 +76,7 @@ if {$corner eq $abstract_corner} {
     puts -nonewline $channel [join $lines \n]
     close $channel
     puts [format "abstract: the notch (%s um) closed on %d routing and cut layers" $notch [expr {[llength $shapes] / 2}]]
+  } else {
+    puts "abstract: the die is a rectangle, with no notch to close"
   }
 }
