@@ -24,9 +24,15 @@ proc touches {a b} {
   return [expr {$left <= $x2 && $x1 <= $right && $bottom <= $y2 && $y1 <= $top}]
 }
 
+# The notch is given as shares of the die box; a rectangle has none.
 set geometry [plan]
 dict with geometry {}
-set notch [list $half_width $half_height $die_width $die_height]
+set notch_box {}
+if {[llength $notch] > 0} {
+  lassign $notch share_left share_bottom share_right share_top
+  set notch_box [list [expr {$share_left * $die_width}] [expr {$share_bottom * $die_height}] \
+    [expr {$share_right * $die_width}] [expr {$share_top * $die_height}]]
+}
 
 # OUTLINE
 set width [ord::dbu_to_microns [$master getWidth]]
@@ -36,25 +42,29 @@ result outline [format "%.3f x %.3f" $width $height] [format "%.3f x %.3f" $die_
 
 # NOTCH
 # Closed on every routing and cut layer of the kit.
-set open {}
-set layer_count 0
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] ni {ROUTING CUT}} {
-    continue
-  }
-  incr layer_count
-  set closed 0
-  foreach box [$master getObstructions] {
-    if {[$box getTechLayer] eq $layer && [covers [box_um $box] $notch]} {
-      set closed 1
+if {[llength $notch_box] == 0} {
+  result notch_closed "no notch" "none planned" 1
+} else {
+  set open {}
+  set layer_count 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ni {ROUTING CUT}} {
+      continue
+    }
+    incr layer_count
+    set closed 0
+    foreach box [$master getObstructions] {
+      if {[$box getTechLayer] eq $layer && [covers [box_um $box] $notch_box]} {
+        set closed 1
+      }
+    }
+    if {!$closed} {
+      lappend open [$layer getName]
     }
   }
-  if {!$closed} {
-    lappend open [$layer getName]
-  }
+  result notch_closed "[expr {$layer_count - [llength $open]}] of $layer_count layers" "every routing and cut layer" \
+    [expr {[llength $open] == 0}] [expr {[llength $open] ? "open on [join $open {, }]" : ""}]
 }
-result notch_closed "[expr {$layer_count - [llength $open]}] of $layer_count layers" "every routing and cut layer" \
-  [expr {[llength $open] == 0}] [expr {[llength $open] ? "open on [join $open {, }]" : ""}]
 
 # SIGNAL PINS
 # Each pin lies on its group's stretch of edge, on a layer that the edge
@@ -100,7 +110,7 @@ foreach mterm [$master getMTerms] {
       if {!$on_edge || $layer ni $layers} {
         lappend misplaced [format "%s on %s at %.3f %.3f (%s edge on %s planned)" $name $layer $x1 $y1 $edge [join $layers /]]
       }
-      if {[touches $shape $notch]} {
+      if {[llength $notch_box] > 0 && [touches $shape $notch_box]} {
         lappend in_notch [format "%s at %.3f %.3f" $name $x1 $y1]
       }
     }
@@ -144,7 +154,7 @@ foreach {rail offset} [list VDD 0.0 VSS [expr {$bump_pitch / 2}]] {
   for {set x [expr {$origin_x + $offset}]} {$x + $half_pad <= $die_width} {set x [expr {$x + $bump_pitch}]} {
     for {set y [expr {$origin_y + $offset}]} {$y + $half_pad <= $die_height} {set y [expr {$y + $bump_pitch}]} {
       set pad [list [expr {$x - $half_pad}] [expr {$y - $half_pad}] [expr {$x + $half_pad}] [expr {$y + $half_pad}]]
-      if {[lindex $pad 0] < 0 || [lindex $pad 1] < 0 || [touches $pad $notch]} {
+      if {[lindex $pad 0] < 0 || [lindex $pad 1] < 0 || ([llength $notch_box] > 0 && [touches $pad $notch_box])} {
         continue
       }
       incr count
