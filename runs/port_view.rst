@@ -522,3 +522,221 @@ Open
   -55.8 ps of setup at SS in the flow, on ``mbist_mode`` into the memories'
   address pins, which only the flow times at the core clock. Sign-off of the
   same layout passed with +11.3 ps.
+
+Gates with joined inputs on the grade's final layouts
+-----------------------------------------------------
+
+On the release run's layouts of the grade (partition ``dda98228454ce287``,
+top ``cf173cbdee8e6c3b``) two gaps of the port view were left untraced. The
+top read input hold at SS 6 to 12 ps worse than sign-off
+(``lkp_req_key[94]``, and ``ins_valid`` into four ``head_key`` registers once
+sign-off's SPEF was read). The partition read ``mbist_mode`` hold at FF into
+``addr_in[7]`` of two way memories 6.2 ps worse (``shift``, the one mode that
+times that pin). Both gaps have the same cause, the timing of gates with
+joined inputs that we had already seen once on the grade's first partition
+(cause "Gates with joined inputs" above).
+
+We timed each path twice. The first session was the layout tool set up as
+the finish stage of the grade (both corners as modes, the flow SDC read
+again after the final SPEF). The second was OpenROAD set up as the sign-off
+run's timing script of that mode and corner (its libraries, layout, SPEF and
+SDC, the clock arrival helper and on-chip variation). The second session
+gave exactly the slacks in the sign-off run's ``sta.tsv`` (+61.378, +20.206
+and +23.730 ps), whose own path reports list only its five worst paths.
+
+Cause
+~~~~~
+
+Side by side, the two reports agree to about 2 ps on every stage of each
+path but one gate. That gate has two input pins on one net, and the layout
+tool times those pins as switching together, while sign-off times each pin
+on its own arc. On a falling or rising A2 with A3 tied to it, the joined
+arc is 6 to 11 ps faster, so the data arrives earlier and hold reads worse.
+Synthesis leaves such gates in both levels (457 cells in the partition and
+4,570 in the top have two input pins on one net, mostly ``AO32x1``,
+``AO331x1`` and ``OA332x1``).
+
+Top, ``lkp_req_key[94]`` to ``u_lookup_ingress.ingress_key[94]``, hold at
+SS in ``func``, layout tool::
+
+   Fanout  Cap    Slew   Delay    Time   Description
+                  29.48    0.67  379.35 ^ u_stash.s4_key[33]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                           0.00  379.35 v input external delay
+        1  1.52   15.31    4.61  383.96 v lkp_req_key[94] (in)
+                  38.60    0.95  480.53 v _26878_/A2 (AO32x1_ASAP7_75t_L)
+        1  0.65   10.72   19.57  500.10 v _26878_/Y (AO32x1_ASAP7_75t_L)
+                  32.94    1.30  430.62 ^ u_lookup_ingress.ingress_key[94]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                           8.00  438.62   clock uncertainty
+                           0.00  438.62   clock reconvergence pessimism
+                           9.60  448.22   library hold time
+                                  51.93   slack (MET)
+
+and set up as sign-off::
+
+                  28.53    0.84  381.63 ^ u_stash.s6_key[3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                           0.00  381.63 v input external delay
+        1  1.47   15.04    4.67  386.31 v lkp_req_key[94] (in)
+                  37.19    0.95  480.62 v _26878_/A2 (AO32x1_ASAP7_75t_L)
+        1  0.63   12.10   30.58  511.20 v _26878_/Y (AO32x1_ASAP7_75t_L)
+                  32.14    1.30  432.92 ^ u_lookup_ingress.ingress_key[94]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                           8.00  440.92   clock uncertainty
+                           0.00  440.92   clock reconvergence pessimism
+                           8.95  449.87   library hold time
+                                  61.38   slack (MET)
+
+In the top's netlist the gate reads ``AO32x1_ASAP7_75t_L _26878_
+(.A1(net12034), .A2(_12217_), .A3(_12217_), ...)``. The paths from
+``ins_valid`` into ``head_key[24]``, ``[58]``, ``[94]`` and ``[99]`` pass an
+``AO32x1`` the same way (``_27290_`` on ``head_key[99]``, 30.0 against
+35.7 ps).
+
+Partition, ``mbist_mode`` to ``g_way[1].u_mem.u_macro/addr_in[7]``, hold at
+FF in ``shift``, layout tool::
+
+                  16.16    0.75  100.59 ^ g_way[1].u_mem.read_data[65]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                          20.00  120.59 ^ input external delay
+        1  1.86    8.91    2.77  123.35 ^ mbist_mode (in)
+                  16.04    1.84  154.87 ^ _04699_/A2 (OA332x1_ASAP7_75t_L)
+        2  1.28    9.38    9.27  164.13 ^ _04699_/Y (OA332x1_ASAP7_75t_L)
+                  21.34    6.43  191.81 v g_way[1].u_mem.u_macro/addr_in[7] (fakeram_256x128)
+                  19.60    4.94  119.79 ^ g_way[1].u_mem.u_macro/clk (fakeram_256x128)
+                           8.00  127.79   clock uncertainty
+                           0.00  127.79   clock reconvergence pessimism
+                          50.00  177.79   library hold time
+                                  14.03   slack (MET)
+
+and set up as sign-off::
+
+                  14.61    0.30   99.76 ^ g_way[0].u_mem.read_data[23]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                          20.00  119.76 ^ input external delay
+        1  1.79    8.66    2.89  122.66 ^ mbist_mode (in)
+                  16.07    1.93  153.76 ^ _04699_/A2 (OA332x1_ASAP7_75t_L)
+        2  1.26    9.60   15.76  169.51 ^ _04699_/Y (OA332x1_ASAP7_75t_L)
+                  22.40    7.00  197.27 v g_way[1].u_mem.u_macro/addr_in[7] (fakeram_256x128)
+                  19.77    5.05  119.06 ^ g_way[1].u_mem.u_macro/clk (fakeram_256x128)
+                           8.00  127.06   clock uncertainty
+                           0.00  127.06   clock reconvergence pessimism
+                          50.00  177.06   library hold time
+                                  20.21   slack (MET)
+
+Here ``_04699_`` has ``.A2(_01967_)`` and ``.A3(_01967_)``, both from the
+collar's ``OR2x4`` (``remap1655``).
+
+Everything else that could move these paths was compared on both paths and
+found equal or small:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Top path (flow, sign-off)
+     - Partition path (flow, sign-off)
+   * - Reference register of the input delay, its early arrival
+     - 379.35, 381.63 ps (another register on the same branch)
+     - 100.59, 99.76 ps
+   * - Input delay
+     - 0, 0 ps
+     - 20, 20 ps
+   * - Port driver delay and slew
+     - 4.61 and 15.3, 4.67 and 15.0 ps
+     - 2.77 and 8.9, 2.89 and 8.7 ps
+   * - Capture clock arrival
+     - 430.62, 432.92 ps
+     - 119.79, 119.06 ps (memory clock pin)
+   * - Hold uncertainty
+     - 8, 8 ps
+     - 8, 8 ps
+   * - Clock reconvergence pessimism
+     - 0, 0 ps
+     - 0, 0 ps
+   * - Library hold time
+     - 9.60, 8.95 ps
+     - 50.00, 50.00 ps
+
+Both sessions read the same ``clocks.sdc`` derates (0.95 early and 1.05
+late on cells and nets, clock and data alike). The 10% memory derate scales
+the memories' own arcs, none of which lies on either path, and neither timer
+derates the memory's 50 ps hold check. The test pins held by case analysis
+in ``shift`` change no delay on the partition path. The remaining 2 ps on
+the top path (reference register and capture arrival) is the flow's
+extraction and goes away with sign-off's SPEF.
+
+Fix
+~~~
+
+The layout tool has a setting that times the pins of a gate that share one
+net one arc at a time. It stands in ``tools/joined_inputs.tcl``, which no
+released layout reads. The rectangular derivative's settings read it, so
+that every layout session of the derivative, the tree and the repairs after
+it included, times such gates as sign-off does, and the flat checks read it
+for every product. Two pins on one net do switch together in silicon, and
+the joined arc is the faster one, but sign-off does not ask for that
+difference, so the flow no longer pads hold for it.
+
+Results
+~~~~~~~
+
+Each run is ``flow/check/port_paths.tcl`` in a scratch session at commit
+``0bcc369`` on the release run's layouts and sign-off runs
+(``build/fast/LEVEL``, ``build/signoff/LEVEL_fast``), with the grade's
+settings and, where named, the new file sourced after them. "Sign-off's
+SPEF" replaces the check's read of the flow's SPEF with the sign-off run's
+``parasitics/SS.spef`` and ``parasitics/FF.spef``, one per corner. The
+first row repeats the recorded check and gave the same report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Partition, paths over 5 ps (largest gap)
+     - Top, paths over 5 ps (largest gap without the partitions' ``scan_out``)
+   * - as the finish stage times them
+     - 2 of 40 (6.2)
+     - 17 of 40 (9.5)
+   * - joined inputs timed apart
+     - 0 of 40 (4.7)
+     - 14 of 40 (6.9)
+   * - sign-off's SPEF
+     - 2 of 40 (6.6)
+     - 16 of 40 (11.9)
+   * - joined inputs timed apart, sign-off's SPEF
+     - 0 of 40 (0.1)
+     - 11 of 40 (0.2)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Flow before (ps)
+     - Flow after (ps)
+     - Sign-off (ps)
+   * - ``lkp_req_key[94]`` to ``ingress_key[94]``, hold SS
+     - +51.9
+     - +64.0
+     - +61.4
+   * - ``ins_valid`` to ``head_key[99]``, hold SS, sign-off's SPEF
+     - +54.7
+     - +60.7
+     - +60.7
+   * - ``mbist_mode`` to ``g_way[1]`` ``addr_in[7]``, hold FF
+     - +14.0
+     - +20.6
+     - +20.2
+   * - ``mbist_mode`` to ``g_way[3]`` ``addr_in[7]``, hold FF
+     - +17.5
+     - +24.1
+     - +23.7
+
+With joined inputs timed apart the partition's check passes. At the top,
+the 11 paths left with sign-off's SPEF are the partitions' ``scan_out``
+paths under the budget (cause "Partition budgets" above). With the flow's
+own SPEF three FF hold paths from ``ins_action[10]`` to ``[12]`` also stay
+over, 6.3 to 6.9 ps on the optimistic side, which is the flow's single
+extraction and closes with sign-off's SPEF of each corner.
+
+Not done
+~~~~~~~~
+
+- No released layout was rebuilt with the setting. The derivative's closure
+  builds took it (runs record "Closure of the rectangular derivative").
+- TT was not compared.
