@@ -325,3 +325,195 @@ Not checked
   again.
 - Every timing figure that involves the memories rests on typical-only views
   and is an estimate.
+
+Top timing views against sign-off
+---------------------------------
+
+The hand-off times a wrapper around the top's Liberty view at each corner
+with the top's functional clocks, drivers, loads and port delays, and
+compares the worst slack of each pin group with the top's sign-off on the
+same DEF. The view counts its arcs from its ``clk`` and ``ring_clk`` pins.
+The top's port delays count from the clock arrival at its reference
+register, so the comparison shifts the view's slack by that arrival. In the
+release 1.2 run the view read 53 ps pessimistic on outputs at SS for the
+grade (-13.5 ps where sign-off gives +39.9 ps) and 44 ps for release 1.1.
+
+Cause
+~~~~~
+
+We read the worst output path of the grade at SS setup, ``scan_out[13]``
+from ``u_part3/scan_out[1]``, on both sides. The view side is the wrapper
+session of ``flow/handoff/port_slack.tcl`` on the release run's
+``pfc_top_SS.lib``. The sign-off side is an OpenROAD session on the sign-off
+run's layout, its SS extraction and ``constraints/pfc_top_fast/func.sdc``,
+which gives sign-off's 39.92 ps to the hundredth::
+
+   view, from its clock pin
+      5.36     5.36 ^ clk (in)
+    997.79  1003.15 v u_pfc_top/scan_out[13] (pfc_top)
+                    1003.15   data arrival time
+    888.00   888.00   clock clk (rise edge)
+    -28.00   860.00   clock uncertainty
+   -250.00   610.00   output external delay
+                     -393.15   slack (VIOLATED)
+
+   sign-off
+     41.71  1008.20 v hold20479/Y (BUFx2_ASAP7_75t_R)
+                    1008.74   data arrival time
+            1326.65 ^ u_stash.s6_key[3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    -28.00  1298.65   clock uncertainty
+      0.00  1298.65   clock reconvergence pessimism
+   -250.00  1048.65   output external delay
+                       39.92   slack (MET)
+
+The arcs agree within 5.6 ps (1003.15 against 1008.74 ps), and the clock
+insertion, the derate, the port load (4.38 against 4.41 fF), the driver on
+``clk`` and the uncertainty are each counted once on both sides. Sign-off
+requires the output from the late arrival of its reference register
+(438.65 ps), and the hold check from the early one (381.63 ps). The
+comparison script shifted output setup by the early arrival and output hold
+by the late one, the reverse. So it read -393.2 + 379.7 = -13.5 ps. Shifted
+by the late arrival the same view reads +41.9 ps. The error is the spread of
+that one arrival, 55.4 ps at SS and 29.1 ps at FF, on setup and on hold
+alike, which is the pattern the release record shows (-53.4 and -53.1 ps).
+The views themselves were not at fault on outputs. A chip that delivers
+``clk`` ahead by the late arrival for setup and the early one for hold, for
+inputs and outputs alike, reads what sign-off reads.
+
+Two smaller faults remained once the shift was right:
+
+- The views were written from the flow's one extraction, and sign-off
+  extracts the same DEF again. On the grade this alone put single groups up
+  to 12.6 ps off at FF (eviction outputs, setup) and 9.0 ps on FF input hold.
+- The shift used the register that the layout tool picked on the flow's
+  extraction, not sign-off's register of that corner (release 1.1 at FF:
+  194.2 to 221.5 ps against sign-off's 199.7 to 227.5 ps).
+
+The tool notes were checked. ``constraints/pfc_top*/views.sdc`` has no
+``set_driving_cell``, and the view session shows 0.00 ps and zero slew at
+``clk (in)``. Each corner's view is written in a session of its own with
+that corner's libraries alone (no TT or FF file in ``views_SS.log``).
+
+Fix
+~~~
+
+- ``flow/handoff/compare.tcl`` shifts outputs by the late arrival at setup
+  and the early one at hold. It finds the sign-off run by the SHA-256 of any
+  DEF it read, so release 1.1's run (which lists the patched and the
+  release 1.0 ``pfc_top.def``) is used instead of the layout timing. It
+  compares SS, TT and FF, stops when the layout timing measured another
+  reference register than sign-off, and exits 1 when a corner, path kind and
+  check differ by more than 5 ps.
+- ``flow/handoff/views.tcl`` writes the top's views from the sign-off run's
+  extraction of the corner where that run read the handed-off DEF, and from
+  the flow's extraction otherwise.
+- ``flow/handoff/port_slack.tcl`` times the top on the same parasitics and
+  measures the arrival at sign-off's reference register of that corner,
+  taken from sign-off's timing facts.
+- ``Makefile`` picks the run, passes the parasitics and facts, runs the
+  wrapper at TT too, fails ``handoff`` after the manifest when the
+  comparison fails, and adds ``handoff-check-wrapper``.
+
+No layout stage input changed. The constraints, ``flow/views.tcl`` and the
+partition's views are as they were, and the five DEFs have the SHA-256 that
+the sign-off runs list (``33d3119179ad3857``, ``e52491c953480b2f``,
+``471f00176e31f966``, ``562402fac7e288e8``, ``61e03a8f826b98ae``). The top
+abstracts came out byte for byte.
+
+Results
+~~~~~~~
+
+The views, their read-back and the wrapper were run again in the worktree
+for release 1.1 (``build/eco``, sign-off ``pfc_top_eco``) and the grade
+(``build/fast/pfc_top``, sign-off ``pfc_top_fast``). The commands were those
+of the ``handoff-views`` rule, run by hand so that make could not rebuild a
+layout. Worst slack over all ports, view from the reference register minus
+sign-off, in ps. "Before" is the release 1.2 run's views with the old
+shift, against the same sign-off runs. TT was not compared before.
+
+.. csv-table::
+   :header: "Corner", "Paths", "Check", "Sign-off 1.1", "1.1 before", "1.1 after", "Sign-off grade", "Grade before", "Grade after"
+
+   SS, input, setup, +17.7, -8.6, -3.1, +11.9, -0.5, +0.2
+   SS, input, hold, +43.7, +0.7, -0.5, +50.3, +2.0, -0.9
+   SS, output, setup, +48.9, -44.2, -1.0, +39.9, -53.4, -1.2
+   SS, output, hold, +89.0, -11.4, +0.2, +124.3, -53.1, +0.2
+   TT, input, setup, +123.9, -, +0.0, +104.9, -, -0.2
+   TT, input, hold, +26.1, -, -0.2, +29.9, -, -0.1
+   TT, output, setup, +143.2, -, -0.5, +164.8, -, -0.4
+   TT, output, hold, +59.2, -, +0.1, +80.6, -, +0.0
+   FF, input, setup, +172.8, +8.8, -0.2, +155.6, +0.1, -0.2
+   FF, input, hold, +15.5, +0.6, -0.1, +13.0, +6.6, -0.4
+   FF, output, setup, +198.7, -19.4, -0.2, +203.9, -19.3, -0.2
+   FF, output, hold, +42.0, -5.6, +0.0, +55.1, -27.8, -0.0
+
+The top has no path from an input port to an output port. The views hold
+no combinational arc, and sign-off lists no such path at any corner, so
+there is no through-path row. Each product took 46 to 48 s.
+
+With the shift corrected alone, on the old views and the layout tool's
+register, the grade still read +6.6 ps at FF input hold and +9.8 ps at FF
+output setup, and release 1.1 -8.6 and +8.5 ps at SS input and output setup
+and +8.8 ps at FF input setup. Those gaps closed with sign-off's extraction
+and register.
+
+Gaps that remain
+~~~~~~~~~~~~~~~~
+
+Every corner, path kind and check is within 3.1 ps. Single pin groups
+still differ by more than 5 ps, all of them with the view pessimistic:
+
+.. csv-table::
+   :header: "Product", "Group", "Check", "Corners and gap (ps)", "Cause"
+
+   grade, ``evict_ready``, input hold, "SS -5.2, TT -7.5, FF -5.1", state-dependent arcs
+   grade, ``ins_valid``, input hold, "SS -6.1", state-dependent arcs
+   grade, ``lkp_rsp_ready``, input hold, "SS -7.9, TT -5.9", state-dependent arcs
+   grade, ring inputs, input setup, "SS -6.5 (slack 3,321 ps)", not traced
+   release 1.1, ``lkp_req_valid``, input setup, "SS -19.2, TT -11.0, FF -7.2", the model writer
+
+- State-dependent arcs. The layout tool's own timing on sign-off's
+  parasitics gives the same slack as the view (78.0 ps for ``evict_ready``
+  at SS), so the model is faithful and the two timers differ. Path by path
+  they differ in one cell with ``when`` arcs. ``_31115_`` (OA331x1, B3 to Y)
+  is 15.07 ps in the layout tool and 20.07 ps in sign-off. ``_22799_``
+  (OAI22x1, A1 to Y) is 13.09 against 18.54 ps. This is also the likely
+  cause of the "SS input hold 6 to 12 ps pessimistic" that the port path
+  comparison left open.
+- Release 1.1's ``lkp_req_valid``. The layout tool's timing of the same
+  session puts the worst rising path at 83.4 ps of setup from the clock pin,
+  and its view holds 108.4 ps at the same zero slews. The model writer adds
+  25 ps that its own report does not show. The exceptions that it leaves
+  out (LPN-0006) do not touch this port. The cause inside the model writer
+  was not traced.
+
+Bad input
+~~~~~~~~~
+
+``tests/cases/handoff_view_delayed.tcl`` copies the grade's views with every
+clock-to-output delay of ``scan_out[13]`` 10 ps later::
+
+   tclsh tests/cases/handoff_view_delayed.tcl build/fast/handoff/pfc_top build/cases/handoff_view_delayed 'scan_out[13]' 10
+   make GRADE=fast PNR_THREADS=4 handoff-check-wrapper CHECK_VIEWS=build/cases/handoff_view_delayed
+
+It stopped with exit 2::
+
+   SS register-to-port  setup signoff   39.9 ps, view from its clock pin -410.3 ps (-450.2), from the reference register   28.2 ps (-11.7) FAIL
+   1 of 12 comparisons differ from the signoff by more than 5.0 ps
+
+The same target on the real views passed all 12. A layout table that names
+another reference register than sign-off, and a missing ``view_TT.tsv``,
+also stop the comparison (tried on copies in a scratch folder).
+
+Not run
+~~~~~~~
+
+- ``make handoff`` itself, because make would have rebuilt the layouts
+  from the later picture scripts. Its new lines were read back from
+  ``make -n``. The SDC, budget, partition read-back and abstract pin steps
+  were not run again, and no input of theirs changed.
+- The manifests were written again and list the tree as modified
+  (``0bcc369``).
+- The handed-off ``pfc_top.spef`` is still the flow's one extraction, while
+  the top's views now come from sign-off's. The partition's views are the
+  layout's and were not compared.
