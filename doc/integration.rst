@@ -185,6 +185,99 @@ Cells. The grade's top uses SLVT cells in timing repair, 2,819 of 31,613
 cells (8.9%), against none in release 1.1. Its leakage at TT is 0.56 mW in
 the top's own logic, against 0.53 mW. The partition uses none.
 
+The rectangular derivative
+--------------------------
+
+Release 1.3 adds a derivative of release 1.1, ``pfc_top_rect``, for the
+second SmartNIC's rectangular slot of 362.880 x 228.960 um (83,085.0 um2).
+It has release 1.1's function, registers, memories, clocks, modes and port
+budgets, and it places release 1.1's partition as built: the four instances
+take the same ``pfc_part`` LEF, GDS and views, whose checksums in the
+hand-off's manifest equal release 1.1's. Only the top is new. ``make
+handoff`` writes it into ``build/rect/handoff/`` in the same set of files as
+release 1.1's (`Hand-off files`_). The figures below come from the sign-off
+of the closure build (runs record "Closure of the rectangular
+derivative"); runs/release_1.3.rst gives the release run's.
+
+Pins. The 515 signal pins keep release 1.1's names and directions, on other
+edges. Positions are from the die's southwest corner, in um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Placed along the edge
+     - Layers
+   * - ``lkp_req_*`` (122)
+     - west
+     - y 186.3 to 198.6
+     - M4, M6
+   * - ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``scan_en``,
+       ``test_mode``, ``mbist_mode``, the top's ``scan_in[16:25]`` and
+       ``scan_out[16:25]``
+     - west
+     - y 13.3 to 181.2
+     - M4, M6
+   * - ``lkp_rsp_*`` (42)
+     - east
+     - y 187.5 to 205.1
+     - M4, M6
+   * - ``ins_*`` (126)
+     - north
+     - x 143.0 to 153.7
+     - M3, M5
+   * - ``clk``, ``rst_n``
+     - north
+     - x 174.2 and 174.3
+     - M5, M3
+   * - ``evict_*`` (130)
+     - north
+     - x 262.2 to 287.4
+     - M3, M5
+   * - ``scan_in`` and ``scan_out`` of ``u_part0`` to ``u_part3`` (bits 0
+       to 15, four each)
+     - north, above each partition
+     - x 69.0, 156.7, 244.4 and 332.1, each over 0.5 um
+     - M3, M5
+
+No pin lies on the south edge. The supply pins are the M9 straps under the
+bumps, on the same 50 um grid from the die's corner as release 1.1's; on the
+rectangle 28 VDD and 28 VSS pads lie wholly on the die, the top row at
+y = 225 um falling off it.
+
+Timing views. The views are written as release 1.1's, each corner in a
+session of its own from sign-off's extraction of that corner. In the
+hand-off's wrapper, timed from the reference register, they agree with
+sign-off within 1.3 ps at SS, TT and FF on every path kind and check. The
+mean clock arrival at the top's registers from sign-off, in ps:
+
+.. csv-table::
+   :header: "Clock", "SS", "TT", "FF"
+
+   "``clk``", 386.7, 269.0, 202.7
+   "``ring_clk``", 391.7, 274.3, 208.0
+
+``ring_clk`` now arrives with ``clk`` (release 1.1's ring tree was some 270
+ps shorter at SS), because the derivative delays the ring tree to the core
+tree's insertion. Sign-off gives 12.9 ps of skew and 25.4 ps of clock slew.
+
+Slack. Sign-off of the top: +33.1 ps setup at SS, +10.0 ps hold at FF (in
+``shift``; +10.2 ps in ``func`` and ``mbist``). Flat over both levels:
++29.9 ps setup at SS and +10.1 ps hold at FF in every mode. Every port
+budget of the partition holds in every instance, the thinnest by 94.5 ps of
+setup (``u_part0`` ``rst_n``) and 4.1 ps of hold (``res_ins_key``).
+
+Power and drop. On the sign-off workload at the typical corner, with each
+partition counted at its own run's 37.27 mW, the block takes 184.83 mW
+(264 mA at 0.7 V), of which 173.76 mW are memories and partitions. The
+worst static drop in the top is 12.8 mV (1.83%) on VDD, beside the
+eviction queue's memories, and 11.8 mV (1.69%) on VSS, against the 2.5%
+share. The partition's own drop is release 1.1's (0.41%).
+
+Cells. The derivative's top holds 26,441 cells, none of them SLVT, and its
+synthesis gave 19,326 cells, as release 1.1's patched top.
+
 Outline and placement
 ---------------------
 
