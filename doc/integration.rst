@@ -128,9 +128,14 @@ A chip that times the grade's top view from its ``clk`` pin must deliver
 both levels (clock tree check), ``clk`` reaches its 10,362 register and 30
 memory clock pins at 383.2 to 434.5 ps at SS and 206.8 to 232.8 ps at FF.
 Timed from the reference register in the hand-off's wrapper, the view
-agrees with sign-off within 2 ps on input paths at SS and within 7 ps at
-FF, and is 19 to 53 ps pessimistic on output paths: at SS it reads -13.5 ps
-of setup on an output that sign-off meets by +39.9 ps.
+agrees with sign-off within 1.2 ps at SS, TT and FF on every path kind and
+check. Release 1.2's hand-off read it 19 to 53 ps pessimistic on outputs,
+because its comparison shifted output slacks by the wrong arrival of the
+reference register (runs record "Hand-off views of both levels", section
+"Top timing views against sign-off"). Single pin groups still read up to
+7.9 ps pessimistic on input hold (``lkp_rsp_ready``, ``evict_ready``,
+``ins_valid``), where the layout tool and sign-off time state-dependent
+arcs of a few cells apart.
 
 Slack. Worst over the three modes, from the sign-off runs and the flat
 timing run:
