@@ -272,3 +272,12 @@ the typical-only memory views are estimates.
      - 0
      - 0
      - 4,294 top, 958 partition (grade)
+   * - `Closure of the rectangular derivative <rect_closure.rst>`_ (commits 9e2b255 to c27c195, each build from empty stages of the top)
+     - ``pfc_top_rect`` around release 1.1's partition
+     - GDS and sign-off of the top, PASS on the closure build with ``--record``; the first trial failed ``ir``, ``drc``, ``electrical`` and ``record``
+     - +19.0 first trial, +29.4 closure (finish stage, SS); +33.1 sign-off; +29.9 flat
+     - 0
+     - +12.7 first trial, +10.1 closure (FF); +10.0 sign-off; +10.1 flat
+     - 25 gcell edges after the last global route
+     - 0
+     - 3,957 top (sign-off), 26,441 cells

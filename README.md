@@ -12,62 +12,74 @@ node and a March C- memory BIST controller for all 24 memories.
 
 ## Status
 
-Release 1.2 signs off two products of the same function, outline and pins:
-release 1.1, the standard grade at 941 ps (1.0625 GHz), and the 1.125 GHz
-grade at 888 ps, both levels of which are built afresh
-(`pfc_part_fast`, `pfc_top_fast`; doc/spec.rst, section "The 1.125 GHz
-grade"). The grade's top abstract has release 1.1's 517 pins, equal in name,
-direction, use, layer and shape, so the chip can take either grade in the
-same place.
+Release 1.3 signs off three products of one function: release 1.1, the
+standard grade at 941 ps (1.0625 GHz) on the L; the 1.125 GHz grade at 888
+ps on the same L with release 1.1's pins (`pfc_part_fast`, `pfc_top_fast`);
+and the rectangular derivative, `pfc_top_rect`, a new top at 941 ps for the
+second SmartNIC's slot of 362.880 x 228.960 um around release 1.1's
+partition as built (doc/spec.rst, section "The rectangular derivative").
 
-The release run (runs/release_1.2.rst) ran `make signoff
-SIGNOFF_FLAGS=--release` and then `make handoff` from a fresh clone of
-commit `8db9416` with an empty build folder: 3 h 20 min 30 s with exit 2,
-and 4 min 40 s with exit 0. The sign-off command gave `SIGNOFF PASS` for
-`pfc_part`, `pfc_top_eco`, `pfc_part_fast` and `pfc_top_fast` with the
-release bars. Two of the project's own checks failed on the grade's top in
-that run, both in the checks: the scan simulation had no SLVT cell models,
-and the memory read path check did not follow the inverter pairs that setup
-repair put on 35 read data nets of the eviction queue. Both were mended
-(`729ac4c`, `3d3f0bb`) and passed on the same layouts, which were not
-rebuilt. A second run of the grade alone from empty at `43a5545`, `make
-signoff-fast SIGNOFF_FLAGS=--release` (1 h 55 min 45 s, exit 0), gave the
-same DEFs, `SIGNOFF PASS` for both grade levels with the lock, and passed
-every own check. Every other own check
-passed on both products in the run, and release 1.0's and 1.1's final DEFs
-came out byte for byte (`3410553371ba8deb`, `dd9ccb1766eddf2d`,
-`edf64b7ce922199d`). The clone had no locked limits beside it until the
-grade's top was signed off, so three of the four runs compared no lock;
-`signoff lock` and each configuration's lock check passed in the same folder
-afterwards. `signoff/pending` is empty.
+RELEASE_RUN_PARAGRAPH
 
-Release 1.1 is commit `9da7a46` (runs/release_1.1.rst): two read-only
-registers, `STASH_LEVEL` (0x0D) and `EVICT_LEVEL` (0x0E), as a functional
-ECO on release 1.0's routed top (doc/eco.rst). Release 1.0 is commit
-`5376f82` (runs/release_1.0.rst). `make signoff-1.0`, `make signoff-1.1` and
-`make signoff-fast` sign off one product each, and `make handoff-1.0` still
-hands off release 1.0's top.
+The derivative's plan was reviewed on a first routed trial (doc/design_review.rst,
+section "Release 1.3 review") and closed in seven builds (runs/rect_closure.rst).
+Its partition is release 1.1's own in all four instances (DEF
+`3410553371ba8deb`). The pins follow the slot's neighbours: requests and the
+ring on the west edge, responses on the east, inserts, evictions, the core
+clock and each partition's scan ports on the north, and none on the south.
+The eviction queue and its output stage stand under their pins, so the
+derivative needs no SLVT cell and no read data repeater, where the grade
+needs 2,819 and 113. Its ring tree is delayed to the core tree's insertion,
+so the ring crossings carry no hold delay (207.7 ps of the 941 ps bound
+ring to core, against 853.4 ps with 680.9 ps of delay cells in the grade),
+and its ready inputs carry none either (`make composition`).
+
+Release 1.3 also mends what release 1.2's review found in the hand-off and
+the flow. The top views' gap against sign-off was the comparison's: it
+shifted output slacks by the wrong arrival of the reference register. The
+views of all three products now agree with sign-off within 3.1 ps in the
+hand-off's wrapper at SS, TT and FF (runs/handoff.rst, section "Top timing
+views against sign-off"). The port view's untraced gaps came from gates with
+two input pins on one net, which the layout tool timed as switching
+together; the derivative's flow and every flat check now time them as
+sign-off does (runs/port_view.rst).
+
+Release 1.2 is commit `367db47` (runs/release_1.2.rst), which added the
+1.125 GHz grade. Release 1.1 is commit `9da7a46` (runs/release_1.1.rst): two
+read-only registers, `STASH_LEVEL` (0x0D) and `EVICT_LEVEL` (0x0E), as a
+functional ECO on release 1.0's routed top (doc/eco.rst). Release 1.0 is
+commit `5376f82` (runs/release_1.0.rst). `make signoff-1.0`, `make
+signoff-1.1`, `make signoff-fast` and `make signoff-rect` sign off one
+product each, and `make handoff-1.0` still hands off release 1.0's top.
 
 Open, and not judged by any check:
 
 - The grade's margins are thin: flat setup +2.5 ps at SS (a partition's
-  scan output into `scan_out[13]`), partition setup +8.5 ps, and the ready
-  inputs' setup rests on hold buffers that the flow's port hold asks for
-  (design review G2, open).
-- The ring-to-core crossing in the grade is mostly hold delay, about three
-  times slower at SS than at FF, under the 888 ps bound (design review G4, a
-  watched risk).
-- The flow's and sign-off's slacks of the ten worst port paths agree within
-  5 ps on neither level of the grade (runs/port_view.rst): the top's flow
-  times a partition output from the partition's budget where sign-off reads
-  its timing view (partition `scan_out` paths, up to 284 ps pessimistic);
-  the flow's one extraction for both corners leaves input hold at FF up to
-  6.6 ps off, optimistic on `ins_action[10]` to `[12]`; and input hold at
-  SS at the top and two `mbist_mode` hold paths in the partition read 6 to
-  12 ps pessimistic for a cause not traced.
-- The grade's top view, timed from its reference register in the hand-off's
-  wrapper, is up to 53 ps pessimistic on output paths at SS, where it reads
-  -13.5 ps against sign-off's +39.9 ps; the cause was not traced.
+  scan output into `scan_out[13]`), partition setup +8.5 ps, and its ready
+  inputs' setup rests on 52.6 ps of hold delay (design review G2, open for
+  the grade; the derivative's carry none).
+- The ring-to-core crossing in the grade is mostly hold delay, 680.9 of
+  853.4 ps under the 888 ps bound (design review G4, a watched risk for the
+  grade; the derivative's carries none).
+- The derivative's hold margin is +10.0 ps at FF (sign-off, in `shift`),
+  and its bumps are taken as the L's 50 um grid from the die's corner. The
+  slot's bump map has not been confirmed with the chip's owner, and the top
+  row at y = 225 um falls off the die, so the band is fed from the row below
+  through two added M8 straps (VDD drop 1.83%).
+- Port paths, flow against sign-off within 5 ps: the derivative's top has
+  38 of 40 within, and two `lkp_rsp_ready` setup paths at SS read 5.7 and
+  6.1 ps pessimistic in the flow (PORT_GAP_CAUSE). The grade's released
+  layouts keep the gaps recorded in runs/port_view.rst, whose causes are now
+  known: the partitions' `scan_out` paths timed from the partition budget
+  by design, the flow's single extraction (FF input hold up to 6.6 ps), and
+  gates with two input pins on one net (SS input hold, the partition's
+  `mbist_mode` hold), which the grade's flow does not yet time apart.
+- The top views agree with sign-off within 3.1 ps per corner, path kind and
+  check, but single pin groups differ more: the grade's ready inputs read up
+  to 7.9 ps pessimistic on input hold, where the two timers time
+  state-dependent arcs of a few cells apart, and release 1.1's view holds
+  `lkp_req_valid` 19.2 ps pessimistic at SS, where the model writer adds
+  25 ps that its own timing does not show (not traced).
 - The grade's partition flow times `mbist_mode` into the memory collars,
   which no sign-off mode times at the core clock, and reads about -53 ps
   there.
@@ -94,40 +106,46 @@ from the sign-off at each level unless the run column says otherwise. The
 standard grade's figures equal release 1.1's, since its layouts came out
 byte for byte.
 
-| Target | Limit | Release 1.1, 941 ps | Grade, 888 ps | Run |
-|---|---|---|---|---|
-| Core clock, partition | 941 or 888 ps | +83.1 ps setup (SS), +12.7 ps hold (FF) | +8.5 ps, +12.8 ps | partition sign-off |
-| Core clock, top | 941 or 888 ps | +17.7 ps setup (SS), +9.6 ps hold (FF) | +11.9 ps, +12.0 ps | top sign-off |
-| Flat timing across both levels | no negative slack | func and mbist +23.7 ps setup (SS), +10.8 ps hold (FF); shift +9.5 ps hold (FF) | +2.5 ps setup (SS), +12.3 ps hold (FF) in every mode | `make flat`, `make GRADE=fast flat` |
-| Top port budgets | 380, 420, 515 ps; grade 359, 397, 486 ps | met | met | top sign-off |
-| Partition port budgets in every instance | as the partition SDC assumes | all hold at SS and FF | all hold at SS and FF | `make budgets` |
-| Pins of the top | release 1.1's | release 1.1's | 517 of 517 equal | `make abstract-pins` in `make handoff` |
-| ECO against release 1.0's top | goals of the ECO's sign-off | 192 cells added (at most 240), 59 removed (118), 0 resized, 0 moved, 510 nets rerouted (716) | not an ECO | sign-off of the patched top |
-| `STASH_LEVEL`, `EVICT_LEVEL` | as the interface note specifies | every read in `test=workload` and `test=levels` within the model's range | the same bench | bench |
-| Outline | 13,241 um2 partition, 112,404 um2 top | 13,241.0 and 112,403.6 um2 | the same | sign-off goals |
-| Mixed throughput (`mixed_lookups_per_kcycle`) | at least 800 | 944 | 946 | bench `test=workload` |
-| Distinct-partition throughput | 1000 | 1000 | 1000 | bench `test=distinct` |
-| Lookup latency | at most 12 cycles | 10 | 10 | bench `test=distinct` |
-| March over all 24 macros | at most 20,000 cycles | 5,125 (`MBIST_CYCLES`), 5,254 by the bench with ring polling | 5,125, 5,226 | bench `test=mbist` |
-| MBIST mode at the core clock | no timing exception | none on `clk` to `clk` or through the BIST logic; the top's six are its crossing bounds | the same | `make mbist-exceptions` |
-| Power | reported | 37.27 mW partition, 184.47 mW top | 38.56 mW, 191.50 mW | sign-off `power` at each level |
-| Static drop | 0.5% partition, 2.5% top | 0.41%, 1.73% | 0.32%, 1.28% | sign-off `ir` at each level |
-| Partition utilization | 54% | 55.1% routed | 55.2% routed | `make check-final-pfc_part` |
-| Channels between partitions | at most 12 um | 11.07 um | 11.07 um | `make check-final-pfc_top` |
-| Notch, pin edges, orientations, layers | as planned | all as planned | all as planned | `make check-final-pfc_top` |
-| SLVT share | at most 25% per level | 0 of 5,985 and 0 of 31,729 cells | 0 of 6,067 and 2,819 of 31,613 (8.9%) | `make check-final-pfc_part check-final-pfc_top` |
-| Scan chains | at most 600 flops, one level and one clock | partition 346 to 347; top 526 to 554, 65 on `ring_clk` | 346 to 347; 531 to 535, 65 | `make scan-pfc_part scan-pfc_top`, `check-final-*` |
-| Clock `clk` over both levels | reported | 363.9 to 420.7 ps (SS), 197.6 to 235.3 ps (FF) | 383.2 to 434.5 ps, 206.8 to 232.8 ps | `make clock-tree` |
-| Memory read data | a functional flop, no BIST mux or other logic in front | 558 partition and 256 top read pins each on one flop D pin | the same, the eviction queue's 128 through 113 buffers and inverters in pairs | `make readpath` |
-| Four-state reset | no unknown after reset | 0 unknowns | 0 unknowns | `make xcheck` |
-| Mutants | 26 of 30, 14 of 20 in control | partition 27 and 19, top 29 and 18 | the same | sign-off at each level |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.5% | the same | sign-off at each level |
+| Target | Limit | Release 1.1, 941 ps | Grade, 888 ps | Derivative, 941 ps | Run |
+|---|---|---|---|---|---|
+| Core clock, partition | 941 or 888 ps | +83.1 ps setup (SS), +12.7 ps hold (FF) | +8.5 ps, +12.8 ps | release 1.1's partition | partition sign-off |
+| Core clock, top | 941 or 888 ps | +17.7 ps setup (SS), +9.6 ps hold (FF) | +11.9 ps, +12.0 ps | +33.1 ps setup (SS), +10.0 ps hold (FF) | top sign-off |
+| Flat timing across both levels | no negative slack | func and mbist +23.7 ps setup (SS), +10.8 ps hold (FF); shift +9.5 ps hold (FF) | +2.5 ps setup (SS), +12.3 ps hold (FF) in every mode | +29.9 ps setup (SS), +10.1 ps hold (FF) in every mode | `make flat`, `make GRADE=fast flat`, `make GRADE=rect flat` |
+| Top port budgets | 380, 420, 515 ps; grade 359, 397, 486 ps | met | met | met | top sign-off |
+| Partition port budgets in every instance | as the partition SDC assumes | all hold at SS and FF | all hold at SS and FF | all hold at SS and FF, thinnest +94.5 ps setup and +4.1 ps hold | `make budgets` |
+| Pins of the top | release 1.1's | release 1.1's | 517 of 517 equal | 515 signal pins on the slot's edges as planned, none south | `make abstract-pins` in `make handoff` |
+| ECO against release 1.0's top | goals of the ECO's sign-off | 192 cells added (at most 240), 59 removed (118), 0 resized, 0 moved, 510 nets rerouted (716) | not an ECO | not an ECO | sign-off of the patched top |
+| `STASH_LEVEL`, `EVICT_LEVEL` | as the interface note specifies | every read in `test=workload` and `test=levels` within the model's range | the same bench | the same bench | bench |
+| Outline | 13,241 um2 partition, 112,404 um2 top, 83,086 um2 derivative | 13,241.0 and 112,403.6 um2 | the same | 83,085.0 um2 (goal 83,086) | sign-off goals |
+| Mixed throughput (`mixed_lookups_per_kcycle`) | at least 800 | 944 | 946 | 944 | bench `test=workload` |
+| Distinct-partition throughput | 1000 | 1000 | 1000 | 1000 | bench `test=distinct` |
+| Lookup latency | at most 12 cycles | 10 | 10 | 10 | bench `test=distinct` |
+| March over all 24 macros | at most 20,000 cycles | 5,125 (`MBIST_CYCLES`), 5,254 by the bench with ring polling | 5,125, 5,226 | 5,125, 5,254 | bench `test=mbist` |
+| MBIST mode at the core clock | no timing exception | none on `clk` to `clk` or through the BIST logic; the top's six are its crossing bounds | the same | the same | `make mbist-exceptions` |
+| Power | reported | 37.27 mW partition, 184.47 mW top | 38.56 mW, 191.50 mW | 184.83 mW top | sign-off `power` at each level |
+| Static drop | 0.5% partition, 2.5% top | 0.41%, 1.73% | 0.32%, 1.28% | 1.83% top (VDD) | sign-off `ir` at each level |
+| Partition utilization | 54% | 55.1% routed | 55.2% routed | release 1.1's | `make check-final-pfc_part` |
+| Channels between partitions | at most 12 um | 11.07 um | 11.07 um | 11.07 um | `make check-final-pfc_top` |
+| Notch, pin edges, orientations, layers | as planned | all as planned | all as planned | no notch; the rest as planned | `make check-final-pfc_top` |
+| SLVT share | at most 25% per level | 0 of 5,985 and 0 of 31,729 cells | 0 of 6,067 and 2,819 of 31,613 (8.9%) | 0 of 26,312 top cells | `make check-final-pfc_part check-final-pfc_top` |
+| Scan chains | at most 600 flops, one level and one clock | partition 346 to 347; top 526 to 554, 65 on `ring_clk` | 346 to 347; 531 to 535, 65 | 346 to 347; 531 to 535, 65 | `make scan-pfc_part scan-pfc_top`, `check-final-*` |
+| Clock `clk` over both levels | reported | 363.9 to 420.7 ps (SS), 197.6 to 235.3 ps (FF) | 383.2 to 434.5 ps, 206.8 to 232.8 ps | 368.0 to 402.4 ps, 192.6 to 208.6 ps | `make clock-tree` |
+| Memory read data | a functional flop, no BIST mux or other logic in front | 558 partition and 256 top read pins each on one flop D pin | the same, the eviction queue's 128 through 113 buffers and inverters in pairs | the same, no repeater | `make readpath` |
+| Four-state reset | no unknown after reset | 0 unknowns | 0 unknowns | 0 unknowns | `make xcheck` |
+| Mutants | 26 of 30, 14 of 20 in control | partition 27 and 19, top 29 and 18 | the same | top 29 and 18 | sign-off at each level |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.5% | the same | top 100% and 99.5% | sign-off at each level |
 
 The die is an L of 273.888 x 410.400 um with the northeast quarter held by
 the crypto engine: 84,302.7 um2 for the L, 112,403.6 um2 for its bounding box
 (sign-off's `die_area_um2`). The partition is 76.626 x 172.8 um.
 
 <img src="doc/pfc_top_fast_routed.png" alt="Routed top level of the 1.125 GHz grade: the same L-shaped die and partition places as release 1.1" width="300">
+
+The derivative's die is a rectangle of 362.880 x 228.960 um with the four
+partitions side by side along the south and one band of top logic above
+them (doc/floorplan.rst, section "The rectangular derivative").
+
+<img src="doc/pfc_top_rect_routed.png" alt="Routed top level of the rectangular derivative: four partitions side by side along the south edge and the band of top logic along the north edge" width="400">
 
 ## Test
 
@@ -139,8 +157,11 @@ netlist against the RTL, the early constraint checks at both levels and the
 four-state reset check. For the 1.125 GHz grade it runs the lock and design
 checks of both levels, the partition's flow through detailed placement with
 its floorplan and scan check, and the early constraint checks at both levels.
+For the rectangular derivative it runs the lock and design checks.
 
-`make signoff` signs off both products of release 1.2. For release 1.1 it
+`make signoff` signs off the three products of release 1.3, the grade's line
+beside the line of release 1.1 and then the derivative, each logging to a
+file of its own in `build/signoff_logs`. For release 1.1 it
 rebuilds release 1.0's levels to GDS, runs the ECO on the routed top (`make
 eco`), runs the whole sign-off at the partition and then at the patched top,
 and runs the project's own checks of both (`make eco-checks` for the patched
@@ -148,9 +169,14 @@ top). For the 1.125 GHz grade it builds both levels from the patched sources
 to GDS (`make GRADE=fast ...`, with the grade's own constraints in
 `constraints/*_fast`, settings and floorplan in `flow/fast`), signs off
 `pfc_part_fast` and then `pfc_top_fast`, and runs every own check on the
-grade's layouts, whose results go to `build/fast`. `make signoff
-SIGNOFF_FLAGS=--release` applies the release bars. `make signoff-1.1`, `make
-signoff-fast` and `make signoff-1.0` sign off one product each. The sign-off
+grade's layouts, whose results go to `build/fast`. For the derivative it
+builds only the top, from the patched sources, around release 1.1's
+partition as built (`make GRADE=rect ...`, with its flow SDC in
+`constraints/pfc_top_rect`, settings and plan in `flow/rect`), signs off
+`pfc_top_rect`, and runs every own check on it into `build/rect`. `make
+signoff SIGNOFF_FLAGS=--release` applies the release bars. `make
+signoff-1.1`, `make signoff-fast`, `make signoff-rect` and `make
+signoff-1.0` sign off one product each. The sign-off
 command (`signoff`, installed on the machine) and the Z3 solver, which the
 ECO's cone comparison calls, are required. The tools behind each step, and
 their versions, are listed in `tools/README.rst`.
@@ -164,7 +190,10 @@ times the top's view in a wrapper against the top's own timing, and lists
 every file with its commit and checksum in a manifest. The run records
 "Hand-off views of both levels", "Release 1.0" and "Release 1.1" give its runs.
 It then hands off the 1.125 GHz grade into `build/fast/handoff/` and fails
-unless the grade's top abstract has release 1.1's pins (`make abstract-pins`).
+unless the grade's top abstract has release 1.1's pins (`make abstract-pins`),
+and the derivative into `build/rect/handoff/`, whose manifest lists release
+1.1's partition files with their checksums. It fails where a top's view
+differs from sign-off by more than 5 ps in the wrapper.
 
 ## Documents
 
