@@ -19,7 +19,10 @@ and the rectangular derivative, `pfc_top_rect`, a new top at 941 ps for the
 second SmartNIC's slot of 362.880 x 228.960 um around release 1.1's
 partition as built (doc/spec.rst, section "The rectangular derivative").
 
-RELEASE_RUN_PARAGRAPH
+The derivative's figures come from the sign-off of its closure build
+(`SIGNOFF PASS pfc_top_rect`, without the release bars; runs/rect_closure.rst),
+and release 1.1's and the grade's from release 1.2's release run. No release
+run of release 1.3 from a fresh clone has been recorded yet.
 
 The derivative's plan was reviewed on a first routed trial (doc/design_review.rst,
 section "Release 1.3 review") and closed in seven builds (runs/rect_closure.rst).
@@ -68,7 +71,7 @@ Open, and not judged by any check:
   through two added M8 straps (VDD drop 1.83%).
 - Port paths, flow against sign-off within 5 ps: the derivative's top has
   38 of 40 within, and two `lkp_rsp_ready` setup paths at SS read 5.7 and
-  6.1 ps pessimistic in the flow (PORT_GAP_CAUSE). The grade's released
+  6.1 ps pessimistic in the flow (cause not traced). The grade's released
   layouts keep the gaps recorded in runs/port_view.rst, whose causes are now
   known: the partitions' `scan_out` paths timed from the partition budget
   by design, the flow's single extraction (FF input hold up to 6.6 ps), and
