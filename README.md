@@ -71,7 +71,10 @@ Open, and not judged by any check:
   through two added M8 straps (VDD drop 1.83%).
 - Port paths, flow against sign-off within 5 ps: the derivative's top has
   38 of 40 within, and two `lkp_rsp_ready` setup paths at SS read 5.7 and
-  6.1 ps pessimistic in the flow (cause not traced). The grade's released
+  6.1 ps pessimistic in the flow, because the layout tool's extractor reads
+  7.7% more wire capacitance than sign-off's extraction of the same layout
+  with the same rules (runs/port_view.rst, section on the derivative). On
+  sign-off's parasitics the flow's timing agrees within 0.1 ps. The grade's released
   layouts keep the gaps recorded in runs/port_view.rst, whose causes are now
   known: the partitions' `scan_out` paths timed from the partition budget
   by design, the flow's single extraction (FF input hold up to 6.6 ps), and
