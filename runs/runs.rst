@@ -281,3 +281,12 @@ the typical-only memory views are estimates.
      - 25 gcell edges after the last global route
      - 0
      - 3,957 top (sign-off), 26,441 cells
+   * - `Release 1.3 <release_1.3.rst>`_ (commit 70ab18b, fresh clone with the lock beside it, empty build)
+     - ``pfc_part``, patched ``pfc_top``, ``pfc_part_fast``, ``pfc_top_fast``, ``pfc_top_rect``
+     - sign-off with the release bars, PASS for all five; every own check passed; hand-off passes; 2 h 36 min 45 s
+     - release 1.1 and the grade as before; derivative +33.1 top, +29.9 flat (SS)
+     - 0
+     - derivative +10.0 top, +10.1 flat (FF)
+     - 0
+     - 0
+     - 3,957 derivative top (sign-off)

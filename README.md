@@ -19,10 +19,19 @@ and the rectangular derivative, `pfc_top_rect`, a new top at 941 ps for the
 second SmartNIC's slot of 362.880 x 228.960 um around release 1.1's
 partition as built (doc/spec.rst, section "The rectangular derivative").
 
-The derivative's figures come from the sign-off of its closure build
-(`SIGNOFF PASS pfc_top_rect`, without the release bars; runs/rect_closure.rst),
-and release 1.1's and the grade's from release 1.2's release run. No release
-run of release 1.3 from a fresh clone has been recorded yet.
+The release run (runs/release_1.3.rst) ran `make signoff
+SIGNOFF_FLAGS=--release` and then `make handoff` from a fresh clone of
+commit `70ab18b`, with the locked limits beside it, an empty build folder
+and an empty `HOME`: 2 h 36 min 45 s and 5 min 39 s, both with exit 0. The
+sign-off command gave `SIGNOFF PASS` for `pfc_part`, `pfc_top_eco`,
+`pfc_part_fast`, `pfc_top_fast` and `pfc_top_rect` with the release bars,
+every own check passed on every product, and every top view agreed with
+its sign-off within 1.3 ps per corner, path kind and check in the
+hand-off's wrapper. The five released DEFs came out byte for byte
+(`3410553371ba8deb`, `dd9ccb1766eddf2d`, `edf64b7ce922199d`,
+`dda98228454ce287`, `cf173cbdee8e6c3b`), and the derivative's top
+(`1d0fe1d9f0b6701a`) equals its closure build's. Memory in use peaked at
+28.0 GB. `signoff/pending` is empty.
 
 The derivative's plan was reviewed on a first routed trial (doc/design_review.rst,
 section "Release 1.3 review") and closed in seven builds (runs/rect_closure.rst).
@@ -107,16 +116,16 @@ Open, and not judged by any check:
 
 ## Targets and results
 
-All from the release 1.2 run at commit `8db9416` (runs/release_1.2.rst),
-from the sign-off at each level unless the run column says otherwise. The
-standard grade's figures equal release 1.1's, since its layouts came out
-byte for byte.
+All from the release 1.3 run at commit `70ab18b` (runs/release_1.3.rst),
+from the sign-off at each level unless the run column says otherwise.
+Release 1.1's and the grade's layouts came out byte for byte, so their
+figures are release 1.2's; the derivative's equal its closure build's.
 
 | Target | Limit | Release 1.1, 941 ps | Grade, 888 ps | Derivative, 941 ps | Run |
 |---|---|---|---|---|---|
 | Core clock, partition | 941 or 888 ps | +83.1 ps setup (SS), +12.7 ps hold (FF) | +8.5 ps, +12.8 ps | release 1.1's partition | partition sign-off |
 | Core clock, top | 941 or 888 ps | +17.7 ps setup (SS), +9.6 ps hold (FF) | +11.9 ps, +12.0 ps | +33.1 ps setup (SS), +10.0 ps hold (FF) | top sign-off |
-| Flat timing across both levels | no negative slack | func and mbist +23.7 ps setup (SS), +10.8 ps hold (FF); shift +9.5 ps hold (FF) | +2.5 ps setup (SS), +12.3 ps hold (FF) in every mode | +29.9 ps setup (SS), +10.1 ps hold (FF) in every mode | `make flat`, `make GRADE=fast flat`, `make GRADE=rect flat` |
+| Flat timing across both levels | no negative slack | func and mbist +24.1 ps setup (SS), +10.8 ps hold (FF); shift +9.5 ps hold (FF) | +2.5 ps setup (SS), +12.3 ps hold (FF) in every mode | +29.9 ps setup (SS), +10.1 ps hold (FF) in every mode | `make flat`, `make GRADE=fast flat`, `make GRADE=rect flat` |
 | Top port budgets | 380, 420, 515 ps; grade 359, 397, 486 ps | met | met | met | top sign-off |
 | Partition port budgets in every instance | as the partition SDC assumes | all hold at SS and FF | all hold at SS and FF | all hold at SS and FF, thinnest +94.5 ps setup and +4.1 ps hold | `make budgets` |
 | Pins of the top | release 1.1's | release 1.1's | 517 of 517 equal | 515 signal pins on the slot's edges as planned, none south | `make abstract-pins` in `make handoff` |
