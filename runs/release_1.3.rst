@@ -194,5 +194,5 @@ Unchecked
   single pin groups of the grade's and release 1.1's views that differ by
   more than 5 ps stay open with their causes (runs/port_view.rst,
   runs/handoff.rst).
-- CI ran on ``8c80c7e``, not on this commit; the commits between them
-  change documents, records and hand-off scripts only.
+- CI (``HOME= bash .ci/run`` on a clean clone of ``5424b39``, the commit
+  that added this record) passed 17 of 17 steps in 16 min 24 s.
