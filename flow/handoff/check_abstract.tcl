@@ -34,6 +34,10 @@ if {[llength $notch] > 0} {
     [expr {$share_right * $die_width}] [expr {$share_top * $die_height}]]
 }
 
+proc in_notch {box} {
+  return [expr {[llength $::notch_box] > 0 && [touches $box $::notch_box]}]
+}
+
 # OUTLINE
 set width [ord::dbu_to_microns [$master getWidth]]
 set height [ord::dbu_to_microns [$master getHeight]]
@@ -110,7 +114,7 @@ foreach mterm [$master getMTerms] {
       if {!$on_edge || $layer ni $layers} {
         lappend misplaced [format "%s on %s at %.3f %.3f (%s edge on %s planned)" $name $layer $x1 $y1 $edge [join $layers /]]
       }
-      if {[llength $notch_box] > 0 && [touches $shape $notch_box]} {
+      if {[in_notch $shape]} {
         lappend in_notch [format "%s at %.3f %.3f" $name $x1 $y1]
       }
     }
@@ -154,7 +158,7 @@ foreach {rail offset} [list VDD 0.0 VSS [expr {$bump_pitch / 2}]] {
   for {set x [expr {$origin_x + $offset}]} {$x + $half_pad <= $die_width} {set x [expr {$x + $bump_pitch}]} {
     for {set y [expr {$origin_y + $offset}]} {$y + $half_pad <= $die_height} {set y [expr {$y + $bump_pitch}]} {
       set pad [list [expr {$x - $half_pad}] [expr {$y - $half_pad}] [expr {$x + $half_pad}] [expr {$y + $half_pad}]]
-      if {[lindex $pad 0] < 0 || [lindex $pad 1] < 0 || ([llength $notch_box] > 0 && [touches $pad $notch_box])} {
+      if {[lindex $pad 0] < 0 || [lindex $pad 1] < 0 || [in_notch $pad]} {
         continue
       }
       incr count
