@@ -829,6 +829,45 @@ bench-pfc_top_rect design-pfc_top_rect build/rect/pfc_top/synth/inputs.sha: $(EC
 
 .PHONY: eco-sources synth-eco grade-designs grade-pins rect-design
 
+# RELEASE 1.4 SOURCES
+# The spare-cell base of the derivative keeps release 1.1's sources. The
+# counter change's sources are release 1.1's patched ones with the patches in
+# eco/counters/ applied after them, in a copy under build/meco/src, and the
+# change's design file names that copy.
+MECO             := build/meco
+COUNTER_PATCHES  := $(sort $(wildcard eco/counters/*.patch))
+MECO_DESIGN_PATHS := s\#"$(ECO)/src/\#"$(MECO)/src/\#g
+RTL_pfc_top_meco := $(addprefix $(MECO)/src/,$(RTL_BASE_pfc_top))
+
+$(MECO)/src/inputs.sha: $(ECO)/design.json FORCE
+	$(call stamp,$(ECO)/src/inputs.sha $(COUNTER_PATCHES),$(MECO_DESIGN_PATHS))
+
+$(MECO)/design.json: $(MECO)/src/inputs.sha
+	@echo "meco: patched sources"
+	@rm -rf $(MECO)/src/rtl $(MECO)/src/tb $(MECO)/src/design.json $@
+	@mkdir -p $(MECO)/src
+	@cp -r $(ECO)/src/rtl $(ECO)/src/tb $(MECO)/src/
+	@cp $(ECO)/design.json $(MECO)/src/design.json
+	@for patch in $(COUNTER_PATCHES); do \
+	  patch -p1 -s -N --no-backup-if-mismatch -r - -d $(MECO)/src < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@sed -e '$(MECO_DESIGN_PATHS)' $(MECO)/src/design.json > $@
+
+# Both products' design files place release 1.1's partition at release 1.1's
+# period and read the derivative's flow constraints.
+$(ECO)/pfc_top_base.json: $(ECO)/design.json designs/grade.py
+	@python3 designs/grade.py --keep-part --name pfc_top_base $(ECO)/design.json designs/pfc_part.json $(ECO)/src rect 0.941 $(ECO)
+
+$(MECO)/pfc_top_meco.json: $(MECO)/design.json designs/grade.py
+	@python3 designs/grade.py --keep-part --name pfc_top_meco $(MECO)/design.json designs/pfc_part.json $(MECO)/src rect 0.941 $(MECO)
+
+meco-sources: $(MECO)/design.json
+release-1.4-designs: $(ECO)/pfc_top_base.json $(MECO)/pfc_top_meco.json
+bench-pfc_top_base design-pfc_top_base: $(ECO)/pfc_top_base.json
+bench-pfc_top_meco design-pfc_top_meco: $(MECO)/pfc_top_meco.json
+
+.PHONY: meco-sources release-1.4-designs
+
 # CHANGED CONES
 # The registers whose next state the patch changes, proved by a solver on the
 # two synthesized netlists, and the new cones of those registers.

@@ -1,6 +1,6 @@
 """Writes the design files of a speed grade from release 1.1's patched ones.
 
-Usage: grade.py [--keep-part] PATCHED_TOP_JSON PART_JSON PATH_PREFIX GRADE PERIOD_NS OUT_DIR
+Usage: grade.py [--keep-part] [--name NAME] PATCHED_TOP_JSON PART_JSON PATH_PREFIX GRADE PERIOD_NS OUT_DIR
 
 The grade has release 1.1's function, memories and bench: its top design file
 is the patched top's, and its partition's names the patched sources and the
@@ -8,7 +8,9 @@ patched bench in the same way. Only the core clock's period and synthesis
 target, the flow's constraints and the partition the top places differ. The
 files are written as OUT_DIR/pfc_top_GRADE.json and OUT_DIR/pfc_part_GRADE.json.
 With --keep-part, only the top's file is written, and it places the partition
-that the patched top names, as built for release 1.1.
+that the patched top names, as built for release 1.1. With --name, the top's
+file is OUT_DIR/NAME.json, for a product that reads the grade's constraints
+under a name of its own.
 """
 import json
 import re
@@ -18,6 +20,11 @@ arguments = sys.argv[1:]
 keep_part = "--keep-part" in arguments
 if keep_part:
     arguments.remove("--keep-part")
+name = None
+if "--name" in arguments:
+    at = arguments.index("--name")
+    name = arguments[at + 1]
+    del arguments[at:at + 2]
 patched_top, part, prefix, grade, period, out_dir = arguments
 period = float(period)
 
@@ -52,7 +59,7 @@ regrade_sdcs(part_design, "pfc_part")
 part_path = f"{out_dir}/pfc_part_{grade}.json"
 retime(top)
 regrade_sdcs(top, "pfc_top")
-outputs = [(f"{out_dir}/pfc_top_{grade}.json", top)]
+outputs = [(f"{out_dir}/{name or 'pfc_top_' + grade}.json", top)]
 if not keep_part:
     for macro in top["macros"]:
         if macro.get("hardened"):
