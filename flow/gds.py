@@ -70,5 +70,12 @@ result = pya.Layout()
 result.dbu = layout.dbu
 result_top = result.create_cell(design)
 result_top.copy_tree(top)
-result.write(out_file)
+
+# The library and structure headers get zero times in place of the time of
+# writing, so that one DEF always streams to the same bytes and a released
+# GDS can be checked against its manifest's checksum.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+result.write(out_file, save_options)
 print(f"wrote {out_file}: {len(placed)} cell masters, {top.child_instances()} instances")

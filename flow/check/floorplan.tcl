@@ -308,6 +308,11 @@ if {$notch_area ne ""} {
     }
   }
   result notch_pins [llength $on_edge] "0 on $notch_text" [expr {[llength $on_edge] == 0}] [first_few $on_edge]
+} elseif {[info exists partitions]} {
+  # A top whose plan has no notch lists the notch rows without measuring
+  # them. The partition has no notch by design and no such rows.
+  not_applicable notch_objects "no notch in this top's plan, the die is a rectangle"
+  not_applicable notch_pins "no notch in this top's plan, the die is a rectangle"
 }
 
 # PINS

@@ -47,7 +47,7 @@ result outline [format "%.3f x %.3f" $width $height] [format "%.3f x %.3f" $die_
 # NOTCH
 # Closed on every routing and cut layer of the kit.
 if {[llength $notch_box] == 0} {
-  result notch_closed "no notch" "none planned" 1
+  not_applicable notch_closed "no notch in the plan, the die is a rectangle"
 } else {
   set open {}
   set layer_count 0
@@ -122,8 +122,12 @@ foreach mterm [$master getMTerms] {
 }
 result pin_edges "[expr {$signal_pins - [llength $misplaced]}] of $signal_pins" "planned edge, stretch, layer" \
   [expr {$signal_pins > 0 && [llength $misplaced] == 0}] [lindex $misplaced 0]
-result notch_pins [llength $in_notch] "0 on the notch or its edges" [expr {[llength $in_notch] == 0}] \
-  [lindex $in_notch 0]
+if {[llength $notch_box] == 0} {
+  not_applicable notch_pins "no notch in the plan, the die is a rectangle"
+} else {
+  result notch_pins [llength $in_notch] "0 on the notch or its edges" [expr {[llength $in_notch] == 0}] \
+    [lindex $in_notch 0]
+}
 
 # SUPPLY PINS
 # Each rail's pins are its straps on the bump layer. Every bump pad that lies

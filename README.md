@@ -19,15 +19,15 @@ and the rectangular derivative, `pfc_top_rect`, a new top at 941 ps for the
 second SmartNIC's slot of 362.880 x 228.960 um around release 1.1's
 partition as built (doc/spec.rst, section "The rectangular derivative").
 
-The release run (runs/release_1.3.rst) ran `make signoff
-SIGNOFF_FLAGS=--release` and then `make handoff` from a fresh clone of
-commit `70ab18b`, with the locked limits beside it, an empty build folder
-and an empty `HOME`: 2 h 36 min 45 s and 5 min 39 s, both with exit 0. The
-sign-off command gave `SIGNOFF PASS` for `pfc_part`, `pfc_top_eco`,
-`pfc_part_fast`, `pfc_top_fast` and `pfc_top_rect` with the release bars,
-every own check passed on every product, and every top view agreed with
-its sign-off within 1.3 ps per corner, path kind and check in the
-hand-off's wrapper. The five released DEFs came out byte for byte
+Release 1.3 is commit `70ab18b`. Its release run (runs/release_1.3.rst)
+ran `make signoff SIGNOFF_FLAGS=--release` and then `make handoff` from a
+fresh clone of that commit, with the locked limits beside it, an empty
+build folder and an empty `HOME`: 2 h 36 min 45 s and 5 min 39 s, both with
+exit 0. The sign-off command gave `SIGNOFF PASS` for `pfc_part`,
+`pfc_top_eco`, `pfc_part_fast`, `pfc_top_fast` and `pfc_top_rect` with the
+release bars, every own check passed on every product, and every top view
+agreed with its sign-off within 1.3 ps per corner, path kind and check in
+the hand-off's wrapper. The five released DEFs came out byte for byte
 (`3410553371ba8deb`, `dd9ccb1766eddf2d`, `edf64b7ce922199d`,
 `dda98228454ce287`, `cf173cbdee8e6c3b`), and the derivative's top
 (`1d0fe1d9f0b6701a`) equals its closure build's. Memory in use peaked at
@@ -48,21 +48,24 @@ and its ready inputs carry none either (`make composition`).
 
 Release 1.3 also mends what release 1.2's review found in the hand-off and
 the flow. The top views' gap against sign-off was the comparison's: it
-shifted output slacks by the wrong arrival of the reference register. The
-views of all three products now agree with sign-off within 3.1 ps in the
-hand-off's wrapper at SS, TT and FF (runs/handoff.rst, section "Top timing
-views against sign-off"). The port view's untraced gaps came from gates with
-two input pins on one net, which the layout tool timed as switching
-together; the derivative's flow and every flat check now time them as
-sign-off does (runs/port_view.rst).
+shifted output slacks by the wrong arrival of the reference register
+(runs/handoff.rst, section "Top timing views against sign-off"). In the
+release run the views of all three products agree with sign-off within
+1.3 ps in the hand-off's wrapper at SS, TT and FF. The port view's untraced
+gaps came from gates with two input pins on one net, which the layout tool
+timed as switching together; the derivative's flow and every flat check
+now time them as sign-off does (runs/port_view.rst).
 
 Release 1.2 is commit `367db47` (runs/release_1.2.rst), which added the
-1.125 GHz grade. Release 1.1 is commit `9da7a46` (runs/release_1.1.rst): two
-read-only registers, `STASH_LEVEL` (0x0D) and `EVICT_LEVEL` (0x0E), as a
-functional ECO on release 1.0's routed top (doc/eco.rst). Release 1.0 is
-commit `5376f82` (runs/release_1.0.rst). `make signoff-1.0`, `make
-signoff-1.1`, `make signoff-fast` and `make signoff-rect` sign off one
-product each, and `make handoff-1.0` still hands off release 1.0's top.
+1.125 GHz grade. Its release run started from a fresh clone of `8db9416`,
+and after two of the grade's own checks were mended, the grade was built
+and signed off again from empty at `43a5545`. Release 1.1 is commit
+`9da7a46` (runs/release_1.1.rst): two read-only registers, `STASH_LEVEL`
+(0x0D) and `EVICT_LEVEL` (0x0E), as a functional ECO on release 1.0's
+routed top (doc/eco.rst). Release 1.0 is commit `5376f82`
+(runs/release_1.0.rst). `make signoff-1.0`, `make signoff-1.1`, `make
+signoff-fast` and `make signoff-rect` sign off one product each, and `make
+handoff-1.0` still hands off release 1.0's top.
 
 Open, and not judged by any check:
 
@@ -89,12 +92,14 @@ Open, and not judged by any check:
   by design, the flow's single extraction (FF input hold up to 6.6 ps), and
   gates with two input pins on one net (SS input hold, the partition's
   `mbist_mode` hold), which the grade's flow does not yet time apart.
-- The top views agree with sign-off within 3.1 ps per corner, path kind and
-  check, but single pin groups differ more: the grade's ready inputs read up
-  to 7.9 ps pessimistic on input hold, where the two timers time
-  state-dependent arcs of a few cells apart, and release 1.1's view holds
-  `lkp_req_valid` 19.2 ps pessimistic at SS, where the model writer adds
-  25 ps that its own timing does not show (not traced).
+- The top views agree with sign-off within 1.3 ps per corner, path kind and
+  check in the release run, but single pin groups differ more in the run
+  that fixed the comparison (runs/handoff.rst, section "Gaps that remain"):
+  the grade's ready inputs read up to 7.9 ps pessimistic on input hold,
+  where the two timers time state-dependent arcs of a few cells apart, and
+  release 1.1's view holds `lkp_req_valid` 19.2 ps pessimistic at SS, where
+  the model writer adds 25 ps that its own timing does not show (not
+  traced).
 - The grade's partition flow times `mbist_mode` into the memory collars,
   which no sign-off mode times at the core clock, and reads about -53 ps
   there.
