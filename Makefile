@@ -122,10 +122,12 @@ DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DH
 # A stage reruns when the hash of its inputs changes, not their dates. Each
 # stamp is rewritten only when the hash differs, and a stage depends on its
 # stamp alone. The temporary file carries the shell's process number, since
-# CI steps that share a stage hash it at the same time.
+# CI steps that share a stage hash it at the same time. An input that cannot
+# be read stops the stamp, which would otherwise leave it out of the hash.
 define stamp
 	@mkdir -p $(@D)
-	@new=$@.$$$$$$$$; { sha256sum $(1); echo '$(2)'; } | sha256sum > $$new; \
+	@new=$@.$$$$$$$$; { sha256sum $(1) && echo '$(2)'; } | sha256sum > $$new \
+	  || { rm -f $$new; echo "$@: an input cannot be read"; exit 1; }; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
@@ -382,18 +384,19 @@ STAGE_SCRIPT_pfc_top_cts := flow/pfc_top/cts.tcl
 $(eval $(call route_rules,pfc_top))
 
 # The top's chains 0 to 15 run through the partitions, four to an instance in
-# the order u_part0 to u_part3, so their lengths come from the partition's
-# stitch report.
+# the order u_part0 to u_part3, so their lengths come from the stitch report
+# of the partition in the folder $(1).
 SCAN_BLOCKS_pfc_top := $(PART_BUILD)/pfc_part/final/pfc_part.v
 SCAN_CHAINS_pfc_top := $(TOP_BUILD)/scan/chains.rpt
+partition_chains     = chains=$$(grep -c "^chain" $(1)/pfc_part/scan_stitch/chains.rpt); \
+  for instance in 0 1 2 3; do \
+    awk -v first=$$(( instance * chains )) '/^chain/ { print "chain", first + $$2, $$3, "flops" }' \
+      $(1)/pfc_part/scan_stitch/chains.rpt; \
+  done
 
 $(BUILD)/pfc_top/scan/chains.rpt: $(PART_BUILD)/pfc_part/scan_stitch/pfc_part.odb $(BUILD)/pfc_top/scan_stitch/pfc_top.odb
 	@mkdir -p $(@D)
-	@chains=$$(grep -c "^chain" $(PART_BUILD)/pfc_part/scan_stitch/chains.rpt); \
-	for instance in 0 1 2 3; do \
-	  awk -v first=$$(( instance * chains )) '/^chain/ { print "chain", first + $$2, $$3, "flops" }' \
-	    $(PART_BUILD)/pfc_part/scan_stitch/chains.rpt; \
-	done > $@
+	@$(call partition_chains,$(PART_BUILD)) > $@
 	@grep "^chain" $(BUILD)/pfc_top/scan_stitch/chains.rpt >> $@
 
 $(eval $(call scan_rules,pfc_top))
@@ -467,7 +470,9 @@ early-place-pfc_top: $(BUILD)/pfc_top/place_detail/pfc_top.odb
 FLAT_MODES   := func mbist shift
 FLAT_CORNERS := SS FF
 # Each product's checks write to a folder of its own: release 1.0's under
-# build, the patched top's under build/eco and the grade's under build/fast.
+# build, the patched top's under build/eco, the grade's under build/fast and
+# the derivative's under build/rect. The read-path check is the exception, as
+# it writes each level's report beside that level's layout.
 FLAT_INPUTS  := $(TOP_BUILD)/finish/pfc_top.odb $(PART_BUILD)/pfc_part/finish/pfc_part.odb
 CHECKS       := $(if $(filter $(BUILD)/pfc_top,$(TOP_BUILD)),$(BUILD),$(TOP_BUILD))
 flat_env      = BUILD_DIR=$(PART_BUILD) TOP_BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_OUT=$(CHECKS)/flat \
@@ -639,7 +644,7 @@ xcheck:
 	if [ $$status -eq 0 ] && grep -qx "xcheck PASS" $$log; then exit 0; fi; \
 	grep -E -A1 "FATAL" $$log; grep "^ERROR" $$log | head -6; \
 	grep -qx "xcheck FAIL" $$log || exit 1; \
-	! grep "^ERROR" $$log | grep -qv "unknown at" || exit 1; \
+	awk '/^ERROR/ && !/unknown at/ { other = 1 } END { exit other }' $$log || exit 1; \
 	names=$$(sed -n 's/^xcheck: \([a-z_]*\) unknown on .*/\1/p' $$log); \
 	row=$$(grep -hE "^xcheck[[:space:]]" $(wildcard tb/pending signoff/pending) /dev/null); \
 	test -n "$$names" -a -n "$$row" || exit 1; \
@@ -671,19 +676,30 @@ early-pfc_top: $(BUILD)/pfc_top/synth/pfc_top.v
 .PHONY: bench-% design-% early-pfc_part early-pfc_top
 
 # WHOLE SIGN-OFF
-# Release 1.2 signs off two products: release 1.1 (release 1.0's partition
-# and the ECO on release 1.0's routed top) and the 1.125 GHz grade (both
-# levels built afresh). Each product is rebuilt to GDS, the sign-off command
-# runs on its partition and then on its top, which needs the partition's
-# verdict, and then the project's own checks of both levels run. Every step
-# runs even after a failure, and the target fails if any step failed. An open
-# item listed in signoff/pending does not fail it. SIGNOFF_FLAGS passes
-# options to the sign-off command, such as --release. signoff-1.0,
-# signoff-1.1 and signoff-fast sign off one product each.
+# Release 1.3 signs off three products: release 1.1 (release 1.0's partition
+# and the ECO on release 1.0's routed top), the 1.125 GHz grade (both levels
+# built afresh) and the rectangular derivative (a new top around release
+# 1.1's partition). Each product is rebuilt to GDS, the sign-off command runs
+# on its partition and then on its top, which needs the partition's verdict,
+# and then the project's own checks of both levels run. Every step runs even
+# after a failure, and the target fails if any step failed. An open item
+# listed in signoff/pending does not fail it. SIGNOFF_FLAGS passes options to
+# the sign-off command, such as --release. signoff-1.0, signoff-1.1,
+# signoff-fast and signoff-rect sign off one product each.
 SIGNOFF_PART_OWN := check-pfc_part check-final-pfc_part scan-pfc_part
-SIGNOFF_OWN      := $(SIGNOFF_PART_OWN) check-final-pfc_top scan-pfc_top \
-                    flat budgets readpath mbist-exceptions clock-tree xcheck
+SIGNOFF_TOP_OWN  := check-final-pfc_top scan-pfc_top flat budgets readpath mbist-exceptions clock-tree xcheck
+SIGNOFF_OWN      := $(SIGNOFF_PART_OWN) $(SIGNOFF_TOP_OWN)
 SIGNOFF_FLAGS    ?=
+
+# The sign-off targets choose each product's grade themselves. A GRADE given
+# on the command line would reach every make below them, so that a line
+# builds another product's folders, beside the line that owns them.
+SIGNOFF_TARGETS := signoff signoff-1.0 signoff-1.1 signoff-fast signoff-rect
+
+$(SIGNOFF_TARGETS): grade-unset
+
+grade-unset:
+	@test -z "$(GRADE)" || { echo "$(MAKECMDGOALS): run the sign-off targets without GRADE"; exit 1; }
 
 # The grade runs beside release 1.1 and the derivative, which places release
 # 1.1's partition and so follows it. Each of the two lines logs to a file of
@@ -700,8 +716,12 @@ signoff:
 	$(MAKE) --no-print-directory signoff-fast > $(SIGNOFF_LOGS)/grade.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/fast.status; \
 	wait; \
 	cat $(SIGNOFF_LOGS)/release_1.1_and_derivative.log $(SIGNOFF_LOGS)/grade.log; \
-	for product in 1.1 rect fast; do echo "signoff-$$product exit $$(cat $(SIGNOFF_LOGS)/$$product.status)"; done; \
-	! grep -qvx 0 $(SIGNOFF_LOGS)/1.1.status $(SIGNOFF_LOGS)/rect.status $(SIGNOFF_LOGS)/fast.status
+	failed=0; for product in 1.1 rect fast; do \
+	  code=$$(cat $(SIGNOFF_LOGS)/$$product.status 2>/dev/null); \
+	  echo "signoff-$$product exit $${code:-unknown}"; \
+	  test "$$code" = 0 || failed=1; \
+	done; \
+	exit $$failed
 
 signoff-1.1:
 	@status=0; \
@@ -719,7 +739,6 @@ signoff-fast:
 	@status=0; \
 	$(MAKE) --no-print-directory GRADE=fast route-pfc_part views-pfc_part gds-pfc_part route-pfc_top gds-pfc_top \
 	  || status=1; \
-	$(MAKE) --no-print-directory grade-designs || status=1; \
 	signoff run signoff/pfc_part_fast.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/pfc_top_fast.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_OWN); do \
@@ -728,20 +747,22 @@ signoff-fast:
 	exit $$status
 
 # The derivative places release 1.1's partition, whose sign-off it needs. A
-# run of that sign-off on the same partition DEF serves; otherwise it runs
-# here first.
-RECT_OWN := check-final-pfc_top scan-pfc_top flat budgets readpath mbist-exceptions clock-tree xcheck
+# whole run of that sign-off on the same partition DEF serves, if it had the
+# release bars whenever they are asked for; otherwise it runs here first.
+partition_run_serves = import json, sys; report = json.load(open(sys.argv[1])); \
+  digests = [digest for path, digest in report["inputs"].items() if path.endswith(".def")]; \
+  sys.exit(0 if report["verdict"] != "PARTIAL" and (report["release"] or sys.argv[3] == "0") and sys.argv[2] in digests else 1)
 
 signoff-rect:
 	@status=0; \
 	$(MAKE) --no-print-directory route-pfc_part views-pfc_part gds-pfc_part || status=1; \
 	$(MAKE) --no-print-directory GRADE=rect route-pfc_top gds-pfc_top rect-design || status=1; \
-	sum=$$(sha256sum build/pfc_part/final/pfc_part.def | cut -c1-64); report=$(SIGNOFF_DIR)/pfc_part/report.json; \
-	if ! { [ -f $$report ] && python3 -c '$(read_def_digests)' $$report | grep -qx $$sum; }; then \
+	sum=$$(sha256sum $(BUILD)/pfc_part/final/pfc_part.def | cut -c1-64); report=$(SIGNOFF_DIR)/pfc_part/report.json; \
+	if ! { [ -f $$report ] && python3 -c '$(partition_run_serves)' $$report "$$sum" $(if $(filter --release,$(SIGNOFF_FLAGS)),1,0); }; then \
 	  signoff run signoff/pfc_part.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	fi; \
 	signoff run signoff/pfc_top_rect.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(RECT_OWN); do \
+	for check in $(SIGNOFF_TOP_OWN); do \
 	  $(MAKE) --no-print-directory GRADE=rect $$check || { echo "FAIL $$check (derivative)"; status=1; }; \
 	done; \
 	exit $$status
@@ -756,7 +777,7 @@ signoff-1.0:
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-fast signoff-rect
+.PHONY: $(SIGNOFF_TARGETS) grade-unset
 
 # RELEASE 1.1 ECO
 # The ECO's sources are release 1.0's with the patches in eco/ applied, in a
@@ -868,6 +889,126 @@ bench-pfc_top_meco design-pfc_top_meco: $(MECO)/pfc_top_meco.json
 
 .PHONY: meco-sources release-1.4-designs
 
+# RELEASE 1.4 BASE
+# Spare clusters added to release 1.3's routed derivative by one scripted
+# stage in build/base: the spares are placed in free sites with every cell of
+# the release locked, the fill is placed again, and the router takes the tie
+# nets alone in a session of its own in which every other wire is held. Their
+# wiring is then spliced into the layout, whose DEF gives the final database.
+# The derivative is built by its own rules (GRADE=rect) before this runs.
+BASE         := build/base
+RECT_TOP     := build/rect/pfc_top
+SPARE_FILES  := $(sort $(wildcard flow/spares/*.tcl flow/spares/*.py))
+RECT_SETTINGS := $(wildcard flow/rect/*.tcl flow/rect/*/*.tcl) tools/joined_inputs.tcl
+spares_env    = LEVEL=pfc_top BUILD_DIR=$(RECT_TOP) PLATFORM_DIR=$(PLATFORM_DIR) SPARES_DIR=$(1) \
+                SETTINGS_OVERRIDE=flow/rect/settings.tcl SDC_FILE=constraints/pfc_top_rect/flow.sdc
+
+# Routes the nets listed in $(2)/nets.txt on $(2)/pfc_top.def into $(1) with
+# every other wire held, and splices them into $(1)/pfc_top.def.
+route_held = \
+  $(call spares_env,$(1)) HELD_DEF=$(2)/pfc_top.def HELD_NETS=$(2)/nets.txt HELD_OUT=$(1) \
+    $(call pnr_blocks_run,flow/spares/route_held.tcl) > $(1)/route.log 2>&1 || { tail -20 $(1)/route.log; exit 1; }; \
+  python3 flow/spares/splice.py $(2)/pfc_top.def $(1)/routed.def $(2)/nets.txt $(1)/pfc_top.def
+
+$(BASE)/inputs.sha: FORCE
+	$(call stamp,$(RECT_TOP)/final/pfc_top.odb $(RECT_TOP)/final/pfc_top.def $(SPARE_FILES) $(FLOW_COMMON) \
+	  flow/corners.tcl $(wildcard flow/pfc_top/*.tcl) $(RECT_SETTINGS) $(BLOCK_VIEWS_pfc_top) \
+	  $(wildcard constraints/pfc_top/*.sdc constraints/pfc_top_rect/*.sdc) tools/tools.mk $(PNR_HOOKS),$(PNR_THREADS) $(TOOL_VERSIONS))
+
+$(BASE)/finish/pfc_top.odb: $(BASE)/inputs.sha
+	@rm -rf $(addprefix $(BASE)/,add route finish final logs) && mkdir -p $(BASE)/logs $(BASE)/route
+	@echo "base: spares"
+	@$(call spares_env,$(BASE)) SPARES_START=$(RECT_TOP)/final/pfc_top.odb \
+	  $(call pnr_blocks_run,flow/spares/add.tcl) > $(BASE)/logs/add.log 2>&1 || { tail -20 $(BASE)/logs/add.log; exit 1; }
+	@grep "^spares:" $(BASE)/logs/add.log
+	@echo "base: tie nets"
+	@$(call route_held,$(BASE)/route,$(BASE)/add)
+	@echo "base: finish"
+	@$(call spares_env,$(BASE)) FINISH_DEF=$(BASE)/route/pfc_top.def \
+	  $(call pnr_blocks_run,flow/spares/finish.tcl) > $(BASE)/logs/finish.log 2>&1 || { tail -20 $(BASE)/logs/finish.log; exit 1; }
+	@cat $(BASE)/finish/slack.rpt
+
+$(BASE)/final/pfc_top.gds: $(BASE)/finish/pfc_top.odb $(BUILD)/pfc_part/final/pfc_part.gds flow/gds.py
+	@echo "gds: base"
+	@klayout -zz -r flow/gds.py -rd design=pfc_top -rd def_file=$(BASE)/final/pfc_top.def \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS) $(abspath $(RECT_TOP)/final/pfc_part_stream.lef)" \
+	  -rd gds_files="$(GDS_CELLS)" -rd block_gds_files=$(BUILD)/pfc_part/final/pfc_part.gds \
+	  -rd allow_empty='fake.*' -rd out_file=$@ > $(BASE)/final/gds.log 2>&1 \
+	  || { tail -20 $(BASE)/final/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(BASE)/final/gds.log
+
+base: $(BASE)/final/pfc_top.gds
+.PHONY: base
+
+# RELEASE 1.4 METAL-ONLY CHANGE
+# The counter change's sources are synthesized with the derivative's
+# settings, for the cone comparison against the derivative's own synthesis
+# and as sign-off's reference netlist. The gate patch in eco/counters is made
+# by hand on the base's netlist; one scripted stage in build/meco maps it onto
+# the base's free spares, rewires the pins that it names, routes the changed
+# nets alone with every other wire held and splices them into the base.
+MECO_SDC := constraints/pfc_top_rect/flow.sdc
+
+$(MECO)/synth/inputs.sha: $(MECO)/design.json FORCE
+	$(call stamp,$(RTL_pfc_top_meco) $(wildcard constraints/pfc_top/*.sdc constraints/pfc_top_rect/*.sdc) \
+	  constraints/pfc_part_fast/port_view.sdc tools/synth.tcl tools/tools.mk,\
+	  $(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE) $(BLACKBOXES_pfc_top) $(SYNTH_THREADS) $(SYNTH_EFFORT) $(TOOL_VERSIONS))
+
+$(MECO)/synth/pfc_top.v: $(MECO)/synth/inputs.sha
+	@echo "synthesis: counter change"
+	@rm -rf $(MECO)/synth/stages
+	@LEVEL=pfc_top SYNTH_DIR=$(MECO)/synth SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" DONT_USE="$(DONT_USE)" \
+	  RTL_FILES="$(RTL_pfc_top_meco)" SYNTH_BLACKBOXES="$(BLACKBOXES_pfc_top)" \
+	  SYNTH_SDC=$(MECO_SDC) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+	  $(SYNTH_RUN) > $(MECO)/synth/synth.log 2>&1 \
+	  || { tail -30 $(MECO)/synth/synth.log; rm -f $@; exit 1; }
+
+synth-meco: $(MECO)/synth/pfc_top.v
+
+# The registers whose next state the change alters, by the same solver as
+# release 1.1's ECO, against the derivative's synthesis.
+$(MECO)/cones/inputs.sha: $(MECO)/synth/pfc_top.v FORCE
+	$(call stamp,$(MECO)/synth/pfc_top.v $(RECT_TOP)/synth/pfc_top.v flow/eco/cones.py $(ECO_LIBS),)
+
+$(MECO)/cones/cones.tsv: $(MECO)/cones/inputs.sha
+	@echo "meco: changed cones"
+	@python3 flow/eco/cones.py $(RECT_TOP)/synth/pfc_top.v $(MECO)/synth/pfc_top.v $@ $(MECO)/cones/cones.rpt \
+	  $(ECO_LIBS) || { rm -f $@; exit 1; }
+
+meco-cones: $(MECO)/cones/cones.tsv
+
+$(MECO)/inputs.sha: FORCE
+	$(call stamp,$(BASE)/final/pfc_top.odb eco/counters/gates.txt $(sort $(wildcard flow/meco/*.tcl)) $(SPARE_FILES) \
+	  $(FLOW_COMMON) flow/corners.tcl $(wildcard flow/pfc_top/*.tcl) $(RECT_SETTINGS) \
+	  $(BLOCK_VIEWS_pfc_top) $(wildcard constraints/pfc_top/*.sdc constraints/pfc_top_rect/*.sdc) tools/tools.mk \
+	  $(PNR_HOOKS),$(PNR_THREADS) $(TOOL_VERSIONS))
+
+$(MECO)/finish/pfc_top.odb: $(MECO)/inputs.sha
+	@rm -rf $(addprefix $(MECO)/,patch route finish final logs) && mkdir -p $(MECO)/logs $(MECO)/route
+	@echo "meco: gate patch"
+	@$(call spares_env,$(MECO)) MECO_START=$(BASE)/final/pfc_top.odb MECO_PATCH=eco/counters/gates.txt \
+	  $(call pnr_blocks_run,flow/meco/patch.tcl) > $(MECO)/logs/patch.log 2>&1 || { tail -20 $(MECO)/logs/patch.log; exit 1; }
+	@grep "^patch:" $(MECO)/logs/patch.log
+	@echo "meco: changed nets"
+	@$(call route_held,$(MECO)/route,$(MECO)/patch)
+	@echo "meco: finish"
+	@$(call spares_env,$(MECO)) FINISH_DEF=$(MECO)/route/pfc_top.def \
+	  $(call pnr_blocks_run,flow/spares/finish.tcl) > $(MECO)/logs/finish.log 2>&1 || { tail -20 $(MECO)/logs/finish.log; exit 1; }
+	@cat $(MECO)/finish/slack.rpt
+
+$(MECO)/final/pfc_top.gds: $(MECO)/finish/pfc_top.odb $(BUILD)/pfc_part/final/pfc_part.gds flow/gds.py
+	@echo "gds: meco"
+	@klayout -zz -r flow/gds.py -rd design=pfc_top -rd def_file=$(MECO)/final/pfc_top.def \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS) $(abspath $(RECT_TOP)/final/pfc_part_stream.lef)" \
+	  -rd gds_files="$(GDS_CELLS)" -rd block_gds_files=$(BUILD)/pfc_part/final/pfc_part.gds \
+	  -rd allow_empty='fake.*' -rd out_file=$@ > $(MECO)/final/gds.log 2>&1 \
+	  || { tail -20 $(MECO)/final/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(MECO)/final/gds.log
+
+meco: $(MECO)/final/pfc_top.gds
+.PHONY: synth-meco meco-cones meco
+
 # CHANGED CONES
 # The registers whose next state the patch changes, proved by a solver on the
 # two synthesized netlists, and the new cones of those registers.
@@ -947,19 +1088,13 @@ eco-removed-listed:
 # transplant wrote, spliced segments included.
 $(ECO)/scan/chains.rpt: $(ECO)/finish/pfc_top.odb $(BUILD)/pfc_part/scan_stitch/pfc_part.odb
 	@mkdir -p $(@D)
-	@chains=$$(grep -c "^chain" $(BUILD)/pfc_part/scan_stitch/chains.rpt); \
-	for instance in 0 1 2 3; do \
-	  awk -v first=$$(( instance * chains )) '/^chain/ { print "chain", first + $$2, $$3, "flops" }' \
-	    $(BUILD)/pfc_part/scan_stitch/chains.rpt; \
-	done > $@
+	@$(call partition_chains,$(BUILD)) > $@
 	@awk -F '\t' 'NR > 1 { count[$$1]++ } END { for (chain in count) print "chain", chain, count[chain], "flops" }' \
 	  $(ECO)/transplant/chains.tsv | sort -k2,2n >> $@
 
 # The project's own checks on the patched top, as on release 1.0's.
-ECO_CHECKS := check-final-pfc_top scan-pfc_top flat budgets readpath mbist-exceptions clock-tree xcheck
-
 eco-checks: $(ECO)/final/pfc_top.gds
-	@status=0; for check in $(ECO_CHECKS); do \
+	@status=0; for check in $(SIGNOFF_TOP_OWN); do \
 	  $(MAKE) --no-print-directory TOP_BUILD=$(ECO) TOP_SIGNOFF=pfc_top_eco XCHECK_RTL="$(RTL_pfc_top_eco)" $$check \
 	    || { echo "FAIL $$check (patched top)"; status=1; }; \
 	done; exit $$status
