@@ -98,6 +98,10 @@ endif
 # checks point at the patched top. The layout stages never use it.
 TOP_BUILD   ?= $(BUILD)/pfc_top
 TOP_SIGNOFF ?= $(SIGNOFF_pfc_top)
+# The checks' layout sessions read CHECK_SETTINGS in place of the grade's
+# settings, for a top that stands outside its grade's folder. The stages
+# keep the grade's, which their stamps hash.
+CHECK_SETTINGS ?= $(SETTINGS_OVERRIDE)
 level_dir    = $(if $(filter pfc_top,$(1)),$(TOP_BUILD),$(PART_BUILD)/$(1))
 
 SCAN_ENABLE_PORT := scan_en
@@ -216,7 +220,7 @@ define check_run
 	@mkdir -p $(call level_dir,$(1))/check
 	@rm -f $(call level_dir,$(1))/check/$(2).rpt
 	@LEVEL=$(1) BUILD_DIR=$(call level_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_STAGE=$(2) CHECK_ROUTED=$(3) \
-	  $(call pnr_run,flow/check/floorplan.tcl) > $(call level_dir,$(1))/check/$(2).log 2>&1; \
+	  SETTINGS_OVERRIDE=$(CHECK_SETTINGS) $(call pnr_run,flow/check/floorplan.tcl) > $(call level_dir,$(1))/check/$(2).log 2>&1; \
 	  status=$$?; cat $(call level_dir,$(1))/check/$(2).rpt 2>/dev/null; \
 	  test $$status -eq 0 || { tail -5 $(call level_dir,$(1))/check/$(2).log; exit 1; }
 endef
@@ -607,7 +611,7 @@ composition: $(FLAT_INPUTS)
 # Every memory's read data must land on flip-flop D pins alone, at each level.
 # $(1) is the level, $(2) its folder, and $(3) any other settings of the run.
 define readpath_run
-	LEVEL=$(1) BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
+	LEVEL=$(1) BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS_OVERRIDE=$(CHECK_SETTINGS) $(3) \
 	  $(call pnr_run,signoff/readpath.tcl) > $(2)/readpath.log 2>&1; \
 	status=$$?; cat $(2)/readpath.rpt 2>/dev/null | grep -v "drives nothing"; \
 	test $$status -eq 0 || { tail -3 $(2)/readpath.log; exit 1; }
@@ -1008,6 +1012,47 @@ $(MECO)/final/pfc_top.gds: $(MECO)/finish/pfc_top.odb $(BUILD)/pfc_part/final/pf
 
 meco: $(MECO)/final/pfc_top.gds
 .PHONY: synth-meco meco-cones meco
+
+# RELEASE 1.4 CHECKS
+# The spare check reads a product's final database and judges its spares
+# against the plan in flow/spares/settings.tcl. In the counter change, the
+# spares in use must be those that the gate patch's mapping lists.
+SPARES_DB    ?= $(TOP_BUILD)/final/pfc_top.odb
+SPARES_OUT   ?= $(CHECKS)/spares
+SPARES_PATCH ?= $(wildcard $(TOP_BUILD)/patch/gates.tsv)
+
+spares: $(TOP_BUILD)/finish/pfc_top.odb
+	@mkdir -p $(SPARES_OUT) && rm -f $(SPARES_OUT)/spares.rpt
+	@SPARES_DB=$(SPARES_DB) SPARES_OUT=$(SPARES_OUT) SPARES_PATCH=$(SPARES_PATCH) \
+	  $(call pnr_run,flow/check/spares.tcl) > $(SPARES_OUT)/spares.log 2>&1; \
+	  status=$$?; cat $(SPARES_OUT)/spares.rpt 2>/dev/null; \
+	  test $$status -eq 0 || { grep -E "^spares FAIL" $(SPARES_OUT)/spares.log || tail -5 $(SPARES_OUT)/spares.log; exit 1; }
+
+# No spare joins a chain, so both products keep the derivative's chains,
+# read from the stitch reports as for the derivative itself.
+$(BASE)/scan/chains.rpt $(MECO)/scan/chains.rpt: $(PART_BUILD)/pfc_part/scan_stitch/chains.rpt \
+  $(RECT_TOP)/scan_stitch/chains.rpt
+	@mkdir -p $(@D)
+	@$(call partition_chains,$(PART_BUILD)) > $@
+	@grep "^chain" $(RECT_TOP)/scan_stitch/chains.rpt >> $@
+
+# The own checks of the top run on both products as on the derivative, and
+# the spare check with them. Their tops stand outside the derivative's
+# folder, where its settings look for the partition's views, so the checks
+# read flow/check/release_1.4_settings.tcl.
+PRODUCT_CHECKS := $(SIGNOFF_TOP_OWN) spares
+product_checks  = status=0; for check in $(PRODUCT_CHECKS); do \
+    $(MAKE) --no-print-directory GRADE=rect TOP_BUILD=$(1) TOP_SIGNOFF=$(2) \
+      CHECK_SETTINGS=flow/check/release_1.4_settings.tcl $(3) $$check || { echo "FAIL $$check ($(2))"; status=1; }; \
+  done; exit $$status
+
+base-checks: $(BASE)/final/pfc_top.gds
+	@$(call product_checks,$(BASE),pfc_top_base)
+
+meco-checks: $(MECO)/final/pfc_top.gds
+	@$(call product_checks,$(MECO),pfc_top_meco,XCHECK_RTL="$(RTL_pfc_top_meco)")
+
+.PHONY: spares base-checks meco-checks
 
 # CHANGED CONES
 # The registers whose next state the patch changes, proved by a solver on the

@@ -6,6 +6,32 @@
 #   gate NAME MASTER PIN=SIGNAL ...
 #   rewire INSTANCE/PIN SIGNAL
 
+# FULL COUNTS
+# A count is full when every bit is high; its flops give their bits
+# inverted. These gates come first, so that they take the spares nearest to
+# their counters, since a full count holds back the event ahead of each
+# counter's carry chain.
+gate lookup_full0  NOR4xp75_ASAP7_75t_R Y=lookup_full0 A=pin:u_ctrl.u_regs.lookup_count[0]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.lookup_count[1]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.lookup_count[2]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.lookup_count[3]$_SDFF_PP0_/QN
+gate lookup_full1  NOR4xp75_ASAP7_75t_R Y=lookup_full1 A=pin:u_ctrl.u_regs.lookup_count[4]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.lookup_count[5]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.lookup_count[6]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.lookup_count[7]$_SDFF_PP0_/QN
+gate lookup_full2  NOR4xp75_ASAP7_75t_R Y=lookup_full2 A=pin:u_ctrl.u_regs.lookup_count[8]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.lookup_count[9]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.lookup_count[10]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.lookup_count[11]$_SDFF_PP0_/QN
+gate lookup_full3  NOR4xp75_ASAP7_75t_R Y=lookup_full3 A=pin:u_ctrl.u_regs.lookup_count[12]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.lookup_count[13]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.lookup_count[14]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.lookup_count[15]$_SDFF_PP0_/QN
+gate lookup_room   NAND4xp75_ASAP7_75t_R Y=lookup_room A=lookup_full0 B=lookup_full1 C=lookup_full2 D=lookup_full3
+gate hit_full0  NOR4xp75_ASAP7_75t_R Y=hit_full0 A=pin:u_ctrl.u_regs.hit_count[0]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.hit_count[1]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.hit_count[2]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.hit_count[3]$_SDFF_PP0_/QN
+gate hit_full1  NOR4xp75_ASAP7_75t_R Y=hit_full1 A=pin:u_ctrl.u_regs.hit_count[4]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.hit_count[5]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.hit_count[6]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.hit_count[7]$_SDFF_PP0_/QN
+gate hit_full2  NOR4xp75_ASAP7_75t_R Y=hit_full2 A=pin:u_ctrl.u_regs.hit_count[8]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.hit_count[9]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.hit_count[10]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.hit_count[11]$_SDFF_PP0_/QN
+gate hit_full3  NOR4xp75_ASAP7_75t_R Y=hit_full3 A=pin:u_ctrl.u_regs.hit_count[12]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.hit_count[13]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.hit_count[14]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.hit_count[15]$_SDFF_PP0_/QN
+gate hit_room   NAND4xp75_ASAP7_75t_R Y=hit_room A=hit_full0 B=hit_full1 C=hit_full2 D=hit_full3
+gate insert_full0  NOR4xp75_ASAP7_75t_R Y=insert_full0 A=pin:u_ctrl.u_regs.insert_count[0]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.insert_count[1]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.insert_count[2]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.insert_count[3]$_SDFF_PP0_/QN
+gate insert_full1  NOR4xp75_ASAP7_75t_R Y=insert_full1 A=pin:u_ctrl.u_regs.insert_count[4]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.insert_count[5]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.insert_count[6]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.insert_count[7]$_SDFF_PP0_/QN
+gate insert_full2  NOR4xp75_ASAP7_75t_R Y=insert_full2 A=pin:u_ctrl.u_regs.insert_count[8]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.insert_count[9]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.insert_count[10]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.insert_count[11]$_SDFF_PP0_/QN
+gate insert_full3  NOR4xp75_ASAP7_75t_R Y=insert_full3 A=pin:u_ctrl.u_regs.insert_count[12]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.insert_count[13]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.insert_count[14]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.insert_count[15]$_SDFF_PP0_/QN
+gate insert_room   NAND4xp75_ASAP7_75t_R Y=insert_room A=insert_full0 B=insert_full1 C=insert_full2 D=insert_full3
+gate evict_full0  NOR4xp75_ASAP7_75t_R Y=evict_full0 A=pin:u_ctrl.u_regs.evict_count[0]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.evict_count[1]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.evict_count[2]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.evict_count[3]$_SDFF_PP0_/QN
+gate evict_full1  NOR4xp75_ASAP7_75t_R Y=evict_full1 A=pin:u_ctrl.u_regs.evict_count[4]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.evict_count[5]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.evict_count[6]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.evict_count[7]$_SDFF_PP0_/QN
+gate evict_full2  NOR4xp75_ASAP7_75t_R Y=evict_full2 A=pin:u_ctrl.u_regs.evict_count[8]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.evict_count[9]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.evict_count[10]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.evict_count[11]$_SDFF_PP0_/QN
+gate evict_full3  NOR4xp75_ASAP7_75t_R Y=evict_full3 A=pin:u_ctrl.u_regs.evict_count[12]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.evict_count[13]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.evict_count[14]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.evict_count[15]$_SDFF_PP0_/QN
+gate evict_room   NAND4xp75_ASAP7_75t_R Y=evict_room A=evict_full0 B=evict_full1 C=evict_full2 D=evict_full3
+
 # READ WINDOW
 # A read at 0x0008 to 0x000B: access_valid, not access_write, bits 15 to 4
 # low, bit 3 high and bit 2 low.
@@ -24,24 +50,22 @@ gate insert_clear NOR3x1_ASAP7_75t_R Y=insert_clear A=counter_read_n B=pin:u_ctr
 gate evict_clear  NOR3x1_ASAP7_75t_R Y=evict_clear A=counter_read_n B=pin:u_ctrl.u_ring_handshake.access_address[1]$_DFFE_PP_/QN C=pin:u_ctrl.u_ring_handshake.access_address[0]$_DFFE_PP_/QN
 
 # LOOKUP_COUNT
-# The count is full when every bit is high; its flops give their bits
-# inverted. A full count takes no event. A read restarts the count at the
-# event of that edge: bit 0 takes the event and the others clear through
-# their existing reset term.
-gate lookup_full0  NOR4xp75_ASAP7_75t_R Y=lookup_full0 A=pin:u_ctrl.u_regs.lookup_count[0]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.lookup_count[1]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.lookup_count[2]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.lookup_count[3]$_SDFF_PP0_/QN
-gate lookup_full1  NOR4xp75_ASAP7_75t_R Y=lookup_full1 A=pin:u_ctrl.u_regs.lookup_count[4]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.lookup_count[5]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.lookup_count[6]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.lookup_count[7]$_SDFF_PP0_/QN
-gate lookup_full2  NOR4xp75_ASAP7_75t_R Y=lookup_full2 A=pin:u_ctrl.u_regs.lookup_count[8]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.lookup_count[9]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.lookup_count[10]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.lookup_count[11]$_SDFF_PP0_/QN
-gate lookup_full3  NOR4xp75_ASAP7_75t_R Y=lookup_full3 A=pin:u_ctrl.u_regs.lookup_count[12]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.lookup_count[13]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.lookup_count[14]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.lookup_count[15]$_SDFF_PP0_/QN
-gate lookup_room   NAND4xp75_ASAP7_75t_R Y=lookup_room A=lookup_full0 B=lookup_full1 C=lookup_full2 D=lookup_full3
+# A full count takes no event. A read restarts the count at the event of
+# that edge: bit 0 takes the event and the others clear through their
+# existing reset term. The carry chain starts at a NOR2 of the inverted
+# event and bit 0, which is one gate less than the release's AND2 behind
+# the event's own AND2.
 gate lookup_take   AND2x2_ASAP7_75t_R Y=lookup_taken A=pin:_30030_/Y B=lookup_room
 gate lookup_take_n NAND2x1_ASAP7_75t_R Y=lookup_taken_n A=pin:_30030_/Y B=lookup_room
+gate lookup_carry  NOR2x1_ASAP7_75t_R Y=lookup_carry1 A=lookup_taken_n B=pin:u_ctrl.u_regs.lookup_count[0]$_SDFF_PP0_/QN
 gate lookup_keep   NOR2x1_ASAP7_75t_R Y=lookup_keep A=pin:rebuffer4437/Y B=lookup_clear
-gate lookup_start  AND2x2_ASAP7_75t_R Y=lookup_restart A=pin:rebuffer6434/Y B=lookup_clear
-gate lookup_next_n AOI21x1_ASAP7_75t_R Y=lookup_next0_n A1=lookup_restart A2=pin:_30030_/Y B=pin:_30032_/Y
+gate lookup_start   AND2x2_ASAP7_75t_R Y=lookup_event_live A=pin:rebuffer6434/Y B=pin:_30030_/Y
+gate lookup_next_n  AOI21x1_ASAP7_75t_R Y=lookup_next0_n A1=lookup_clear A2=lookup_event_live B=pin:_30032_/Y
 gate lookup_next   INVx1_ASAP7_75t_R Y=lookup_next0 A=lookup_next0_n
 rewire _30032_/A2 lookup_taken
 rewire _30032_/B3 lookup_taken_n
-rewire _30033_/A lookup_taken
+rewire remap10011/A lookup_carry1
+rewire _30036_/A1 lookup_carry1
 rewire u_ctrl.u_regs.lookup_count[0]$_SDFF_PP0_/D lookup_next0
 rewire _30032_/A1 lookup_keep
 rewire _30032_/B1 lookup_keep
@@ -63,16 +87,11 @@ rewire _30077_/A1 lookup_keep
 rewire _30077_/B1 lookup_keep
 
 # HIT_COUNT
-gate hit_full0  NOR4xp75_ASAP7_75t_R Y=hit_full0 A=pin:u_ctrl.u_regs.hit_count[0]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.hit_count[1]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.hit_count[2]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.hit_count[3]$_SDFF_PP0_/QN
-gate hit_full1  NOR4xp75_ASAP7_75t_R Y=hit_full1 A=pin:u_ctrl.u_regs.hit_count[4]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.hit_count[5]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.hit_count[6]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.hit_count[7]$_SDFF_PP0_/QN
-gate hit_full2  NOR4xp75_ASAP7_75t_R Y=hit_full2 A=pin:u_ctrl.u_regs.hit_count[8]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.hit_count[9]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.hit_count[10]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.hit_count[11]$_SDFF_PP0_/QN
-gate hit_full3  NOR4xp75_ASAP7_75t_R Y=hit_full3 A=pin:u_ctrl.u_regs.hit_count[12]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.hit_count[13]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.hit_count[14]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.hit_count[15]$_SDFF_PP0_/QN
-gate hit_room   NAND4xp75_ASAP7_75t_R Y=hit_room A=hit_full0 B=hit_full1 C=hit_full2 D=hit_full3
 gate hit_take   AND2x2_ASAP7_75t_R Y=hit_taken A=pin:_29982_/Y B=hit_room
 gate hit_take_n NAND2x1_ASAP7_75t_R Y=hit_taken_n A=pin:_29982_/Y B=hit_room
 gate hit_keep   NOR2x1_ASAP7_75t_R Y=hit_keep A=pin:rebuffer4437/Y B=hit_clear
-gate hit_start  AND2x2_ASAP7_75t_R Y=hit_restart A=pin:rebuffer6434/Y B=hit_clear
-gate hit_next_n AOI21x1_ASAP7_75t_R Y=hit_next0_n A1=hit_restart A2=pin:_29982_/Y B=pin:_29984_/Y
+gate hit_start   AND2x2_ASAP7_75t_R Y=hit_event_live A=pin:rebuffer6434/Y B=pin:_29982_/Y
+gate hit_next_n  AOI21x1_ASAP7_75t_R Y=hit_next0_n A1=hit_clear A2=hit_event_live B=pin:_29984_/Y
 gate hit_next   INVx1_ASAP7_75t_R Y=hit_next0 A=hit_next0_n
 rewire _29984_/A2 hit_taken
 rewire _29984_/B3 hit_taken_n
@@ -98,17 +117,12 @@ rewire remap10161/A hit_keep
 
 # INSERT_COUNT
 # Bit 2's gate takes the reset inverted, so it gets the keep term inverted.
-gate insert_full0  NOR4xp75_ASAP7_75t_R Y=insert_full0 A=pin:u_ctrl.u_regs.insert_count[0]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.insert_count[1]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.insert_count[2]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.insert_count[3]$_SDFF_PP0_/QN
-gate insert_full1  NOR4xp75_ASAP7_75t_R Y=insert_full1 A=pin:u_ctrl.u_regs.insert_count[4]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.insert_count[5]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.insert_count[6]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.insert_count[7]$_SDFF_PP0_/QN
-gate insert_full2  NOR4xp75_ASAP7_75t_R Y=insert_full2 A=pin:u_ctrl.u_regs.insert_count[8]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.insert_count[9]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.insert_count[10]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.insert_count[11]$_SDFF_PP0_/QN
-gate insert_full3  NOR4xp75_ASAP7_75t_R Y=insert_full3 A=pin:u_ctrl.u_regs.insert_count[12]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.insert_count[13]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.insert_count[14]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.insert_count[15]$_SDFF_PP0_/QN
-gate insert_room   NAND4xp75_ASAP7_75t_R Y=insert_room A=insert_full0 B=insert_full1 C=insert_full2 D=insert_full3
 gate insert_take   AND2x2_ASAP7_75t_R Y=insert_taken A=pin:_30078_/Y B=insert_room
 gate insert_take_n NAND2x1_ASAP7_75t_R Y=insert_taken_n A=pin:_30078_/Y B=insert_room
 gate insert_keep   NOR2x1_ASAP7_75t_R Y=insert_keep A=pin:rebuffer4437/Y B=insert_clear
 gate insert_keep_n OR2x2_ASAP7_75t_R Y=insert_keep_n A=pin:rebuffer4437/Y B=insert_clear
-gate insert_start  AND2x2_ASAP7_75t_R Y=insert_restart A=pin:rebuffer6434/Y B=insert_clear
-gate insert_next_n AOI21x1_ASAP7_75t_R Y=insert_next0_n A1=insert_restart A2=pin:_30078_/Y B=pin:_30080_/Y
+gate insert_start   AND2x2_ASAP7_75t_R Y=insert_event_live A=pin:rebuffer6434/Y B=pin:_30078_/Y
+gate insert_next_n  AOI21x1_ASAP7_75t_R Y=insert_next0_n A1=insert_clear A2=insert_event_live B=pin:_30080_/Y
 gate insert_next   INVx1_ASAP7_75t_R Y=insert_next0 A=insert_next0_n
 rewire _30080_/A2 insert_taken
 rewire _30080_/B3 insert_taken_n
@@ -136,17 +150,21 @@ rewire _30134_/A1 insert_keep
 rewire _30134_/B1 insert_keep
 
 # EVICT_COUNT
-gate evict_full0  NOR4xp75_ASAP7_75t_R Y=evict_full0 A=pin:u_ctrl.u_regs.evict_count[0]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.evict_count[1]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.evict_count[2]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.evict_count[3]$_SDFF_PP0_/QN
-gate evict_full1  NOR4xp75_ASAP7_75t_R Y=evict_full1 A=pin:u_ctrl.u_regs.evict_count[4]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.evict_count[5]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.evict_count[6]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.evict_count[7]$_SDFF_PP0_/QN
-gate evict_full2  NOR4xp75_ASAP7_75t_R Y=evict_full2 A=pin:u_ctrl.u_regs.evict_count[8]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.evict_count[9]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.evict_count[10]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.evict_count[11]$_SDFF_PP0_/QN
-gate evict_full3  NOR4xp75_ASAP7_75t_R Y=evict_full3 A=pin:u_ctrl.u_regs.evict_count[12]$_SDFF_PP0_/QN B=pin:u_ctrl.u_regs.evict_count[13]$_SDFF_PP0_/QN C=pin:u_ctrl.u_regs.evict_count[14]$_SDFF_PP0_/QN D=pin:u_ctrl.u_regs.evict_count[15]$_SDFF_PP0_/QN
-gate evict_room   NAND4xp75_ASAP7_75t_R Y=evict_room A=evict_full0 B=evict_full1 C=evict_full2 D=evict_full3
+# This counter's chain is the longest, so bits 8 and up take their carry
+# from a NAND4 of the event and bits 0 to 7, held back only while bits 8 to
+# 15 are all high. With bits 0 to 7 high too that is a full count, and the
+# chain no longer waits for the full-count gate at its root.
 gate evict_take   AND2x2_ASAP7_75t_R Y=evict_taken A=pin:_30223_/Y B=evict_room
 gate evict_take_n NAND2x1_ASAP7_75t_R Y=evict_taken_n A=pin:_30223_/Y B=evict_room
 gate evict_keep   NOR2x1_ASAP7_75t_R Y=evict_keep A=pin:rebuffer4437/Y B=evict_clear
-gate evict_start  AND2x2_ASAP7_75t_R Y=evict_restart A=pin:rebuffer6434/Y B=evict_clear
-gate evict_next_n AOI21x1_ASAP7_75t_R Y=evict_next0_n A1=evict_restart A2=pin:_30223_/Y B=pin:_30225_/Y
+gate evict_start   AND2x2_ASAP7_75t_R Y=evict_event_live A=pin:rebuffer6434/Y B=pin:_30223_/Y
+gate evict_next_n  AOI21x1_ASAP7_75t_R Y=evict_next0_n A1=evict_clear A2=evict_event_live B=pin:_30225_/Y
 gate evict_next   INVx1_ASAP7_75t_R Y=evict_next0 A=evict_next0_n
+gate evict_upper_n NAND2x1_ASAP7_75t_R Y=evict_upper_room A=evict_full2 B=evict_full3
+gate evict_carry8  NAND4xp75_ASAP7_75t_R Y=evict_carry8_n A=pin:_30223_/Y B=evict_full0 C=evict_full1 D=evict_upper_room
+rewire remap10065/A evict_carry8_n
+rewire _30248_/B evict_carry8_n
+rewire _30249_/A evict_carry8_n
 rewire _30225_/A2 evict_taken
 rewire _30225_/B3 evict_taken_n
 rewire remap10002/A evict_taken_n

@@ -4,10 +4,10 @@
 set spare_menu {
   NAND2x1_ASAP7_75t_R   2
   NAND3x1_ASAP7_75t_R   1
-  NAND4xp75_ASAP7_75t_R 2
+  NAND4xp75_ASAP7_75t_R 3
   NOR2x1_ASAP7_75t_R    2
   NOR3x1_ASAP7_75t_R    1
-  NOR4xp75_ASAP7_75t_R  2
+  NOR4xp75_ASAP7_75t_R  4
   AND2x2_ASAP7_75t_R    2
   OR2x2_ASAP7_75t_R     1
   INVx1_ASAP7_75t_R     2
@@ -27,12 +27,12 @@ set spare_crossings 1                 ;# M1 and M2 wires or vias of the release 
 
 # GRID
 # Two rows along the band at a 40 um pitch, and two rows in each channel
-# under it. Over the control units (the register file at the first
-# channel's mouth, the ring node in that channel, the flush control and the
-# insert engine) a second grid at half the pitch doubles the density.
+# under it. Over the control units (the register file and the ring node in
+# the first channel, the flush control and the insert engine in the band) a
+# second grid at half the pitch doubles the density.
 set spare_band_rows    {193.0 215.0}      ;# um
 set spare_band_columns [lmap column {0 1 2 3 4 5 6 7 8} {expr {20.0 + 40.0 * $column}}]
-set spare_dense_columns {60.0 100.0 140.0 180.0 220.0}
+set spare_dense_columns {100.0 140.0 180.0}
 set spare_channels     {92.96 180.66 268.35}
 set spare_channel_rows {145.0 167.0}
-set spare_dense_channel_rows {156.0}      ;# the first channel only
+set spare_dense_channel_rows {134.0 156.0 178.0} ;# the first channel only

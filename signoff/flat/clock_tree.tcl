@@ -36,9 +36,33 @@ foreach memory [get_cells -hier -filter "is_memory"] {
 if {[dict size $memory_pins] == 0} {
   lappend failures "no memory clock pin found"
 }
+
+# A spare flop of the top holds its clock pin on its cluster's tie net, so
+# it has no arrival and no place in the tree. It is left out, and counted,
+# when its name is a spare flop's, no clock reaches its clock pin and a tie
+# cell drives that pin's net.
+proc on_tie_net {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set sinks [dict create]
+set spare_flops {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  dict set sinks [get_full_name $pin] $pin
+  set name [get_full_name $pin]
+  if {[string match spare_c*_DFF* $name] && [llength [get_property $pin clocks]] == 0 && [on_tie_net $pin]} {
+    lappend spare_flops $name
+    continue
+  }
+  dict set sinks $name $pin
 }
 foreach name [dict keys $memory_pins] {
   if {![dict exists $sinks $name]} {
@@ -217,6 +241,10 @@ foreach offset $offsets {
 puts $report ""
 dict for {clocks count} $other_clocks {
   puts $report "$count sinks on $clocks alone, not counted"
+}
+if {[llength $spare_flops] > 0} {
+  puts $report "[llength $spare_flops] spare flops left out, their clock pins on tie nets"
+  puts [format "%-3s %d spare flops left out, their clock pins on tie nets" $corner [llength $spare_flops]]
 }
 foreach name $unclocked {
   puts $report "no clock arrival at $name"
