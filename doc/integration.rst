@@ -132,10 +132,12 @@ agrees with sign-off within 1.2 ps at SS, TT and FF on every path kind and
 check. Release 1.2's hand-off read it 19 to 53 ps pessimistic on outputs,
 because its comparison shifted output slacks by the wrong arrival of the
 reference register (runs record "Hand-off views of both levels", section
-"Top timing views against sign-off"). Single pin groups still read up to
-7.9 ps pessimistic on input hold (``lkp_rsp_ready``, ``evict_ready``,
-``ins_valid``), where the layout tool and sign-off time state-dependent
-arcs of a few cells apart.
+"Top timing views against sign-off"). The hand-off after release 1.3 judges
+every pin group, and the grade's views agree with sign-off within 1.7 ps in
+each (same record, section "Top views pin group by pin group"). The ready
+inputs had read up to 7.9 ps pessimistic on hold, because the views timed
+gates with two input pins on one net as switching together and sign-off
+lists one path an endpoint, which left some of their paths out.
 
 Slack. Worst over the three modes, from the sign-off runs and the flat
 timing run:
@@ -1149,8 +1151,9 @@ Estimates and unchecked items
   16,349 compare points, in the ingress registers, rest on 20,000 random
   cycles.
 - The clock tree check measures ``clk`` only, not ``ring_clk``.
-- The wrapper comparison has no limit, and only the worst path of each
-  endpoint is compared.
+- The wrapper comparison judges each pin group to 5 ps, not each port. Where
+  sign-off lists another path at the endpoint of a group's worst input
+  path, the top's own timing on sign-off's parasitics stands in for it.
 - Scan capture is not timed, and no automatic test patterns are delivered.
 - The open items of sign-off stand in ``signoff/pending``, which is empty.
 

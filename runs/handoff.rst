@@ -517,3 +517,244 @@ Not run
 - The handed-off ``pfc_top.spef`` is still the flow's one extraction, while
   the top's views now come from sign-off's. The partition's views are the
   layout's and were not compared.
+
+Top views pin group by pin group
+--------------------------------
+
+The comparison of release 1.3 judged the worst slack of each corner, path
+kind and check. It passed while single pin groups of the top views stood
+up to 19.2 ps off sign-off (section "Gaps that remain" above). We traced
+those gaps, mended them where the views are written and compared, and now
+judge every pin group. No layout stage input changed, and the abstracts
+came out byte for byte.
+
+Release 1.1's ``lkp_req_valid``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We loaded the patched top as the view session does at SS (sign-off's SS
+extraction, ``views.sdc``) and set the view's tables beside the timer's own
+checks at zero slews. All 552 input checks on ``clk`` agreed within
+0.01 ps but the two of ``lkp_req_valid``: the timer read 83.4 ps (rising)
+and 89.9 ps (falling) of setup from the clock pin, the view 108.4 and
+108.2 ps. The views SDC holds no ``set_driving_cell``, and ``write_sdc`` of
+the loaded session lists none, so a port driver is not the cause here.
+
+The worst paths cross ``remap16509`` (NAND3x1), whose B input sits on the
+net of the output ``lkp_req_ready``. A load on that port moves the timer's
+figure and leaves the view's alone:
+
+.. csv-table::
+   :header: "Load on ``lkp_req_ready`` (fF)", "Timer, rising ``lkp_req_valid`` (ps)", "Timer, falling (ps)"
+
+   0, 83.4, 89.9
+   4, 85.0, 90.5
+   20, 91.3, 95.7
+   60, 103.6, 104.5
+   92.16, 110.4, 109.7
+
+The view's 108.4 ps lies at 82.5 fF, which with the pin's own 9.66 fF is
+the top of the view's load table for that pin::
+
+   max_capacitance : 92.16000;
+   index_2("9.6631,23.04,46.08,92.16");
+
+The model writer times every input check with each output at the top of its
+table (the limit of its BUFx2 driver), and the timer keeps one slew a pin,
+the worst of all arcs into it. The slow edge of the loaded output net at
+``remap16509/B`` thus set the slew at ``remap16509/Y`` (20.9 ps unloaded,
+42.5 ps at 20 fF) and slowed the next buffer (32.0 to 39.8 ps). A Liberty
+check cannot depend on another pin's load, so the view must be written at
+the load that the chip is timed with. ``ring_in_ready`` is read inside the
+top too, which explains the ring inputs' setup gap of the grade (SS
+-6.5 ps, "not traced").
+
+``flow/handoff/views.tcl`` now applies the port loads of the functional
+constraints (``set_load 4``) and holds the slew at every pin inside the top
+that sits on an output's net. That is 3 pins in release 1.1 and 2 in the
+grade (``lkp_req_ready`` or ``ins_ready``, and ``ring_in_ready``) and 23 in
+the derivative. In release 1.1's SS view this changed only
+``lkp_req_valid``, ``ring_in_valid`` and the minimum period of ``ring_clk``
+(1,058.5 to 983.5 ps), and no output arc.
+
+The grade's ready inputs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold gaps of ``evict_ready``, ``ins_valid`` and ``lkp_rsp_ready`` had
+two causes, neither of them the state-dependent arcs named above.
+
+- Joined inputs. The view session timed gates with two input pins on one
+  net as switching together, sign-off one arc at a time. ``_31115_``
+  (OA331x1) has A2 and A3 on ``net6361``, and ``evict_ready``'s hold path
+  reaches its output through B3 at 518.75 ps joined and 523.74 ps apart,
+  the 5 ps that sign-off's arc showed. The derivative's settings already
+  time them apart. ``flow/handoff/views.tcl`` and the top's own timing in
+  ``flow/handoff/port_slack.tcl`` now source ``tools/joined_inputs.tcl``.
+- One path an endpoint. ``evict_ready``'s worst hold path at FF ends at
+  ``u_evict_queue.u_output.out_data[82]`` (D), where sign-off lists a
+  register path (32.5 ps from ``storage[0][82]``), so sign-off's facts
+  show ``evict_ready`` at 56.2 ps at best. OpenROAD on sign-off's inputs
+  (the grade's DEF, its FF extraction, ``func.sdc`` and sign-off's library
+  list, run by hand) reads 51.22 ps, the view 51.1 ps.
+  ``flow/handoff/compare.tcl`` now takes the top's own timing for a group
+  whose worst input path sign-off does not list. In the grade this applies
+  to ``evict_ready`` at SS, TT and FF and ``lkp_rsp_ready`` at SS and TT,
+  where the same OpenROAD runs read 82.88, 61.24, 51.22, 90.48 and
+  65.51 ps, and the top's own timing 82.9, 61.2, 51.2, 90.5 and 65.5 ps.
+
+The top's own timing as a reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative was rebuilt after its sign-off run, so no sign-off run read
+its DEF and the top's own timing on the flow's extraction served. Against
+it the release 1.3 views failed 34 of 84 groups as well as the new ones:
+outputs by 5 to 42 ps, and the ring inputs' setup by 2,427 ps. Two causes,
+both in the reference and not in the views:
+
+- The layout tool requires an output from the reference register's early
+  arrival at setup and late one at hold, and credits the clock tree shared
+  with the launching register::
+
+     1302.31 ^ u_merge.part_action[1][15]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+      -28.00 1274.31   clock uncertainty
+        9.61 1283.92   clock reconvergence pessimism
+
+  Sign-off takes the late arrival at setup and the early one at hold with
+  no credit (OpenROAD on the grade: ``1326.65 ^ u_stash.s6_key[3]``, late,
+  and ``0.00`` of credit). The layout session also counts from its own
+  reference register, which at TT in release 1.1 is
+  ``u_stash.signature[17][10]``, 4.6 ps later than sign-off's
+  ``u_stash.u_mem.read_data[52]``, so every port read 4.6 ps off sign-off
+  there.
+- The ring group of the derivative holds ``ring_rst_n``, whose only path is
+  the reset pins' ``set_max_delay`` (694.2 ps). The view holds no arc for
+  it.
+
+``flow/handoff/port_slack.tcl`` now times the top without the credit, moves
+each port's slack to sign-off's arrivals at sign-off's register (or
+at its own where no sign-off run serves) and leaves out paths that only an
+exception bounds. Since then the top's own timing of release 1.1 and of the
+grade agrees with sign-off within 0.2 ps in every group that sign-off
+lists.
+
+The comparison
+~~~~~~~~~~~~~~
+
+``flow/handoff/compare.tcl`` keeps the 12 lines of worst slack and now
+also judges each group, clock, direction and check at each corner (84 per
+product). A group fails when it differs by more than 5 ps or when only one
+side has it. Each layout row names the endpoint of its worst path, and the
+report says which reference each group was judged against.
+
+Results
+~~~~~~~
+
+Each product's ``make handoff-views`` at commit ``f6be65c`` with these
+changes, 6 threads, one product at a time. "Before" is the views of the
+release 1.3 hand-off script on the same layouts, in the same comparison.
+Largest gap of any pin group, view from the reference register minus the
+reference, in ps:
+
+.. csv-table::
+   :header: "Product", "Reference", "SS before", "SS after", "TT before", "TT after", "FF before", "FF after", "Target"
+
+   release 1.1, sign-off ``pfc_top_eco``, -19.2, -1.7, -11.0, +1.3, -7.2, +1.5, 130 s
+   grade, sign-off ``pfc_top_fast``, -6.5, -1.4, -4.6, +1.7, -3.3, -0.8, 152 s
+   derivative, own timing, -2.9, -1.5, -1.6, -1.6, -1.6, -1.6, 153 s
+
+The groups that the release 1.3 record left open, after the fix:
+
+.. csv-table::
+   :header: "Product", "Group", "Check", "Before (record)", "SS", "TT", "FF"
+
+   release 1.1, ``lookup_request`` in, setup, "SS -19.2, TT -11.0, FF -7.2", +0.1, -0.1, -0.0
+   grade, ``eviction`` in, hold, "SS -5.2, TT -7.5, FF -5.1", -0.1, +0.1, -0.1
+   grade, ``insert`` in, hold, "SS -6.1", -0.1, +0.1, -0.1
+   grade, ``lookup_response`` in, hold, "SS -7.9, TT -5.9", -0.1, +0.0, -0.0
+   grade, ``ring`` in, setup, "SS -6.5", +0.0, +0.1, -0.1
+
+Every product reports ``84 of 84 pin groups within 5.0 ps``. The 12 summary
+lines moved by at most 3.1 ps (release 1.1, SS input setup, now +0.0).
+Joined inputs timed apart moved clock-to-output arcs by at most 0.6 ps and
+single input checks by up to 21.7 ps (the grade's ``lkp_req_key[93]`` hold
+at SS, whose group's worst port lies elsewhere).
+
+Port by port, the view against the top's own timing (which agrees with
+sign-off as above) stays within 1.8 ps in the grade and 2.4 ps in the
+derivative. In release 1.1, 31 of 3,048 port checks differ by 5.0 to
+7.0 ps, all on ``ins_key`` ports with the heaviest input nets (``[5]``,
+``[71]``, ``[95]`` and five more, 9.5 to 15.1 fF): the view reads setup
+pessimistic and hold optimistic by the same amount. The view gives such a
+net as one pin capacitance, which the BUFx2 of the port drivers sees whole
+in the wrapper, while the layout and sign-off see it behind the wire's
+resistance. With a BUFx24 on every input on both sides (a scratch copy of
+the SS session), ``ins_key[5]`` read -2.8 and +2.6 ps and no port more than
+2.9 ps. Their groups stay within 0.2 ps, since other ports are worse. The
+rest was not traced.
+
+Bad inputs
+~~~~~~~~~~
+
+Each was run with ``make handoff-check-wrapper`` on release 1.1's work
+folder and exited 2:
+
+- The release 1.3 views of release 1.1. All 12 summary lines passed, and
+  the groups failed::
+
+     SS lookup_request clk in setup: view from the reference register 14.6 ps, signoff 33.8 ps (-19.2) FAIL
+     81 of 84 pin groups within 5.0 ps of the signoff
+
+- ``tests/cases/handoff_view_delayed.tcl`` with ``lkp_req_ready`` 10 ps
+  later. The 12 summary lines passed, and 6 groups failed.
+- ``tests/cases/handoff_view_without_arcs.tcl``, a copy without the arcs
+  of ``lkp_req_ready``::
+
+     SS lookup_request clk out setup: view - ps, signoff 208.4 ps, nothing to compare FAIL
+
+The same target on the real views passed all 84.
+
+What failed on the way
+~~~~~~~~~~~~~~~~~~~~~~
+
+One run of release 1.1 wrote its views from the flow's extraction although
+sign-off's run matched the DEF, and the comparison stopped on it
+(``sign-off counts clk at SS from u_stash.u_mem.read_data[52]$_DFF_P_/CLK,
+but build/handoff_work/layout_SS.tsv measured another register``). The
+Makefile looked the run up with ``python3 ... | grep -qx``, and under
+``pipefail`` the listing's broken pipe (``BrokenPipeError``) after grep's
+first match made the lookup fail. It did so 36 times in 200 tries on this
+machine, under load from other jobs. grep now reads every digest, which
+failed 0 times in 200. The run was repeated, and the figures above are
+from the repeat.
+
+One corner a session
+~~~~~~~~~~~~~~~~~~~~
+
+The log of each of the top's view sessions lists the libraries read: those
+of its own corner and the partition's view of that corner, nothing else,
+for all three products. The partition views that the hand-off copies were
+written the same way (their logs in ``build/pfc_part/views`` and
+``build/fast/pfc_part/views``). Their fastest clock-to-output falls with
+the corner as it should: release 1.1's partition 282.5, 196.1 and 145.9 ps
+at SS, TT and FF, the grade's 320.4, 226.6 and 168.2 ps, and the tops
+153.1, 105.4 and 78.2 ps (release 1.1). The FF sessions read both of the
+kit's SIMPLE RVT FF files, whose contents are equal byte for byte.
+
+The partitions read 45 (release 1.1) and 102 (grade) of their outputs
+inside too. Copies of their SS views written with those slews held, in a
+scratch folder, moved the input checks by at most 2.1 ps (the grade's
+``op_flush`` setup) and the grade's minimum period of ``clk`` from 871.0 to
+822.0 ps. The released partition views stay as they are.
+
+Not run
+~~~~~~~
+
+- ``make handoff`` as a whole. The stamps of the layout stages no longer
+  match the build, so make would rebuild the layouts. We ran
+  ``handoff-views`` for each product with every layout input given to make
+  with ``-o``, also in the budget step's own make call, and read the
+  commands back from ``make -n`` first.
+- Sign-off of the rebuilt derivative. Its views come from the flow's
+  extraction and were judged against the top's own timing.
+- The OpenROAD sessions above were run by hand and are no part of the
+  target.
+- The manifests name ``f6be65c`` and a modified tree.

@@ -42,19 +42,25 @@ if {[file exists $json_file]} {
 }
 
 # Worst slack of each group, clock, direction and check, from the rows of
-# one session, with the clock arrivals at its reference registers.
+# one session, with the port and endpoint of that worst path and the clock
+# arrivals at its reference registers.
 proc group_slacks {file} {
   set worst [dict create]
   set ports [dict create]
   set arrivals [dict create]
+  set worst_ports [dict create]
   foreach row [read_table $file] {
     switch -- [lindex $row 0] {
       port {
-        lassign $row kind port group clock direction check slack
+        if {[llength $row] != 8} {
+          error "unexpected port line in $file: [join $row { }]"
+        }
+        lassign $row kind port group clock direction check slack endpoint
         set key [list $group $clock $direction $check]
         dict set ports [list $port $direction $check] $key
         if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
           dict set worst $key $slack
+          dict set worst_ports $key [list $port $endpoint]
         }
       }
       reference {
@@ -66,15 +72,17 @@ proc group_slacks {file} {
       }
     }
   }
-  return [list $worst $ports $arrivals]
+  return [list $worst $ports $arrivals $worst_ports]
 }
 
 # The sign-off's facts give, for each endpoint, the slack of its worst path
 # and that path's startpoint. Inputs are judged by the paths that start at
 # them, outputs by their own endpoint. Each port keeps the group and clock
-# that the top's own timing found for it.
+# that the top's own timing found for it. The startpoint of each endpoint
+# and check is returned too.
 proc signoff_slacks {file ports} {
   set worst [dict create]
+  set starts [dict create]
   foreach row [read_table $file] {
     if {[lindex $row 0] ne "slack"} {
       continue
@@ -84,6 +92,7 @@ proc signoff_slacks {file ports} {
     }
     lassign $row kind side check output slack endpoint startpoint
     set check [lindex $check end]
+    dict set starts [list $endpoint $check] $startpoint
     set direction [expr {$output ? "out" : "in"}]
     set port [expr {$output ? $endpoint : $startpoint}]
     if {![dict exists $ports [list $port $direction $check]]} {
@@ -95,7 +104,7 @@ proc signoff_slacks {file ports} {
       dict set worst $key $slack
     }
   }
-  return $worst
+  return [list $worst $starts]
 }
 
 # SHIFT TO THE REFERENCE REGISTER
@@ -120,12 +129,15 @@ set channel [open $report_file w]
 puts $channel "reference: $reference ($reason)"
 puts "compared with the $reference: $reason"
 set summary [dict create]
+set group_faults {}
+set group_count 0
 foreach corner $corners {
   lassign [group_slacks $work/view_$corner.tsv] view
-  lassign [group_slacks $work/layout_$corner.tsv] layout ports arrivals
+  lassign [group_slacks $work/layout_$corner.tsv] layout ports arrivals worst_ports
+  set starts [dict create]
   if {$reference eq "signoff"} {
     set facts $signoff_dir/timing/func/$corner/sta.tsv
-    set chosen [signoff_slacks $facts $ports]
+    lassign [signoff_slacks $facts $ports] chosen starts
 
     # The shift must use the register that sign-off counted from.
     foreach row [read_table $facts] {
@@ -146,13 +158,30 @@ foreach corner $corners {
     lassign $arrival early late pin
     puts $channel "  $clock at the top's reference register $pin: $early ps early, $late ps late"
   }
-  puts $channel [format "%-16s %-9s %-4s %-6s %9s %9s %9s %9s %9s %9s" group clock dir check view shifted layout \
-    $reference view-ref shift-ref]
+  puts $channel [format "%-16s %-9s %-4s %-6s %9s %9s %9s %9s %9s %9s  %s" group clock dir check view shifted layout \
+    $reference view-ref shift-ref against]
   foreach key [lsort -unique [concat [dict keys $view] [dict keys $layout]]] {
     lassign $key group clock direction check
+    incr group_count
     set slack [expr {[dict exists $view $key] ? [dict get $view $key] : "-"}]
     set own [expr {[dict exists $layout $key] ? [dict get $layout $key] : "-"}]
     set other [expr {[dict exists $chosen $key] ? [dict get $chosen $key] : "-"}]
+    set against $reference
+    set hidden ""
+
+    # Sign-off lists one path for each endpoint. Where the group's worst
+    # input path ends at an endpoint whose listed path starts elsewhere,
+    # sign-off does not show that path, and the top's own timing on the
+    # same parasitics stands in for the group.
+    if {$reference eq "signoff" && $direction eq "in" && [dict exists $worst_ports $key]} {
+      lassign [dict get $worst_ports $key] port endpoint
+      set start [list $endpoint $check]
+      if {![dict exists $starts $start] || [dict get $starts $start] ne $port} {
+        set other $own
+        set against layout
+        set hidden "(sign-off lists $endpoint from [expr {[dict exists $starts $start] ? [dict get $starts $start] : {no path}}])"
+      }
+    }
     set moved "-"
     set raw_difference "-"
     set difference "-"
@@ -163,9 +192,16 @@ foreach corner $corners {
       set raw_difference [expr {$slack - $other}]
       set difference [expr {$moved - $other}]
       dict lappend summary [list $corner $direction $check] [list $slack $moved $other]
+      if {abs($difference) > $gap_limit} {
+        lappend group_faults [format "%s %s %s %s %s: view from the reference register %.1f ps, %s %.1f ps (%+.1f) FAIL" \
+          $corner $group $clock $direction $check $moved $against $other $difference]
+      }
+    } else {
+      lappend group_faults "$corner $group $clock $direction $check: view [figure $slack] ps, $against [figure $other] ps, nothing to compare FAIL"
     }
-    puts $channel [format "%-16s %-9s %-4s %-6s %9s %9s %9s %9s %9s %9s" $group $clock $direction $check \
-      [figure $slack] [figure $moved] [figure $own] [figure $other] [figure $raw_difference] [figure $difference]]
+    puts $channel [format "%-16s %-9s %-4s %-6s %9s %9s %9s %9s %9s %9s  %s" $group $clock $direction $check \
+      [figure $slack] [figure $moved] [figure $own] [figure [expr {[dict exists $chosen $key] ? [dict get $chosen $key] : "-"}]] \
+      [figure $raw_difference] [figure $difference] [string trim "$against $hidden"]]
   }
 }
 
@@ -206,8 +242,22 @@ foreach corner $corners {
     }
   }
 }
+
+# EVERY PIN GROUP
+# Each group, clock, direction and check must also come within the gap
+# limit, since the worst over all ports can hide a group far off.
+foreach line $group_faults {
+  puts $channel $line
+  puts $line
+}
+set line "[expr {$group_count - [llength $group_faults]}] of $group_count pin groups within $gap_limit ps of the $reference"
+puts $channel $line
+puts $line
 close $channel
+
 if {$faults > 0} {
   puts "$faults of [expr {4 * [llength $corners]}] comparisons differ from the $reference by more than $gap_limit ps"
+}
+if {$faults > 0 || [llength $group_faults] > 0} {
   exit 1
 }

@@ -19,6 +19,45 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# JOINED INPUTS
+# Two input pins of a gate on one net are timed one arc at a time, as
+# sign-off times them. Timed together, they made the grade's ready inputs
+# read up to 7.9 ps pessimistic on hold.
+source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] tools joined_inputs.tcl]
+
+# OUTPUT NETS READ INSIDE THE TOP
+# The model writer times every input check with each output loaded to the top
+# of its table (92 fF at a BUFx2), and the timer carries the slow slew of such
+# a net into any input path that meets it in a gate (lkp_req_valid beside
+# lkp_req_ready, 25 ps at SS). The slews on those nets inside the top are
+# held at what the functional port loads give.
+set drivers [file join [file dirname $::env(SDC_FILE)] drivers.sdc]
+if {![file exists $drivers]} {
+  set drivers constraints/$level/drivers.sdc
+}
+set channel [open $drivers]
+set loads [lsearch -all -inline -regexp [split [read $channel] \n] {^set_load }]
+close $channel
+if {[llength $loads] == 0} {
+  error "$drivers sets no port load"
+}
+foreach line $loads {
+  eval $line
+}
+
+set held 0
+foreach port [all_outputs] {
+  foreach pin [get_pins -quiet -of_objects [get_property $port net] -filter "direction==input"] {
+    foreach side {min max} {
+      foreach edge {rise fall} {
+        set_assigned_transition -$side -$edge [get_property $pin slew_${side}_$edge] $pin
+      }
+    }
+    incr held
+  }
+}
+puts "views: $corner, slews held at $held pins on output nets, loads from $drivers"
+
 # TIMING VIEW
 write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
 

@@ -92,14 +92,14 @@ Open, and not judged by any check:
   by design, the flow's single extraction (FF input hold up to 6.6 ps), and
   gates with two input pins on one net (SS input hold, the partition's
   `mbist_mode` hold), which the grade's flow does not yet time apart.
-- The top views agree with sign-off within 1.3 ps per corner, path kind and
-  check in the release run, but single pin groups differ more in the run
-  that fixed the comparison (runs/handoff.rst, section "Gaps that remain"):
-  the grade's ready inputs read up to 7.9 ps pessimistic on input hold,
-  where the two timers time state-dependent arcs of a few cells apart, and
-  release 1.1's view holds `lkp_req_valid` 19.2 ps pessimistic at SS, where
-  the model writer adds 25 ps that its own timing does not show (not
-  traced).
+- The top views agree with sign-off within 1.7 ps in every pin group at SS,
+  TT and FF, now that the hand-off writes them at the port loads, times
+  joined inputs apart and judges each group (runs/handoff.rst, section "Top
+  views pin group by pin group"). The derivative was judged against its own
+  timing there, as no sign-off run had read its current layout. Single ports
+  can differ more: release 1.1's `ins_key` ports with the heaviest input
+  nets read up to 7.0 ps pessimistic on setup and 6.4 ps optimistic on hold,
+  because the view gives each such net as one pin capacitance.
 - The grade's partition flow times `mbist_mode` into the memory collars,
   which no sign-off mode times at the core clock, and reads about -53 ps
   there.
