@@ -660,8 +660,17 @@ xcheck:
 .PHONY: xcheck
 
 # SIGN-OFF
+# Runs of some checks alone write to folders of their own, so that they
+# never empty a whole sign-off run's folder.
+ONLY_DIR := $(BUILD)/signoff_only
+
 bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(ONLY_DIR)/bench-$*
+
+# The bench alone, for CI, where the counter change's mutants would take the
+# run past its time; they run in the change's sign-off.
+bench-only-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out $(ONLY_DIR)/bench-only-$*
 
 # A grade runs release 1.1's sources and bench at another core period. Its
 # mutants and coverage come out as the patched top's and the partition's,
@@ -669,7 +678,7 @@ bench-%:
 # the core clock, so CI checks the grade's lock and design file alone and
 # leaves its bench to the grade's sign-off.
 design-%:
-	signoff run signoff/$*.toml --only lock,design
+	signoff run signoff/$*.toml --only lock,design --out $(ONLY_DIR)/design-$*
 
 early-pfc_part: $(BUILD)/pfc_part/place_detail/pfc_part.odb
 	signoff run signoff/$(SIGNOFF_pfc_part).toml --early $(BUILD)/pfc_part/place/pfc_part.def
@@ -680,16 +689,18 @@ early-pfc_top: $(BUILD)/pfc_top/synth/pfc_top.v
 .PHONY: bench-% design-% early-pfc_part early-pfc_top
 
 # WHOLE SIGN-OFF
-# Release 1.3 signs off three products: release 1.1 (release 1.0's partition
-# and the ECO on release 1.0's routed top), the 1.125 GHz grade (both levels
-# built afresh) and the rectangular derivative (a new top around release
-# 1.1's partition). Each product is rebuilt to GDS, the sign-off command runs
-# on its partition and then on its top, which needs the partition's verdict,
-# and then the project's own checks of both levels run. Every step runs even
-# after a failure, and the target fails if any step failed. An open item
-# listed in signoff/pending does not fail it. SIGNOFF_FLAGS passes options to
-# the sign-off command, such as --release. signoff-1.0, signoff-1.1,
-# signoff-fast and signoff-rect sign off one product each.
+# Release 1.4 signs off six configurations: release 1.1 (release 1.0's
+# partition and the ECO on release 1.0's routed top), the 1.125 GHz grade
+# (both levels built afresh), and the derivative's spare-cell base and its
+# metal-only counter change, which rebuild release 1.3's derivative byte for
+# byte as the base's start. Each product is rebuilt to GDS, the sign-off
+# command runs on its partition and then on its top, which needs the
+# partition's verdict, and then the project's own checks of both levels run.
+# Every step runs even after a failure, and the target fails if any step
+# failed. An open item listed in signoff/pending does not fail it.
+# SIGNOFF_FLAGS passes options to the sign-off command, such as --release.
+# signoff-1.0, signoff-1.1, signoff-fast and signoff-rect sign off one product
+# each, and signoff-meco the base and the counter change.
 SIGNOFF_PART_OWN := check-pfc_part check-final-pfc_part scan-pfc_part
 SIGNOFF_TOP_OWN  := check-final-pfc_top scan-pfc_top flat budgets readpath mbist-exceptions clock-tree xcheck
 SIGNOFF_OWN      := $(SIGNOFF_PART_OWN) $(SIGNOFF_TOP_OWN)
@@ -698,29 +709,30 @@ SIGNOFF_FLAGS    ?=
 # The sign-off targets choose each product's grade themselves. A GRADE given
 # on the command line would reach every make below them, so that a line
 # builds another product's folders, beside the line that owns them.
-SIGNOFF_TARGETS := signoff signoff-1.0 signoff-1.1 signoff-fast signoff-rect
+SIGNOFF_TARGETS := signoff signoff-1.0 signoff-1.1 signoff-fast signoff-rect signoff-meco
 
 $(SIGNOFF_TARGETS): grade-unset
 
 grade-unset:
 	@test -z "$(GRADE)" || { echo "$(MAKECMDGOALS): run the sign-off targets without GRADE"; exit 1; }
 
-# The grade runs beside release 1.1 and the derivative, which places release
-# 1.1's partition and so follows it. Each of the two lines logs to a file of
-# its own, printed when both have ended. The patched sources and design files
-# that both lines read are written before they start.
+# The grade runs beside release 1.1 and the release 1.4 products, which place
+# release 1.1's partition and so follow it, since every top's sign-off reads
+# the partition's run in build/signoff/pfc_part. Each of the two lines logs
+# to a file of its own, printed when both have ended. The patched sources and
+# design files that both lines read are written before they start.
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@$(MAKE) --no-print-directory eco-sources grade-designs rect-design
+	@$(MAKE) --no-print-directory eco-sources grade-designs rect-design meco-sources release-1.4-designs
 	@{ $(MAKE) --no-print-directory signoff-1.1; echo $$? > $(SIGNOFF_LOGS)/1.1.status; \
-	   $(MAKE) --no-print-directory signoff-rect; echo $$? > $(SIGNOFF_LOGS)/rect.status; \
-	 } > $(SIGNOFF_LOGS)/release_1.1_and_derivative.log 2>&1 & \
+	   $(MAKE) --no-print-directory signoff-meco; echo $$? > $(SIGNOFF_LOGS)/meco.status; \
+	 } > $(SIGNOFF_LOGS)/release_1.1_and_1.4.log 2>&1 & \
 	$(MAKE) --no-print-directory signoff-fast > $(SIGNOFF_LOGS)/grade.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/fast.status; \
 	wait; \
-	cat $(SIGNOFF_LOGS)/release_1.1_and_derivative.log $(SIGNOFF_LOGS)/grade.log; \
-	failed=0; for product in 1.1 rect fast; do \
+	cat $(SIGNOFF_LOGS)/release_1.1_and_1.4.log $(SIGNOFF_LOGS)/grade.log; \
+	failed=0; for product in 1.1 meco fast; do \
 	  code=$$(cat $(SIGNOFF_LOGS)/$$product.status 2>/dev/null); \
 	  echo "signoff-$$product exit $${code:-unknown}"; \
 	  test "$$code" = 0 || failed=1; \
@@ -770,6 +782,25 @@ signoff-rect:
 	  $(MAKE) --no-print-directory GRADE=rect $$check || { echo "FAIL $$check (derivative)"; status=1; }; \
 	done; \
 	exit $$status
+
+# The base starts from release 1.3's derivative, rebuilt by its own rules,
+# and the counter change from the base. Both read release 1.1's partition
+# sign-off as the derivative does.
+signoff-meco:
+	@status=0; \
+	$(MAKE) --no-print-directory route-pfc_part views-pfc_part gds-pfc_part || status=1; \
+	$(MAKE) --no-print-directory GRADE=rect route-pfc_top gds-pfc_top || status=1; \
+	$(MAKE) --no-print-directory base meco release-1.4-designs synth-meco meco-cones || status=1; \
+	sum=$$(sha256sum $(BUILD)/pfc_part/final/pfc_part.def | cut -c1-64); report=$(SIGNOFF_DIR)/pfc_part/report.json; \
+	if ! { [ -f $$report ] && python3 -c '$(partition_run_serves)' $$report "$$sum" $(if $(filter --release,$(SIGNOFF_FLAGS)),1,0); }; then \
+	  signoff run signoff/pfc_part.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	fi; \
+	signoff run signoff/pfc_top_base.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pfc_top_meco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory base-checks || status=1; \
+	$(MAKE) --no-print-directory meco-checks || status=1; \
+	exit $$status
+
 
 signoff-1.0:
 	@status=0; \
@@ -889,7 +920,7 @@ $(MECO)/pfc_top_meco.json: $(MECO)/design.json designs/grade.py
 meco-sources: $(MECO)/design.json
 release-1.4-designs: $(ECO)/pfc_top_base.json $(MECO)/pfc_top_meco.json
 bench-pfc_top_base design-pfc_top_base: $(ECO)/pfc_top_base.json
-bench-pfc_top_meco design-pfc_top_meco: $(MECO)/pfc_top_meco.json
+bench-pfc_top_meco bench-only-pfc_top_meco design-pfc_top_meco: $(MECO)/pfc_top_meco.json
 
 .PHONY: meco-sources release-1.4-designs
 
@@ -919,7 +950,13 @@ $(BASE)/inputs.sha: FORCE
 	  flow/corners.tcl $(wildcard flow/pfc_top/*.tcl) $(RECT_SETTINGS) $(BLOCK_VIEWS_pfc_top) \
 	  $(wildcard constraints/pfc_top/*.sdc constraints/pfc_top_rect/*.sdc) tools/tools.mk $(PNR_HOOKS),$(PNR_THREADS) $(TOOL_VERSIONS))
 
+# The base is built on release 1.3's derivative alone: a rebuild of it that
+# drifted from the released DEF stops here.
+RECT_RELEASED_MD5 := 1d0fe1d9f0b6701a
+
 $(BASE)/finish/pfc_top.odb: $(BASE)/inputs.sha
+	@md5sum $(RECT_TOP)/final/pfc_top.def | cut -c1-16 | grep -qx $(RECT_RELEASED_MD5) \
+	  || { echo "base: $(RECT_TOP)/final/pfc_top.def is not release 1.3's derivative ($(RECT_RELEASED_MD5))"; exit 1; }
 	@rm -rf $(addprefix $(BASE)/,add route finish final logs) && mkdir -p $(BASE)/logs $(BASE)/route
 	@echo "base: spares"
 	@$(call spares_env,$(BASE)) SPARES_START=$(RECT_TOP)/final/pfc_top.odb \
@@ -973,12 +1010,15 @@ synth-meco: $(MECO)/synth/pfc_top.v
 # The registers whose next state the change alters, by the same solver as
 # release 1.1's ECO, against the derivative's synthesis.
 $(MECO)/cones/inputs.sha: $(MECO)/synth/pfc_top.v FORCE
-	$(call stamp,$(MECO)/synth/pfc_top.v $(RECT_TOP)/synth/pfc_top.v flow/eco/cones.py $(ECO_LIBS),)
+	$(call stamp,$(MECO)/synth/pfc_top.v $(RECT_TOP)/synth/pfc_top.v flow/eco/cones.py flow/meco/register_names.py \
+	  $(ECO_LIBS),)
 
 $(MECO)/cones/cones.tsv: $(MECO)/cones/inputs.sha
 	@echo "meco: changed cones"
-	@python3 flow/eco/cones.py $(RECT_TOP)/synth/pfc_top.v $(MECO)/synth/pfc_top.v $@ $(MECO)/cones/cones.rpt \
+	@python3 flow/meco/register_names.py $(RECT_TOP)/synth/pfc_top.v $(MECO)/synth/pfc_top.v $(MECO)/cones/pfc_top.v
+	@python3 flow/eco/cones.py $(RECT_TOP)/synth/pfc_top.v $(MECO)/cones/pfc_top.v $@ $(MECO)/cones/cones.rpt \
 	  $(ECO_LIBS) || { rm -f $@; exit 1; }
+	@cat $(MECO)/cones/cones.rpt
 
 meco-cones: $(MECO)/cones/cones.tsv
 
@@ -994,12 +1034,20 @@ $(MECO)/finish/pfc_top.odb: $(MECO)/inputs.sha
 	@$(call spares_env,$(MECO)) MECO_START=$(BASE)/final/pfc_top.odb MECO_PATCH=eco/counters/gates.txt \
 	  $(call pnr_blocks_run,flow/meco/patch.tcl) > $(MECO)/logs/patch.log 2>&1 || { tail -20 $(MECO)/logs/patch.log; exit 1; }
 	@grep "^patch:" $(MECO)/logs/patch.log
+	@nets=$$(wc -l < $(MECO)/patch/nets.txt); \
+	bound=$$(python3 -c 'import sys, tomllib; print(next(goal["max"] for goal in tomllib.load(open(sys.argv[1], "rb"))["goal"] if goal["figure"] == "nets_rerouted"))' signoff/pfc_top_meco.toml); \
+	test "$$nets" -le "$$bound" || { echo "meco: the patch changes $$nets nets, over the bound of $$bound in signoff/pfc_top_meco.toml"; exit 1; }
 	@echo "meco: changed nets"
 	@$(call route_held,$(MECO)/route,$(MECO)/patch)
 	@echo "meco: finish"
 	@$(call spares_env,$(MECO)) FINISH_DEF=$(MECO)/route/pfc_top.def \
 	  $(call pnr_blocks_run,flow/spares/finish.tcl) > $(MECO)/logs/finish.log 2>&1 || { tail -20 $(MECO)/logs/finish.log; exit 1; }
 	@cat $(MECO)/finish/slack.rpt
+	@echo "meco: changed paths"
+	@$(call spares_env,$(MECO)) $(call pnr_blocks_run,flow/meco/paths.tcl) > $(MECO)/logs/paths.log 2>&1 \
+	  || { tail -20 $(MECO)/logs/paths.log; exit 1; }
+	@tail -n +2 $(MECO)/paths/slack.rpt | sort -t '	' -k2,2g | head -1 | awk -F '\t' '{ print "worst setup at SS into the counters:", $$2, "ps" }'
+	@tail -n +2 $(MECO)/paths/slack.rpt | sort -t '	' -k3,3g | head -1 | awk -F '\t' '{ print "worst hold at FF into the counters:", $$3, "ps" }'
 
 $(MECO)/final/pfc_top.gds: $(MECO)/finish/pfc_top.odb $(BUILD)/pfc_part/final/pfc_part.gds flow/gds.py
 	@echo "gds: meco"
@@ -1164,8 +1212,9 @@ picture-routed-eco: doc/pfc_top_eco_routed.png
 # timing views at SS, TT and FF, the parasitics of the flow's one extraction
 # corner, one SDC per mode written by the timer, and beside the partition's
 # SDCs the port budgets that the routed top gives each instance. Each view is
-# then read back, the top's view is timed in a wrapper against the top's own
-# timing, and a manifest lists every file with its checksum.
+# then read back, the top's view is timed in a wrapper against the top's
+# sign-off, or its own timing where no sign-off run read its DEF, each pin
+# group to 5 ps, and a manifest lists every file with its checksum.
 HANDOFF        := $(BUILD)/handoff
 HANDOFF_WORK   := $(BUILD)/handoff_work
 HANDOFF_MODES  := func mbist shift
@@ -1191,12 +1240,14 @@ handoff_views_env = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF) HANDOFF_
 # The top's sign-off run counts when it read a DEF equal to the handed-off
 # one. Its extraction of each corner then serves the top's views and the
 # wrapper comparison, and its timing facts name the reference registers.
-# Otherwise the flow's one extraction serves every corner.
+# Otherwise the flow's one extraction serves every corner. grep reads every
+# digest, because under pipefail a grep -q that stops at the first could
+# break the pipe of the listing and drop the run.
 read_def_digests = import json, sys; \
   print("\n".join(digest for path, digest in json.load(open(sys.argv[1]))["inputs"].items() if path.endswith(".def")))
 handoff_signoff_run = sum=$$(sha256sum $(HANDOFF)/pfc_top/pfc_top.def | cut -c1-64); \
   report=$(SIGNOFF_DIR)/$(TOP_SIGNOFF)/report.json; \
-  if [ -f $$report ] && python3 -c '$(read_def_digests)' $$report | grep -qx $$sum; then \
+  if [ -f $$report ] && python3 -c '$(read_def_digests)' $$report | grep -x $$sum > /dev/null; then \
     echo $(SIGNOFF_DIR)/$(TOP_SIGNOFF); fi > $(HANDOFF_WORK)/signoff_run
 handoff_spef  = $${run:+$$run/parasitics/$$corner.spef}
 handoff_facts = $${run:+$$run/timing/func/$$corner/sta.tsv}
@@ -1348,7 +1399,7 @@ endif
 CI_STEPS := grade-designs bench-pfc_part bench-pfc_top bench-pfc_top_eco xcheck place-pfc_part check-pfc_part \
             equiv-pfc_part early-pfc_part early-pfc_top design-pfc_part_fast design-pfc_top_fast \
             fast-place-pfc_part fast-check-pfc_part fast-early-pfc_part fast-early-pfc_top \
-            design-pfc_top_rect
+            design-pfc_top_rect design-pfc_top_base design-pfc_top_meco bench-only-pfc_top_meco
 CI_NEEDS_check-pfc_part := place-pfc_part
 CI_NEEDS_equiv-pfc_part := place-pfc_part
 CI_NEEDS_early-pfc_part := place-pfc_part
@@ -1363,6 +1414,9 @@ CI_NEEDS_fast-check-pfc_part  := fast-place-pfc_part
 CI_NEEDS_fast-early-pfc_part  := fast-place-pfc_part
 CI_NEEDS_fast-early-pfc_top   := grade-designs
 CI_NEEDS_design-pfc_top_rect  := grade-designs
+CI_NEEDS_design-pfc_top_base  := grade-designs
+CI_NEEDS_design-pfc_top_meco  := grade-designs
+CI_NEEDS_bench-only-pfc_top_meco := grade-designs
 
 ci:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci

@@ -610,3 +610,112 @@ by +11.1 ps in every mode (a scan input in ``u_dispatch``). The longest scan
 chains hold 535 flops, shift setup has +5,155 ps at SS, and the trial's
 shift simulation found all 26 chains at their expected length. The ring
 crossing is covered in R4.
+
+Release 1.4 review
+------------------
+
+The plan of release 1.4, spare cells in the derivative's top and the
+counter change made in metal only on them, was reviewed twice before the
+base was built. The first review, of the plan as ordered, found M1 to M4.
+The second was made by a reviewer who had no part in the work, on the spare
+plan (``flow/spares/settings.tcl``), the placement, held routing and splice
+scripts, the mapping script, the hand gate patch, both sign-off
+configurations and the Makefile's release 1.4 rules, with the trial builds
+``build/base_trial`` and ``build/meco_trial`` as evidence. That reviewer
+reduced the logic of the 64 counter flops in the trial's final netlist to
+Liberty functions and proved it against the patched RTL with Yosys (the
+same model proves release 1.3's netlist against the old RTL and fails on a
+wrong specification). No sign-off, simulation or layout session was run for
+the second review. S1 to S5 are serious; the minor findings follow the
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - Clear-on-write loses the events between a read and the write that
+       clears, about 95 core cycles at full rate.
+     - Clear-on-read: the read clears at the edge that captures the value.
+     - The bench's reads with an event in the capture cycle and the cycle
+       after, whose reads sum to the events.
+   * - M2
+     - Spare flops with their clocks tied off fail the project's clock-tree
+       check, which fails on a register clock pin with no arrival.
+     - The check counts the design's registers and leaves out, and reports,
+       spare flops whose clocks stand on a tie net.
+     - The clock-tree check on release 1.3's derivative, with its reports
+       unchanged line for line, and on the base (35 spare flops left out).
+   * - M3
+     - At 2% in a uniform grid with a narrow menu, the spares within reach
+       of the register file could not make the change, and under "add no
+       cell" the ECO would carry none of it.
+     - About 3% spares, twice as dense over the control units, a wider menu
+       and a hand mapping before the base was built. The mapping was known
+       when the plan was set, and the trials moved the plan: the first
+       channel, which holds the counters, got five clusters, and every
+       cluster four NOR4 and three NAND4.
+     - The spare check's counts and distances on the base, and the spares
+       used and left in the ECO.
+   * - M4
+     - Release 1.1's routing stage lets the router move neighbouring nets
+       and clock trunks, so held layers and a bound on rerouted nets taken
+       from the patch would both fail.
+     - The changed nets are routed in a session of their own in which every
+       other net's wiring is held as special wiring, and their wiring is
+       spliced into the start's DEF.
+     - The ECO's ``frozen`` check with its ``layers`` and its
+       ``nets_rerouted`` goal, and the base's ``nets_rerouted`` goal.
+   * - S1
+     - The gate patch moved ``LOOKUP_COUNT``'s bit 1 in place of the carry
+       on ``remap10011``, whose pins the final netlist has the other way
+       round from synthesis. One event took 0x0001 to 0x0004.
+     - The rewire names pin B. Every rewire was then listed with the net it
+       leaves and that net's driver, and each was checked against its role.
+     - Sign-off's ``equiv`` check of the ECO's netlist against the patched
+       RTL's synthesis, and the bench on the ECO's netlist.
+   * - S2
+     - The spare stages extracted their parasitics before the constraints
+       had set the kit's wire and via resistances, so the SPEF and the
+       stage's slack read guessed resistances (1.35 times release 1.3's on
+       unchanged nets).
+     - The finish reads the constraints first, as the flow's own finish
+       does.
+     - The base's stage slack against release 1.3's, and the hand-off's
+       views against sign-off.
+   * - S3
+     - Held M1 fails on the V1 vias' own M1 shapes, the held routing redraws
+       the whole wiring of every release net that it touches, so all signal
+       masks change, and a typed-in bound on rerouted nets can drift from the
+       patch.
+     - The ECO may change M1 to M7 and V1 to V6; ``[frozen] layers`` holds
+       M8, M9, V7 and V8. The stage stops when the patch's net list is
+       longer than the bound in the sign-off configuration. The base's goal
+       bounds its rerouted nets by its tie nets.
+     - The ECO's ``frozen`` check and goals, and the stage's own stop.
+   * - S4
+     - A ring reset after a counter read has reached the core drops the
+       response, and the count of that interval is gone.
+     - Documented in the interface note, section "Statistics counters"; the
+       gates follow the RTL, which clears at the core.
+     - The bench's resets in mid-access.
+   * - S5
+     - ``dont_touch`` stands only in the database; the DEF, netlist and SDC
+       drop it, so a chip team's repair could strip the spares.
+     - The hand-off carries the spare list and a ``set_dont_touch`` file,
+       and the integration note describes the spares.
+     - The hand-off's manifest.
+
+The minor findings: the dense columns first stood on the regular ones and
+now stand between them; the dense columns reach 200 um, short of the
+insert engine's east end at 223 um; every register lies within 25 um of a
+cluster in a straight line, but 21 were over it by Manhattan distance; one
+tie cell drives each cluster's inputs, so a used spare reroutes its
+cluster's tie net; no spare can stand in for a narrower gate, since the
+mapping leaves no input on a tie; the ECO stage has no repair step; and
+ECO wires run at default spacing beside clock nets with a wider rule, as
+release 1.3's routing does.

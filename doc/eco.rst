@@ -148,3 +148,139 @@ Risks
   that repair may not win back, since their cells stay as they are.
 - The transplant depends on register names matching between the new
   netlist and the routed top. A leaf that cannot be matched stops the ECO.
+
+Release 1.4 counter change
+==========================
+
+Release 1.4 makes the four statistics counters (``LOOKUP_COUNT``,
+``HIT_COUNT``, ``INSERT_COUNT``, ``EVICT_COUNT``, 0x08 to 0x0B)
+clear-on-read and saturating (interface note, section "Statistics
+counters"). The derivative's top changes in metal only from release 1.4, so
+the change is made on the spare-cell base (floorplan note, section "Spare
+cells of the derivative") without adding, removing, resizing or moving a
+cell. The product is ``pfc_top_meco``, built in ``build/meco``.
+
+Change
+------
+
+``eco/counters/rtl.patch``, applied after release 1.1's patches, gives
+each counter a next state of its own in ``pfc_regs``: a read of the
+counter's address takes the count and restarts it at the event sampled at
+that edge; a full count holds; otherwise the count adds the event. A read
+is an access with ``access_valid`` high and ``access_write`` low, which
+never fails at these addresses. Writes still fail in the decode, which the
+patch leaves alone. The testbench, the reference model and the bench's
+list of tests change by patches of their own in the same folder.
+
+The patched sources are synthesized with the derivative's settings, and
+release 1.1's cone comparison (``make meco-cones``) sets each register's
+cone beside its cone in the derivative's synthesis. Synthesis names the
+counters after their new cell kind (``$_SDFFE_PP0P_`` for ``$_SDFF_PP0_``),
+so ``flow/meco/register_names.py`` gives them their old names first. The
+comparison put 3,555 points to the solver, proved 3,491 equal and found
+64 different, none undecided: exactly the 64 counter flops changed, and no
+output, memory or partition pin.
+
+Gate patch
+----------
+
+The patch is written by hand at the gates, on the base's netlist, in
+``eco/counters/gates.txt``. It keeps the existing incrementers, carry
+chains and reset terms and adds, for each counter:
+
+- a full-count detector, four ``NOR4`` of the inverted count bits (the scan
+  flops give ``QN``) and a ``NAND4``, whose output (``room``) is high while
+  the count is not full;
+- the event gated by ``room`` in both polarities (``AND2``, ``NAND2``),
+  which replaces the raw event at bit 0 and at the root of the carry
+  chain, so a full count takes no event;
+- a keep term, ``NOR2`` of the inverted reset and the counter's clear,
+  which replaces the reset term on every bit's last gate, so a read clears
+  bits 15 to 1 through the existing reset logic;
+- for bit 0, an ``AOI21`` and an ``INVx1`` that add the event of the read's
+  edge, outside reset (``AND2`` of reset and event), to the cleared count.
+
+A read window shared by the four counters (three ``NAND4`` on address bits
+15 to 4, a ``NAND4`` of valid, not write, bit 3 and not bit 2, a ``NOR4``
+and an ``INVx1``) and one ``NOR3`` each on address bits 1 and 0 give the
+clears. ``INSERT_COUNT``'s bit 2 takes its reset inverted, so an ``OR2``
+gives it the keep term inverted. ``LOOKUP_COUNT``'s chain starts at a new
+``NOR2`` of the gated inverted event and inverted bit 0, a gate less than
+the release's two ``AND2``. ``EVICT_COUNT``'s chain is the longest, so its
+bits 8 and up take their carry from a ``NAND4`` of the event, bits 0 to 7
+and a ``NAND2`` of the upper full-count gates; with bits 8 to 15 all high
+and bits 0 to 7 too, that carry is held back, which is a full count.
+
+In all, 58 gates and 92 rewired pins. The reviewer's netlist proof of the
+first trial found one rewire on the wrong pin (design review, S1); every
+rewire was then listed with the net it leaves and checked against its role.
+
+Mapping and routing
+-------------------
+
+``flow/meco/patch.tcl`` maps each gate onto the nearest free spare of its
+master, from the mean place of the pins and mapped gates it connects, in
+the patch's order. The full-count gates come first, so they take the spares
+nearest their counters. The spare's inputs leave the tie net for the
+gate's nets, and the rewires move their pins. The stage stops if any input
+of a used spare would stay on its tie, and when the list of changed nets
+exceeds the bound in the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Place
+     - Spares used
+     - Farthest from its pins' centre
+   * - ``c32``
+     - first channel, y = 134 um
+     - 8 (4 NOR4, 2 NAND4, NOR3, NOR2)
+     - 22.2 um
+   * - ``c26``
+     - first channel, y = 145 um
+     - 13 (4 NOR4, 3 NAND4, 2 AND2, NOR3, NOR2, NAND2, AOI21)
+     - 20.0 um
+   * - ``c33``
+     - first channel, y = 156 um
+     - 14 (4 NOR4, 2 NAND4, 2 AND2, 2 INVx1, NOR3, NAND2, NOR2, AOI21)
+     - 16.0 um
+   * - ``c27``
+     - first channel, y = 167 um
+     - 12 (3 NOR4, 2 INVx1, 2 AND2, NOR3, NOR2, AOI21, NAND2, OR2)
+     - 21.0 um
+   * - ``c34``
+     - first channel, y = 178 um
+     - 10 (2 NOR4, 2 NAND4, 2 AND2, NAND2, NOR2, AOI21, INVx1)
+     - 14.8 um
+   * - ``c02``
+     - band, x = 100 um
+     - 1 (NAND2)
+     - 28.2 um
+
+The gates stand 8.5 um on average from the centre of what they connect.
+817 spares remain free, with free spares of all 18 kinds (spare check on
+the change, which also finds the 58 used spares to be exactly those of the
+mapping, with no input left on a tie).
+
+The patch changes 170 nets: its 58 new nets, the 106 nets of the release
+whose pins it moved or added to, and the tie nets of the six clusters whose
+spares it used. Those nets lose their wiring and are routed in a session of
+their own, with every other net's wiring held as special wiring, and their
+wiring is spliced into the base's DEF. Every other net's entry in the DEF
+and the whole supply wiring are unchanged, line for line. The router
+redraws each changed net whole, so the changed masks are M1 (the new V1
+vias' own shapes) to M7 and V1 to V6; M8, M9, V7 and V8 are held by the
+sign-off's ``frozen`` check.
+
+Timing
+------
+
+``flow/meco/paths.tcl`` times every path into the 64 counter flops on the
+stage's extraction, one corner a scene. The worst setup at SS is +29.3 ps,
+into ``INSERT_COUNT``'s bit 0 from ``access_valid`` through the read window
+and the keep term; the worst of the carry chains is +34.5 ps, into
+``LOOKUP_COUNT``'s bit 15. The worst hold at FF is +48.7 ps. The first
+trial, with the first plan's spares, missed setup at SS by 238.7 ps, which
+moved the plan (floorplan note, section "Reach"). No repair was needed;
+repair, had it been, could have used spares only.

@@ -605,3 +605,139 @@ At FF the thinnest hold margin is 4.1 ps, on ``res_ins_key`` of
 ``u_part2``. In the first trial the farthest instance's lookup bus had 44.5
 ps, and most of its path was hold padding on the trunk that feeds all four
 instances (design review R1).
+
+Spare cells of the derivative
+-----------------------------
+
+From release 1.4 the derivative's top changes in metal only, so its base
+(``pfc_top_base``) carries spare cells: release 1.3's routed top with spare
+clusters added by a scripted stage, every cell of release 1.3 in its place.
+The plan is ``flow/spares/settings.tcl``, and the counter change of the
+same release (doc/eco.rst, section "Release 1.4 counter change") was known
+when it was set.
+
+Grid and menu
+~~~~~~~~~~~~~
+
+The top's registers stand in the band and in the upper parts of the three
+channels. The clusters follow them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Centres
+     - Clusters
+   * - band, regular
+     - x = 20 to 340 um every 40 um, y = 193 and 215 um
+     - 18
+   * - band, over the flush control and the insert engine
+     - x = 80, 120, 160, 200 um, between the regular columns
+     - 8
+   * - channels, regular
+     - x = 92.96, 180.66, 268.35 um, y = 145 and 167 um
+     - 6
+   * - first channel, over the register file and the ring node
+     - x = 92.96 um, y = 134, 156 and 178 um
+     - 3
+
+The register file and the ring node stand in the first channel, between
+``u_part0`` and ``u_part1``, so that channel holds five clusters over 44 um.
+Each cluster holds 25 RVT spares and one ``TIELOx1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Per cluster
+   * - ``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``NOR3x1``, ``OR2x2``
+     - 1 each
+   * - ``NAND4xp75``
+     - 3
+   * - ``NOR4xp75``
+     - 4
+   * - ``AND2x2``, ``INVx1``
+     - 2 each
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+   * - ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``AOI22x1``
+     - 1 each
+   * - ``XOR2xp5``, ``XNOR2xp5``
+     - 1 each
+   * - ``DFFHQNx1`` (clock and data tied low, no scan, no reset)
+     - 1
+
+That is 875 spares, 3.3% of the 26,441 cells of release 1.3's top, and 35
+tie cells. The kit has no two-input mux, so a mux is an ``AO22`` with an
+inverter. The four-input gates are ``xp75``, the only four-input size.
+``XOR2x1`` and ``XNOR2x1`` carry M2 shapes of their own, so their
+``xp5`` sizes stand in, which fit under more of the release's wiring.
+No spare is SLVT.
+
+Placement and ties
+~~~~~~~~~~~~~~~~~~
+
+Spares may not disturb a wire of the release, so each goes into a run of
+free sites that at most one M1 or M2 wire or via of the release crosses,
+with a free site on each side. A cell with M2 shapes of its own takes a run
+that none crosses. The stage takes the nearest such run within 20 um of the
+cluster's centre, cell by cell. Every spare input, clock pins included,
+goes to the cluster's tie net, and every output is open. Spares and tie
+cells are ``dont_touch``, outside the scan chains and outside any repair.
+The fill is removed for the spares and placed again.
+
+The tie nets are routed in a session of their own, in which every other
+net's wiring is held as special wiring, so that the router can neither move
+it nor rip it up. Left free, the router also moves neighbouring nets and
+clock trunks. The tie nets' wiring is then spliced into release 1.3's DEF,
+whose every other line stays as it was, and the final database is read back
+from that DEF.
+
+Reach
+~~~~~
+
+The spare check (``make base-checks``, spare check on the base) gives:
+
+- every one of the 4,882 top registers lies within 20.0 um of a cluster's
+  bounding box in a straight line, against the 25 um of the plan (27.2 um
+  rectilinear, ``u_lookup_ingress.ingress_key[48]``, midway between the
+  band's columns at 20 and 60 um);
+- the farthest top register from a free spare of each kind is 21.5 to
+  25.5 um away, and 27.8 um for the spare flop.
+
+The counter change was mapped by hand onto this plan before the base was
+released. It takes 58 spares, at most a quarter of any kind within 50 um of
+the register file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Within 50 um of the register file
+     - Used by the counter change
+   * - ``NOR4xp75``
+     - 79
+     - 17
+   * - ``NAND4xp75``
+     - 60
+     - 9
+   * - ``AND2x2``
+     - 40
+     - 8
+   * - ``INVx1``
+     - 39
+     - 5
+   * - ``NAND2x1``, ``NOR2x1``
+     - 20 each
+     - 5 each
+   * - ``NOR3x1``, ``AOI21x1``
+     - 20 each
+     - 4 each
+   * - ``OR2x2``
+     - 19
+     - 1
+
+The first plan, at two NOR4 to a cluster and three clusters in the first
+channel, left the eviction counter's full-count gates 50 to 80 um from its
+flops and missed setup at SS by 238.7 ps in the first trial of the change;
+the plan was changed before the base was built.

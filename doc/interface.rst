@@ -393,22 +393,26 @@ returns each to its reset value; a ring reset alone changes none.
      - ``LOOKUP_COUNT``
      - R
      - 0
-     - lookups accepted, modulo 2\ :sup:`16`
+     - lookups accepted, modulo 2\ :sup:`16`; since the last read and
+       saturating in release 1.4's counter change
    * - 0x09
      - ``HIT_COUNT``
      - R
      - 0
-     - lookup responses with ``hit``, modulo 2\ :sup:`16`
+     - lookup responses with ``hit``, modulo 2\ :sup:`16`; since the last read and
+       saturating in release 1.4's counter change
    * - 0x0A
      - ``INSERT_COUNT``
      - R
      - 0
-     - inserts accepted, modulo 2\ :sup:`16`
+     - inserts accepted, modulo 2\ :sup:`16`; since the last read and
+       saturating in release 1.4's counter change
    * - 0x0B
      - ``EVICT_COUNT``
      - R
      - 0
-     - records written to the eviction queue, modulo 2\ :sup:`16`
+     - records written to the eviction queue, modulo 2\ :sup:`16`; since the last read and
+       saturating in release 1.4's counter change
    * - 0x0C
      - ``MBIST_CYCLES``
      - R
@@ -427,6 +431,33 @@ returns each to its reset value; a ring reset alone changes none.
 
 Addresses from 0x0F up are not in the map. In release 1.0, 0x0D and 0x0E were
 not in the map either and answered with the error bit.
+
+Statistics counters
+~~~~~~~~~~~~~~~~~~~
+
+In release 1.4's counter change (``pfc_top_meco``), the four statistics
+counters at 0x08 to 0x0B are cleared by a read and hold at 0xFFFF. Up to
+release 1.3, and in the spare-cell base, each counts modulo 2\ :sup:`16`.
+At one lookup a cycle a 16-bit count wraps every 62 us, well inside a
+host's polling interval, so the host could not tell how often it had
+wrapped. Now each read covers exactly the interval since the previous read
+of the same counter, and 0xFFFF says that the interval overflowed.
+
+- A ring read of a counter returns its value and clears it at the same core
+  edge. An event sampled at that edge counts in the next interval, so two
+  reads never lose an event or count one twice.
+- A counter holds at 0xFFFF instead of wrapping to 0.
+- A write to a counter fails with the error bit and clears nothing, as a
+  write to any read-only register does. A read of any other address clears
+  no counter.
+- The core reset clears every counter, as before.
+
+A read clears its counter when it reaches the core. A ring reset after that
+point can drop the response on its way back, and the host then sees a
+failed access while the count of that interval is gone. A host that resets
+the ring must take the next read of each counter as the start of a new
+interval. A ring reset before the request reaches the core leaves the
+counter as it was.
 
 Level registers
 ~~~~~~~~~~~~~~~

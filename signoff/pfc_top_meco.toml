@@ -15,10 +15,16 @@ def = "build/meco/final/pfc_top.def"
 gds = "build/meco/final/pfc_top.gds"
 
 # FROZEN
+# The base's routed top is the start. The change may rewire M1 to M7 and the
+# vias V1 to V6: the router redraws the whole wiring of every net that the
+# patch touches, four of those nets (reset and event buffers) already run on
+# M6 and M7, and each new V1 via carries its own M1 shape. M8, M9 and their
+# vias carry the supply mesh alone and stay as they are.
 [frozen]
 start = "build/base/final/pfc_top.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the change is made in metal only on the base: spare gates already placed are wired in, and no cell is added, removed, resized or moved"
+layers = ["M8", "M9", "V7", "V8"]
+reason = "the change is made in metal only on the base: spare gates already placed are wired in, no cell is added, removed, resized or moved, and the supply mesh layers stay as they are"
 
 # ECO GOALS
 [[goal]]
@@ -36,3 +42,10 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The router takes only the patch's nets: its new nets, the release's nets
+# whose pins it moves or adds to, and the tie nets of the spares it uses,
+# which the stage lists in build/meco/patch/nets.txt.
+[[goal]]
+figure = "nets_rerouted"
+max = 170

@@ -64,7 +64,7 @@ gate lookup_next_n  AOI21x1_ASAP7_75t_R Y=lookup_next0_n A1=lookup_clear A2=look
 gate lookup_next   INVx1_ASAP7_75t_R Y=lookup_next0 A=lookup_next0_n
 rewire _30032_/A2 lookup_taken
 rewire _30032_/B3 lookup_taken_n
-rewire remap10011/A lookup_carry1
+rewire remap10011/B lookup_carry1
 rewire _30036_/A1 lookup_carry1
 rewire u_ctrl.u_regs.lookup_count[0]$_SDFF_PP0_/D lookup_next0
 rewire _30032_/A1 lookup_keep

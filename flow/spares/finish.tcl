@@ -25,8 +25,17 @@ if {$wiring_faults > 0} {
   error "$wiring_faults wiring faults"
 }
 
+# TIMING
+source $flow_dir/spares/constraints.tcl
+
+# The constraints source the kit's wire and via resistances, which the
+# extraction below needs, as in the flow's own finish.
+read_fast_corner
+set ::clock_tree_built 1
+read_constraints $out/constraints.rpt
+set_propagated_clock [all_clocks]
+
 # HAND-OFF FILES
-file mkdir $out
 write_db $out/$level.odb
 write_db $final/$level.odb
 write_def $final/$level.def
@@ -35,27 +44,6 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final/$level.spef
 
 # REPORT
-# The spare flops' clocks are tied low, so the constraint check lets their
-# clock pins off by name, and them alone.
-rename check_setup check_setup_every_pin
-proc check_setup {args} {
-  set at [lsearch -exact $args >]
-  set report [lindex $args [expr {$at + 1}]]
-  check_setup_every_pin {*}[lreplace $args $at [expr {$at + 1}]] > $report.all
-  set input [open $report.all]
-  set output [open $report w]
-  foreach line [split [read $input] \n] {
-    if {![regexp {^\s*spare_c[0-9]+_DFFHQNx1_[0-9]+/CLK\s*$} $line]} {
-      puts $output $line
-    }
-  }
-  close $input
-  close $output
-}
-read_fast_corner
-set ::clock_tree_built 1
-read_constraints $out/constraints.rpt
-set_propagated_clock [all_clocks]
 read_spef $final/$level.spef
 if {[info exists corner_scenes]} {
   read_constraints $out/constraints_final.rpt
