@@ -1222,7 +1222,7 @@ HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(call level_dir,$(level))/finish/$(
                     $(call level_dir,$(level))/final/$(level).gds) $(BLOCK_VIEWS_pfc_top)
 # The level may be a shell variable, so its folder is chosen by the shell.
 handoff_dir     = $$(test "$(1)" = pfc_top && echo $(TOP_BUILD) || echo $(PART_BUILD)/$(1))
-handoff_env     = LEVEL=$(1) BUILD_DIR=$(call handoff_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
+handoff_env     = LEVEL=$(1) BUILD_DIR=$(call handoff_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS_OVERRIDE=$(CHECK_SETTINGS) \
                   SDC_DIR_pfc_part=$(SDC_DIR_pfc_part) SDC_DIR_pfc_top=$(SDC_DIR_pfc_top)
 
 # An SDC of the hand-off may source no script and name no path of this
@@ -1337,6 +1337,7 @@ ifeq ($(GRADE),fast)
 	@$(call abstract_pins_check,$(PINS_REFERENCE),$(HANDOFF)/pfc_top/pfc_top.lef,$(HANDOFF)/checks/abstract_pins.rpt) \
 	  || touch $(HANDOFF_WORK)/abstract_pins.failed
 endif
+	@$(if $(HANDOFF_EXTRAS),$(MAKE) --no-print-directory $(HANDOFF_EXTRAS))
 	@tclsh flow/handoff/manifest.tcl $(HANDOFF)
 	@echo "hand-off: $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s"
 	@test ! -e $(HANDOFF_WORK)/abstract_pins.failed || { echo "hand-off FAIL: the top abstract's pins do not compare equal with release 1.1's"; exit 1; }
@@ -1376,13 +1377,33 @@ abstract-pins:
 	@$(call abstract_pins_check,$(PINS_REFERENCE),$(PINS_ABSTRACT),$(PINS_REPORT))
 
 # Release 1.1 hands off the patched top, the grade its own two levels into
-# build/fast/handoff, and the derivative its top beside release 1.1's
-# partition into build/rect/handoff. Release 1.0's top stays available. With
-# GRADE set, handoff hands off that product alone.
+# build/fast/handoff, and release 1.4 the counter change's top beside release
+# 1.1's partition into build/meco/handoff, with the spare list, a dont_touch
+# file for the spares, the changed masks and the base's layout. Release 1.0's
+# top and release 1.3's derivative (handoff-rect) stay available. With GRADE
+# set, handoff hands off that product alone.
+HANDOFF_MECO := GRADE=rect TOP_BUILD=$(MECO) TOP_SIGNOFF=pfc_top_meco HANDOFF=$(MECO)/handoff \
+                HANDOFF_WORK=$(MECO)/handoff_work CHECK_SETTINGS=flow/check/release_1.4_settings.tcl \
+                HANDOFF_EXTRAS=handoff-meco-extras
+
+handoff-meco-extras:
+	@mkdir -p $(HANDOFF)/base
+	@cp $(BASE)/final/pfc_top.def $(BASE)/final/pfc_top.gds $(HANDOFF)/base/
+	@python3 flow/meco/masks.py $(BASE)/final/pfc_top.def $(MECO)/final/pfc_top.def $(HANDOFF)/pfc_top/pfc_top_masks.rpt \
+	  | sed 's/^/  /'
+	@awk -F '\t' 'NR == FNR { if (FNR > 1) used[$$3] = $$1; next } \
+	  FNR == 1 { print $$0 "\tused_by"; next } { print $$0 "\t" ($$1 in used ? used[$$1] : "-") }' \
+	  $(MECO)/patch/gates.tsv $(BASE)/add/spares.tsv > $(HANDOFF)/pfc_top/pfc_top_spares.tsv
+	@{ echo "# Spare and tie cells of the top, which the DEF and the netlist do not mark."; \
+	  echo "set_dont_touch [get_cells {spare_c*}]"; } > $(HANDOFF)/pfc_top/pfc_top_spares.sdc
+	@echo "  $$(( $$(wc -l < $(HANDOFF)/pfc_top/pfc_top_spares.tsv) - 1 )) spare and tie cells listed, $$(( $$(wc -l < $(MECO)/patch/gates.tsv) - 1 )) in use"
 ifeq ($(GRADE),)
 handoff: $(ECO)/final/pfc_top.gds
 	@$(MAKE) --no-print-directory TOP_BUILD=$(ECO) TOP_SIGNOFF=pfc_top_eco handoff-views
 	@$(MAKE) --no-print-directory GRADE=fast handoff-views
+	@$(MAKE) --no-print-directory $(HANDOFF_MECO) handoff-views
+
+handoff-rect:
 	@$(MAKE) --no-print-directory GRADE=rect handoff-views
 
 handoff-1.0:
@@ -1391,7 +1412,7 @@ else
 handoff: handoff-views
 endif
 
-.PHONY: handoff handoff-1.0 handoff-views handoff-check-sdc handoff-check-abstract handoff-check-wrapper abstract-pins
+.PHONY: handoff handoff-1.0 handoff-rect handoff-meco-extras handoff-views handoff-check-sdc handoff-check-abstract handoff-check-wrapper abstract-pins
 
 # CI
 # Every step runs and reports. A step whose input step failed is marked

@@ -9,7 +9,22 @@ proc describe {path} {
   set level [lindex [file split $path] 0]
   set name [file tail $path]
   set root [file rootname $name]
+  if {$level eq "base"} {
+    switch -glob -- $name {
+      *.def { return [list $level def - "routed layout of the spare-cell base, the metal-only change's start"] }
+      *.gds { return [list $level gds - "the spare-cell base merged with the kit's cells; the memories are empty cells"] }
+    }
+  }
   switch -glob -- $name {
+    *_spares.tsv {
+      return [list $level spares - "every spare and tie cell with its master and place, and the gate of the change that uses it"]
+    }
+    *_spares.sdc {
+      return [list $level sdc - "set_dont_touch for the spare and tie cells, which the DEF and the netlist do not carry"]
+    }
+    *_masks.rpt {
+      return [list $level masks - "masks that the metal-only change alters against the base, layer by layer"]
+    }
     *.odb  { return [list $level database - "routed database of the layout tool"] }
     *.def  { return [list $level def - "routed layout"] }
     *.gds  { return [list $level gds - "merged with the kit's cells; the memories are empty cells"] }
