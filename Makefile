@@ -541,7 +541,7 @@ define port_path_rules
 port-paths-$(1): $(call level_dir,$(1))/finish/$(1).odb
 	@rm -rf $(call level_dir,$(1))/port_paths && mkdir -p $(call level_dir,$(1))/port_paths
 	@LEVEL=$(1) BUILD_DIR=$(call level_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_$(1)) \
-	  SIGNOFF_RUN=$$(or $$(PORT_PATHS_SIGNOFF),$(SIGNOFF_DIR)/$(call signoff_name,$(1))) \
+	  SETTINGS_OVERRIDE=$(CHECK_SETTINGS) SIGNOFF_RUN=$$(or $$(PORT_PATHS_SIGNOFF),$(SIGNOFF_DIR)/$(call signoff_name,$(1))) \
 	  PORT_PATHS_OUT=$(call level_dir,$(1))/port_paths $$(call pnr_run,flow/check/port_paths.tcl) \
 	  > $(call level_dir,$(1))/port_paths/port_paths.log 2>&1; \
 	  status=$$$$?; cat $(call level_dir,$(1))/port_paths/port_paths.rpt 2>/dev/null; \
@@ -1060,6 +1060,20 @@ $(MECO)/final/pfc_top.gds: $(MECO)/finish/pfc_top.odb $(BUILD)/pfc_part/final/pf
 
 meco: $(MECO)/final/pfc_top.gds
 .PHONY: synth-meco meco-cones meco
+
+# The changed paths again on sign-off's extraction of the same layout, one
+# corner at a time, beside the stage's own figures. The stage's extraction
+# reads more wire capacitance than sign-off's, so its slacks may be lower;
+# a stage slack over sign-off's by more than 5 ps fails.
+meco-paths: $(MECO)/finish/pfc_top.odb
+	@for corner in SS FF; do \
+	  rm -rf $(MECO)/paths_$$corner && mkdir -p $(MECO)/paths_$$corner; \
+	  $(call spares_env,$(MECO)) PATHS_OUT=$(MECO)/paths_$$corner PATHS_SPEF=$(SIGNOFF_DIR)/pfc_top_meco/parasitics/$$corner.spef \
+	    $(call pnr_blocks_run,flow/meco/paths.tcl) > $(MECO)/paths_$$corner/paths.log 2>&1 \
+	    || { tail -5 $(MECO)/paths_$$corner/paths.log; exit 1; }; \
+	done
+	@awk -F '\t' -f flow/meco/paths_gap.awk $(MECO)/paths/slack.rpt $(MECO)/paths_SS/slack.rpt $(MECO)/paths_FF/slack.rpt
+.PHONY: meco-paths
 
 # RELEASE 1.4 CHECKS
 # The spare check reads a product's final database and judges its spares

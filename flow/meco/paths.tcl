@@ -3,15 +3,16 @@ source $flow_dir/corners.tcl
 source $flow_dir/spares/constraints.tcl
 
 # The changed paths: every path into the 64 counter flops, at SS for setup
-# and at FF for hold, on the stage's own extraction.
-set out $::env(SPARES_DIR)/paths
+# and at FF for hold, on the stage's own extraction or on PATHS_SPEF.
+set out [expr {[info exists ::env(PATHS_OUT)] ? $::env(PATHS_OUT) : "$::env(SPARES_DIR)/paths"}]
+set spef [expr {[info exists ::env(PATHS_SPEF)] ? $::env(PATHS_SPEF) : "$::env(SPARES_DIR)/final/$level.spef"}]
 file mkdir $out
 read_db $::env(SPARES_DIR)/final/$level.odb
 read_fast_corner
 set ::clock_tree_built 1
 read_constraints $out/constraints.rpt
 set_propagated_clock [all_clocks]
-read_spef $::env(SPARES_DIR)/final/$level.spef
+read_spef $spef
 if {[info exists corner_scenes]} {
   read_constraints $out/constraints_final.rpt
 }
