@@ -1061,6 +1061,18 @@ $(MECO)/final/pfc_top.gds: $(MECO)/finish/pfc_top.odb $(BUILD)/pfc_part/final/pf
 meco: $(MECO)/final/pfc_top.gds
 .PHONY: synth-meco meco-cones meco
 
+# The routed counter change in doc/, drawn as release 1.1's.
+doc/pfc_top_meco_routed.png: $(MECO)/finish/pfc_top.odb flow/picture_top.tcl
+	@mkdir -p $(MECO)/picture
+	@QT_QPA_PLATFORM=offscreen LEVEL=pfc_top BUILD_DIR=$(MECO) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SETTINGS_OVERRIDE=flow/check/release_1.4_settings.tcl DEF_FILE=$(MECO)/final/pfc_top.def ROUTED=1 \
+	  IMAGE=$(MECO)/picture/pfc_top.png openroad -no_splash -gui -exit flow/picture_top.tcl > $(MECO)/picture/picture.log 2>&1 \
+	  || { tail -10 $(MECO)/picture/picture.log; exit 1; }
+	@convert $(MECO)/picture/pfc_top.png -resize 60% -colors 16 $@
+
+picture-routed-meco: doc/pfc_top_meco_routed.png
+.PHONY: picture-routed-meco
+
 # The changed paths again on sign-off's extraction of the same layout, one
 # corner at a time, beside the stage's own figures. The stage's extraction
 # reads more wire capacitance than sign-off's, so its slacks may be lower;
