@@ -763,17 +763,20 @@ signoff-fast:
 	exit $$status
 
 # The derivative places release 1.1's partition, whose sign-off it needs. A
-# whole run of that sign-off on the same partition DEF serves, if it had the
-# release bars whenever they are asked for; otherwise it runs here first.
+# whole run of that sign-off on the same partition DEF and GDS serves, if it
+# had the release bars whenever they are asked for; otherwise it runs here
+# first.
 partition_run_serves = import json, sys; report = json.load(open(sys.argv[1])); \
-  digests = [digest for path, digest in report["inputs"].items() if path.endswith(".def")]; \
-  sys.exit(0 if report["verdict"] != "PARTIAL" and (report["release"] or sys.argv[3] == "0") and sys.argv[2] in digests else 1)
+  digests = [digest for path, digest in report["inputs"].items() if path.endswith((".def", ".gds"))]; \
+  sys.exit(0 if report["verdict"] != "PARTIAL" and (report["release"] or sys.argv[3] == "0") \
+    and all(sum in digests for sum in sys.argv[2].split()) else 1)
 
 signoff-rect:
 	@status=0; \
 	$(MAKE) --no-print-directory route-pfc_part views-pfc_part gds-pfc_part || status=1; \
 	$(MAKE) --no-print-directory GRADE=rect route-pfc_top gds-pfc_top rect-design || status=1; \
-	sum=$$(sha256sum $(BUILD)/pfc_part/final/pfc_part.def | cut -c1-64); report=$(SIGNOFF_DIR)/pfc_part/report.json; \
+	sum=$$(sha256sum $(BUILD)/pfc_part/final/pfc_part.def $(BUILD)/pfc_part/final/pfc_part.gds | cut -c1-64); \
+	report=$(SIGNOFF_DIR)/pfc_part/report.json; \
 	if ! { [ -f $$report ] && python3 -c '$(partition_run_serves)' $$report "$$sum" $(if $(filter --release,$(SIGNOFF_FLAGS)),1,0); }; then \
 	  signoff run signoff/pfc_part.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	fi; \
@@ -791,7 +794,8 @@ signoff-meco:
 	$(MAKE) --no-print-directory route-pfc_part views-pfc_part gds-pfc_part || status=1; \
 	$(MAKE) --no-print-directory GRADE=rect route-pfc_top gds-pfc_top || status=1; \
 	$(MAKE) --no-print-directory base meco release-1.4-designs synth-meco meco-cones || status=1; \
-	sum=$$(sha256sum $(BUILD)/pfc_part/final/pfc_part.def | cut -c1-64); report=$(SIGNOFF_DIR)/pfc_part/report.json; \
+	sum=$$(sha256sum $(BUILD)/pfc_part/final/pfc_part.def $(BUILD)/pfc_part/final/pfc_part.gds | cut -c1-64); \
+	report=$(SIGNOFF_DIR)/pfc_part/report.json; \
 	if ! { [ -f $$report ] && python3 -c '$(partition_run_serves)' $$report "$$sum" $(if $(filter --release,$(SIGNOFF_FLAGS)),1,0); }; then \
 	  signoff run signoff/pfc_part.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	fi; \
@@ -1427,10 +1431,13 @@ ifeq ($(GRADE),)
 handoff: $(ECO)/final/pfc_top.gds
 	@$(MAKE) --no-print-directory TOP_BUILD=$(ECO) TOP_SIGNOFF=pfc_top_eco handoff-views
 	@$(MAKE) --no-print-directory GRADE=fast handoff-views
-	@$(MAKE) --no-print-directory $(HANDOFF_MECO) handoff-views
+	@$(MAKE) --no-print-directory handoff-meco
 
 handoff-rect:
 	@$(MAKE) --no-print-directory GRADE=rect handoff-views
+
+handoff-meco:
+	@$(MAKE) --no-print-directory $(HANDOFF_MECO) handoff-views
 
 handoff-1.0:
 	@$(MAKE) --no-print-directory handoff-views
@@ -1438,7 +1445,7 @@ else
 handoff: handoff-views
 endif
 
-.PHONY: handoff handoff-1.0 handoff-rect handoff-meco-extras handoff-views handoff-check-sdc handoff-check-abstract handoff-check-wrapper abstract-pins
+.PHONY: handoff handoff-1.0 handoff-rect handoff-meco handoff-meco-extras handoff-views handoff-check-sdc handoff-check-abstract handoff-check-wrapper abstract-pins
 
 # CI
 # Every step runs and reports. A step whose input step failed is marked
