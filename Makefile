@@ -973,11 +973,11 @@ $(BASE)/finish/pfc_top.odb: $(BASE)/inputs.sha
 	  $(call pnr_blocks_run,flow/spares/finish.tcl) > $(BASE)/logs/finish.log 2>&1 || { tail -20 $(BASE)/logs/finish.log; exit 1; }
 	@cat $(BASE)/finish/slack.rpt
 
-$(BASE)/final/pfc_top.gds: $(BASE)/finish/pfc_top.odb $(BUILD)/pfc_part/final/pfc_part.gds flow/gds.py
+$(BASE)/final/pfc_top.gds: $(BASE)/finish/pfc_top.odb $(PART_BUILD)/pfc_part/final/pfc_part.gds flow/gds.py
 	@echo "gds: base"
 	@klayout -zz -r flow/gds.py -rd design=pfc_top -rd def_file=$(BASE)/final/pfc_top.def \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS) $(abspath $(RECT_TOP)/final/pfc_part_stream.lef)" \
-	  -rd gds_files="$(GDS_CELLS)" -rd block_gds_files=$(BUILD)/pfc_part/final/pfc_part.gds \
+	  -rd gds_files="$(GDS_CELLS)" -rd block_gds_files=$(PART_BUILD)/pfc_part/final/pfc_part.gds \
 	  -rd allow_empty='fake.*' -rd out_file=$@ > $(BASE)/final/gds.log 2>&1 \
 	  || { tail -20 $(BASE)/final/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(BASE)/final/gds.log
@@ -1053,11 +1053,11 @@ $(MECO)/finish/pfc_top.odb: $(MECO)/inputs.sha
 	@tail -n +2 $(MECO)/paths/slack.rpt | sort -t '	' -k2,2g | head -1 | awk -F '\t' '{ print "worst setup at SS into the counters:", $$2, "ps" }'
 	@tail -n +2 $(MECO)/paths/slack.rpt | sort -t '	' -k3,3g | head -1 | awk -F '\t' '{ print "worst hold at FF into the counters:", $$3, "ps" }'
 
-$(MECO)/final/pfc_top.gds: $(MECO)/finish/pfc_top.odb $(BUILD)/pfc_part/final/pfc_part.gds flow/gds.py
+$(MECO)/final/pfc_top.gds: $(MECO)/finish/pfc_top.odb $(PART_BUILD)/pfc_part/final/pfc_part.gds flow/gds.py
 	@echo "gds: meco"
 	@klayout -zz -r flow/gds.py -rd design=pfc_top -rd def_file=$(MECO)/final/pfc_top.def \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS) $(abspath $(RECT_TOP)/final/pfc_part_stream.lef)" \
-	  -rd gds_files="$(GDS_CELLS)" -rd block_gds_files=$(BUILD)/pfc_part/final/pfc_part.gds \
+	  -rd gds_files="$(GDS_CELLS)" -rd block_gds_files=$(PART_BUILD)/pfc_part/final/pfc_part.gds \
 	  -rd allow_empty='fake.*' -rd out_file=$@ > $(MECO)/final/gds.log 2>&1 \
 	  || { tail -20 $(MECO)/final/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(MECO)/final/gds.log

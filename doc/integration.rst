@@ -285,6 +285,29 @@ share. The partition's own drop is release 1.1's (0.41%).
 Cells. The derivative's top holds 26,441 cells, none of them SLVT, and its
 synthesis gave 19,326 cells, as release 1.1's patched top.
 
+Spare cells and the counter change (release 1.4)
+------------------------------------------------
+
+Release 1.4 hands off ``pfc_top_meco``: release 1.3's derivative top with
+875 spare cells in 35 clusters (the spare-cell base, ``pfc_top_base``) and
+the counter change made on them in metal only. Pins, outline, views and
+budgets are the derivative's. The counters' new behaviour is in the
+interface note, section "Statistics counters".
+
+- Every spare and tie cell is named ``spare_cNN_*``. The hand-off's
+  ``pfc_top_spares.tsv`` lists each with its master, place and the gate of
+  the change that uses it, if any (58 in use, 817 free).
+- ``dont_touch`` is not carried by the DEF or the netlist. Read
+  ``pfc_top_spares.sdc``, which sets it on every spare and tie cell, before
+  any repair or buffer removal on the top, or the free spares are lost.
+- A free spare has every input on its cluster's ``TIELOx1`` and its output
+  open. The spare flops (``DFFHQNx1``, one a cluster) have clock and data
+  tied low, no reset and no scan; they are in no chain and time no path.
+- A later change in metal only reconnects free spares and reroutes the
+  nets it touches, with every other wire held (doc/eco.rst). The hand-off's
+  ``pfc_top_masks.rpt`` lists the masks that release 1.4's change altered
+  against the base, whose DEF and GDS are in the hand-off's ``base`` folder.
+
 Outline and placement
 ---------------------
 

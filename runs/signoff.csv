@@ -51,6 +51,24 @@ pfc_top,setup_slack_ns,0.017865
 pfc_top,synth_cells,19277
 pfc_top,timed_endpoints,34034
 pfc_top,wire_length_um,366512
+pfc_top_base,bench_cycles,47819
+pfc_top_base,bench_distinct_lookups_per_kcycle,1000
+pfc_top_base,bench_lookup_latency_cycles,10
+pfc_top_base,bench_mbist_cycles,5254
+pfc_top_base,bench_mixed_lookups_per_kcycle,944
+pfc_top_base,cell_area_um2,4081.26
+pfc_top_base,core_area_um2,80546.9
+pfc_top_base,die_area_um2,83085
+pfc_top_base,excepted_endpoints,224
+pfc_top_base,exceptions,14
+pfc_top_base,hold_slack_ns,0.010036
+pfc_top_base,max_delays_ns,0.941
+pfc_top_base,period_ns,0.941
+pfc_top_base,power_mw,184.829
+pfc_top_base,setup_slack_ns,0.032985
+pfc_top_base,synth_cells,19326
+pfc_top_base,timed_endpoints,34160
+pfc_top_base,wire_length_um,401635
 pfc_top_eco,bench_cycles,47819
 pfc_top_eco,bench_distinct_lookups_per_kcycle,1000
 pfc_top_eco,bench_lookup_latency_cycles,10
@@ -87,6 +105,24 @@ pfc_top_fast,setup_slack_ns,0.011941
 pfc_top_fast,synth_cells,19340
 pfc_top_fast,timed_endpoints,34160
 pfc_top_fast,wire_length_um,379890
+pfc_top_meco,bench_cycles,47819
+pfc_top_meco,bench_distinct_lookups_per_kcycle,1000
+pfc_top_meco,bench_lookup_latency_cycles,10
+pfc_top_meco,bench_mbist_cycles,5254
+pfc_top_meco,bench_mixed_lookups_per_kcycle,944
+pfc_top_meco,cell_area_um2,4081.26
+pfc_top_meco,core_area_um2,80546.9
+pfc_top_meco,die_area_um2,83085
+pfc_top_meco,excepted_endpoints,224
+pfc_top_meco,exceptions,14
+pfc_top_meco,hold_slack_ns,0.01005
+pfc_top_meco,max_delays_ns,0.941
+pfc_top_meco,period_ns,0.941
+pfc_top_meco,power_mw,184.818
+pfc_top_meco,setup_slack_ns,0.032724
+pfc_top_meco,synth_cells,19414
+pfc_top_meco,timed_endpoints,34160
+pfc_top_meco,wire_length_um,403085
 pfc_top_rect,bench_cycles,47819
 pfc_top_rect,bench_distinct_lookups_per_kcycle,1000
 pfc_top_rect,bench_lookup_latency_cycles,10

@@ -5,3 +5,8 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] r
 # and build/meco, one folder above where the derivative's settings look for
 # the partition's views.
 set block_views [file dirname $build]/pfc_part/views
+
+# SPARE FLOPS
+# Their clocks are tied low, so the constraint check of every session that
+# reads these settings lets their clock pins off by name.
+source [file join [file dirname [file dirname [file normalize [info script]]]] spares constraints.tcl]

@@ -1,6 +1,8 @@
 # The spare flops' clocks are tied low, so the constraint check lets their
 # clock pins off by name, and them alone.
-rename check_setup check_setup_every_pin
+if {[info commands check_setup_every_pin] eq ""} {
+  rename check_setup check_setup_every_pin
+}
 proc check_setup {args} {
   set at [lsearch -exact $args >]
   set report [lindex $args [expr {$at + 1}]]

@@ -12,6 +12,20 @@ node and a March C- memory BIST controller for all 24 memories.
 
 ## Status
 
+Release 1.4 is built but not released. It adds two products to the
+rectangular derivative: `pfc_top_base`, release 1.3's routed derivative top
+with 875 spare cells in 35 clusters as its new base, every cell of release
+1.3 in place (doc/floorplan.rst, section "Spare cells of the derivative"),
+and `pfc_top_meco`, a metal-only change on the base that makes the four
+statistics counters clear-on-read and saturating (doc/eco.rst, section
+"Release 1.4 counter change"; interface note, section "Statistics
+counters"). Each was signed off on its own, with the release bars, in the
+runs of the record "Release 1.4 base and counter change"
+(runs/release_1.4_products.rst), which gives their figures and their own
+checks. The release run from a fresh clone (`make signoff
+SIGNOFF_FLAGS=--release` with six configurations, then `make handoff`) has
+not been made, so release 1.3 below is the current release.
+
 Release 1.3 signs off three products of one function: release 1.1, the
 standard grade at 941 ps (1.0625 GHz) on the L; the 1.125 GHz grade at 888
 ps on the same L with release 1.1's pins (`pfc_part_fast`, `pfc_top_fast`);
@@ -69,6 +83,18 @@ handoff-1.0` still hands off release 1.0's top.
 
 Open, and not judged by any check:
 
+- Release 1.4's release run (`make signoff` over six configurations from a
+  fresh clone, then `make handoff`) has not been made, and its two lines
+  would run longer than a session as they stand: the partition's and four
+  tops' sign-offs take 45 to 110 min each.
+- The counter change's stage times its changes on the flow's extraction,
+  which reads up to 24.2 ps less setup slack at SS into the counters than
+  sign-off's extraction of the same layout (`make meco-paths`); it was not
+  correlated by layer. Two of its ten worst port paths at SS are 5.3 and
+  5.6 ps pessimistic in the flow for the same cause, as in the derivative.
+- The spares reach every top register within 20.0 um in a straight line,
+  27.2 um rectilinear, against the plan's 25 um.
+
 - The grade's margins are thin: flat setup +2.5 ps at SS (a partition's
   scan output into `scan_out[13]`), partition setup +8.5 ps, and its ready
   inputs' setup rests on 52.6 ps of hold delay (design review G2, open for
@@ -124,36 +150,40 @@ Open, and not judged by any check:
 All from the release 1.3 run at commit `70ab18b` (runs/release_1.3.rst),
 from the sign-off at each level unless the run column says otherwise.
 Release 1.1's and the grade's layouts came out byte for byte, so their
-figures are release 1.2's; the derivative's equal its closure build's.
+figures are release 1.2's; the derivative's equal its closure build's. The
+base's and the counter change's columns come from their own sign-off runs
+and own checks in the shared build, recorded in runs/release_1.4_products.rst
+(layouts `dcacd2af125791d7` and `d88be99922738981`), not from a release run.
 
-| Target | Limit | Release 1.1, 941 ps | Grade, 888 ps | Derivative, 941 ps | Run |
-|---|---|---|---|---|---|
-| Core clock, partition | 941 or 888 ps | +83.1 ps setup (SS), +12.7 ps hold (FF) | +8.5 ps, +12.8 ps | release 1.1's partition | partition sign-off |
-| Core clock, top | 941 or 888 ps | +17.7 ps setup (SS), +9.6 ps hold (FF) | +11.9 ps, +12.0 ps | +33.1 ps setup (SS), +10.0 ps hold (FF) | top sign-off |
-| Flat timing across both levels | no negative slack | func and mbist +24.1 ps setup (SS), +10.8 ps hold (FF); shift +9.5 ps hold (FF) | +2.5 ps setup (SS), +12.3 ps hold (FF) in every mode | +29.9 ps setup (SS), +10.1 ps hold (FF) in every mode | `make flat`, `make GRADE=fast flat`, `make GRADE=rect flat` |
-| Top port budgets | 380, 420, 515 ps; grade 359, 397, 486 ps | met | met | met | top sign-off |
-| Partition port budgets in every instance | as the partition SDC assumes | all hold at SS and FF | all hold at SS and FF | all hold at SS and FF, thinnest +94.5 ps setup and +4.1 ps hold | `make budgets` |
-| Pins of the top | release 1.1's | release 1.1's | 517 of 517 equal | 515 signal pins on the slot's edges as planned, none south | `make abstract-pins` in `make handoff` |
-| ECO against release 1.0's top | goals of the ECO's sign-off | 192 cells added (at most 240), 59 removed (118), 0 resized, 0 moved, 510 nets rerouted (716) | not an ECO | not an ECO | sign-off of the patched top |
-| `STASH_LEVEL`, `EVICT_LEVEL` | as the interface note specifies | every read in `test=workload` and `test=levels` within the model's range | the same bench | the same bench | bench |
-| Outline | 13,241 um2 partition, 112,404 um2 top, 83,086 um2 derivative | 13,241.0 and 112,403.6 um2 | the same | 83,085.0 um2 (goal 83,086) | sign-off goals |
-| Mixed throughput (`mixed_lookups_per_kcycle`) | at least 800 | 944 | 946 | 944 | bench `test=workload` |
-| Distinct-partition throughput | 1000 | 1000 | 1000 | 1000 | bench `test=distinct` |
-| Lookup latency | at most 12 cycles | 10 | 10 | 10 | bench `test=distinct` |
-| March over all 24 macros | at most 20,000 cycles | 5,125 (`MBIST_CYCLES`), 5,254 by the bench with ring polling | 5,125, 5,226 | 5,125, 5,254 | bench `test=mbist` |
-| MBIST mode at the core clock | no timing exception | none on `clk` to `clk` or through the BIST logic; the top's six are its crossing bounds | the same | the same | `make mbist-exceptions` |
-| Power | reported | 37.27 mW partition, 184.47 mW top | 38.56 mW, 191.50 mW | 184.83 mW top | sign-off `power` at each level |
-| Static drop | 0.5% partition, 2.5% top | 0.41%, 1.73% | 0.32%, 1.28% | 1.83% top (VDD) | sign-off `ir` at each level |
-| Partition utilization | 54% | 55.1% routed | 55.2% routed | release 1.1's | `make check-final-pfc_part` |
-| Channels between partitions | at most 12 um | 11.07 um | 11.07 um | 11.07 um | `make check-final-pfc_top` |
-| Notch, pin edges, orientations, layers | as planned | all as planned | all as planned | no notch; the rest as planned | `make check-final-pfc_top` |
-| SLVT share | at most 25% per level | 0 of 5,985 and 0 of 31,729 cells | 0 of 6,067 and 2,819 of 31,613 (8.9%) | 0 of 26,312 top cells | `make check-final-pfc_part check-final-pfc_top` |
-| Scan chains | at most 600 flops, one level and one clock | partition 346 to 347; top 526 to 554, 65 on `ring_clk` | 346 to 347; 531 to 535, 65 | 346 to 347; 531 to 535, 65 | `make scan-pfc_part scan-pfc_top`, `check-final-*` |
-| Clock `clk` over both levels | reported | 363.9 to 420.7 ps (SS), 197.6 to 235.3 ps (FF) | 383.2 to 434.5 ps, 206.8 to 232.8 ps | 368.0 to 402.4 ps, 192.6 to 208.6 ps | `make clock-tree` |
-| Memory read data | a functional flop, no BIST mux or other logic in front | 558 partition and 256 top read pins each on one flop D pin | the same, the eviction queue's 128 through 113 buffers and inverters in pairs | the same, no repeater | `make readpath` |
-| Four-state reset | no unknown after reset | 0 unknowns | 0 unknowns | 0 unknowns | `make xcheck` |
-| Mutants | 26 of 30, 14 of 20 in control | partition 27 and 19, top 29 and 18 | the same | top 29 and 18 | sign-off at each level |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.5% | the same | top 100% and 99.5% | sign-off at each level |
+| Target | Limit | Release 1.1, 941 ps | Grade, 888 ps | Derivative, 941 ps | Base, 941 ps | Counter change, 941 ps | Run |
+|---|---|---|---|---|---|---|---|
+| Core clock, partition | 941 or 888 ps | +83.1 ps setup (SS), +12.7 ps hold (FF) | +8.5 ps, +12.8 ps | release 1.1's partition | release 1.1's partition | release 1.1's partition | partition sign-off |
+| Core clock, top | 941 or 888 ps | +17.7 ps setup (SS), +9.6 ps hold (FF) | +11.9 ps, +12.0 ps | +33.1 ps setup (SS), +10.0 ps hold (FF) | +33.0 ps setup (SS), +10.0 ps hold (FF) | +32.7 ps, +10.1 ps | top sign-off |
+| Flat timing across both levels | no negative slack | func and mbist +24.1 ps setup (SS), +10.8 ps hold (FF); shift +9.5 ps hold (FF) | +2.5 ps setup (SS), +12.3 ps hold (FF) in every mode | +29.9 ps setup (SS), +10.1 ps hold (FF) in every mode | +29.7 ps setup (SS), +10.1 ps hold (FF) in every mode | +29.2 ps, +10.1 ps in every mode | `make flat`, `make GRADE=fast flat`, `make GRADE=rect flat` |
+| Top port budgets | 380, 420, 515 ps; grade 359, 397, 486 ps | met | met | met | met | met | top sign-off |
+| Partition port budgets in every instance | as the partition SDC assumes | all hold at SS and FF | all hold at SS and FF | all hold at SS and FF, thinnest +94.5 ps setup and +4.1 ps hold | all hold at SS and FF | all hold at SS and FF | `make budgets` |
+| Pins of the top | release 1.1's | release 1.1's | 517 of 517 equal | 515 signal pins on the slot's edges as planned, none south | the derivative's | the derivative's | `make abstract-pins` in `make handoff` |
+| ECO against release 1.0's top | goals of the ECO's sign-off | 192 cells added (at most 240), 59 removed (118), 0 resized, 0 moved, 510 nets rerouted (716) | not an ECO | not an ECO | 910 cells added (875 spares, 35 ties), 0 removed, resized or moved, 35 nets rerouted (35), against release 1.3's derivative | 0 cells added, removed, resized or moved, 170 nets rerouted (170), against the base | sign-off of the patched top |
+| `STASH_LEVEL`, `EVICT_LEVEL` | as the interface note specifies | every read in `test=workload` and `test=levels` within the model's range | the same bench | the same bench | the same bench | the same bench | bench |
+| Statistics counters (0x08 to 0x0B) | as the interface note specifies | modulo 2<sup>16</sup> | the same | the same | the same | clear-on-read and saturating at 0xFFFF, every read judged in `test=ring +counters` on RTL and on the final netlist | bench and `gatesim` |
+| Outline | 13,241 um2 partition, 112,404 um2 top, 83,086 um2 derivative | 13,241.0 and 112,403.6 um2 | the same | 83,085.0 um2 (goal 83,086) | 83,085.0 um2 | 83,085.0 um2 | sign-off goals |
+| Mixed throughput (`mixed_lookups_per_kcycle`) | at least 800 | 944 | 946 | 944 | 944 | 944 | bench `test=workload` |
+| Distinct-partition throughput | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | bench `test=distinct` |
+| Lookup latency | at most 12 cycles | 10 | 10 | 10 | 10 | 10 | bench `test=distinct` |
+| March over all 24 macros | at most 20,000 cycles | 5,125 (`MBIST_CYCLES`), 5,254 by the bench with ring polling | 5,125, 5,226 | 5,125, 5,254 | 5,125, 5,254 | 5,125, 5,254 | bench `test=mbist` |
+| MBIST mode at the core clock | no timing exception | none on `clk` to `clk` or through the BIST logic; the top's six are its crossing bounds | the same | the same | the same | the same | `make mbist-exceptions` |
+| Power | reported | 37.27 mW partition, 184.47 mW top | 38.56 mW, 191.50 mW | 184.83 mW top | 184.83 mW top | 184.82 mW top | sign-off `power` at each level |
+| Static drop | 0.5% partition, 2.5% top | 0.41%, 1.73% | 0.32%, 1.28% | 1.83% top (VDD) | 1.83% top (VDD) | 1.83% top (VDD) | sign-off `ir` at each level |
+| Partition utilization | 54% | 55.1% routed | 55.2% routed | release 1.1's | release 1.1's | release 1.1's | `make check-final-pfc_part` |
+| Channels between partitions | at most 12 um | 11.07 um | 11.07 um | 11.07 um | 11.07 um | 11.07 um | `make check-final-pfc_top` |
+| Notch, pin edges, orientations, layers | as planned | all as planned | all as planned | no notch; the rest as planned | no notch; the rest as planned | no notch; the rest as planned | `make check-final-pfc_top` |
+| SLVT share | at most 25% per level | 0 of 5,985 and 0 of 31,729 cells | 0 of 6,067 and 2,819 of 31,613 (8.9%) | 0 of 26,312 top cells | 0 of 27,351 top cells | 0 of 27,351 top cells | `make check-final-pfc_part check-final-pfc_top` |
+| Scan chains | at most 600 flops, one level and one clock | partition 346 to 347; top 526 to 554, 65 on `ring_clk` | 346 to 347; 531 to 535, 65 | 346 to 347; 531 to 535, 65 | the derivative's; no spare in a chain | the derivative's; no spare in a chain | `make scan-pfc_part scan-pfc_top`, `check-final-*` |
+| Clock `clk` over both levels | reported | 363.9 to 420.7 ps (SS), 197.6 to 235.3 ps (FF) | 383.2 to 434.5 ps, 206.8 to 232.8 ps | 368.0 to 402.4 ps, 192.6 to 208.6 ps | 368.0 to 402.4 ps, 192.6 to 208.6 ps, 35 spare flops left out | the same | `make clock-tree` |
+| Memory read data | a functional flop, no BIST mux or other logic in front | 558 partition and 256 top read pins each on one flop D pin | the same, the eviction queue's 128 through 113 buffers and inverters in pairs | the same, no repeater | the same, no repeater | the same, no repeater | `make readpath` |
+| Four-state reset | no unknown after reset | 0 unknowns | 0 unknowns | 0 unknowns | 0 unknowns | 0 unknowns | `make xcheck` |
+| Mutants | 26 of 30, 14 of 20 in control | partition 27 and 19, top 29 and 18 | the same | top 29 and 18 | top 29 and 18 | top 29 and 18, both mutants in the change caught | sign-off at each level |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.5% | the same | top 100% and 99.5% | top 100% and 99.5% | top 100% and 99.5% | sign-off at each level |
 
 The die is an L of 273.888 x 410.400 um with the northeast quarter held by
 the crypto engine: 84,302.7 um2 for the L, 112,403.6 um2 for its bounding box
