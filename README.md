@@ -207,11 +207,15 @@ netlist against the RTL, the early constraint checks at both levels and the
 four-state reset check. For the 1.125 GHz grade it runs the lock and design
 checks of both levels, the partition's flow through detailed placement with
 its floorplan and scan check, and the early constraint checks at both levels.
-For the rectangular derivative it runs the lock and design checks.
+For the rectangular derivative and release 1.4's base it runs the lock and
+design checks, and for release 1.4's counter change those and its bench
+(its mutants run in its sign-off).
 
-`make signoff` signs off the three products of release 1.3, the grade's line
-beside the line of release 1.1 and then the derivative, each logging to a
-file of its own in `build/signoff_logs`. For release 1.1 it
+`make signoff` signs off the six configurations of release 1.4, the grade's
+line beside the line of release 1.1 and then release 1.4's base and counter
+change (`make signoff-meco`, which rebuilds release 1.3's derivative byte for
+byte as the base's start), each line logging to a file of its own in
+`build/signoff_logs`. For release 1.1 it
 rebuilds release 1.0's levels to GDS, runs the ECO on the routed top (`make
 eco`), runs the whole sign-off at the partition and then at the patched top,
 and runs the project's own checks of both (`make eco-checks` for the patched
@@ -241,9 +245,12 @@ every file with its commit and checksum in a manifest. The run records
 "Hand-off views of both levels", "Release 1.0" and "Release 1.1" give its runs.
 It then hands off the 1.125 GHz grade into `build/fast/handoff/` and fails
 unless the grade's top abstract has release 1.1's pins (`make abstract-pins`),
-and the derivative into `build/rect/handoff/`, whose manifest lists release
-1.1's partition files with their checksums. It fails where a top's view
-differs from sign-off by more than 5 ps in the wrapper.
+and release 1.4's counter change into `build/meco/handoff/` (`make
+handoff-meco`), whose manifest lists release 1.1's partition files with their
+checksums, the base's DEF and GDS, the changed masks, the spare list and a
+`set_dont_touch` file for the spares (`make handoff-rect` still hands off
+release 1.3's derivative). It fails where a pin group of a top's view differs
+from sign-off by more than 5 ps in the wrapper.
 
 ## Documents
 
