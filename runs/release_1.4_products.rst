@@ -234,7 +234,10 @@ A clean clone of ``5817f9f`` in a folder with no ``shared`` beside it ran
 ``HOME= bash .ci/run``: 19 passed, 1 failed, in 22 min 50 s under the load of
 two sign-off runs. The lock check said "not applicable" in every step, and
 the one failure was the change's bench, whose testbench patches were not
-committed yet. The run on the final commit is recorded in the README.
+committed yet. A second clean clone, of ``8cef835``, in the same state gave
+20 passed, 0 failed in 25 min 42 s, with the base and the change rebuilt
+beside it (their DEFs came out as above). The change's bench took 1,326 s,
+about 21 min of it compiling the testbench, and is the longest step.
 
 Not checked
 -----------

@@ -211,6 +211,12 @@ For the rectangular derivative and release 1.4's base it runs the lock and
 design checks, and for release 1.4's counter change those and its bench
 (its mutants run in its sign-off).
 
+CI from a clean clone of `8cef835` in a folder with no lock beside it, with
+an empty `HOME`, gave 20 passed and 0 failed in 25 min 42 s, while the two
+release 1.4 layouts were rebuilt beside it; the lock check reads "not
+applicable" there. The counter change's bench is the longest step (22 min,
+most of it compiling the testbench), which puts CI above its 20-minute aim.
+
 `make signoff` signs off the six configurations of release 1.4, the grade's
 line beside the line of release 1.1 and then release 1.4's base and counter
 change (`make signoff-meco`, which rebuilds release 1.3's derivative byte for
