@@ -1450,10 +1450,11 @@ endif
 # CI
 # Every step runs and reports. A step whose input step failed is marked
 # failed without running again.
-CI_STEPS := grade-designs bench-pfc_part bench-pfc_top bench-pfc_top_eco xcheck place-pfc_part check-pfc_part \
-            equiv-pfc_part early-pfc_part early-pfc_top design-pfc_part_fast design-pfc_top_fast \
-            fast-place-pfc_part fast-check-pfc_part fast-early-pfc_part fast-early-pfc_top \
-            design-pfc_top_rect design-pfc_top_base design-pfc_top_meco bench-only-pfc_top_meco
+# The counter change's bench is the longest step, so it starts first.
+CI_STEPS := grade-designs bench-only-pfc_top_meco bench-pfc_part bench-pfc_top bench-pfc_top_eco xcheck \
+            place-pfc_part check-pfc_part equiv-pfc_part early-pfc_part early-pfc_top design-pfc_part_fast \
+            design-pfc_top_fast fast-place-pfc_part fast-check-pfc_part fast-early-pfc_part fast-early-pfc_top \
+            design-pfc_top_rect design-pfc_top_base design-pfc_top_meco
 CI_NEEDS_check-pfc_part := place-pfc_part
 CI_NEEDS_equiv-pfc_part := place-pfc_part
 CI_NEEDS_early-pfc_part := place-pfc_part
