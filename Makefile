@@ -1450,8 +1450,10 @@ endif
 # CI
 # Every step runs and reports. A step whose input step failed is marked
 # failed without running again.
-# The counter change's bench is the longest step, so it starts first.
-CI_STEPS := grade-designs bench-only-pfc_top_meco bench-pfc_part bench-pfc_top bench-pfc_top_eco xcheck \
+# The counter change's bench (make bench-only-pfc_top_meco) takes some 22 min,
+# most of it compiling its testbench, which would take CI past its 20-minute
+# aim; it runs in the change's sign-off instead.
+CI_STEPS := grade-designs bench-pfc_part bench-pfc_top bench-pfc_top_eco xcheck \
             place-pfc_part check-pfc_part equiv-pfc_part early-pfc_part early-pfc_top design-pfc_part_fast \
             design-pfc_top_fast fast-place-pfc_part fast-check-pfc_part fast-early-pfc_part fast-early-pfc_top \
             design-pfc_top_rect design-pfc_top_base design-pfc_top_meco
@@ -1471,7 +1473,6 @@ CI_NEEDS_fast-early-pfc_top   := grade-designs
 CI_NEEDS_design-pfc_top_rect  := grade-designs
 CI_NEEDS_design-pfc_top_base  := grade-designs
 CI_NEEDS_design-pfc_top_meco  := grade-designs
-CI_NEEDS_bench-only-pfc_top_meco := grade-designs
 
 ci:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci

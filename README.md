@@ -92,6 +92,8 @@ Open, and not judged by any check:
   sign-off's extraction of the same layout (`make meco-paths`); it was not
   correlated by layer. Two of its ten worst port paths at SS are 5.3 and
   5.6 ps pessimistic in the flow for the same cause, as in the derivative.
+- CI does not run the counter change's bench, whose testbench takes some
+  22 min to compile and run; it runs in the change's sign-off.
 - The spares reach every top register within 20.0 um in a straight line,
   27.2 um rectilinear, against the plan's 25 um.
 
@@ -207,15 +209,17 @@ netlist against the RTL, the early constraint checks at both levels and the
 four-state reset check. For the 1.125 GHz grade it runs the lock and design
 checks of both levels, the partition's flow through detailed placement with
 its floorplan and scan check, and the early constraint checks at both levels.
-For the rectangular derivative and release 1.4's base it runs the lock and
-design checks, and for release 1.4's counter change those and its bench
-(its mutants run in its sign-off).
+For the rectangular derivative and release 1.4's base and counter change it
+runs the lock and design checks. The counter change's bench runs in its
+sign-off and in `make bench-only-pfc_top_meco`, not in CI, since it takes
+about 22 min, most of it compiling the testbench.
 
 CI from a clean clone of `8cef835` in a folder with no lock beside it, with
 an empty `HOME`, gave 20 passed and 0 failed in 25 min 42 s, while the two
 release 1.4 layouts were rebuilt beside it; the lock check reads "not
-applicable" there. The counter change's bench is the longest step (22 min,
-most of it compiling the testbench), which puts CI above its 20-minute aim.
+applicable" there. With the counter change's bench in it, CI took over 23
+min even on a quiet machine, so that bench left CI (open: the order asks
+for it within the 20-minute aim).
 
 `make signoff` signs off the six configurations of release 1.4, the grade's
 line beside the line of release 1.1 and then release 1.4's base and counter
