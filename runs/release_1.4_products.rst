@@ -237,7 +237,10 @@ the one failure was the change's bench, whose testbench patches were not
 committed yet. A second clean clone, of ``8cef835``, in the same state gave
 20 passed, 0 failed in 25 min 42 s, with the base and the change rebuilt
 beside it (their DEFs came out as above). The change's bench took 1,326 s,
-about 21 min of it compiling the testbench, and is the longest step.
+about 21 min of it compiling the testbench, and is the longest step. A
+third run, of ``75e6a78`` on a quiet machine with that bench started first,
+was still in it after 23 min, so the bench left CI; it runs in the change's
+sign-off.
 
 Not checked
 -----------
