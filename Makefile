@@ -770,16 +770,17 @@ partition_run_serves = import json, sys; report = json.load(open(sys.argv[1])); 
   digests = [digest for path, digest in report["inputs"].items() if path.endswith((".def", ".gds"))]; \
   sys.exit(0 if report["verdict"] != "PARTIAL" and (report["release"] or sys.argv[3] == "0") \
     and all(sum in digests for sum in sys.argv[2].split()) else 1)
+partition_signoff = sum=$$(sha256sum $(BUILD)/pfc_part/final/pfc_part.def $(BUILD)/pfc_part/final/pfc_part.gds | cut -c1-64); \
+  report=$(SIGNOFF_DIR)/pfc_part/report.json; \
+  if ! { [ -f $$report ] && python3 -c '$(partition_run_serves)' $$report "$$sum" $(if $(filter --release,$(SIGNOFF_FLAGS)),1,0); }; then \
+    signoff run signoff/pfc_part.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+  fi;
 
 signoff-rect:
 	@status=0; \
 	$(MAKE) --no-print-directory route-pfc_part views-pfc_part gds-pfc_part || status=1; \
 	$(MAKE) --no-print-directory GRADE=rect route-pfc_top gds-pfc_top rect-design || status=1; \
-	sum=$$(sha256sum $(BUILD)/pfc_part/final/pfc_part.def $(BUILD)/pfc_part/final/pfc_part.gds | cut -c1-64); \
-	report=$(SIGNOFF_DIR)/pfc_part/report.json; \
-	if ! { [ -f $$report ] && python3 -c '$(partition_run_serves)' $$report "$$sum" $(if $(filter --release,$(SIGNOFF_FLAGS)),1,0); }; then \
-	  signoff run signoff/pfc_part.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	fi; \
+	$(partition_signoff) \
 	signoff run signoff/pfc_top_rect.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_TOP_OWN); do \
 	  $(MAKE) --no-print-directory GRADE=rect $$check || { echo "FAIL $$check (derivative)"; status=1; }; \
@@ -794,11 +795,7 @@ signoff-meco:
 	$(MAKE) --no-print-directory route-pfc_part views-pfc_part gds-pfc_part || status=1; \
 	$(MAKE) --no-print-directory GRADE=rect route-pfc_top gds-pfc_top || status=1; \
 	$(MAKE) --no-print-directory base meco release-1.4-designs synth-meco meco-cones || status=1; \
-	sum=$$(sha256sum $(BUILD)/pfc_part/final/pfc_part.def $(BUILD)/pfc_part/final/pfc_part.gds | cut -c1-64); \
-	report=$(SIGNOFF_DIR)/pfc_part/report.json; \
-	if ! { [ -f $$report ] && python3 -c '$(partition_run_serves)' $$report "$$sum" $(if $(filter --release,$(SIGNOFF_FLAGS)),1,0); }; then \
-	  signoff run signoff/pfc_part.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	fi; \
+	$(partition_signoff) \
 	signoff run signoff/pfc_top_base.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/pfc_top_meco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory base-checks || status=1; \
