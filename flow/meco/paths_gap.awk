@@ -12,6 +12,7 @@ file == 1 {
 file == 2 {
   gap = $2 - setup[$1]
   check("setup at SS", $1, gap, $2)
+  setup_endpoints++
   next
 }
 file == 3 {
@@ -47,8 +48,8 @@ END {
     printf "%s: sign-off's extraction %+.1f to %+.1f ps against the stage (largest at %s); worst %.1f ps into %s\n", \
       kind, low[kind], high[kind], largest_at[kind], worst[kind], worst_at[kind]
   }
-  if (endpoints != 64) {
-    print "changed paths FAIL: " endpoints " endpoints, 64 expected"
+  if (setup_endpoints != 64 || endpoints != 64) {
+    print "changed paths FAIL: " setup_endpoints " endpoints at SS and " endpoints " at FF, 64 expected"
     exit 1
   }
   if (optimistic > 0) {
