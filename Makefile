@@ -617,10 +617,12 @@ define readpath_run
 	test $$status -eq 0 || { tail -3 $(2)/readpath.log; exit 1; }
 endef
 
+# The partition's report lies in its own folder, which the lines of a whole
+# sign-off share, so each level's run holds a lock on its folder.
 readpath: $(FLAT_INPUTS)
 	@for entry in pfc_part:$(PART_BUILD)/pfc_part pfc_top:$(TOP_BUILD); do \
 	  level=$${entry%%:*}; dir=$${entry#*:}; \
-	  $(call readpath_run,$$level,$$dir); \
+	  ( flock 9 && $(call readpath_run,$$level,$$dir) ) 9> $$dir/readpath.lock || exit 1; \
 	done
 
 # A bad input for the check: make readpath-case READPATH_CASE=tests/cases/FILE.v
@@ -716,23 +718,43 @@ $(SIGNOFF_TARGETS): grade-unset
 grade-unset:
 	@test -z "$(GRADE)" || { echo "$(MAKECMDGOALS): run the sign-off targets without GRADE"; exit 1; }
 
-# The grade runs beside release 1.1 and the release 1.4 products, which place
-# release 1.1's partition and so follow it, since every top's sign-off reads
-# the partition's run in build/signoff/pfc_part. Each of the two lines logs
-# to a file of its own, printed when both have ended. The patched sources and
-# design files that both lines read are written before they start.
+# The sign-off runs in three lines, each logging to a file of its own,
+# printed when all have ended: release 1.1, the 1.125 GHz grade, and the
+# release 1.4 products. The grade builds both levels in folders of its own.
+# The release 1.4 line places release 1.1's partition, so it starts once
+# release 1.1's line has built the partition (PART_BUILT), and it signs off
+# its tops once that line has signed off the partition (PART_SIGNED), since
+# every top's sign-off reads the partition's run in build/signoff/pfc_part.
+# The patched sources and design files that the lines read are written
+# before they start.
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
+PART_BUILT   ?=
+PART_SIGNED  ?=
+# A marker holds the status of the step that writes it; waiting ends when
+# the marker exists, whatever the status.
+signoff_mark = $(if $(1),echo $$status > $(1);)
+signoff_wait = $(if $(1),echo "waiting for $(1)"; while [ ! -f $(1) ]; do sleep 30; done;)
+
+# A top's sign-off run takes about 13 GB at its peak, and the lines would
+# otherwise run up to four side by side, so each top's run takes one of three
+# slots and starts only with SIGNOFF_FREE_GB available (flow/signoff_slot.sh).
+SIGNOFF_SLOTS   := build/signoff_slots
+SIGNOFF_FREE_GB ?= 14
+signoff_top = flow/signoff_slot.sh $(SIGNOFF_SLOTS) 3 $(SIGNOFF_FREE_GB) signoff run signoff/$(1).toml -j 8 $(SIGNOFF_FLAGS)
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@$(MAKE) --no-print-directory eco-sources grade-designs rect-design meco-sources release-1.4-designs
-	@{ $(MAKE) --no-print-directory signoff-1.1; echo $$? > $(SIGNOFF_LOGS)/1.1.status; \
-	   $(MAKE) --no-print-directory signoff-meco; echo $$? > $(SIGNOFF_LOGS)/meco.status; \
-	 } > $(SIGNOFF_LOGS)/release_1.1_and_1.4.log 2>&1 & \
+	@marks="PART_BUILT=$(SIGNOFF_LOGS)/part.built PART_SIGNED=$(SIGNOFF_LOGS)/part.signed"; \
+	{ $(MAKE) --no-print-directory signoff-1.1 $$marks; echo $$? > $(SIGNOFF_LOGS)/1.1.status; \
+	  touch $(SIGNOFF_LOGS)/part.built $(SIGNOFF_LOGS)/part.signed; \
+	} > $(SIGNOFF_LOGS)/release_1.1.log 2>&1 & \
+	{ $(MAKE) --no-print-directory signoff-meco $$marks; echo $$? > $(SIGNOFF_LOGS)/meco.status; \
+	} > $(SIGNOFF_LOGS)/release_1.4.log 2>&1 & \
 	$(MAKE) --no-print-directory signoff-fast > $(SIGNOFF_LOGS)/grade.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/fast.status; \
 	wait; \
-	cat $(SIGNOFF_LOGS)/release_1.1_and_1.4.log $(SIGNOFF_LOGS)/grade.log; \
-	failed=0; for product in 1.1 meco fast; do \
+	cat $(SIGNOFF_LOGS)/release_1.1.log $(SIGNOFF_LOGS)/grade.log $(SIGNOFF_LOGS)/release_1.4.log; \
+	failed=0; for product in 1.1 fast meco; do \
 	  code=$$(cat $(SIGNOFF_LOGS)/$$product.status 2>/dev/null); \
 	  echo "signoff-$$product exit $${code:-unknown}"; \
 	  test "$$code" = 0 || failed=1; \
@@ -742,9 +764,11 @@ signoff:
 signoff-1.1:
 	@status=0; \
 	$(MAKE) --no-print-directory route-pfc_part views-pfc_part gds-pfc_part || status=1; \
-	$(MAKE) --no-print-directory route-pfc_top gds-pfc_top eco || status=1; \
+	$(call signoff_mark,$(PART_BUILT)) \
 	signoff run signoff/pfc_part.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/pfc_top_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(call signoff_mark,$(PART_SIGNED)) \
+	$(MAKE) --no-print-directory route-pfc_top gds-pfc_top eco || status=1; \
+	$(call signoff_top,pfc_top_eco) || status=1; \
 	for check in $(SIGNOFF_PART_OWN); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
@@ -756,7 +780,7 @@ signoff-fast:
 	$(MAKE) --no-print-directory GRADE=fast route-pfc_part views-pfc_part gds-pfc_part route-pfc_top gds-pfc_top \
 	  || status=1; \
 	signoff run signoff/pfc_part_fast.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/pfc_top_fast.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(call signoff_top,pfc_top_fast) || status=1; \
 	for check in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory GRADE=fast $$check || { echo "FAIL $$check (1.125 GHz grade)"; status=1; }; \
 	done; \
@@ -781,7 +805,7 @@ signoff-rect:
 	$(MAKE) --no-print-directory route-pfc_part views-pfc_part gds-pfc_part || status=1; \
 	$(MAKE) --no-print-directory GRADE=rect route-pfc_top gds-pfc_top rect-design || status=1; \
 	$(partition_signoff) \
-	signoff run signoff/pfc_top_rect.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(call signoff_top,pfc_top_rect) || status=1; \
 	for check in $(SIGNOFF_TOP_OWN); do \
 	  $(MAKE) --no-print-directory GRADE=rect $$check || { echo "FAIL $$check (derivative)"; status=1; }; \
 	done; \
@@ -789,15 +813,20 @@ signoff-rect:
 
 # The base starts from release 1.3's derivative, rebuilt by its own rules,
 # and the counter change from the base. Both read release 1.1's partition
-# sign-off as the derivative does.
+# sign-off as the derivative does; their two runs go side by side, and the
+# changed paths are then timed again on the change's sign-off extraction.
 signoff-meco:
 	@status=0; \
+	$(call signoff_wait,$(PART_BUILT)) \
 	$(MAKE) --no-print-directory route-pfc_part views-pfc_part gds-pfc_part || status=1; \
 	$(MAKE) --no-print-directory GRADE=rect route-pfc_top gds-pfc_top || status=1; \
 	$(MAKE) --no-print-directory base meco release-1.4-designs synth-meco meco-cones || status=1; \
+	$(call signoff_wait,$(PART_SIGNED)) \
 	$(partition_signoff) \
-	signoff run signoff/pfc_top_base.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/pfc_top_meco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(call signoff_top,pfc_top_base) > $(BUILD)/signoff_pfc_top_base.log 2>&1 & base=$$!; \
+	$(call signoff_top,pfc_top_meco) || status=1; \
+	wait $$base || status=1; cat $(BUILD)/signoff_pfc_top_base.log; \
+	$(MAKE) --no-print-directory meco-paths || status=1; \
 	$(MAKE) --no-print-directory base-checks || status=1; \
 	$(MAKE) --no-print-directory meco-checks || status=1; \
 	exit $$status

@@ -84,9 +84,7 @@ handoff-1.0` still hands off release 1.0's top.
 Open, and not judged by any check:
 
 - Release 1.4's release run (`make signoff` over six configurations from a
-  fresh clone, then `make handoff`) has not been made, and its two lines
-  would run longer than a session as they stand: the partition's and four
-  tops' sign-offs take 45 to 110 min each.
+  fresh clone, then `make handoff`) has not been made yet.
 - The counter change's stage times its changes on the flow's extraction,
   which reads up to 24.2 ps less setup slack at SS into the counters than
   sign-off's extraction of the same layout (`make meco-paths`); it was not
@@ -221,11 +219,15 @@ applicable" there. With the counter change's bench in it, CI took over 23
 min even on a quiet machine, so that bench left CI (open: the order asks
 for it within the 20-minute aim).
 
-`make signoff` signs off the six configurations of release 1.4, the grade's
-line beside the line of release 1.1 and then release 1.4's base and counter
-change (`make signoff-meco`, which rebuilds release 1.3's derivative byte for
-byte as the base's start), each line logging to a file of its own in
-`build/signoff_logs`. For release 1.1 it
+`make signoff` signs off the six configurations of release 1.4 in three
+lines side by side, each logging to a file of its own in
+`build/signoff_logs`: release 1.1, the grade, and release 1.4's base and
+counter change (`make signoff-meco`, which rebuilds release 1.3's derivative
+byte for byte as the base's start). The release 1.4 line starts once release
+1.1's line has built the partition, and signs off its two tops side by side
+once that line has signed off the partition. Each top's sign-off run takes
+one of three slots and starts only with 14 GB of memory free
+(`flow/signoff_slot.sh`), so that no more than three run at once. For release 1.1 it
 rebuilds release 1.0's levels to GDS, runs the ECO on the routed top (`make
 eco`), runs the whole sign-off at the partition and then at the patched top,
 and runs the project's own checks of both (`make eco-checks` for the patched
