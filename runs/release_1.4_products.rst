@@ -5,7 +5,8 @@ The spare-cell base (``pfc_top_base``) and the counter change on it
 (``pfc_top_meco``) were built and signed off one product at a time in the
 shared build on 2026-12-25, from commit ``312398f`` with the run list's and
 record's changes that this record commits. The release run from a fresh
-clone, with six configurations in ``make signoff``, was not made.
+clone, with six configurations in ``make signoff``, came later and gave the
+same layouts and figures (runs/release_1.4.rst).
 
 Builds
 ------

@@ -12,19 +12,32 @@ node and a March C- memory BIST controller for all 24 memories.
 
 ## Status
 
-Release 1.4 is built but not released. It adds two products to the
-rectangular derivative: `pfc_top_base`, release 1.3's routed derivative top
-with 875 spare cells in 35 clusters as its new base, every cell of release
-1.3 in place (doc/floorplan.rst, section "Spare cells of the derivative"),
-and `pfc_top_meco`, a metal-only change on the base that makes the four
+Release 1.4 is commit `fc15bf3`. It adds two products to the rectangular
+derivative: `pfc_top_base`, release 1.3's routed derivative top with 875
+spare cells in 35 clusters as its new base, every cell of release 1.3 in
+place (doc/floorplan.rst, section "Spare cells of the derivative"), and
+`pfc_top_meco`, a metal-only change on the base that makes the four
 statistics counters clear-on-read and saturating (doc/eco.rst, section
 "Release 1.4 counter change"; interface note, section "Statistics
-counters"). Each was signed off on its own, with the release bars, in the
-runs of the record "Release 1.4 base and counter change"
-(runs/release_1.4_products.rst), which gives their figures and their own
-checks. The release run from a fresh clone (`make signoff
-SIGNOFF_FLAGS=--release` with six configurations, then `make handoff`) has
-not been made, so release 1.3 below is the current release.
+counters"). Its release run (runs/release_1.4.rst) ran `make signoff
+SIGNOFF_FLAGS=--release` and then `make handoff` from a fresh clone of that
+commit, with the locked limits beside it, an empty build folder and an
+empty `HOME`: 2 h 41 min 16 s and 7 min 19 s, both with exit 0. The
+sign-off command gave `SIGNOFF PASS` with the release bars for `pfc_part`,
+`pfc_top_eco`, `pfc_part_fast`, `pfc_top_fast`, `pfc_top_base` and
+`pfc_top_meco`, every own check passed on every product, and every top view
+agreed with its sign-off within 5 ps in every pin group at SS, TT and FF.
+The six released DEFs came out byte for byte (`3410553371ba8deb`,
+`dd9ccb1766eddf2d`, `edf64b7ce922199d`, `dda98228454ce287`,
+`cf173cbdee8e6c3b`, `1d0fe1d9f0b6701a`), with the base's `dcacd2af125791d7`
+and the change's `d88be99922738981`, and every GDS came out byte for byte
+in two release runs from empty. The base's `frozen` check kept every cell,
+the clock tree, pins and outline of release 1.3's derivative (910 cells
+added, 35 nets rerouted); the change's kept the base's base layers and M8,
+M9, V7 and V8 (no cell added, removed, resized or moved; 170 nets
+rerouted). Memory in use peaked at 43.7 GiB of 47 GiB. `signoff/pending` is empty.
+The products were first built and signed off one at a time
+(runs/release_1.4_products.rst).
 
 Release 1.3 signs off three products of one function: release 1.1, the
 standard grade at 941 ps (1.0625 GHz) on the L; the 1.125 GHz grade at 888
@@ -83,15 +96,20 @@ handoff-1.0` still hands off release 1.0's top.
 
 Open, and not judged by any check:
 
-- Release 1.4's release run (`make signoff` over six configurations from a
-  fresh clone, then `make handoff`) has not been made yet.
 - The counter change's stage times its changes on the flow's extraction,
   which reads up to 24.2 ps less setup slack at SS into the counters than
   sign-off's extraction of the same layout (`make meco-paths`); it was not
   correlated by layer. Two of its ten worst port paths at SS are 5.3 and
   5.6 ps pessimistic in the flow for the same cause, as in the derivative.
-- CI does not run the counter change's bench, whose testbench takes some
-  22 min to compile and run; it runs in the change's sign-off.
+- CI does not run the counter change's bench, which release 1.4 asks of
+  it within CI's 20-minute aim; it runs in the change's sign-off and in
+  `make bench-only-pfc_top_meco`. The bench's main process compiles to one
+  C++ file of 13.0 MB (10.4 MB without the change's tests, since the
+  simulator inlines each task at every call), which took 19.7 min on one
+  core, so that a trial CI with this bench as its first step took 23 min
+  22 s (19 of 19 passed). The simulator refuses to keep those tasks out of
+  line, because they use the bench's own variables; the change's tests must
+  first be rewritten to call the ring and traffic tasks from fewer places.
 - The spares reach every top register within 20.0 um in a straight line,
   27.2 um rectilinear, against the plan's 25 um.
 
@@ -147,13 +165,14 @@ Open, and not judged by any check:
 
 ## Targets and results
 
-All from the release 1.3 run at commit `70ab18b` (runs/release_1.3.rst),
-from the sign-off at each level unless the run column says otherwise.
-Release 1.1's and the grade's layouts came out byte for byte, so their
-figures are release 1.2's; the derivative's equal its closure build's. The
-base's and the counter change's columns come from their own sign-off runs
-and own checks in the shared build, recorded in runs/release_1.4_products.rst
-(layouts `dcacd2af125791d7` and `d88be99922738981`), not from a release run.
+All from the release 1.4 run at commit `fc15bf3` (runs/release_1.4.rst),
+from the sign-off at each level unless the run column says otherwise,
+except the derivative's column, which is the release 1.3 run at `70ab18b`
+(runs/release_1.3.rst); release 1.4 rebuilds the derivative's layout byte
+for byte but signs off the base in its place. Release 1.1's and the grade's
+layouts came out byte for byte, so their figures are release 1.2's; the
+base's and the counter change's equal their first sign-off runs
+(runs/release_1.4_products.rst).
 
 | Target | Limit | Release 1.1, 941 ps | Grade, 888 ps | Derivative, 941 ps | Base, 941 ps | Counter change, 941 ps | Run |
 |---|---|---|---|---|---|---|---|
@@ -210,14 +229,15 @@ its floorplan and scan check, and the early constraint checks at both levels.
 For the rectangular derivative and release 1.4's base and counter change it
 runs the lock and design checks. The counter change's bench runs in its
 sign-off and in `make bench-only-pfc_top_meco`, not in CI, since it takes
-about 22 min, most of it compiling the testbench.
+about 23 min, most of it compiling the testbench (open, see above).
 
 CI from a clean clone of `8cef835` in a folder with no lock beside it, with
 an empty `HOME`, gave 20 passed and 0 failed in 25 min 42 s, while the two
 release 1.4 layouts were rebuilt beside it; the lock check reads "not
-applicable" there. With the counter change's bench in it, CI took over 23
-min even on a quiet machine, so that bench left CI (open: the order asks
-for it within the 20-minute aim).
+applicable" there. A trial clone with the counter change's bench as CI's
+first step, in place of its design check, gave 19 passed and 0 failed in
+23 min 22 s, the bench's step being the whole of it, while the grade's top
+was signed off beside it.
 
 `make signoff` signs off the six configurations of release 1.4 in three
 lines side by side, each logging to a file of its own in
