@@ -246,12 +246,10 @@ sign-off.
 Not checked
 -----------
 
-- The release run from a fresh clone, with ``make signoff`` over six
-  configurations and ``make handoff``, was not made. Run one after the other
-  as here, the lines would take well over a session; ``make signoff`` keeps
-  two lines, and the partition's and the four tops' sign-offs dominate.
-- ``make handoff`` as a whole (release 1.1, the grade and the change) was not
-  run; only ``handoff-meco``.
+- In these runs, the release run from a fresh clone (``make signoff`` over
+  six configurations and ``make handoff``) was not made, nor ``make
+  handoff`` as a whole; both came later, in three lines, and are recorded
+  in runs/release_1.4.rst.
 - Release 1.0's to 1.3's six DEFs were not all rebuilt in this session. The
   derivative's came out as released; the partition's, release 1.0's,
   release 1.1's and the grade's were read from the build, where their MD5s
