@@ -104,8 +104,8 @@ Open, and not judged by any check:
 - CI does not run the counter change's bench, which release 1.4 asks of
   it within CI's 20-minute aim; it runs in the change's sign-off and in
   `make bench-only-pfc_top_meco`. The bench's main process compiles to one
-  C++ file of 13.0 MB (10.4 MB without the change's tests, since the
-  simulator inlines each task at every call), which took 19.7 min on one
+  C++ file of 13.0 MB (10.4 MB without the change's tests; by our reading,
+  because the simulator inlines tasks where they are called), which took 19.7 min on one
   core, so that a trial CI with this bench as its first step took 23 min
   22 s (19 of 19 passed). The simulator refuses to keep those tasks out of
   line, because they use the bench's own variables; the change's tests must
