@@ -114,7 +114,59 @@
      since_open_request = 0;
      arm_pending = 1;
    endtask
-@@ -929,11 +953,48 @@
+@@ -769,11 +793,26 @@
+     end
+   endtask
+ 
++  // Both reset pins are driven side by side, and the caller goes on once
++  // both are released. The simulator splits a long process into functions
++  // of its own and can put a fork...join's counter in another function than
++  // its fork, which then does not compile, so a count of the pins still held
++  // stands in for the join.
++  int pins_held;
++
+   task automatic both_reset_pins(real length_ns, bit access_after = 0, bit [15:0] first_address = REG_ID);
++    pins_held = 2;
+     fork
+-      core_reset_pin(length_ns);
+-      ring_reset_pin(length_ns, access_after, first_address);
+-    join
++      begin
++        core_reset_pin(length_ns);
++        pins_held--;
++      end
++      begin
++        ring_reset_pin(length_ns, access_after, first_address);
++        pins_held--;
++      end
++    join_none
++    wait (pins_held == 0);
+   endtask
+ 
+   task automatic start_up();
+@@ -781,10 +820,18 @@
+     rst_n = 0;
+     ring_rst_n = 0;
+     #(RESET_NS + 10.0);
++    pins_held = 2;
+     fork
+-      core_reset_pin(0.0);
+-      ring_reset_pin(0.0);
+-    join
++      begin
++        core_reset_pin(0.0);
++        pins_held--;
++      end
++      begin
++        ring_reset_pin(0.0);
++        pins_held--;
++      end
++    join_none
++    wait (pins_held == 0);
+     wait_open();
+     tbl.seed = 32'hFFFF_FFFF;
+   endtask
+@@ -929,11 +976,48 @@
    endtask
  
    // COUNTERS
@@ -167,7 +219,7 @@
    endtask
  
    task automatic expect_defaults(string what);
-@@ -1140,6 +1201,9 @@
+@@ -1140,6 +1224,9 @@
      audit(1500);
      check_stash_reads(1);
      check_evict_reads(1);
@@ -177,7 +229,7 @@
      $display("workload: %0d level reads, STASH_LEVEL %0d to %0d, EVICT_LEVEL %0d to %0d", level_reads,
               level_seen_low[0], level_seen_high[0], level_seen_low[1], level_seen_high[1]);
    endtask
-@@ -2402,6 +2466,8 @@
+@@ -2402,6 +2489,8 @@
        reg_access(1, read_only[i], 16'hBEEF, value, error);
        if (!error)
          fail($sformatf("write of read-only 0x%h answered without error", read_only[i]));
@@ -186,7 +238,7 @@
        reg_expect(read_only[i], earlier, "after a failed write");
      end
      unmapped = {16'h000F, 16'h0010, 16'h0011, 16'h001D, 16'h0100, 16'h8000, 16'hFFFF};
-@@ -2541,6 +2607,562 @@
+@@ -2541,6 +2630,562 @@
      check_counters("sweep");
    endtask
  
@@ -749,7 +801,109 @@
    // TEST: RANDOM
    task automatic test_random();
      key_t    pool [$];
-@@ -3188,6 +3810,15 @@
+@@ -3160,6 +3805,101 @@
+     $asserton;
+   end
+ 
++  // TEST PROCESSES
++  // Each test runs in a process of its own, which the main process starts by
++  // the test's number and waits for. The simulator compiles each process
++  // into functions of its own, where a single process that called every
++  // test made one function too large to compile in reasonable time.
++  int test_run;
++  bit test_over;
++  bit counters_run;
++  bit counters_over;
++
++  initial begin
++    wait (test_run == 1);
++    test_workload();
++    test_over = 1;
++  end
++
++  initial begin
++    wait (test_run == 2);
++    test_distinct();
++    test_over = 1;
++  end
++
++  initial begin
++    wait (test_run == 3);
++    test_mbist();
++    test_over = 1;
++  end
++
++  initial begin
++    wait (test_run == 4);
++    test_mbist_fault();
++    test_over = 1;
++  end
++
++  initial begin
++    wait (test_run == 5);
++    test_resets_seeds();
++    test_over = 1;
++  end
++
++  initial begin
++    wait (test_run == 6);
++    test_levels();
++    test_over = 1;
++  end
++
++  initial begin
++    wait (test_run == 7);
++    test_seed_write();
++    test_over = 1;
++  end
++
++  initial begin
++    wait (test_run == 8);
++    test_backpressure();
++    test_over = 1;
++  end
++
++  initial begin
++    wait (test_run == 9);
++    test_races();
++    test_over = 1;
++  end
++
++  initial begin
++    wait (test_run == 10);
++    test_ring();
++
++    // The sign-off takes at most twelve bench runs, so the counter tests
++    // follow the ring test instead of taking a run of their own.
++    if ($test$plusargs("counters")) begin
++      counters_run = 1;
++      wait (counters_over);
++    end
++    test_over = 1;
++  end
++
++  initial begin
++    wait (test_run == 11);
++    test_random();
++    test_over = 1;
++  end
++
++  initial begin
++    wait (test_run == 12);
++    test_sweep_race();
++    test_over = 1;
++  end
++
++  initial begin
++    wait (counters_run);
++    test_counters();
++    counters_over = 1;
++  end
++
+   initial begin
+     int unsigned seed;
+     longint      limit_cycles;
+@@ -3188,6 +3928,20 @@
      ring_armed = 0;
      exact_lookups = 0;
      reopen_keeps_seed = 0;
@@ -762,10 +916,15 @@
 +    feed_inserts = 0;
 +    count_reading = 0;
 +    count_reader_on = 0;
++    test_run = 0;
++    test_over = 0;
++    counters_run = 0;
++    counters_over = 0;
++    pins_held = 0;
      rst_low_run = 0;
      mbist_high_run = 0;
      ring_rst_low_run = 0;
-@@ -3226,6 +3857,7 @@
+@@ -3226,6 +3980,7 @@
      levels = new();
      record_times = new();
      level_rng = new(seed + 1000);
@@ -773,7 +932,7 @@
      keep_level_ranges();
      next_action = action_t'(rng.below(1 << 19)) + 1;
      set_quiet_traffic();
-@@ -3233,7 +3865,7 @@
+@@ -3233,7 +3988,7 @@
      $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
  
      // watchdog
@@ -782,19 +941,37 @@
      fork
        begin
          wait (cycle >= limit_cycles);
-@@ -3251,7 +3883,14 @@
-       "seed_write":     test_seed_write();
-       "backpressure":   test_backpressure();
-       "races":          test_races();
+@@ -3242,20 +3997,21 @@
+     join_none
+ 
+     case (test_name)
+-      "workload":       test_workload();
+-      "distinct":       test_distinct();
+-      "mbist":          test_mbist();
+-      "mbist_fault":    test_mbist_fault();
+-      "resets":         test_resets_seeds();
+-      "levels":         test_levels();
+-      "seed_write":     test_seed_write();
+-      "backpressure":   test_backpressure();
+-      "races":          test_races();
 -      "ring":           test_ring();
-+      "ring": begin
-+        test_ring();
-+
-+        // The sign-off takes at most twelve bench runs, so the counter
-+        // tests follow the ring test instead of taking a run of their own.
-+        if ($test$plusargs("counters"))
-+          test_counters();
-+      end
-       "random":         test_random();
-       "sweep_race":     test_sweep_race();
+-      "random":         test_random();
+-      "sweep_race":     test_sweep_race();
++      "workload":     test_run = 1;
++      "distinct":     test_run = 2;
++      "mbist":        test_run = 3;
++      "mbist_fault":  test_run = 4;
++      "resets":       test_run = 5;
++      "levels":       test_run = 6;
++      "seed_write":   test_run = 7;
++      "backpressure": test_run = 8;
++      "races":        test_run = 9;
++      "ring":         test_run = 10;
++      "random":       test_run = 11;
++      "sweep_race":   test_run = 12;
        default:          fail($sformatf("unknown test %s", test_name));
+     endcase
++    wait (test_over);
+     traffic_drained();
+     $display("done: %0d cycles, %0d lookups, %0d inserts, %0d records", cycle, lookups_accepted,
+              inserts_accepted, records_seen);
