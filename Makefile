@@ -669,8 +669,7 @@ ONLY_DIR := $(BUILD)/signoff_only
 bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(ONLY_DIR)/bench-$*
 
-# The bench alone, for CI, where the counter change's mutants would take the
-# run past its time; they run in the change's sign-off.
+# The bench alone, without mutants and coverage.
 bench-only-%:
 	signoff run signoff/$*.toml --only lock,design,bench --out $(ONLY_DIR)/bench-only-$*
 
@@ -1476,18 +1475,15 @@ endif
 # CI
 # Every step runs and reports. A step whose input step failed is marked
 # failed without running again.
-# The counter change's bench (make bench-only-pfc_top_meco) takes some 22 min,
-# most of it compiling its testbench, which would take CI past its 20-minute
-# aim; it runs in the change's sign-off instead.
 CI_STEPS := grade-designs bench-pfc_part bench-pfc_top bench-pfc_top_eco xcheck \
             place-pfc_part check-pfc_part equiv-pfc_part early-pfc_part early-pfc_top design-pfc_part_fast \
             design-pfc_top_fast fast-place-pfc_part fast-check-pfc_part fast-early-pfc_part fast-early-pfc_top \
-            design-pfc_top_rect design-pfc_top_base design-pfc_top_meco
+            design-pfc_top_rect design-pfc_top_base bench-pfc_top_meco
 CI_NEEDS_check-pfc_part := place-pfc_part
 CI_NEEDS_equiv-pfc_part := place-pfc_part
 CI_NEEDS_early-pfc_part := place-pfc_part
 
-# The grade's steps and the patched top's bench share the patched sources,
+# The grade's steps and the patched tops' benches share the patched sources,
 # which one step writes before any of them starts.
 CI_NEEDS_bench-pfc_top_eco   := grade-designs
 CI_NEEDS_design-pfc_part_fast := grade-designs
@@ -1498,7 +1494,7 @@ CI_NEEDS_fast-early-pfc_part  := fast-place-pfc_part
 CI_NEEDS_fast-early-pfc_top   := grade-designs
 CI_NEEDS_design-pfc_top_rect  := grade-designs
 CI_NEEDS_design-pfc_top_base  := grade-designs
-CI_NEEDS_design-pfc_top_meco  := grade-designs
+CI_NEEDS_bench-pfc_top_meco   := grade-designs
 
 ci:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
