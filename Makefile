@@ -1474,11 +1474,13 @@ endif
 
 # CI
 # Every step runs and reports. A step whose input step failed is marked
-# failed without running again.
-CI_STEPS := grade-designs bench-pfc_part bench-pfc_top bench-pfc_top_eco xcheck \
+# failed without running again. The steps in CI_FIRST run alone before the
+# others, which then start longest first, four at a time.
+CI_FIRST := grade-designs
+CI_STEPS := grade-designs bench-pfc_top_eco bench-pfc_top bench-pfc_part bench-pfc_top_meco xcheck \
             place-pfc_part check-pfc_part equiv-pfc_part early-pfc_part early-pfc_top design-pfc_part_fast \
             design-pfc_top_fast fast-place-pfc_part fast-check-pfc_part fast-early-pfc_part fast-early-pfc_top \
-            design-pfc_top_rect design-pfc_top_base bench-pfc_top_meco
+            design-pfc_top_rect design-pfc_top_base
 CI_NEEDS_check-pfc_part := place-pfc_part
 CI_NEEDS_equiv-pfc_part := place-pfc_part
 CI_NEEDS_early-pfc_part := place-pfc_part
@@ -1498,7 +1500,8 @@ CI_NEEDS_bench-pfc_top_meco   := grade-designs
 
 ci:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
-	@$(MAKE) --no-print-directory -k -j4 $(addprefix ci-,$(CI_STEPS)) || true
+	@$(MAKE) --no-print-directory $(addprefix ci-,$(CI_FIRST)) || true
+	@$(MAKE) --no-print-directory -k -j4 $(addprefix ci-,$(filter-out $(CI_FIRST),$(CI_STEPS))) || true
 	@passed=$$(ls $(BUILD)/ci/*.pass 2>/dev/null | wc -l); \
 	failed=$$(ls $(BUILD)/ci/*.fail 2>/dev/null | wc -l); \
 	for step in $(CI_STEPS); do \
@@ -1521,6 +1524,8 @@ ci-%:
 	  tail -25 $(BUILD)/ci/$*.log | sed 's/^/    /'; \
 	fi
 
-$(foreach step,$(CI_STEPS),$(eval ci-$(step): $(addprefix ci-,$(CI_NEEDS_$(step)))))
+# A step waits for the steps that it needs, except those in CI_FIRST, which
+# have run already; ci-% still fails it if one of them failed.
+$(foreach step,$(CI_STEPS),$(eval ci-$(step): $(addprefix ci-,$(filter-out $(CI_FIRST),$(CI_NEEDS_$(step))))))
 
 .PHONY: ci
