@@ -159,6 +159,32 @@ explains. Two mutants fell in the changed logic, and both were caught:
   never moves. ``test=workload`` fails at its last counter read
   (``INSERT_COUNT reads 0 ..., expected 5402``).
 
+A second draw, ``signoff run signoff/pfc_top_meco.toml -j 4 --only mutants
+--seed 2`` at commit ``a3424c0`` (after the test processes below), passed
+with 27 of 30 caught over all modules (1 set aside) and 19 of 20 in control
+logic (1 proved equivalent, 1 set aside), as a run of the same draw on the
+earlier bench had. Survivors 6, 15 and 19 are the BIST survivors of release
+1.1's second draw, which the record "Release 1.1 bench: the level registers"
+explains. Survivor 100 lies outside the change: it holds ``~clearing`` at 1
+in the clock hand's write enable in ``u_part2``
+(``write = pending & port_free``). No test was added for it, because by our
+reading of the RTL no test at the ports can tell it from the design:
+
+- The hand's ``pending`` is cleared at every edge while ``clearing`` is
+  high, so the mutant can write only in the first cycle of a clear, and only
+  after a flush, since a core reset clears ``pending`` as well.
+- In that cycle the clear writes reference row 0 with mask and data of its
+  own, and the mutant changes only the write enable, which the clear already
+  holds at 1. The reference memory sees the same write.
+- Its other effect is on the victim choice's merge bits, which only an
+  insert between its read and its choice uses, and which the next insert's
+  read loads afresh. The flush control starts a flush only once the lookup
+  path, the insert ingress, the insert engine and the merge are idle
+  (``drained``), with the ports closed, so no insert is in flight then.
+
+That is reasoning, not a proof: no equivalence run or formal proof was made
+for this mutant, and it stays listed as a survivor.
+
 With the RTL patch alone and release 1.1's bench, ``test=ring`` failed, as it
 must::
 
@@ -222,6 +248,50 @@ The runs were made by hand, as follows for each case::
    verilator ... (the command of the sign-off's bench build, on CASE_SRC)
    make -C OBJ -f Vbench.mk OPT_FAST=-O0 OPT_GLOBAL=-O0
    OBJ/bench +verilator+seed+1 +test=ring +counters +period_ns=0.941
+
+Test processes
+--------------
+
+After the release run at ``fc15bf3``, the testbench patch of the change was
+restructured at commit ``8a415db`` so that the bench compiles in minutes.
+The tests and their checks are as above.
+
+Before, the main process called every test, and the simulator took every
+task into its caller, so that the whole process became one C++ function of
+185,170 lines in a file of 12.9 MB. The compiler took about 20 minutes over
+it on one core: ``make bench-only-pfc_top_meco`` on the build of the
+release 1.4 products took 21 min 43 s, 1,294 s of it in the ``bench`` check,
+while other builds of the bench ran beside it.
+
+Now each of the twelve tests runs in an initial process of its own, which the
+main process starts by the test's number and waits for, and the counter tests
+run in another, which the ring test's process starts when ``+counters`` is
+given. The simulator splits each such process into functions of its own:
+the largest has 12,708 lines and the largest file 1.4 MB. The two
+``fork...join`` statements of the start-up and of ``both_reset_pins`` now
+fork with ``join_none`` and wait until a count of the pins still held
+reaches 0: in the first trial the simulator put a join's counter into
+another function than its fork, and the C++ did not compile.
+
+Runs, by hand and then by the sign-off command:
+
+- The sign-off's simulator command on the patched sources, with the C++
+  built at ``-O1`` and ``-j 4``: 1 min 24 s. The twelve runs of the sign-off's
+  list printed the same lines as in the change's sign-off on the earlier
+  testbench, apart from the line number of ``$finish`` and the wall time.
+- ``make bench-pfc_top_meco`` (lock, design, bench, mutants, coverage):
+  4 min 35 s. ``bench`` 16 of 16 in 143 s with the same figures,
+  ``coverage`` lines 100% (953 of 953) and branches 99.5% (438 of 440),
+  ``mutants`` 29 of 30 and 18 of 20 with every mutant's verdict as in the
+  change's sign-off on the earlier testbench. CI now runs this step (312 s in CI at ``a3424c0``, see the README).
+- The nine bad inputs above, built the same way (``-O1``, not ``-O0``) and
+  run with ``+test=ring +counters``, ``+test=workload`` and ``+test=resets
+  +seed=1 +reseed=2``: each fails ``+test=ring +counters`` with the same
+  first line as in the table, and the other two runs fail or pass as the
+  table's last column says.
+- Release 1.4's release run at ``a3424c0`` signed the change off with this
+  testbench: ``bench`` 16 of 16 on the patched RTL and ``gatesim`` 24 of 24
+  on the change's final netlist (record "Release 1.4").
 
 Not checked
 -----------

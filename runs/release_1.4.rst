@@ -6,9 +6,51 @@ patched top ``pfc_top_eco``), the 1.125 GHz grade (``pfc_part_fast`` and
 ``pfc_top_fast``), and two new products of the rectangular derivative: the
 spare-cell base ``pfc_top_base`` and the metal-only counter change
 ``pfc_top_meco`` on it. ``make signoff`` rebuilds release 1.3's derivative
-byte for byte as the base's start. A fresh clone of commit ``fc15bf3``,
-with the locked limits beside it from the start, an empty build folder and
-an empty ``HOME``, ran::
+byte for byte as the base's start.
+
+Release 1.4 is commit ``a3424c0``. After the release run at ``fc15bf3``
+(below), the counter change's testbench patch was restructured so that its
+bench compiles in minutes and runs in CI (``8a415db``; record "Release 1.4
+bench: clear-on-read counters", section "Test processes"), and CI's order of
+steps changed (``6c5b0ce``, ``a3424c0``). No layout input changed. A fresh
+clone of ``a3424c0``, with the locked limits beside it from the start, an
+empty build folder and an empty ``HOME``, ran::
+
+   make signoff SIGNOFF_FLAGS=--release     2 h 29 min 17 s, exit 0
+   make handoff                             6 min 0 s, exit 0
+
+with these results:
+
+- ``SIGNOFF PASS`` for all six, with the same counts of checks as below;
+  every report says ``release: true``, lists nothing as not run and passed
+  its lock check. Every sign-off figure equals the run at ``fc15bf3``
+  except the simulator's wall time (``rtl_simulation_s``).
+- All eight DEFs and all eight GDS files came out byte for byte as in the
+  table below: a third build from empty with the same streams.
+- Every own check passed on every product, and their reports (flat timing,
+  budgets, clock tree, MBIST exceptions, spares, cones, scan, four-state
+  reset, the change's paths) are the same files as the run at ``fc15bf3``'s;
+  the flat logs differ only in the clone's path.
+- ``make handoff`` printed the same lines as at ``fc15bf3`` apart from the
+  times and the clone's path: 84 of 84 pin groups within 5 ps for each
+  product, and each manifest "at a3424c0 (clean tree)".
+- The change's sign-off took its bench, ``gatesim``, mutant and coverage
+  checks in 566, 1,741, 2,653 and 792 s, against 4,475, 4,882, 5,580 and
+  3,991 s at ``fc15bf3``, with the same results (16 of 16, 24 of 24, 29 of
+  30 and 18 of 20, 100% and 99.5%).
+- Memory in use, sampled every 30 s, peaked at 45.3 GiB (46,351 MiB of the
+  machine's 48,327 MiB) 47.5 min into the run, while the grade's partition
+  was signed off beside the three top runs of release 1.1, the base and the
+  change. That left under 2 GiB: the slot gate counts only top runs, and
+  judges memory only when a run starts (open). The largest single process
+  took 9.9 GiB (``time -v`` of ``make signoff``).
+- The mutant draw with ``--seed 2`` on the change ran beside the first 8
+  minutes of the run.
+
+Release run at ``fc15bf3``
+--------------------------
+
+A fresh clone of commit ``fc15bf3``, the same way, ran::
 
    make signoff SIGNOFF_FLAGS=--release     2 h 41 min 16 s, exit 0
    make handoff                             7 min 19 s, exit 0
@@ -33,7 +75,7 @@ memory peak left about 3 GiB of the machine's 47 GiB.
 
 A first release run, from a fresh clone of ``6b065ae`` the same way, also
 ended with exit 0 for both commands (2 h 39 min 9 s and 6 min 57 s, every
-verdict and own check as below, every DEF and GDS the same as in this run,
+verdict and own check as below, every DEF and GDS the same as in the run at ``fc15bf3``,
 memory in use peaking at 42.9 GiB),
 but its change's hand-off manifest read "modified tree": the spare flops'
 wrapper of the constraint check, which the base's and the change's sessions
@@ -47,7 +89,7 @@ through (``fc15bf3``), and the run was repeated.
 Verdicts
 --------
 
-::
+The same in the runs at ``fc15bf3`` and ``a3424c0``::
 
    SIGNOFF PASS pfc_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS pfc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
@@ -67,9 +109,9 @@ Layouts
 -------
 
 Every DEF below came out byte for byte as released, and every GDS came out
-byte for byte in both release runs (two builds from empty, ``6b065ae`` and
-``fc15bf3``; ``flow/gds.py`` writes zero times, and no input of any stream
-changed between them).
+byte for byte in all three release runs (three builds from empty,
+``6b065ae``, ``fc15bf3`` and ``a3424c0``; ``flow/gds.py`` writes zero times,
+and no input of any stream changed between them).
 
 .. list-table::
    :header-rows: 1
@@ -119,8 +161,9 @@ of their writing.
 The base and the counter change beside the derivative
 -----------------------------------------------------
 
-From the sign-off runs and own checks of this release run; the derivative's
-column is release 1.3's record.
+From the sign-off runs and own checks of the release runs at ``fc15bf3``
+and ``a3424c0``, which agree; the derivative's column is release 1.3's
+record.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +262,7 @@ M1 to M7 and V1 to V6 change; M8, M9, V7, V8 and every base layer do not.
 Own checks
 ----------
 
-Every own check passed on every product in the run:
+Every own check passed on every product in the runs at ``fc15bf3`` and ``a3424c0``:
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +338,7 @@ change within 1.3 ps, and 84 of 84 pin groups of each product within 5
 ps. Every SDC
 read back on its final database under the strict hook, and the grade's
 abstract had release 1.1's 517 pins. Each manifest names commit
-``fc15bf3`` and a clean tree; the change's lists the base's files and the
+``fc15bf3`` (``a3424c0`` in the later run) and a clean tree; the change's lists the base's files and the
 partition's files with release 1.1's checksums.
 
 Unchecked
@@ -313,7 +356,10 @@ Unchecked
   (runs/release_1.4_products.rst).
 - Release 1.1's single ``ins_key`` ports in its top view differ from
   sign-off by up to 7.0 ps (runs/handoff.rst), inside groups that agree.
-- CI does not run the counter change's bench (README, section "Test").
-- Memory: the run's peak left about 3 GiB of the machine's 47 GiB. The
-  slot gate judges free memory only when a top's run starts, and partition
-  runs take no slot.
+- CI did not run the counter change's bench at ``fc15bf3``; it does from
+  ``6c5b0ce`` on (README, section "Test").
+- Memory: the peak left about 3 GiB of the machine's 47 GiB at ``fc15bf3``
+  and under 2 GiB at ``a3424c0``. The slot gate judges free memory only
+  when a top's run starts, and partition runs take no slot, so a partition's
+  sign-off can run beside three tops. Counting partition runs in the slots,
+  or two top slots, would lengthen the run; neither was tried.

@@ -12,7 +12,7 @@ node and a March C- memory BIST controller for all 24 memories.
 
 ## Status
 
-Release 1.4 is commit `fc15bf3`. It adds two products to the rectangular
+Release 1.4 is commit `a3424c0`. It adds two products to the rectangular
 derivative: `pfc_top_base`, release 1.3's routed derivative top with 875
 spare cells in 35 clusters as its new base, every cell of release 1.3 in
 place (doc/floorplan.rst, section "Spare cells of the derivative"), and
@@ -22,7 +22,7 @@ statistics counters clear-on-read and saturating (doc/eco.rst, section
 counters"). Its release run (runs/release_1.4.rst) ran `make signoff
 SIGNOFF_FLAGS=--release` and then `make handoff` from a fresh clone of that
 commit, with the locked limits beside it, an empty build folder and an
-empty `HOME`: 2 h 41 min 16 s and 7 min 19 s, both with exit 0. The
+empty `HOME`: 2 h 29 min 17 s and 6 min 0 s, both with exit 0. The
 sign-off command gave `SIGNOFF PASS` with the release bars for `pfc_part`,
 `pfc_top_eco`, `pfc_part_fast`, `pfc_top_fast`, `pfc_top_base` and
 `pfc_top_meco`, every own check passed on every product, and every top view
@@ -31,11 +31,15 @@ The six released DEFs came out byte for byte (`3410553371ba8deb`,
 `dd9ccb1766eddf2d`, `edf64b7ce922199d`, `dda98228454ce287`,
 `cf173cbdee8e6c3b`, `1d0fe1d9f0b6701a`), with the base's `dcacd2af125791d7`
 and the change's `d88be99922738981`, and every GDS came out byte for byte
-in two release runs from empty. The base's `frozen` check kept every cell,
+in three release runs from empty. The base's `frozen` check kept every cell,
 the clock tree, pins and outline of release 1.3's derivative (910 cells
 added, 35 nets rerouted); the change's kept the base's base layers and M8,
 M9, V7 and V8 (no cell added, removed, resized or moved; 170 nets
-rerouted). Memory in use peaked at 43.7 GiB of 47 GiB. `signoff/pending` is empty.
+rerouted). Memory in use peaked at 45.3 GiB of 47.2 GiB (open, below).
+`signoff/pending` is empty. An earlier release run at `fc15bf3` gave the
+same verdicts, layouts and figures; since then only the counter change's
+testbench (its tests now run in processes of their own, so that it compiles
+in minutes and runs in CI) and CI's order of steps have changed.
 The products were first built and signed off one at a time
 (runs/release_1.4_products.rst).
 
@@ -101,17 +105,16 @@ Open, and not judged by any check:
   sign-off's extraction of the same layout (`make meco-paths`); it was not
   correlated by layer. Two of its ten worst port paths at SS are 5.3 and
   5.6 ps pessimistic in the flow for the same cause, as in the derivative.
-- CI does not run the counter change's bench, which release 1.4 asks of
-  it within CI's 20-minute aim; it runs in the change's sign-off and in
-  `make bench-only-pfc_top_meco`. The bench's main process compiles to one
-  C++ file of 13.0 MB (10.4 MB without the change's tests; by our reading,
-  because the simulator inlines tasks where they are called), which took 19.7 min on one
-  core, so that a trial CI with this bench as its first step took 23 min
-  22 s (19 of 19 passed). The simulator refuses to keep those tasks out of
-  line, because they use the bench's own variables; the change's tests must
-  first be rewritten to call the ring and traffic tasks from fewer places.
 - The spares reach every top register within 20.0 um in a straight line,
   27.2 um rectilinear, against the plan's 25 um.
+- Memory: `make signoff` peaked at 45.3 GiB of the machine's 47.2 GiB in the
+  release run, with a partition's sign-off beside three top runs. The slot
+  gate counts top runs only and judges memory only when a run starts.
+- A second mutant draw of the counter change (`--seed 2`) leaves survivor
+  100, `~clearing` held at 1 in `u_part2`'s clock-hand write, outside the
+  change. By our reading of the RTL no test at the ports can see it, since a
+  flush starts only with nothing in flight; no proof was run
+  (record "Release 1.4 bench: clear-on-read counters").
 
 - The grade's margins are thin: flat setup +2.5 ps at SS (a partition's
   scan output into `scan_out[13]`), partition setup +8.5 ps, and its ready
@@ -165,7 +168,7 @@ Open, and not judged by any check:
 
 ## Targets and results
 
-All from the release 1.4 run at commit `fc15bf3` (runs/release_1.4.rst),
+All from the release 1.4 run at commit `a3424c0` (runs/release_1.4.rst),
 from the sign-off at each level unless the run column says otherwise,
 except the derivative's column, which is the release 1.3 run at `70ab18b`
 (runs/release_1.3.rst); release 1.4 rebuilds the derivative's layout byte
@@ -226,18 +229,18 @@ netlist against the RTL, the early constraint checks at both levels and the
 four-state reset check. For the 1.125 GHz grade it runs the lock and design
 checks of both levels, the partition's flow through detailed placement with
 its floorplan and scan check, and the early constraint checks at both levels.
-For the rectangular derivative and release 1.4's base and counter change it
-runs the lock and design checks. The counter change's bench runs in its
-sign-off and in `make bench-only-pfc_top_meco`, not in CI, since it takes
-about 23 min, most of it compiling the testbench (open, see above).
+For the rectangular derivative and release 1.4's base it runs the lock and
+design checks, and for release 1.4's counter change the lock, design, bench,
+mutant and coverage checks on its patched sources (`make bench-pfc_top_meco`).
+CI first writes the patched sources alone and then runs the other steps
+longest first, four at a time.
 
-CI from a clean clone of `8cef835` in a folder with no lock beside it, with
-an empty `HOME`, gave 20 passed and 0 failed in 25 min 42 s, while the two
-release 1.4 layouts were rebuilt beside it; the lock check reads "not
-applicable" there. A trial clone with the counter change's bench as CI's
-first step, in place of its design check, gave 19 passed and 0 failed in
-23 min 22 s, the bench's step being the whole of it, while the grade's top
-was signed off beside it.
+CI from a clean clone of `a3424c0` under `/tmp`, with no lock beside it, an
+empty `HOME` and only `PATH` in the environment, with nothing else running:
+19 passed and 0 failed in 873 s (14 min 33 s), the counter change's bench
+step 312 s and the patched top's 851 s; the lock check reads "not
+applicable" there. At `6c5b0ce`, before CI ran its long steps first, the
+same gave 19 passed in 1,090 s.
 
 `make signoff` signs off the six configurations of release 1.4 in three
 lines side by side, each logging to a file of its own in
