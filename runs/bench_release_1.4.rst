@@ -267,11 +267,17 @@ Now each of the twelve tests runs in an initial process of its own, which the
 main process starts by the test's number and waits for, and the counter tests
 run in another, which the ring test's process starts when ``+counters`` is
 given. The simulator splits each such process into functions of its own:
-the largest has 12,708 lines and the largest file 1.4 MB. The two
-``fork...join`` statements of the start-up and of ``both_reset_pins`` now
-fork with ``join_none`` and wait until a count of the pins still held
-reaches 0: in the first trial the simulator put a join's counter into
-another function than its fork, and the C++ did not compile.
+the largest has 12,708 lines and the largest file 1.4 MB. The
+``fork...join`` of ``both_reset_pins`` now forks with ``join_none`` and
+waits until a count of the pins still held reaches 0: in the first trial
+the simulator put a join's counter into another function than its fork,
+and the C++ did not compile. The start-up had the same fork on both pins;
+at ``8a415db`` it carried a copy of that count, and after release 1.4's
+release run it calls ``both_reset_pins(0.0)`` instead, which drives the
+same pins the same way. With that change ``make bench-pfc_top_meco`` took
+4 min 6 s, its twelve runs printed the same lines as at ``8a415db`` (apart
+from line numbers and times), every mutant's verdict and both coverage
+figures were the same; the bad inputs above were not run again for it.
 
 Runs, by hand and then by the sign-off command:
 

@@ -144,29 +144,19 @@
    endtask
  
    task automatic start_up();
-@@ -781,10 +820,18 @@
+@@ -781,10 +820,7 @@
      rst_n = 0;
      ring_rst_n = 0;
      #(RESET_NS + 10.0);
-+    pins_held = 2;
-     fork
+-    fork
 -      core_reset_pin(0.0);
 -      ring_reset_pin(0.0);
 -    join
-+      begin
-+        core_reset_pin(0.0);
-+        pins_held--;
-+      end
-+      begin
-+        ring_reset_pin(0.0);
-+        pins_held--;
-+      end
-+    join_none
-+    wait (pins_held == 0);
++    both_reset_pins(0.0);
      wait_open();
      tbl.seed = 32'hFFFF_FFFF;
    endtask
-@@ -929,11 +976,48 @@
+@@ -929,11 +965,48 @@
    endtask
  
    // COUNTERS
@@ -219,7 +209,7 @@
    endtask
  
    task automatic expect_defaults(string what);
-@@ -1140,6 +1224,9 @@
+@@ -1140,6 +1213,9 @@
      audit(1500);
      check_stash_reads(1);
      check_evict_reads(1);
@@ -229,7 +219,7 @@
      $display("workload: %0d level reads, STASH_LEVEL %0d to %0d, EVICT_LEVEL %0d to %0d", level_reads,
               level_seen_low[0], level_seen_high[0], level_seen_low[1], level_seen_high[1]);
    endtask
-@@ -2402,6 +2489,8 @@
+@@ -2402,6 +2478,8 @@
        reg_access(1, read_only[i], 16'hBEEF, value, error);
        if (!error)
          fail($sformatf("write of read-only 0x%h answered without error", read_only[i]));
@@ -238,7 +228,7 @@
        reg_expect(read_only[i], earlier, "after a failed write");
      end
      unmapped = {16'h000F, 16'h0010, 16'h0011, 16'h001D, 16'h0100, 16'h8000, 16'hFFFF};
-@@ -2541,6 +2630,562 @@
+@@ -2541,6 +2619,562 @@
      check_counters("sweep");
    endtask
  
@@ -801,7 +791,7 @@
    // TEST: RANDOM
    task automatic test_random();
      key_t    pool [$];
-@@ -3160,6 +3805,101 @@
+@@ -3160,6 +3794,101 @@
      $asserton;
    end
  
@@ -903,7 +893,7 @@
    initial begin
      int unsigned seed;
      longint      limit_cycles;
-@@ -3188,6 +3928,20 @@
+@@ -3188,6 +3917,20 @@
      ring_armed = 0;
      exact_lookups = 0;
      reopen_keeps_seed = 0;
@@ -924,7 +914,7 @@
      rst_low_run = 0;
      mbist_high_run = 0;
      ring_rst_low_run = 0;
-@@ -3226,6 +3980,7 @@
+@@ -3226,6 +3969,7 @@
      levels = new();
      record_times = new();
      level_rng = new(seed + 1000);
@@ -932,7 +922,7 @@
      keep_level_ranges();
      next_action = action_t'(rng.below(1 << 19)) + 1;
      set_quiet_traffic();
-@@ -3233,7 +3988,7 @@
+@@ -3233,7 +3977,7 @@
      $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
  
      // watchdog
@@ -941,7 +931,7 @@
      fork
        begin
          wait (cycle >= limit_cycles);
-@@ -3242,20 +3997,21 @@
+@@ -3242,20 +3986,21 @@
      join_none
  
      case (test_name)
@@ -957,6 +947,7 @@
 -      "ring":           test_ring();
 -      "random":         test_random();
 -      "sweep_race":     test_sweep_race();
+-      default:          fail($sformatf("unknown test %s", test_name));
 +      "workload":     test_run = 1;
 +      "distinct":     test_run = 2;
 +      "mbist":        test_run = 3;
@@ -969,7 +960,7 @@
 +      "ring":         test_run = 10;
 +      "random":       test_run = 11;
 +      "sweep_race":   test_run = 12;
-       default:          fail($sformatf("unknown test %s", test_name));
++      default:        fail($sformatf("unknown test %s", test_name));
      endcase
 +    wait (test_over);
      traffic_drained();

@@ -39,7 +39,10 @@ rerouted). Memory in use peaked at 45.3 GiB of 47.2 GiB (open, below).
 `signoff/pending` is empty. An earlier release run at `fc15bf3` gave the
 same verdicts, layouts and figures; since then only the counter change's
 testbench (its tests now run in processes of their own, so that it compiles
-in minutes and runs in CI) and CI's order of steps have changed.
+in minutes and runs in CI) and CI's order of steps have changed. After the
+release run at `a3424c0` the testbench's start-up calls the shared reset
+task in place of a copy of it, with the same bench output (record "Release
+1.4 bench: clear-on-read counters", section "Test processes").
 The products were first built and signed off one at a time
 (runs/release_1.4_products.rst).
 
