@@ -222,6 +222,12 @@ them (doc/floorplan.rst, section "The rectangular derivative").
 
 <img src="doc/pfc_top_rect_routed.png" alt="Routed top level of the rectangular derivative: four partitions side by side along the south edge and the band of top logic along the north edge" width="400">
 
+Release 1.4's counter change, the newest routed top (`make
+picture-routed-meco`), is the derivative's outline and placement with the
+spares of the base and the change's rewired nets:
+
+<img src="doc/pfc_top_meco_routed.png" alt="Routed top level of release 1.4's counter change: the derivative's four partitions along the south edge and the band of top logic, with spares and the change's wiring, along the north edge" width="400">
+
 ## Test
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
