@@ -248,8 +248,10 @@ CI from a clean clone of `a3424c0` under `/tmp`, with no lock beside it, an
 empty `HOME` and only `PATH` in the environment, with nothing else running:
 19 passed and 0 failed in 873 s (14 min 33 s), the counter change's bench
 step 312 s and the patched top's 851 s; the lock check reads "not
-applicable" there. At `6c5b0ce`, before CI ran its long steps first, the
-same gave 19 passed in 1,090 s.
+applicable" there. At `96e31d3`, with the start-up's reset call of the status above, the same
+gave 19 passed in 996 s (16 min 36 s; the patched top's bench 975 s, the
+counter change's 365 s), and at `6c5b0ce`, before CI ran its long steps
+first, 19 passed in 1,090 s.
 
 `make signoff` signs off the six configurations of release 1.4 in three
 lines side by side, each logging to a file of its own in
