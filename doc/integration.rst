@@ -752,9 +752,9 @@ The modes are entered as follows.
   ring access is in flight. The outcome of an operation in flight when it
   rises is undefined. The lookup, insert and eviction handshakes then stay
   closed. When ``mbist_mode`` falls, the core clears the partitions, the
-  stash and the eviction queue as after a reset, keeping the fail bits and
-  the configuration, before it opens the ports again. Flows and records
-  held before the march are lost.
+  stash and the eviction queue before it opens the ports again (interface
+  note, section "Memory BIST", gives what the clear keeps). Flows and
+  records held before the march are lost.
 - For ``shift``, ``test_mode`` rises before the first tester clock and
   holds every clock gate open, and ``scan_en`` selects shifting. Capture
   with ``scan_en`` low and ``test_mode`` high is not a mode of its own and

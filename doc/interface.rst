@@ -181,15 +181,18 @@ lookups go to distinct partitions and no insert takes a slot. The response
 queue holds 16 responses: with ``lkp_rsp_ready`` low, at most 16 lookups are
 accepted beyond those taken.
 
-A lookup is held in the core, and ``lkp_req_ready`` is low, while:
+A lookup is held at dispatch while:
 
 - its partition has an insert slot reserved in that cycle;
 - its partition and set belong to an insert between that insert's read and
   write of the set;
-- the response queue and the lookups in flight fill 16 places;
 - an insert's stash transaction has waited 8 cycles for a free stash cycle
-  (one cycle is then left free);
-- the core is in reset, clearing, flushing, or ``mbist_mode`` is high.
+  (one cycle is then left free).
+
+Up to two more lookups are accepted behind a held one before
+``lkp_req_ready`` falls. ``lkp_req_ready`` is also low while the response
+queue and the lookups in flight fill 16 places, and while the core is in
+reset, clearing or flushing, or ``mbist_mode`` is high.
 
 Insert
 ------
@@ -225,14 +228,17 @@ An insert of key ``K`` with action ``A`` does exactly one of these:
        by one (modulo ``STASH_DEPTH``)
      - the old entry, reason 2
 
+The round-robin pointer is at entry 0 after a reset, a flush and the clear
+after ``mbist_mode`` falls.
+
 The reference bits used to pick a cold way include every hit of a lookup
-accepted before the insert's read of the set, and every sweep clear done
-before the choice.
+that comes before the insert (see `Ordering rules`_), and every sweep clear
+done before the choice.
 
 ``ins_ready`` is low while the core is in reset, clearing, flushing or in
 ``mbist_mode``, while the insert engine holds an insert it can't start (its
-partition has one in flight, or no eviction-queue place can be reserved), and
-while the insert stage is full.
+partition has one in flight, the stash is busy or a spill waits for it, or no
+eviction-queue place can be reserved), and while the insert stage is full.
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -242,11 +248,18 @@ Ordering rules
 
    * - Requests that meet
      - Outcome
-   * - lookup and insert of one key
-     - Order is free while the insert is in flight: the lookup returns the
-       state before or after the insert. A lookup accepted 64 cycles or more
-       after the insert, with ``evict_ready`` high since the insert and no
-       other insert pending, returns the state after it.
+   * - a lookup and an insert of one set (the same key or another), or of
+       one stash entry
+     - Order is free while both are in flight: the lookup returns the state
+       before or after the insert, and its hit counts for the insert's
+       victim choice only when it comes first. A lookup accepted before the
+       insert comes first if no other insert is in flight between the two
+       acceptances, and in any case if it is accepted 20 cycles or more
+       before the insert. A lookup accepted 64 cycles or more after the
+       insert, with ``evict_ready`` high since the insert and no other
+       insert in flight in between, returns the state after it. With ``n``
+       other inserts in flight at some time in between, that bound is
+       ``64 + 80n`` cycles.
    * - two inserts of one key
      - Done in acceptance order. The second sees the first's result.
    * - inserts of two partitions on one stash entry
@@ -272,7 +285,9 @@ bits. Row ``r`` holds sets ``8r`` to ``8r+7``; bit ``4s+w`` of the row is way
 ``w`` of set ``8r+s``. Every ``SWEEP_INTERVAL`` cycles the hand clears the next
 row to 0 (rows in increasing order, wrapping); when the write port is busy with
 hit and insert updates the clear waits for the next free cycle. An interval of
-0 stops the hand.
+0 stops the hand. A written interval applies from the next cycle: the next
+clear falls due at most the new interval plus one cycle after the write, and
+then waits for a free cycle like any other.
 
 Eviction
 --------
@@ -357,7 +372,7 @@ returns each to its reset value; a ring reset alone changes none.
      - R
      - 0
      - bit 0 clearing or flushing, 1 MBIST busy, 2 MBIST done, 3 any MBIST
-       fail, 4 ``mbist_mode`` pin
+       fail, 4 ``mbist_mode`` pin. Bits 15:5 read 0.
    * - 0x02
      - ``SEED_LO``
      - RW
@@ -378,7 +393,9 @@ returns each to its reset value; a ring reset alone changes none.
      - RW
      - 0x0002
      - bit 0 start (write 1, reads 0; ignored unless ``mbist_mode`` is
-       high and no march runs), bit 1 add the checkerboard background
+       high and no march runs), bit 1 add the checkerboard background,
+       taken from the write that starts the march. Bits 15:2 read 0 and
+       ignore writes.
    * - 0x06
      - ``MBIST_FAIL_LO``
      - R
@@ -535,8 +552,10 @@ fail bit. ``STATUS`` shows busy, then done; the march takes 5,125 core cycles
 with both backgrounds (5,120 commands and 5 cycles until the fail bits settle).
 
 When ``mbist_mode`` falls, the core clears the partitions, the stash and the
-eviction queue as after a reset, keeping the fail bits, before it opens the
-ports again.
+eviction queue as after a reset, before it opens the ports again. The clear
+changes no register apart from the two levels, which follow the stash and
+the queue (see `Level registers`_). The configuration, the fail bits,
+``MBIST_CYCLES`` and the statistics counters keep their values.
 
 Resets
 ------
