@@ -42,7 +42,9 @@ testbench (its tests now run in processes of their own, so that it compiles
 in minutes and runs in CI) and CI's order of steps have changed. After the
 release run at `a3424c0` the testbench's start-up calls the shared reset
 task in place of a copy of it, with the same bench output (record "Release
-1.4 bench: clear-on-read counters", section "Test processes").
+1.4 bench: clear-on-read counters", section "Test processes"). The
+interface note has since been corrected where it disagreed with the RTL or
+left a behaviour at the ports open; the design did not change.
 The products were first built and signed off one at a time
 (runs/release_1.4_products.rst).
 
@@ -118,6 +120,13 @@ Open, and not judged by any check:
   change. By our reading of the RTL no test at the ports can see it, since a
   flush starts only with nothing in flight; no proof was run
   (record "Release 1.4 bench: clear-on-read counters").
+- The interface note's bounds for a lookup and an insert of one set (a
+  lookup accepted 20 cycles or more before the insert comes first, and the
+  insert is seen after 64 cycles plus 80 for each other insert in flight)
+  are worked out from the RTL's dispatch holds, stash waits and insert
+  engine. No test checks them beyond the case with no other insert in
+  flight, where the bench takes a lookup 64 cycles after an insert and
+  lookups one to four cycles before one.
 
 - The grade's margins are thin: flat setup +2.5 ps at SS (a partition's
   scan output into `scan_out[13]`), partition setup +8.5 ps, and its ready
