@@ -553,9 +553,10 @@ with both backgrounds (5,120 commands and 5 cycles until the fail bits settle).
 
 When ``mbist_mode`` falls, the core clears the partitions, the stash and the
 eviction queue as after a reset, before it opens the ports again. The clear
-changes no register apart from the two levels, which follow the stash and
-the queue (see `Level registers`_). The configuration, the fail bits,
-``MBIST_CYCLES`` and the statistics counters keep their values.
+changes no stored value: the configuration, the fail bits, the done bit,
+``MBIST_CYCLES`` and the statistics counters keep theirs. ``STATUS`` bit 0
+shows the clear, and the two levels follow the cleared stash and queue (see
+`Level registers`_).
 
 Resets
 ------
