@@ -260,7 +260,9 @@ step 312 s and the patched top's 851 s; the lock check reads "not
 applicable" there. At `96e31d3`, with the start-up's reset call of the status above, the same
 gave 19 passed in 996 s (16 min 36 s; the patched top's bench 975 s, the
 counter change's 365 s), and at `6c5b0ce`, before CI ran its long steps
-first, 19 passed in 1,090 s.
+first, 19 passed in 1,090 s. At `1fd0fd5`, which changed documents only,
+the same gave 19 passed in 506 s (8 min 26 s; the patched top's bench 495
+s, the counter change's 216 s) on the machine of that session.
 
 `make signoff` signs off the six configurations of release 1.4 in three
 lines side by side, each logging to a file of its own in
