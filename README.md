@@ -120,8 +120,8 @@ Open, and not judged by any check:
   change. By our reading of the RTL no test at the ports can see it, since a
   flush starts only with nothing in flight; no proof was run
   (record "Release 1.4 bench: clear-on-read counters").
-- The interface note's bounds for a lookup and an insert of one set (a
-  lookup accepted 20 cycles or more before the insert comes first, and the
+- The interface note's bounds for a lookup and an insert of one set or
+  stash entry (a lookup accepted 20 cycles or more before the insert comes first, and the
   insert is seen after 64 cycles plus 80 for each other insert in flight)
   are worked out from the RTL's dispatch holds, stash waits and insert
   engine. No test checks them beyond the case with no other insert in
